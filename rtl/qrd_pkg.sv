@@ -1,0 +1,39 @@
+package qrd_pkg;
+
+  // sizing
+  localparam int LANES = 8;
+  localparam int ENGINES = LANES / 4;
+  localparam int TONE_INTERVAL = 32 / ENGINES;
+  localparam int GROUP_SLOT = 16;
+
+  // storage
+  localparam int RESULT_SLOTS = 128;
+  localparam int WORDS_PER_TONE = 16;
+  localparam int BANK_TONES = 256;
+
+  // word widths
+  localparam int X_WIDTH = 20;
+  localparam int U_WIDTH = 18;
+  localparam int D_WIDTH = 21;
+  localparam int L_WIDTH = 23;
+  localparam int S_WIDTH = 40;
+  localparam int Y_WIDTH = 17;
+  localparam int E_WIDTH = 6;
+  localparam int Q_WIDTH = 20;
+  localparam int P_WIDTH = 18;
+  localparam int PG_WIDTH = 22;
+
+  // unit latencies in cycles, read by the schedule generator
+  localparam int SUMSQ_LATENCY = 2;
+  localparam int ROOT_LATENCY = 7;
+  localparam int PHASE_LATENCY = 3;
+  localparam int VECTOR_LATENCY = 2;
+  localparam int LANE_LATENCY = 4;
+  localparam int TREE_LATENCY = 1;
+
+  // bus tags
+  localparam int IN_TAG_WIDTH = 14;
+  localparam int OUT_TAG_WIDTH = 11;
+  localparam int FT_WIDTH = 143;
+
+endpackage
