@@ -1,0 +1,660 @@
+Charoite-QRD specification
+==========================
+
+Charoite-QRD is the multi-permutation QR preprocessor of the NR MIMO modem.
+For every tone (subcarrier) it takes a 4x4 complex channel matrix H with 16-bit
+I and Q entries and a block exponent. For each of the four streams k it
+triangularizes H P_k by complex Householder reflections, where the permutation
+P_k orders column k last, so the detector can rank the streams. The block is
+built in ASAP7 at 1.2 GHz as a top level ``charoite_qrd`` and four instances
+(``u_partition_0`` to ``u_partition_3``) of one hardened partition
+``qrd_partition``.
+
+Ports, registers and the transfer rules of every interface are given in
+*Charoite-QRD interface*. The floorplan is derived in *Charoite-QRD
+floorplan*.
+
+Algorithm
+---------
+
+The four permutations form two groups. The permutations of a group share their
+first two columns, so the first two reflections of a group are computed once
+and only the last reflection branches.
+
+=====  ===============  ===================  ===================
+Group  Leading columns  Branch a             Branch b
+=====  ===============  ===================  ===================
+A      0, 1             2 then 3 (stream 3)  3 then 2 (stream 2)
+B      2, 3             0 then 1 (stream 1)  1 then 0 (stream 0)
+=====  ===============  ===================  ===================
+
+A group takes a 4-row reflection, a 3-row reflection and two 2-row
+reflections, so a tone takes eight reflections. A reflection of m rows that is
+applied to k later columns costs m*k complex products for the dot products and
+m*k for the rank-one update. That is 44 products a group and 88 a tone. Every
+reflection needs three inverse square roots (of the column norm, of the
+magnitude of the leading entry and of the reflector norm), 24 a tone.
+
+Each reflection is Q = I - u u^H with \|u\|^2 = 2. A zero column gives u = 0
+(the identity) with a zero scale factor, and a zero leading entry takes a phase
+of 1.
+
+Targets
+-------
+
+These are the specification's limits. The sign-off limits of both levels
+(``signoff/charoite_qrd.limits.toml`` and ``signoff/qrd_partition.limits.toml``)
+carry the same figures.
+
+====================================  =========================================
+Item                                  Target
+====================================  =========================================
+Core clock ``clk``                    833 ps (1.2 GHz)
+Register clock ``reg_clk``            3.333 ns (300 MHz), asynchronous to ``clk``
+Scan shift                            10 ns on both clocks
+Clock uncertainty                     25 ps setup, 8 ps hold
+Corners                               SS 0.63 V 100 C with OCV, hold also at FF
+Ingress input delay                   300 ps
+Egress output delay                   420 ps
+Register port delays                  1.6 ns at each end
+Pin edges                             ingress west, egress east, register
+                                      port, clocks and scan south
+Outline                               2:1 rectangle, fixed at RTL freeze
+Partition start utilization           63 %
+Plain top channel width               12 um at most
+Routing layers                        partitions M1 to M6, top to M7,
+                                      M8 and M9 for power
+Clock insertion delay                 650 ps at most, block pin to every flop
+                                      and SRAM clock pin
+Clock skew                            120 ps at most
+Static IR drop                        3 % a rail, each SRAM counted at 2 mW
+SLVT share                            35 % of cells at most
+Distribution latency                  4 cycles at most, channel-buffer read
+                                      to partition input register
+Result latency                        4 cycles at most, partition output
+                                      register to egress register
+Throughput at ``LANES`` = 8           one tone every 4 cycles (300 M tones/s)
+====================================  =========================================
+
+Structure
+---------
+
+The sizing parameter ``LANES`` (update lanes per partition) is 8. The value 4 is
+also supported. Values 5 to 7 would leave lanes idle and are not supported.
+``LANES`` is set in ``qrd_pkg`` and the partition is instantiated without a
+parameter override. Two constants are derived from it.
+
+==================  ==================  =========  =========
+Constant            Definition          LANES = 8  LANES = 4
+==================  ==================  =========  =========
+``ENGINES``         LANES / 4           2          1
+``TONE_INTERVAL``   32 / ENGINES        16         32
+Cycles per tone     TONE_INTERVAL / 4   4          8
+==================  ==================  =========  =========
+
+Top units
+~~~~~~~~~
+
+Ingress unpacker
+  Two 256-bit beats make a tone. Beat 0 carries rows 0 and 1, beat 1 carries
+  rows 2 and 3, and the block exponent is read with beat 0. The unpacker
+  checks the framing, counts tones and dropped beats and writes the rows into
+  the channel buffer.
+
+Channel buffer
+  Two banks of four 256x128 SRAMs, 256 tones a bank, used as a ping-pong
+  buffer (512 tones). The unpacker fills one bank while the quad scheduler
+  reads the other. Beside it sits the exponent store, 512 x 6 bits of flops,
+  with the burst flags of every tone.
+
+Quad scheduler and distribution
+  The scheduler reads one quad (four tones) of a closed bank in four cycles.
+  A 4x4 rotation after the SRAM outputs sends every word to its partition's
+  128-bit bus, and the words reach the partitions through the launch register
+  and one station.
+
+Result merge
+  Stations, the egress FIFO and the egress register. The merge issues
+  ``out_advance`` to the four partitions, checks the lane alignment of every
+  beat and forms the egress flags.
+
+Register block
+  Control, status flags and counters in the ``clk`` domain, and a front end in
+  the ``reg_clk`` domain. An access crosses as one request/acknowledge
+  handshake with held address and data.
+
+Reset control
+  Reset synchronizers of both domains and the reset distribution pipeline.
+
+Partition units
+~~~~~~~~~~~~~~~
+
+Input buffer
+  Two tones of four 128-bit words with their tags, in FIFO order.
+
+Engine
+  Everything from the input buffer to the write port of the result store:
+  the sequencer, the working store, the norm unit (sums of squares and
+  inverse square roots), the reflector unit and the update array. At
+  ``LANES`` = 8 there are two engines. Engine A (lanes 0 to 3, root pipeline 0)
+  runs group A and engine B (lanes 4 to 7, root pipeline 1) runs group B of
+  the same tone. At ``LANES`` = 4 the one engine runs group A and then group B
+  of a tone in consecutive 16-cycle slots.
+
+Result store
+  Eight 256x128 SRAMs holding 128 tone slots of 16 words. SRAM j holds words
+  j and j+8 of every tone. Every SRAM has a two-word write queue.
+
+Output engine
+  Reads one word per ``out_advance`` into the output register and returns a
+  credit when the last word of a tone has been read.
+
+Feedthrough
+  ``ft_in`` to ``ft_out`` through one station register. The feedthrough of a
+  west partition carries the input bus of its east neighbour, and the
+  feedthrough of an east partition carries the results of its west
+  neighbour.
+
+Arithmetic primitives
+~~~~~~~~~~~~~~~~~~~~~
+
+The primitives are fully pipelined. Each takes one issue a cycle, never
+stalls and has registered outputs. Their latencies are constants of
+``qrd_pkg``, and the schedule generator reads them from there.
+
+===================  ==============================================  =======
+Unit                 Function                                        Latency
+===================  ==============================================  =======
+``qrd_sumsq``        sums of squares s and a of a column             2
+``qrd_root``         zero flag, inverse square root and square root  7
+``qrd_phase``        phase, R diagonal, pg and w of a reflection     3
+``qrd_vector``       reflector entries u, two 2-row reflections      2
+                     packed in one issue
+``qrd_lane``         one complex lane, dot or update mode            4
+``qrd_dot_tree``     sum of four masked lanes, and the sums of       1
+                     lanes 0+1 and lanes 2+3
+===================  ==============================================  =======
+
+Schedule
+~~~~~~~~
+
+Every group runs a static modulo schedule in a 16-cycle slot. A slot holds
+12 lane issues (three dot and three update issues for step 1, two and two for
+step 2, and one packed dot and one packed update for steps 3a and 3b), 12 root
+issues and the sums of squares, phase and vector issues that these need. In
+the packed issues branch b uses lanes 0 and 1 and branch a uses lanes 2 and 3.
+A dot product must have left the adder tree before its update issues, and a
+step starts only from columns that the previous step has updated. The
+schedule is generated by ``scripts/gen_schedule.py`` from the reflection tree
+and the unit latencies. The generator checks every resource for conflicts
+modulo 16 and writes ``rtl/qrd_schedule_pkg.sv``. The chain of sums of
+squares, root, phase, root, vector, dot, tree and update sets the latency of a
+step and therefore the number of tones in flight in the working store.
+
+An engine starts a tone at a tone-interval boundary when the input buffer
+holds a complete tone. Its interval counter stays at 0 after reset until the
+first word of the first tone arrives. Four partitions that receive word 0 on
+the same edge therefore stay in lockstep wherever the reset was released.
+
+Data formats and arithmetic
+---------------------------
+
+The model and the RTL agree on every bit. Values are integers with an implied
+binary point, and "f frac" means f fractional bits. ``>>`` is an arithmetic
+(floor) shift and min is taken on the integers. The helper functions are
+
+::
+
+  rnd(v, n)    = (v + 2^(n-1)) >> n
+  satW(v)      = v clamped to [-2^(W-1), 2^(W-1) - 1]
+  sat18sym(v)  = v clamped to [-(2^17 - 1), 2^17 - 1]
+
+Formats
+~~~~~~~
+
+=====================  ========================  =====================================
+Quantity               Format                    Note
+=====================  ========================  =====================================
+Input entry            signed 16, 15 frac        Q1.15 per component
+X, working entry       signed 20, 17 frac        x = in16 << 2
+U, reflector entry     signed 18, 16 frac        saturated with sat18sym
+D, dot result          signed 21, 17 frac
+L, lane product sum    signed 23, 17 frac        lane output in dot mode
+S, sums of squares     unsigned 40, 34 frac      also w
+P, phase               signed 18, 16 frac
+pg                     signed 22, 17 frac
+Root y                 unsigned 17, 15 frac      value in (1, 2]
+Root e                 signed 6                  -3 to 16
+Root q                 unsigned 20, 17 frac
+=====================  ========================  =====================================
+
+A complex entry is 32 bits with I (real) in [15:0] and Q (imaginary) in
+[31:16], both two's complement. An input row is 128 bits with the entry of
+column c in [32c+31:32c].
+
+Root unit
+~~~~~~~~~
+
+For an input s (40 bits, 34 frac) the root unit gives a zero flag and y, e and
+q, where 1/sqrt(s) = y * 2^(e-15) and sqrt(s) = q * 2^-17.
+
+::
+
+  if s == 0:  zero = 1, y = 0, e = 0, q = 0
+  lz  = leading zeros of s in 40 bits
+  k   = lz & ~1
+  m   = (s << k) mod 2^40                  # m >= 2^38
+  idx = m >> 33                            # 32 to 127
+  y0  = SEED[idx]
+  mh  = m >> 22                            # 18 frac
+  t1  = (y0 * y0) >> 14                    # 16 frac
+  t2  = (mh * t1) >> 18                    # 16 frac
+  t3  = 3 * 2^16 - t2                      # 16 frac
+  y   = min((y0 * t3) >> 17, 2^17 - 1)     # 15 frac
+  e   = k/2 - 3
+  q   = (mh * y) >> (13 + k/2)             # 17 frac
+
+The seed table holds SEED[idx] = floor(2^15 / sqrt((idx + 0.5) / 128) + 0.5)
+for idx from 32 to 127. The Newton step is y = y0 (3 - m y0^2) / 2 in these
+formats.
+
+Sums of squares
+~~~~~~~~~~~~~~~
+
+For the rows R of a step with lead row r0, over column entries x_r in X:
+
+::
+
+  s = min(sum over r in R of (x_r.re^2 + x_r.im^2), 2^40 - 1)
+  a = x_r0.re^2 + x_r0.im^2
+
+Reflector, phase part
+~~~~~~~~~~~~~~~~~~~~~
+
+From root(s) = (zs, ys, es, qs) and root(a) = (za, ya, ea, qa), for each
+component c of re and im:
+
+::
+
+  phase.re = 2^16, phase.im = 0                if za
+  phase.c  = (x_r0.c * ya) >> (16 - ea)        otherwise
+  nrm      = qs
+  g        = nrm + qa                          # 17 frac, unsigned
+  w        = min(nrm * g, 2^40 - 1)            # 34 frac
+  alpha.c  = sat20(-((phase.c * nrm) >> 16))   # R diagonal, 17 frac
+  pg.c     = (phase.c * g) >> 16               # 17 frac
+
+Reflector, vector part
+~~~~~~~~~~~~~~~~~~~~~~
+
+From root(w) = (zw, yw, ew), with z_r0 = pg and z_r = x_r for the other rows of
+R:
+
+::
+
+  u_r.c = 0                                    if zw
+  u_r.c = sat18sym((z_r.c * yw) >> (16 - ew))  otherwise
+
+Lanes
+~~~~~
+
+In dot mode a lane forms conj(u) y and the tree sums the rows of R. In update
+mode a lane subtracts u d from the column entry.
+
+::
+
+  L.re  = rnd(u.re * y.re + u.im * y.im, 16)   # 17 frac
+  L.im  = rnd(u.re * y.im - u.im * y.re, 16)
+  d.c   = sat21(sum over r in R of L_r.c)
+
+  P.re  = rnd(u.re * d.re - u.im * d.im, 16)
+  P.im  = rnd(u.re * d.im + u.im * d.re, 16)
+  y'.c  = sat20(y.c - P.c)
+
+Group steps
+~~~~~~~~~~~
+
+A group with column order (c0, c1, c2, c3) works on its own copy of X. Group A
+uses (0, 1, 2, 3) and group B uses (2, 3, 0, 1). Steps 3a and 3b both start
+from the matrix after step 2.
+
+====  ======  ====  ======  ========  ==========================================
+Step  Rows    Lead  Column  Trailing  R entries
+====  ======  ====  ======  ========  ==========================================
+1     0 to 3  0     c0      c1 c2 c3  r00 = alpha1, r01 r02 r03 = row 0 of c1,
+                                      c2, c3 after the update
+2     1 to 3  1     c1      c2 c3     r11 = alpha2, r12 r13 = row 1 of c2, c3
+                                      after the update
+3a    2, 3    2     c2      c3        r22a = alpha3a, r23a r33a = rows 2 and 3
+                                      of c3 after the update
+3b    2, 3    2     c3      c2        r22b = alpha3b, r23b r33b = rows 2 and 3
+                                      of c2 after the update
+====  ======  ====  ======  ========  ==========================================
+
+Every step gives its reflector u (one entry for each row of R) and the scale
+factor sigma = 1/sqrt(w) of root(w). For each trailing column j, a step forms
+the dot product d_j over its rows and then updates column j on those rows.
+
+Output encoding
+~~~~~~~~~~~~~~~
+
+Every result is a 32-bit slot with I (re) in [15:0] and Q (im) in [31:16].
+
+============  =====================================================
+Slot kind     Encoding per component
+============  =====================================================
+R entry       Q3.13, sat16(rnd(v, 4)) of the X value
+Reflector     Q2.14, sat16(rnd(v, 2)) of the U value
+Scale         0 if zw, else [15:0] = min(rnd(yw, 1), 0xFFFF) (unsigned
+              Q2.14) and [31:16] = ew sign-extended
+Info          [5:0] = the tone's exponent as received, [31:6] = 0
+============  =====================================================
+
+A scale word with mantissa M and exponent E stands for sigma = M * 2^(E-14).
+The exponent passes through unchanged. R scales with 2^exponent, u is free of
+scale and sigma scales with 2^-exponent.
+
+Tone result
+~~~~~~~~~~~
+
+A tone's result is 16 words of 128 bits. A block of four words holds 16 slots,
+slot i of a block in word (i div 4) of the block at bits [32(i mod 4)+31 :
+32(i mod 4)].
+
+=====  ====================  =================================================
+Words  Block                 Slots 0 to 15
+=====  ====================  =================================================
+0-3    group A R             r00 r01 r02 r03 r11 r12 r13 r22a r23a r33a r22b
+                             r23b r33b 0 0 info
+4-7    group B R             as group A
+8-11   group A reflectors    u1 rows 0 to 3, u2 rows 1 to 3, u3a rows 2 and 3,
+                             u3b rows 2 and 3, sigma1 sigma2 sigma3a sigma3b 0
+12-15  group B reflectors    as group A
+=====  ====================  =================================================
+
+A padded tone is an all-zero matrix with exponent 0, and its result is 16
+zero words.
+
+Error budget
+------------
+
+The error of the fixed-point arithmetic against a floating-point
+decomposition is measured by the reference model. The figures are pending
+until the model's own document (*Reference model*) is committed with its
+run.
+
+Data flow
+---------
+
+Tones are handled in quads. Tones are numbered n from 0 within each
+channel-buffer bank, and tone n = 4g + p of a bank goes to partition p as
+lane p of quad g. A quad that a burst leaves short is padded with zero tones
+that carry ``tone_valid`` low. The four partitions run in lockstep, and egress
+beat w of a quad carries word w of the four tones. A quad takes 16 beats, so
+at ``LANES`` = 8 the egress carries one beat every cycle at full rate and the
+ingress carries two beats every four cycles. Egress order equals ingress order.
+
+Channel buffer
+~~~~~~~~~~~~~~
+
+Word (row) w of tone n of a bank is stored in SRAM (w + n) mod 4 of the bank
+at address n. A beat writes two rows into two different SRAMs. Quad g is read
+in four cycles (w = 0 to 3), SRAM j at address 4g + ((j - w) mod 4), and the
+rotation sends the word of SRAM j to partition (j - w) mod 4. Every read thus
+gives word w of each tone of the quad.
+
+A bank is closed when it is full (256 tones), when a tone with
+``ingress_last`` has been written, or at a quad boundary (n mod 4 = 0 and
+n >= 4) once the other bank has drained. The last rule keeps the partitions
+busy when a burst leaves a short last bank. The scheduler reads closed banks
+only, and the unpacker writes a bank only after it has drained, so no SRAM of
+the channel buffer is ever read and written in one cycle.
+
+Quad scheduler and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scheduler starts a quad when a closed bank holds one, every partition
+has a credit, and ``TONE_INTERVAL`` cycles have passed since the last start.
+Missing tones of a short quad go out as padding with zero words, exponent 0
+and ``tone_valid`` low.
+
+Each partition has one credit counter in the scheduler. The counter is 128
+after reset, is decremented when a quad starts (padding lanes included) and
+is incremented by every ``credit_return`` pulse. A partition returns a credit
+when the last word of a tone has been read out of its result store. Every
+admitted tone thus owns a result slot, and its slot is its admission count
+mod 128.
+
+The input buffer of a partition holds two tones and cannot overflow, because
+the scheduler starts at most one quad every ``TONE_INTERVAL`` cycles and the
+engine takes one tone every ``TONE_INTERVAL`` cycles.
+
+Result store
+~~~~~~~~~~~~
+
+The engine writes word w of a tone to SRAM (w mod 8) at address
+2*slot + (w >= 8). Group A words (0 to 3 and 8 to 11) go to SRAMs 0 to 3 and
+group B words to SRAMs 4 to 7. Reads of the output engine always win the
+single port of an SRAM. A write that meets a read waits in the SRAM's
+two-word queue and drains in the next cycle without a read. A tone becomes
+readable when all 16 of its words are in the SRAMs, and tones complete in
+slot order.
+
+Output and egress
+~~~~~~~~~~~~~~~~~
+
+The partition registers ``out_advance`` at its input. In the next cycle, if a
+complete tone is stored, its next word is read, and the output register
+captures the word one cycle later. ``out_valid`` rises three cycles after
+``out_advance`` at the partition pin. When no complete tone is stored the
+advance sends nothing. After word 15 of a tone the slot is freed and
+``credit_return`` pulses.
+
+The merge broadcasts ``out_advance`` to the four partitions with equal
+latency, and only while the egress FIFO can take every beat then in flight,
+so an ``egress_ready`` stall loses no beat. The FIFO is deep enough for one
+beat a cycle while ``egress_ready`` is high. The merge checks that the four
+lanes of every beat carry the same quad index, word index and valid, and sets
+STATUS.lane_mismatch when they differ.
+
+Bus paths and latency
+~~~~~~~~~~~~~~~~~~~~~
+
+Every bus path has one station, and all four partitions see the same latency.
+The edges are counted in ``clk`` cycles from the first register of the path.
+
+==========================  ==========  ========  ========  ====================  ===================
+Path                        Edge 0      Edge 1    Edge 2    Edge 3                Edge 4
+==========================  ==========  ========  ========  ====================  ===================
+Distribution to P0, P1      SRAM read   read      launch    station (west strip)  partition input
+                                        register  register                        register
+Distribution to P2, P3      SRAM read   read      launch    station (P0 or P1     partition input
+                                        register  register  feedthrough)          register
+Results of P2, P3           output      station   egress
+                            register    (east     register
+                                        strip)    (FIFO
+                                                  empty)
+Results of P0, P1           output      station   egress
+                            register    (P2 or    register
+                                        P3 feed-  (FIFO
+                                        through)  empty)
+==========================  ==========  ========  ========  ====================  ===================
+
+Distribution takes 4 cycles and results take 2 cycles with an empty FIFO,
+within the bounds of 4 cycles each. The testbench measures both
+(``tests/bus_latency``). The control wires against the data flow
+(``out_advance`` to P0 and P1, credits from P2 and P3) run in the middle
+channel with repeaters and, where timing asks, a station of their own.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle of about 580 x 290 um with a 2 um margin. The
+partitions form a 2x2 array with P0 north-west and P2 north-east in R0, and
+P1 south-west and P3 south-east mirrored in X. East partitions are never
+mirrored in Y, so that the pin bands of west and east neighbours stay aligned.
+The west strip holds the ingress unpacker at the west edge, the channel-buffer
+SRAMs, the exponent store, the scheduler and the distribution, with the
+register block at its south end. The east strip holds the stations of P2 and
+P3, the egress FIFO and the egress register.
+
+==============  ====================  =================================
+Region          Size (um)             Note
+==============  ====================  =================================
+Die             about 580 x 290       2 um margin at each edge
+Partition       229 x 136 outline     227 x 134 core, four copies
+West strip      84 wide               full height
+East strip      22 wide               full height
+Channels        10 wide               one vertical, one horizontal
+==============  ====================  =================================
+
+The width is 2 + 84 + 229 + 10 + 229 + 22 + 2 = 578 um and the height is
+2 + 136 + 10 + 136 + 2 = 286 um. A partition holds about 70,000 cells at about
+0.10 um2 each, plus 10 % for scan, and eight SRAMs of 16.72 x 84 um
+(11,236 um2 together). At 63 % utilization counting cells, taps and macros
+this needs about 30,000 um2 of core. These are first figures, and the layout
+derives the final ones from synthesis in *Charoite-QRD floorplan*.
+
+Each partition edge carries two pin bands. On the west edge band A holds
+``in_`` and band B holds ``ft_in``, and on the east edge band A holds
+``ft_out`` and band B holds ``out_``. Every connection between a west and an
+east partition therefore runs straight across the vertical channel (P0
+``ft_out`` to P2 ``in_``, and P0 ``out_`` to P2 ``ft_in``), and P2 ``ft_out``
+carries the results of P0 to the east strip. Inside a partition the SRAMs
+stand in one row along the outer long edge in four back-to-back pairs, the
+update array sits in the middle, the input buffer near the west edge and the
+output engine near the east edge.
+
+Partitions route on M1 to M6 and carry their grid on M1, M2, M5 and M6 with
+supply pins on M6. The top routes signals up to M7 and carries its mesh on M7,
+M8 and M9. The static IR drop of 3 % a rail is shared as 2.0 % for the top
+grid and 1.0 % inside a partition, because the drops of the two levels add.
+
+Clocking
+--------
+
+``clk`` drives the four partitions, the channel buffer, the scheduler, the
+merge and the register block. ``reg_clk`` drives only the register front end.
+Every crossing between the two goes through a synchronizer wrapper
+(``qrd_sync``), and no multi-bit value crosses except the held address and
+data of a register access.
+
+The clock pin sits on the south edge at the vertical channel. A trunk runs
+north in that channel to the center and then east and west along the middle
+channel to the four partition clock pins, which are placed at the middle of
+each partition's inner long edge, so the four leaf paths are equal. The
+branches to the west and east strips leave the trunk at the center to keep
+the common path long, and are balanced to the mean internal latency of the
+partitions.
+
+The budget is given as derated slow-corner figures that include the driver
+of the clock pin.
+
+=======================================  ==================
+Budget                                   Limit
+=======================================  ==================
+Block pin to partition clock pin         200 ps
+Partition clock pin to flop or SRAM      375 ps
+Insertion delay in all                   575 ps (cap 650 ps)
+Skew inside a partition                  50 ps
+Skew across the block                    120 ps, of which about
+                                         30 ps is held for the
+                                         5 % derate on unshared
+                                         paths
+=======================================  ==================
+
+Clock gates sit behind the wrapper ``qrd_clock_gate`` with a test enable, and
+are inferred at every register bank with an enable. Every clock gate enable
+includes the reset, so a gated bank is clocked during reset.
+
+Resets
+------
+
+``rst_n`` (core) and ``reg_rst_n`` (register front end) are asynchronous,
+active-low pins. Each passes through a two-flop synchronizer (``qrd_sync``,
+plain D flops without asynchronous reset, because ASAP7 has no scan flop
+with one) into its own domain, and is then distributed through pipeline
+flops as a synchronous reset. The partitions receive it through equal
+pipeline depths as their synchronous ``rst_n`` input. Both clocks must run
+during any reset.
+
+No port output is gated combinationally by a reset pin. On assertion, the
+synchronized reset first clears a port-open flop of every handshake port, so
+``ingress_ready`` and ``egress_valid`` (or ``reg_ack``) go low from a flop of
+their own clock. At least one cycle later the logic behind the port enters
+reset. On release, the logic leaves reset first and the port opens at least
+one cycle later. No port accepts a transfer while the logic behind it is in
+reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A reset of ``rst_n`` alone clears the whole ``clk`` domain: the unpacker, the
+channel buffer state (both banks empty, their contents lost), the scheduler
+(every credit counter back to 128), the four partitions, the merge and the
+egress FIFO, and the registers (CONTROL, STATUS and the counters to their
+reset values). SRAM contents are not cleared and are never read before they
+are written. After the reset the unpacker drops beats until one carries
+``ingress_start`` and counts them in DROPPED_BEATS.
+
+The register front end keeps running. When a core reset begins, the front end
+is closed and its handshake drained before the register logic is reset. An
+access that the core performed before the close is acknowledged. An access
+that had not reached the core waits and is performed after the core leaves
+reset, with the reset values. The front end reopens when the core reset
+ends.
+
+Register reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+A reset of ``reg_rst_n`` alone clears only the register front end and its
+acknowledge synchronizer. ``reg_ack`` is low during it. Traffic, the
+registers and the counters in the ``clk`` domain are not affected. The held
+address, write data and write-enable registers of the crossing have no reset.
+They load only when the handshake is idle (request low and synchronized
+acknowledge low) and hold until the core has seen the request fall and its
+acknowledge has returned low. The front end starts a new request only when
+the synchronized acknowledge is low.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must be held long enough for its synchronizer, its distribution
+pipeline and every handshake that it has to clear. The stage counts below are
+those of the reset design. The distribution depths and the drain of the
+register handshake are set by the reset control RTL, and the figures in cycles
+are pending until that RTL is committed and read back into this table.
+
+=========================================  ===============  =================
+Stage                                      ``rst_n``        ``reg_rst_n``
+=========================================  ===============  =================
+Synchronizer                               2 ``clk``        2 ``reg_clk``
+Port-open flop clears                      1 ``clk``        1 ``reg_clk``
+Logic behind the port in reset             1 ``clk``        1 ``reg_clk``
+Distribution to the partitions             pending
+Register handshake round trip              pending          pending
+Minimum length at the pin                  pending          pending
+=========================================  ===============  =================
+
+The round trip of the register handshake counts into the minimum length of
+``rst_n``, because the register logic is reset only after the front end has
+been closed and drained. It counts into the minimum length of ``reg_rst_n``
+too, so that the core has dropped its acknowledge before the front end's
+acknowledge synchronizer leaves reset.
+
+Test mode
+---------
+
+``scan_mode`` selects the test mode, in which the reset synchronizers are
+bypassed and the reset comes from the pin. ``scan_en`` is the shift enable and
+the test enable of every clock gate. In ``scan_shift`` both clocks run on the
+same 10 ns waveform and are timed together.
+
+Full scan uses eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Each
+chain runs through a segment of the top and one segment of every partition,
+with lockup latches between segments and at every boundary between ``clk``
+and ``reg_clk`` flops. No chain ends on the first stage of a synchronizer.
+The chains are stitched after placement. In the RTL, top ``scan_in`` feeds
+``u_partition_0``, every partition's ``scan_out`` feeds the next partition's
+``scan_in``, ``u_partition_3`` feeds the top ``scan_out``, and every
+``scan_out`` is tied low.
