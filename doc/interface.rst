@@ -1,0 +1,322 @@
+Charoite-QRD interface
+======================
+
+The block ``charoite_qrd`` has three functional interfaces: the ingress stream
+from the channel estimator, the egress stream to the detector and the register
+port. Each of its four partitions ``qrd_partition`` has a 128-bit input bus, a
+128-bit output bus, a feedthrough and a credit return. The arithmetic behind
+the data words is given in *Charoite-QRD specification*.
+
+Data words
+----------
+
+A complex entry is 32 bits, with I in [15:0] and Q in [31:16], both two's
+complement. An input row is 128 bits with the entry of column c in
+[32c+31:32c], and its entries are Q1.15. A tone arrives as four rows and leaves
+as 16 result words of 128 bits. The layout of the result words is the tone
+result table of the specification.
+
+Top ports
+---------
+
+All ports of the ``clk`` and ``reg_clk`` domains are sampled and driven on the
+rising edge.
+
+=====================  ===  =====  =======  ====  ==============================================
+Port                   Dir  Width  Clock    Edge  Description
+=====================  ===  =====  =======  ====  ==============================================
+``clk``                in   1               S     core clock, 833 ps
+``rst_n``              in   1      async    S     core reset, active low
+``ingress_valid``      in   1      clk      W     beat valid
+``ingress_ready``      out  1      clk      W     beat accepted when valid and ready are high
+``ingress_data``       in   256    clk      W     [127:0] row 2b, [255:128] row 2b+1, for beat
+                                                  b (0 or 1) of the tone
+``ingress_exponent``   in   6      clk      W     block exponent of the tone, read on beat 0
+``ingress_first``      in   1      clk      W     beat 0 of every tone
+``ingress_start``      in   1      clk      W     beat 0 of the first tone of a burst, only with
+                                                  ``ingress_first``
+``ingress_last``       in   1      clk      W     beat 1 of the last tone of a burst
+``egress_valid``       out  1      clk      E     beat valid
+``egress_ready``       in   1      clk      E     beat taken when valid and ready are high
+``egress_data``        out  512    clk      E     word w of the tone of lane p in
+                                                  [128p+127:128p], on beat w of a quad
+``egress_lane_valid``  out  4      clk      E     lane p carries a real tone (low for padding)
+``egress_first``       out  1      clk      E     beat 0 of the first quad of a burst
+``egress_last``        out  1      clk      E     beat 15 of the last quad of a burst
+``reg_clk``            in   1               S     register clock, 3.333 ns, asynchronous to clk
+``reg_rst_n``          in   1      async    S     register front end reset, active low
+``reg_req``            in   1      reg_clk  S     access request, held until ``reg_ack``
+``reg_we``             in   1      reg_clk  S     write when high, read when low
+``reg_addr``           in   12     reg_clk  S     byte address, word aligned
+``reg_wdata``          in   32     reg_clk  S     write data
+``reg_ack``            out  1      reg_clk  S     one-cycle acknowledge
+``reg_rdata``          out  32     reg_clk  S     read data, valid with ``reg_ack``
+``scan_en``            in   1               S     scan shift enable and clock gate test enable
+``scan_mode``          in   1               S     test mode, reset synchronizers bypassed
+``scan_in``            in   8               S     scan chain inputs
+``scan_out``           out  8               S     scan chain outputs, low in the RTL
+=====================  ===  =====  =======  ====  ==============================================
+
+Ingress
+~~~~~~~
+
+A beat is transferred on a rising ``clk`` edge at which ``ingress_valid`` and
+``ingress_ready`` are both high. ``ingress_ready`` comes from flops and does
+not depend on ``ingress_valid``. It can be low in any cycle, also between the
+two beats of a tone. While ``ingress_valid`` is high and the beat has not been
+taken, the source must hold the beat and its flags.
+
+A tone is two beats. Beat 0 carries rows 0 and 1 with ``ingress_first`` high
+and the exponent, and beat 1 carries rows 2 and 3 with ``ingress_first`` low.
+A burst starts with a beat that has ``ingress_start`` and ``ingress_first``
+high and ends with a beat 1 that has ``ingress_last`` high. A burst has one
+tone or more and no upper length. ``ingress_exponent`` is ignored on beat 1,
+and ``ingress_start`` and ``ingress_last`` are ignored on a beat where they
+are out of place (``ingress_start`` without ``ingress_first``,
+``ingress_last`` on beat 0).
+
+``ingress_ready`` is low:
+
+- during a core reset and in the cycles after it until the port opens,
+- while the bank that the unpacker fills is closed and the other bank has not
+  drained,
+- from the next tone boundary on while CONTROL.ingress_enable is 0.
+
+Framing
+~~~~~~~
+
+After every core reset the unpacker drops beats until a beat with
+``ingress_start`` and counts every dropped beat in DROPPED_BEATS. A beat with
+``ingress_first`` where beat 1 was expected, or a beat without it where beat 0
+was expected, sets STATUS.framing_error. The partial tone is then dropped and
+the unpacker realigns on the next ``ingress_first``. A dropped tone is not
+counted in TONES_IN and never reaches a partition.
+
+Egress
+~~~~~~
+
+A beat is transferred on a rising ``clk`` edge at which ``egress_valid`` and
+``egress_ready`` are both high. Once ``egress_valid`` is high it stays high,
+with the beat unchanged, until the beat is taken. ``egress_ready`` may change
+in any cycle.
+
+A quad leaves as 16 beats in word order (w = 0 to 15), and quads leave in
+ingress order. ``egress_lane_valid`` is the same on the 16 beats of a quad.
+Padding lanes carry zero words. ``egress_first`` is high on beat 0 of a quad
+whose lane 0 holds the first tone of a burst, and ``egress_last`` is high on
+beat 15 of a quad that holds the last tone of a burst. Because a burst always
+starts in lane 0 of a new bank, the first quad of every burst carries
+``egress_first``.
+
+At ``LANES`` = 8 a full-rate stream needs ``egress_ready`` high in every cycle.
+Egress data are exact to the bit against the reference model.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase handshake on ``reg_clk``:
+
+1. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` stable.
+2. The block performs the access in the ``clk`` domain and answers with
+   ``reg_ack`` high for exactly one ``reg_clk`` cycle, with ``reg_rdata``
+   valid in that cycle for a read. The access is performed once.
+3. The master drops ``reg_req`` in the cycle after ``reg_ack`` or later, and
+   may raise it again after that.
+
+``reg_we``, ``reg_addr`` and ``reg_wdata`` must stay stable while ``reg_req``
+is high. ``reg_ack`` can take several ``reg_clk`` cycles because the
+request and the acknowledge each cross through a two-flop synchronizer.
+
+Registers
+---------
+
+All registers are 32 bits and sit in the ``clk`` domain. Addresses are byte
+addresses. Reads of other addresses return 0 and writes to them are ignored,
+as are writes to read-only registers. Counters wrap at 2^32.
+
+=====  ==============  ======  ===========  ====================================================
+Addr   Name            Access  Reset        Content
+=====  ==============  ======  ===========  ====================================================
+0x000  ID              RO      0x5152_01LL  [31:16] 0x5152, [15:8] version 0x01, [7:0]
+                                            ``LANES`` (LL = 0x08 at ``LANES`` = 8)
+0x004  CONTROL         RW      0x0000_0001  [0] ingress_enable, [31:1] read as 0
+0x008  STATUS          RW1C    0x0000_0000  sticky flags, [0] lane_mismatch,
+                                            [1] framing_error, [31:2] read as 0
+0x00C  TONES_IN        RO      0            real tones accepted by the unpacker
+0x010  TONES_OUT       RO      0            real tones delivered at egress
+0x014  DROPPED_BEATS   RO      0            beats dropped by the unpacker while realigning
+=====  ==============  ======  ===========  ====================================================
+
+CONTROL.ingress_enable
+  When it is 0, ``ingress_ready`` goes low at the next tone boundary and stays
+  low. Tones already accepted are processed and delivered. Setting it to 1
+  opens the port again.
+
+STATUS.lane_mismatch
+  Set when the four lanes of a result beat in the merge differ in
+  ``out_valid``, quad index or word index. Padding lanes take part in the
+  check.
+
+STATUS.framing_error
+  Set when ``ingress_first`` is missing or out of place, as described under
+  Framing. The drops after a core reset, before the first ``ingress_start``,
+  do not set it.
+
+TONES_IN
+  Incremented when beat 1 of a real tone is accepted.
+
+TONES_OUT
+  Incremented on the transfer of beat 15 of a quad by the number of lanes with
+  ``egress_lane_valid`` high.
+
+DROPPED_BEATS
+  Incremented for every accepted beat that the unpacker drops.
+
+A write of 1 to a STATUS bit clears it, and a write of 0 leaves it.
+
+Partition ports
+---------------
+
+Every partition port is synchronous to the rising edge of ``clk``.
+
+=================  ===  =====  ==================================================
+Port               Dir  Width  Description
+=================  ===  =====  ==================================================
+``clk``            in   1      core clock
+``rst_n``          in   1      synchronous reset, active low, from the top's
+                               reset pipeline
+``in_valid``       in   1      input word strobe
+``in_data``        in   128    row w of the tone as word w, four consecutive
+                               cycles a tone
+``in_tag``         in   14     tone tag, see below
+``out_valid``      out  1      output register holds a word
+``out_data``       out  128    word w of the head tone
+``out_tag``        out  11     word tag, see below
+``out_advance``    in   1      read the next word into the output register if a
+                               complete tone is stored
+``ft_in``          in   143    feedthrough input
+``ft_out``         out  143    ``ft_in`` through one station register
+``credit_return``  out  1      one pulse for every result slot freed
+``scan_en``        in   1      clock gate test enable
+``scan_in``        in   8      scan chain inputs
+``scan_out``       out  8      scan chain outputs, low in the RTL
+=================  ===  =====  ==================================================
+
+=======  ========  ==========================================================
+Field    ``in``    Meaning
+=======  ========  ==========================================================
+first    [0]       word 0 of the tone
+valid    [1]       real tone (0 for padding)
+start    [2]       first tone of a burst
+end      [3]       last tone of a burst
+exp      [9:4]     block exponent
+quad     [13:10]   quad index
+=======  ========  ==========================================================
+
+=======  ========  ==========================================================
+Field    ``out``   Meaning
+=======  ========  ==========================================================
+word     [3:0]     word index w of the head tone
+quad     [7:4]     quad index
+valid    [8]       real tone
+start    [9]       first tone of a burst
+end      [10]      last tone of a burst
+=======  ========  ==========================================================
+
+The feedthrough bundle packs the valid in bit 0, the data in [128:1] and the
+tag in [142:129]. An output bundle on the feedthrough carries
+{3'b0, ``out_tag``, ``out_data``, ``out_valid``}.
+
+Input bus
+~~~~~~~~~
+
+A tone arrives as four words on consecutive cycles with ``in_valid`` high,
+word 0 first. The partition takes every tag field from word 0. The input
+buffer holds two tones. The top sends at most one tone every
+``TONE_INTERVAL`` cycles to every partition and sends a tone only against a
+credit, so the input buffer never overflows and ``in_valid`` has no ready.
+The four partitions receive word 0 of a quad on the same edge.
+
+Output bus
+~~~~~~~~~~
+
+``out_advance`` is registered at the partition input. If a complete tone is
+stored, the next word is read from the result store in the following cycle
+and captured by the output register in the cycle after, so ``out_valid`` is
+high for one cycle three cycles after ``out_advance`` at the pin. An advance
+while no complete tone is stored sends nothing, and ``out_valid`` stays low
+for it. The words of a tone are sent in order 0 to 15.
+
+Credits
+~~~~~~~
+
+The top holds a credit counter for every partition, 128 after reset,
+decremented when a quad starts and incremented on every ``credit_return``
+pulse. A partition pulses ``credit_return`` for one cycle when word 15 of a
+tone has been read from its result store. A credit is one result slot.
+
+Meeting requests
+----------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, and says where the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A bank closes while the unpacker writes
+     - A bank closes only between tones. A tone whose beat 0 has been written
+       is completed in the same bank, and the next tone goes to the other
+       bank at n = 0. A quad-boundary close waits for the next n with
+       n mod 4 = 0.
+   * - ``ingress_last`` and a full bank on the same tone
+     - The bank closes once. The next burst starts in the other bank at n = 0.
+       No empty bank is closed.
+   * - ``ingress_start`` in the middle of a tone
+     - The beat carries ``ingress_first`` where beat 1 was expected, so
+       STATUS.framing_error is set and the partial tone is dropped. The beat
+       is taken as beat 0 of the first tone of a new burst.
+   * - A register access during a core reset
+     - The front end is closed before the register logic is reset. An access
+       that the core has performed is acknowledged. An access that has not
+       reached the core waits and is performed after the reset, on the reset
+       values.
+   * - A register access during ``reg_rst_n``
+     - ``reg_ack`` stays low and the access is not acknowledged. If the
+       request had already crossed, the core may have performed it (a write
+       can take effect). The master must repeat the access after the reset.
+       An access raised in the first cycle after ``reg_rst_n`` ends is
+       performed and acknowledged normally.
+   * - An ``egress_ready`` stall with ``out_advance`` in flight
+     - The merge issues ``out_advance`` only while the egress FIFO has room
+       for every beat then in flight, so the beats in flight enter the FIFO
+       and none is lost or repeated.
+   * - A write and a read of one result-store SRAM in one cycle
+     - The read wins. The write waits in the SRAM's two-word queue and is
+       written in the next cycle without a read. A tone is readable only
+       after its last word is in the SRAM, so a read never sees a queued
+       word.
+   * - A STATUS flag is set in the cycle in which a write of 1 clears it
+     - The set wins, and the flag reads 1 afterwards, so the new event is
+       kept.
+   * - A counter is read in a cycle in which it increments
+     - The read returns the value before the increment. The increment is not
+       lost and shows on the next read.
+   * - ``egress_first`` and ``egress_last`` in a burst of one quad
+     - Both are given in the same quad, ``egress_first`` on beat 0 and
+       ``egress_last`` on beat 15. They never fall on one beat, because a
+       quad is always 16 beats.
+   * - A quad start and ``credit_return`` in one cycle
+     - The credit counter is unchanged.
+   * - Both resets at once
+     - Each domain resets as it would alone. Their order of assertion and
+       release is free.
+   * - STATUS.lane_mismatch and STATUS.framing_error in one cycle
+     - Both flags are set.
+   * - A CONTROL write of ingress_enable = 0 in the middle of a tone
+     - The tone is completed and ``ingress_ready`` goes low at the next tone
+       boundary.
