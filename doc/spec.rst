@@ -167,7 +167,7 @@ Unit                 Function                                        Latency
 ===================  ==============================================  =======
 ``qrd_sumsq``        sums of squares s and a of a column             2
 ``qrd_root``         zero flag, inverse square root and square root  7
-``qrd_phase``        phase, R diagonal, pg and w of a reflection     3
+``qrd_phase``        phase, R diagonal, pg and w of a reflection     4
 ``qrd_vector``       reflector entries u, two 2-row reflections      2
                      packed in one issue
 ``qrd_lane``         one complex lane, dot or update mode            4
