@@ -1,0 +1,48 @@
+lassign $argv top file_list sdc out
+set blackboxes [lrange $argv 4 end]
+set threads [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
+set_thread_count $threads
+
+# slow corner, lvt and slvt; the sram goes last so that the cells set the units
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach group {INVBUF SIMPLE AO OA SEQ} {
+    foreach flavour {LVT SLVT} {
+        read_liberty [glob $kit/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+    }
+}
+read_liberty $kit/fakeram_256x128.lib
+
+# flops without a scan twin, the scan flops themselves, and latches
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQNx1_* SDFH* SDFL* DHLx* DLLx*}
+
+# registers pair by name with the rtl for the equivalence checks
+set_register_policy keep
+set_keep_registers
+
+set files {}
+set handle [open $file_list]
+foreach line [split [read $handle] \n] {
+    if {[string trim $line] ne ""} { lappend files [string trim $line] }
+}
+close $handle
+set options [list -top $top]
+foreach box $blackboxes { lappend options -blackbox $box }
+read_rtl {*}$options {*}$files
+
+read_sdc -read_dir /opt/signoff $sdc
+
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
+# leak_price weighs slvt against lvt; the share is held to the limit by a check after the run
+set leak_price [expr {[info exists ::env(SYNTH_LEAK_PRICE)] ? $::env(SYNTH_LEAK_PRICE) : 0.4}]
+set_layout_estimate -figures [list leak_price $leak_price]
+synthesize
+
+file mkdir $out
+write_netlist $out/synth.v
+write_register_record $out/registers.tsv
+report_results
+report_cell_usage
+report_wns
+report_tns
+report_worst_slack -min
