@@ -1,9 +1,112 @@
 SHELL := /bin/bash
 BUILD ?= build
 PYTHON ?= python3
+THREADS ?= 4
+
+PARTITION := qrd_partition
+TOP := charoite_qrd
+SYNTH_DIR := $(BUILD)/synth
+PARTITION_NETLIST := $(SYNTH_DIR)/$(PARTITION)/synth.v
+TOP_NETLIST := $(SYNTH_DIR)/$(TOP)/synth.v
+PARTITION_PLACED ?= $(BUILD)/layout/$(PARTITION)/placed.def
+TOP_PLACED ?= $(BUILD)/layout/$(TOP)/placed.def
 
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: test
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-partition synth-top synth-units check-lists check-vt place-partition place-top
+.PHONY: signoff-design signoff-early test ci
+
+json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PARTITION_RTL := $(call json_files,designs/$(PARTITION).json)
+TOP_RTL := $(call json_files,design.json)
+
+# file lists
+check-lists:
+	$(PYTHON) scripts/rtl_lists.py
+
+# partition synthesis
+synth-partition: $(PARTITION_NETLIST)
+
+$(SYNTH_DIR)/$(PARTITION)/inputs.sha256: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(PARTITION_RTL) constraints/$(PARTITION).func.sdc $(SYNTH_SCRIPT) \
+	  --text "$(SYNTH_VERSION)" --text "$(SYNTH_LEAK_PRICE)"
+
+$(PARTITION_NETLIST): $(SYNTH_DIR)/$(PARTITION)/inputs.sha256
+	printf '%s\n' $(PARTITION_RTL) > $(@D)/files.f
+	SYNTH_THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) $(PARTITION) $(@D)/files.f \
+	  constraints/$(PARTITION).func.sdc $(@D) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack|total negative slack)' $(@D)/synth.log
+	$(PYTHON) scripts/check_vt_mix.py $@
+
+# top synthesis, with the partition as a hardened block
+synth-top: $(TOP_NETLIST)
+
+$(SYNTH_DIR)/$(TOP)/inputs.sha256: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(TOP_RTL) constraints/$(TOP).func.sdc $(SYNTH_SCRIPT) \
+	  --text "$(SYNTH_VERSION)" --text "$(SYNTH_LEAK_PRICE)"
+
+$(TOP_NETLIST): $(SYNTH_DIR)/$(TOP)/inputs.sha256
+	printf '%s\n' $(TOP_RTL) > $(@D)/files.f
+	SYNTH_THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) $(TOP) $(@D)/files.f \
+	  constraints/$(TOP).func.sdc $(@D) $(PARTITION) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack|total negative slack)' $(@D)/synth.log
+	$(PYTHON) scripts/check_vt_mix.py $@
+
+check-vt: $(PARTITION_NETLIST) $(TOP_NETLIST)
+	$(PYTHON) scripts/check_vt_mix.py $^
+
+# arithmetic units alone, to settle their pipelining
+UNITS := $(filter $(patsubst rtl/%.sv,%,$(wildcard rtl/*.sv)),qrd_sumsq qrd_root qrd_phase qrd_vector qrd_lane qrd_dot_tree)
+
+synth-units: $(foreach unit,$(UNITS),$(SYNTH_DIR)/units/$(unit)/synth.v)
+
+$(SYNTH_DIR)/units/%/inputs.sha256: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $$($(PYTHON) scripts/rtl_lists.py --files $*) constraints/qrd_unit.sdc $(SYNTH_SCRIPT) \
+	  --text "$(SYNTH_VERSION)" --text "$(SYNTH_LEAK_PRICE)"
+
+$(SYNTH_DIR)/units/%/synth.v: $(SYNTH_DIR)/units/%/inputs.sha256
+	$(PYTHON) scripts/rtl_lists.py --files $* > $(@D)/files.f
+	SYNTH_THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) $* $(@D)/files.f \
+	  constraints/qrd_unit.sdc $(@D) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	echo "$*: $$(grep -E '^(cells|worst slack)' $(@D)/synth.log | tr '\n' ' ')"
+
+.PRECIOUS: $(SYNTH_DIR)/units/%/inputs.sha256
+
+# placement, by the layout rules in mk/
+place-partition: $(PARTITION_PLACED)
+place-top: $(TOP_PLACED)
+
+# sign-off
+SIGNOFF ?= signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff-design:
+	$(SIGNOFF) run signoff/$(PARTITION).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(PARTITION).design
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(TOP).design
+
+PARTITION_EARLY ?= $(PARTITION_PLACED)
+TOP_EARLY ?= $(TOP_PLACED)
+
+signoff-early: $(PARTITION_EARLY) $(TOP_EARLY)
+	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(PARTITION_EARLY) --out $(SIGNOFF_OUT)/$(PARTITION).early
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_EARLY) --out $(SIGNOFF_OUT)/$(TOP).early
+
+# tests
 test: $(TEST_TARGETS)
+
+# continuous integration: every step runs, and the summary line counts them
+FLOORPLAN_CHECK ?= check-floorplan
+CI_STEPS := check-lists signoff-design synth-partition synth-top place-partition place-top signoff-early \
+  $(FLOORPLAN_CHECK) $(TEST_TARGETS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
