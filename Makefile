@@ -2,6 +2,8 @@ SHELL := /bin/bash
 BUILD ?= build
 PYTHON ?= python3
 THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 PARTITION := qrd_partition
 TOP := charoite_qrd
