@@ -1,0 +1,41 @@
+# partition unit benches and lint
+
+KIT_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+VERILATOR ?= verilator
+
+PARTITION_TEST_DIR := $(BUILD)/partition
+PARTITION_SIM_MODELS := rtl/models/fakeram_256x128.sv rtl/models/ICGx1_ASAP7_75t_L.sv
+PARTITION_BENCHES := tb_result_store tb_output_engine
+
+BENCH_UNITS_tb_result_store := qrd_result_store qrd_output_engine
+BENCH_UNITS_tb_output_engine := qrd_result_store qrd_output_engine
+BENCH_UNITS_tb_partition := qrd_partition
+
+TEST_TARGETS += test-partition
+
+.PHONY: test-partition lint-partition
+
+test-partition: $(addprefix test-partition-,$(PARTITION_BENCHES))
+
+# each bench runs from the repository root and must end with BENCH PASS
+test-partition-%:
+	@mkdir -p $(PARTITION_TEST_DIR)
+	for unit in $(BENCH_UNITS_$*); do $(PYTHON) scripts/rtl_lists.py --files $$unit; done \
+	  | awk '!seen[$$0]++' > $(PARTITION_TEST_DIR)/$*.f
+	$(SIM) $(SIM_FLAGS) -f $(PARTITION_TEST_DIR)/$*.f $(PARTITION_SIM_MODELS) -v $(KIT_CELL_MODELS) \
+	  tests/unit/$*.sv --top $* > $(PARTITION_TEST_DIR)/$*.log 2>&1 \
+	  || { grep -v -i warning $(PARTITION_TEST_DIR)/$*.log | tail -20; exit 1; }
+	grep -v -i warning $(PARTITION_TEST_DIR)/$*.log | tail -3
+	test "$$(tail -1 $(PARTITION_TEST_DIR)/$*.log)" = "BENCH PASS"
+
+lint-partition:
+	@mkdir -p $(PARTITION_TEST_DIR)
+	for unit in $(PARTITION_LINT_UNITS); do $(PYTHON) scripts/rtl_lists.py --files $$unit; done \
+	  | awk '!seen[$$0]++' > $(PARTITION_TEST_DIR)/lint.f
+	for unit in $(PARTITION_LINT_UNITS); do \
+	  $(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $$unit \
+	    tests/unit/kit_models.vlt -f $(PARTITION_TEST_DIR)/lint.f $(PARTITION_SIM_MODELS) \
+	    -v $(KIT_CELL_MODELS) || exit 1; \
+	done
+
+PARTITION_LINT_UNITS := qrd_input_buffer qrd_result_store qrd_output_engine qrd_feedthrough qrd_sync

@@ -1,0 +1,92 @@
+module qrd_output_engine (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+
+  input  logic         out_advance,
+  output logic         out_valid,
+  output logic [127:0] out_data,
+  output logic [10:0]  out_tag,
+  output logic         credit_return,
+
+  input  logic [7:0]   complete_pointer,
+  output logic [7:0]   free_pointer,
+  output logic         read_request,
+  output logic [6:0]   read_slot,
+  output logic [3:0]   read_word,
+  input  logic [127:0] read_data,
+  input  logic [6:0]   read_tag
+);
+
+  logic       advance;
+  logic       read_pending;
+  logic [3:0] pending_word;
+  logic [6:0] pending_tag;
+
+  // advance register at the pin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= out_advance;
+    end
+  end
+
+  // word read when a complete tone is stored
+  assign read_request = advance && complete_pointer != free_pointer;
+  assign read_slot = free_pointer[6:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_word <= '0;
+      free_pointer <= '0;
+      read_pending <= 1'b0;
+      credit_return <= 1'b0;
+    end else begin
+      read_pending <= read_request;
+      credit_return <= read_request && read_word == 4'd15;
+      if (read_request) begin
+        read_word <= read_word + 4'd1;
+        if (read_word == 4'd15) begin
+          free_pointer <= free_pointer + 8'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_request) begin
+      pending_word <= read_word;
+      pending_tag <= read_tag;
+    end
+  end
+
+  // output register, held between words
+  logic output_clk;
+
+  qrd_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (!rst_n || read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      out_data <= '0;
+      out_tag <= '0;
+    end else begin
+      out_data <= read_data;
+      out_tag <= {pending_tag, pending_word};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= read_pending;
+    end
+  end
+
+endmodule

@@ -1,0 +1,174 @@
+module qrd_result_store
+  import qrd_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+
+  input  logic [7:0]   wr_valid,
+  input  logic [127:0] wr_data [8],
+  input  logic [7:0]   wr_high,
+  input  logic [6:0]   wr_slot [8],
+
+  input  logic         tag_valid,
+  input  logic [6:0]   tag_slot,
+  input  logic [6:0]   tag_data,
+
+  input  logic         read_request,
+  input  logic [6:0]   read_slot,
+  input  logic [3:0]   read_word,
+  output logic [127:0] read_data,
+  output logic [6:0]   read_tag,
+
+  input  logic [7:0]   free_pointer,
+  output logic [7:0]   complete_pointer
+);
+
+  localparam int WINDOW = 16;
+
+  logic [7:0]   read_hit;
+  logic [7:0]   head_valid;
+  logic [7:0]   head_address [8];
+  logic [127:0] head_data [8];
+  logic [7:0]   store_write;
+  logic [127:0] sram_data [8];
+  logic [2:0]   read_sram;
+
+  // one queue and one SRAM per word column
+  for (genvar j = 0; j < 8; j++) begin : g_column
+    assign read_hit[j] = read_request && read_word[2:0] == j[2:0];
+    assign store_write[j] = head_valid[j] && !read_hit[j];
+
+    qrd_write_queue u_queue (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .test_enable  (test_enable),
+      .push         (wr_valid[j]),
+      .push_address ({wr_slot[j], wr_high[j]}),
+      .push_data    (wr_data[j]),
+      .pop          (store_write[j]),
+      .head_valid   (head_valid[j]),
+      .head_address (head_address[j]),
+      .head_data    (head_data[j])
+    );
+
+    // reads always win the single port
+    qrd_sram_256x128 u_sram (
+      .clk        (clk),
+      .enable     (read_hit[j] || head_valid[j]),
+      .write      (store_write[j]),
+      .address    (read_hit[j] ? {read_slot, read_word[3]} : head_address[j]),
+      .write_data (head_data[j]),
+      .read_data  (sram_data[j])
+    );
+  end
+
+  // read data select
+  always_ff @(posedge clk) begin
+    if (read_request) begin
+      read_sram <= read_word[2:0];
+    end
+  end
+
+  assign read_data = sram_data[read_sram];
+
+  // word counts of the slots in flight
+  logic [4:0] word_count [WINDOW];
+  logic [6:0] complete_slot;
+  logic       tone_done;
+
+  assign complete_slot = complete_pointer[6:0];
+  assign tone_done = word_count[complete_slot[3:0]] == 5'(WORDS_PER_TONE);
+
+  for (genvar k = 0; k < WINDOW; k++) begin : g_count
+    logic [3:0] arrivals;
+
+    always_comb begin
+      arrivals = '0;
+      for (int j = 0; j < 8; j++) begin
+        if (store_write[j] && head_address[j][4:1] == k[3:0]) begin
+          arrivals = arrivals + 4'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        word_count[k] <= '0;
+      end else if (tone_done && complete_slot[3:0] == k[3:0]) begin
+        word_count[k] <= 5'(arrivals);
+      end else begin
+        word_count[k] <= word_count[k] + 5'(arrivals);
+      end
+    end
+  end
+
+  // tones complete in slot order
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete_pointer <= '0;
+    end else if (tone_done) begin
+      complete_pointer <= complete_pointer + 8'd1;
+    end
+  end
+
+  // tag store
+  logic [6:0] tag_store [RESULT_SLOTS];
+
+  for (genvar s = 0; s < RESULT_SLOTS; s++) begin : g_tag
+    logic       tag_clk;
+    logic [6:0] value;
+
+    qrd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (tag_valid && tag_slot == s[6:0])),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      value <= rst_n ? tag_data : '0;
+    end
+
+    assign tag_store[s] = value;
+  end
+
+  assign read_tag = tag_store[read_slot];
+
+  // allocation count, kept for the checks below
+  logic [7:0] allocate_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocate_pointer <= '0;
+    end else if (tag_valid) begin
+      allocate_pointer <= allocate_pointer + 8'd1;
+    end
+  end
+
+  slot_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+    tag_valid |-> tag_slot == allocate_pointer[6:0]);
+
+  slot_was_read: assert property (@(posedge clk) disable iff (!rst_n)
+    tag_valid |-> 8'(allocate_pointer - free_pointer) < 8'(RESULT_SLOTS));
+
+  read_complete_only: assert property (@(posedge clk) disable iff (!rst_n)
+    read_request |-> free_pointer != complete_pointer && read_slot == free_pointer[6:0]);
+
+  for (genvar j = 0; j < 8; j++) begin : g_check
+    logic [6:0] offset;
+
+    assign offset = wr_slot[j] - complete_slot;
+
+    // a write must land in a slot allocated since its last tone was read
+    write_allocated: assert property (@(posedge clk) disable iff (!rst_n)
+      wr_valid[j] |-> 8'(offset) < 8'(allocate_pointer - complete_pointer));
+
+    write_in_window: assert property (@(posedge clk) disable iff (!rst_n)
+      wr_valid[j] |-> offset < 7'(WINDOW));
+
+    one_access: assert property (@(posedge clk) disable iff (!rst_n)
+      !(read_hit[j] && store_write[j]));
+  end
+
+endmodule
