@@ -1,0 +1,54 @@
+# top-level testbench, every run of design.json, in the simulator and in Verilator
+
+VERILATOR ?= verilator
+BENCH_DIR := $(BUILD)/bench
+BENCH_PERIOD_NS ?= 0.833
+BENCH_TOP := charoite_qrd_tb
+
+bench_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
+BENCH_RTL = $(call bench_json," ".join(d["files"] + [m["model"] for m in d["macros"] if m.get("model")]))
+BENCH_FILES = $(call bench_json," ".join(d["bench"]["files"]))
+BENCH_MODELS = $(filter-out $(BENCH_RTL),$(wildcard rtl/models/*.sv))
+
+TEST_TARGETS += bench
+
+.PHONY: bench bench-sim bench-verilator
+
+bench: bench-sim bench-verilator
+
+# one line of plusargs a run, as design.json lists them
+$(BENCH_DIR)/runs.txt: design.json
+	@mkdir -p $(@D)
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+# a run passes when its last line is BENCH PASS
+bench-sim: $(BENCH_DIR)/runs.txt
+	@mkdir -p $(BENCH_DIR)/sim
+	@failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  log=$(BENCH_DIR)/sim/$$name.log; \
+	  $(SIM) $(SIM_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | grep -v -i warning | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "simulator $$name: pass"; \
+	  else echo "simulator $$name: FAIL ($$log)"; grep -E 'ERROR|BENCH FAIL|Error' $$log | head -5; failed=1; fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	test $$failed -eq 0
+
+bench-verilator: $(BENCH_DIR)/runs.txt
+	@mkdir -p $(BENCH_DIR)/verilator
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator/obj $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/verilator/build.log 2>&1 || { grep -E '%Error' $(BENCH_DIR)/verilator/build.log | head -20; exit 1; }
+	@failed=0; start=$$(date +%s); \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  log=$(BENCH_DIR)/verilator/$$name.log; \
+	  timeout 120 $(BENCH_DIR)/verilator/obj/V$(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ]; then echo "verilator $$name: pass"; \
+	  else echo "verilator $$name: FAIL ($$log)"; grep -E 'ERROR|BENCH FAIL|Error' $$log | head -5; failed=1; fi; \
+	  grep '^FIGURE' $$log || true; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "verilator runs took $$(( $$(date +%s) - start )) s together"; \
+	test $$failed -eq 0

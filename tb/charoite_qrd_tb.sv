@@ -1,0 +1,1096 @@
+module charoite_qrd_tb;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import qrd_pkg::LANES;
+  import qrd_pkg::TONE_INTERVAL;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_TONES_IN = 12'h00C;
+  localparam logic [11:0] ADDR_TONES_OUT = 12'h010;
+  localparam logic [11:0] ADDR_DROPPED = 12'h014;
+  localparam logic [31:0] ID_VALUE = {16'h5152, 8'h01, 8'(LANES)};
+
+  // reset timing in cycles of the own clock, counted from the first edge that sees the pin
+  localparam int CORE_OPEN_EDGES = 3;
+  localparam int REG_OPEN_EDGES = 3;
+  localparam int CORE_REOPEN_EDGES = 3;
+  localparam int REG_REOPEN_EDGES = 3;
+  localparam int RST_MIN_CLK = 40;
+  localparam int RST_MIN_REG_CLK = 12;
+  localparam int REG_RST_MIN_REG_CLK = 12;
+
+  // vector file, 21 lines a tone
+  localparam int TONE_LINES = 21;
+  localparam int MAX_TONES = 1024;
+
+  localparam int REG_TIMEOUT = 400;
+  localparam int REG_DRIVE_PS = 200;
+
+  typedef struct packed {
+    logic [15:0] vector;
+    logic index;
+    logic first;
+    logic start;
+    logic last;
+  } beat_t;
+
+  typedef struct packed {
+    logic [3:0] valid;
+    logic [3:0][15:0] vector;
+    logic burst_start;
+    logic burst_end;
+  } quad_t;
+
+  logic clk;
+  logic rst_n;
+  logic reg_clk;
+  logic reg_rst_n;
+
+  logic ingress_valid;
+  wire ingress_ready;
+  logic [255:0] ingress_data;
+  logic [5:0] ingress_exponent;
+  logic ingress_first;
+  logic ingress_start;
+  logic ingress_last;
+
+  wire egress_valid;
+  logic egress_ready;
+  wire [511:0] egress_data;
+  wire [3:0] egress_lane_valid;
+  wire egress_first;
+  wire egress_last;
+
+  logic reg_req;
+  logic reg_we;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  logic scan_en;
+  logic scan_mode;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  charoite_qrd dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ingress_valid(ingress_valid),
+    .ingress_ready(ingress_ready),
+    .ingress_data(ingress_data),
+    .ingress_exponent(ingress_exponent),
+    .ingress_first(ingress_first),
+    .ingress_start(ingress_start),
+    .ingress_last(ingress_last),
+    .egress_valid(egress_valid),
+    .egress_ready(egress_ready),
+    .egress_data(egress_data),
+    .egress_lane_valid(egress_lane_valid),
+    .egress_first(egress_first),
+    .egress_last(egress_last),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  string test_name;
+  int seed;
+  real period_ns;
+  int clk_high_ps;
+  int clk_low_ps;
+  int reg_half_ps;
+  int errors;
+  longint cycle;
+  longint reg_cycle;
+  bit started;
+
+  logic [127:0] vector_mem [TONE_LINES * MAX_TONES];
+  int tone_count;
+  int next_vector;
+  string vector_file;
+
+  beat_t ingress_queue [$];
+  beat_t ingress_current;
+  int ingress_gap_percent;
+  bit ingress_hold;
+  longint ingress_accepted;
+  logic last_accepted_index;
+
+  bit unpack_synced;
+  bit unpack_beat1;
+  beat_t unpack_beat0;
+  quad_t building;
+  int building_count;
+  quad_t quad_queue [$];
+  int egress_word;
+
+  longint tones_in_count;
+  longint tones_out_count;
+  longint dropped_count;
+  longint quad_done_cycle [$];
+  longint quad_done_tones [$];
+
+  int ready_mode;
+  int ready_percent;
+  int ready_percent_list [4] = '{50, 20, 85, 95};
+  bit ready_pattern [$];
+
+  bit core_reset_window;
+  int core_assert_edges;
+  int core_release_edges;
+  bit reg_reset_window;
+  int reg_assert_edges;
+  int reg_release_edges;
+
+  bit last_egress_stall;
+  logic [511:0] last_egress_data;
+  logic [3:0] last_egress_lane_valid;
+  logic last_egress_first;
+  logic last_egress_last;
+
+  bit reg_busy;
+  int reg_acks;
+  logic [31:0] reg_last_rdata;
+  bit reg_aborted;
+  bit reg_last_ack_sample;
+
+  bit traffic_done;
+  bit counter_reads_on;
+  int counter_reads;
+
+  // error reporting
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d (%0t ps): %s", cycle, $time, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %0d errors, stopping", errors);
+      $finish;
+    end
+  endfunction
+
+  // vectors
+  function automatic logic [127:0] tone_row(int vector, int row);
+    return vector_mem[vector * TONE_LINES + row];
+  endfunction
+
+  function automatic logic [5:0] tone_exponent(int vector);
+    return vector_mem[vector * TONE_LINES + 4][5:0];
+  endfunction
+
+  function automatic logic [127:0] tone_word(int vector, int word);
+    return vector_mem[vector * TONE_LINES + 5 + word];
+  endfunction
+
+  task automatic load_vectors();
+    for (int i = 0; i < TONE_LINES * MAX_TONES; i++) begin
+      vector_mem[i] = '1;
+    end
+    $readmemh(vector_file, vector_mem);
+    tone_count = 0;
+    while (tone_count < MAX_TONES && vector_mem[tone_count * TONE_LINES + 4][127:6] == '0) begin
+      tone_count++;
+    end
+    if (tone_count < 16) begin
+      fail($sformatf("only %0d tones read from %s", tone_count, vector_file));
+    end
+  endtask
+
+  function automatic int take_vector();
+    int vector;
+    vector = next_vector;
+    next_vector = (next_vector + 1) % tone_count;
+    return vector;
+  endfunction
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    #(clk_low_ps + 1);
+    forever begin
+      clk = 1'b1;
+      #(clk_high_ps);
+      clk = 1'b0;
+      #(clk_low_ps);
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #1111;
+    forever begin
+      reg_clk = 1'b1;
+      #(reg_half_ps);
+      reg_clk = 1'b0;
+      #(3333 - reg_half_ps);
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_cycle <= reg_cycle + 1;
+  end
+
+  // ingress stream
+  task automatic queue_burst(int tones);
+    beat_t beat;
+    for (int t = 0; t < tones; t++) begin
+      beat.vector = 16'(take_vector());
+      beat.index = 1'b0;
+      beat.first = 1'b1;
+      beat.start = (t == 0);
+      beat.last = 1'b0;
+      ingress_queue.push_back(beat);
+      beat.index = 1'b1;
+      beat.first = 1'b0;
+      beat.start = 1'b0;
+      beat.last = (t == tones - 1);
+      ingress_queue.push_back(beat);
+    end
+  endtask
+
+  task automatic queue_stray_beats(int count);
+    beat_t beat;
+    for (int b = 0; b < count; b++) begin
+      beat.vector = 16'(take_vector());
+      beat.index = 1'(b);
+      beat.first = (b % 2 == 0);
+      beat.start = 1'b0;
+      beat.last = 1'b0;
+      ingress_queue.push_back(beat);
+    end
+  endtask
+
+  task automatic present_beat(beat_t beat);
+    ingress_valid <= 1'b1;
+    if (beat.index) begin
+      ingress_data <= {tone_row(beat.vector, 3), tone_row(beat.vector, 2)};
+    end
+    else begin
+      ingress_data <= {tone_row(beat.vector, 1), tone_row(beat.vector, 0)};
+    end
+    ingress_exponent <= beat.index ? 6'h0 : tone_exponent(beat.vector);
+    ingress_first <= beat.first;
+    ingress_start <= beat.start;
+    ingress_last <= beat.last;
+    ingress_current <= beat;
+  endtask
+
+  always @(posedge clk) begin
+    if (started) begin
+      if (ingress_valid && ingress_ready) begin
+        model_ingress(ingress_current);
+        if (ingress_queue.size() > 0) begin
+          void'(ingress_queue.pop_front());
+        end
+        ingress_accepted++;
+        last_accepted_index <= ingress_current.index;
+      end
+      if (ingress_queue.size() > 0 && !ingress_hold && (ingress_valid && !ingress_ready || $urandom_range(99) >= ingress_gap_percent)) begin
+        present_beat(ingress_queue[0]);
+      end
+      else begin
+        ingress_valid <= 1'b0;
+        ingress_first <= 1'b0;
+        ingress_start <= 1'b0;
+        ingress_last <= 1'b0;
+      end
+    end
+  end
+
+  // reference unpacker and quad builder
+  function automatic void close_quad();
+    quad_queue.push_back(building);
+    building = '0;
+    building_count = 0;
+  endfunction
+
+  function automatic void add_tone(beat_t beat0, beat_t beat1);
+    if (beat0.start && building_count != 0) begin
+      close_quad();
+    end
+    if (building_count == 0) begin
+      building.burst_start = beat0.start;
+    end
+    building.valid[building_count] = 1'b1;
+    building.vector[building_count] = beat0.vector;
+    building_count++;
+    tones_in_count++;
+    if (beat1.last) begin
+      building.burst_end = 1'b1;
+      close_quad();
+    end
+    else if (building_count == 4) begin
+      close_quad();
+    end
+  endfunction
+
+  function automatic void model_ingress(beat_t beat);
+    if (core_reset_window) begin
+      return;
+    end
+    if (!unpack_synced) begin
+      if (!beat.start) begin
+        dropped_count++;
+        return;
+      end
+      unpack_synced = 1'b1;
+    end
+    if (!unpack_beat1) begin
+      if (beat.first) begin
+        unpack_beat0 = beat;
+        unpack_beat1 = 1'b1;
+      end
+    end
+    else if (beat.first) begin
+      unpack_beat0 = beat;
+    end
+    else begin
+      unpack_beat1 = 1'b0;
+      add_tone(unpack_beat0, beat);
+    end
+  endfunction
+
+  function automatic void flush_model();
+    quad_queue.delete();
+    building = '0;
+    building_count = 0;
+    egress_word = 0;
+    unpack_synced = 1'b0;
+    unpack_beat1 = 1'b0;
+    tones_in_count = 0;
+    tones_out_count = 0;
+    dropped_count = 0;
+  endfunction
+
+  // egress ready
+  always @(posedge clk) begin
+    if (!started) begin
+      egress_ready <= 1'b1;
+    end
+    else if (ready_mode == 1 && ready_pattern.size() > 0) begin
+      egress_ready <= ready_pattern.pop_front();
+    end
+    else if (ready_mode == 2) begin
+      egress_ready <= ($urandom_range(99) < ready_percent);
+    end
+    else if (ready_mode == 3) begin
+      egress_ready <= 1'b0;
+    end
+    else begin
+      egress_ready <= 1'b1;
+    end
+  end
+
+  // egress checker
+  task automatic check_egress_beat();
+    quad_t quad;
+    logic [127:0] expected;
+    if (quad_queue.size() == 0) begin
+      fail($sformatf("egress beat with no tone expected (lane_valid %b first %b last %b)", egress_lane_valid, egress_first, egress_last));
+      return;
+    end
+    quad = quad_queue[0];
+    if (egress_lane_valid !== quad.valid) begin
+      fail($sformatf("quad beat %0d: egress_lane_valid %b, expected %b", egress_word, egress_lane_valid, quad.valid));
+    end
+    for (int p = 0; p < 4; p++) begin
+      expected = quad.valid[p] ? tone_word(int'(quad.vector[p]), egress_word) : '0;
+      if (egress_data[128 * p +: 128] !== expected) begin
+        fail($sformatf("quad beat %0d lane %0d (vector %0d): data %h, expected %h", egress_word, p, quad.vector[p], egress_data[128 * p +: 128], expected));
+      end
+    end
+    if (egress_first !== (egress_word == 0 && quad.burst_start)) begin
+      fail($sformatf("quad beat %0d: egress_first %b, expected %b", egress_word, egress_first, egress_word == 0 && quad.burst_start));
+    end
+    if (egress_last !== (egress_word == 15 && quad.burst_end)) begin
+      fail($sformatf("quad beat %0d: egress_last %b, expected %b", egress_word, egress_last, egress_word == 15 && quad.burst_end));
+    end
+    if (egress_word == 15) begin
+      void'(quad_queue.pop_front());
+      egress_word = 0;
+      tones_out_count += $countones(quad.valid);
+      quad_done_cycle.push_back(cycle);
+      quad_done_tones.push_back(tones_out_count);
+    end
+    else begin
+      egress_word++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (started) begin
+      if ($isunknown(egress_valid) || $isunknown(ingress_ready)) begin
+        fail("ingress_ready or egress_valid unknown");
+      end
+      if (egress_valid === 1'b1 && $isunknown({egress_lane_valid, egress_first, egress_last})) begin
+        fail("egress flags unknown on a valid beat");
+      end
+      if (last_egress_stall && !core_reset_window && rst_n) begin
+        if (egress_valid !== 1'b1) begin
+          fail("egress_valid dropped before the beat was taken");
+        end
+        else if (egress_data !== last_egress_data || egress_lane_valid !== last_egress_lane_valid || egress_first !== last_egress_first || egress_last !== last_egress_last) begin
+          fail("egress beat changed while stalled");
+        end
+      end
+      last_egress_stall <= egress_valid === 1'b1 && egress_ready === 1'b0;
+      last_egress_data <= egress_data;
+      last_egress_lane_valid <= egress_lane_valid;
+      last_egress_first <= egress_first;
+      last_egress_last <= egress_last;
+      if (egress_valid === 1'b1 && egress_ready === 1'b1) begin
+        check_egress_beat();
+      end
+    end
+  end
+
+  // port closure around core reset
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_assert_edges <= core_assert_edges + 1;
+      core_release_edges <= 0;
+      if (core_assert_edges >= CORE_OPEN_EDGES) begin
+        if (ingress_ready !== 1'b0) begin
+          fail($sformatf("ingress_ready high %0d edges into core reset", core_assert_edges + 1));
+        end
+        if (egress_valid !== 1'b0) begin
+          fail($sformatf("egress_valid high %0d edges into core reset", core_assert_edges + 1));
+        end
+      end
+    end
+    else begin
+      core_assert_edges <= 0;
+      if (core_release_edges < 1000) begin
+        core_release_edges <= core_release_edges + 1;
+      end
+      if (core_reset_window && core_release_edges < CORE_REOPEN_EDGES) begin
+        if (ingress_ready !== 1'b0 || egress_valid !== 1'b0) begin
+          fail($sformatf("core port open %0d edges after reset release", core_release_edges + 1));
+        end
+      end
+      if (core_reset_window && core_release_edges == CORE_REOPEN_EDGES - 1) begin
+        core_reset_window <= 1'b0;
+      end
+    end
+  end
+
+  // port closure around register reset, and the acknowledge rules
+  always @(posedge reg_clk) begin
+    if (started) begin
+      if ($isunknown(reg_ack)) begin
+        fail("reg_ack unknown");
+      end
+      if (reg_ack === 1'b1) begin
+        if (!reg_req && reg_rst_n && reg_assert_edges == 0) begin
+          fail("reg_ack without a request");
+        end
+        if (reg_last_ack_sample) begin
+          fail("reg_ack longer than one reg_clk cycle");
+        end
+        if ($isunknown(reg_rdata)) begin
+          fail("reg_rdata unknown with reg_ack");
+        end
+      end
+    end
+    reg_last_ack_sample <= reg_ack === 1'b1;
+    if (!reg_rst_n) begin
+      reg_assert_edges <= reg_assert_edges + 1;
+      reg_release_edges <= 0;
+      if (reg_assert_edges >= REG_OPEN_EDGES && reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack high %0d edges into register reset", reg_assert_edges + 1));
+      end
+    end
+    else begin
+      reg_assert_edges <= 0;
+      if (reg_release_edges < 1000) begin
+        reg_release_edges <= reg_release_edges + 1;
+      end
+      if (reg_reset_window && reg_release_edges < REG_REOPEN_EDGES && reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack high %0d edges after register reset release", reg_release_edges + 1));
+      end
+      if (reg_reset_window && reg_release_edges == REG_REOPEN_EDGES - 1) begin
+        reg_reset_window <= 1'b0;
+      end
+    end
+  end
+
+  // register master
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data, output bit ok);
+    int waited;
+    ok = 1'b0;
+    read_data = '0;
+    while (reg_busy) begin
+      @(posedge reg_clk);
+    end
+    reg_busy = 1'b1;
+    @(posedge reg_clk);
+    while (!reg_rst_n) begin
+      @(posedge reg_clk);
+    end
+
+    // drive just after the edge, since a task of an initial block has no nonblocking update
+    #(REG_DRIVE_PS);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n) begin
+        reg_aborted = 1'b1;
+        break;
+      end
+      if (reg_ack === 1'b1) begin
+        read_data = reg_rdata;
+        reg_acks++;
+        ok = 1'b1;
+        break;
+      end
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("no reg_ack for an access (write %0d) to 0x%03h after %0d reg_clk cycles", write, address, waited));
+        break;
+      end
+    end
+    #(REG_DRIVE_PS);
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit ok;
+    reg_access(1'b1, address, data, unused, ok);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    bit ok;
+    reg_access(1'b0, address, '0, value, ok);
+    if (ok && value !== expected) begin
+      fail($sformatf("%s: read 0x%03h gave 0x%08h, expected 0x%08h", what, address, value, expected));
+    end
+  endtask
+
+  // counter read bounded by the bench counts at the request and at the acknowledge
+  task automatic check_counter(input logic [11:0] address, input string name);
+    longint low;
+    longint high;
+    logic [31:0] value;
+    bit ok;
+    low = (address == ADDR_TONES_IN) ? tones_in_count : tones_out_count;
+    reg_access(1'b0, address, '0, value, ok);
+    high = (address == ADDR_TONES_IN) ? tones_in_count : tones_out_count;
+    if (ok) begin
+      counter_reads++;
+      if (longint'(value) < low || longint'(value) > high) begin
+        fail($sformatf("%s read %0d during traffic, bench count %0d to %0d", name, value, low, high));
+      end
+    end
+  endtask
+
+  // waits
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_ingress_empty();
+    int waited;
+    waited = 0;
+    while (ingress_queue.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200000) begin
+        fail("ingress never drained");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_drained(int limit);
+    int idle;
+    wait_ingress_empty();
+    idle = 0;
+    while (quad_queue.size() > 0 || building_count > 0 || idle < 64) begin
+      @(posedge clk);
+      if (quad_queue.size() > 0 || building_count > 0) begin
+        idle = 0;
+        limit--;
+        if (limit <= 0) begin
+          fail($sformatf("%0d quads still expected at egress, %0d tones unquadded", quad_queue.size(), building_count));
+          quad_queue.delete();
+          return;
+        end
+      end
+      else begin
+        idle++;
+      end
+    end
+  endtask
+
+  // resets
+  task automatic core_reset(int clk_cycles, int reg_cycles);
+    rst_n = 1'b0;
+    core_reset_window = 1'b1;
+    #(clk_cycles * (clk_high_ps + clk_low_ps) + reg_cycles * 3333);
+    rst_n = 1'b1;
+    flush_model();
+  endtask
+
+  task automatic reg_reset(int reg_cycles);
+    reg_rst_n = 1'b0;
+    reg_reset_window = 1'b1;
+    #(reg_cycles * 3333);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset(int offset_ps);
+    fork
+      core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
+      begin
+        #(offset_ps);
+        reg_reset(REG_RST_MIN_REG_CLK);
+      end
+    join
+  endtask
+
+  // async pin change at a point off both clock edges
+  task automatic settle_off_edge();
+    @(posedge clk);
+    #(clk_high_ps / 2 + $urandom_range(clk_high_ps / 4));
+  endtask
+
+  // final register state
+  task automatic final_checks(bit framing_expected);
+    wait_drained(20000);
+    reg_expect(ADDR_STATUS, {30'b0, framing_expected, 1'b0}, "STATUS at the end");
+    reg_expect(ADDR_TONES_IN, 32'(tones_in_count), "TONES_IN at the end");
+    reg_expect(ADDR_TONES_OUT, 32'(tones_out_count), "TONES_OUT at the end");
+    reg_expect(ADDR_DROPPED, 32'(dropped_count), "DROPPED_BEATS at the end");
+  endtask
+
+  function automatic real rate_between(int first_quad, int last_quad);
+    return real'(quad_done_cycle[last_quad] - quad_done_cycle[first_quad]) / real'(quad_done_tones[last_quad] - quad_done_tones[first_quad]);
+  endfunction
+
+  // tests
+  task automatic test_workload();
+    real rate;
+    int first_quad;
+    queue_burst(768);
+    queue_burst(512);
+    counter_reads_on = 1'b1;
+    fork
+      begin
+        while (counter_reads_on) begin
+          check_counter(ADDR_TONES_IN, "TONES_IN");
+          check_counter(ADDR_TONES_OUT, "TONES_OUT");
+        end
+      end
+      begin
+        wait_drained(20000);
+        counter_reads_on = 1'b0;
+      end
+    join
+    if (counter_reads < 8) begin
+      fail($sformatf("only %0d counter reads during traffic", counter_reads));
+    end
+    first_quad = 16;
+    if (quad_done_cycle.size() < first_quad + 64) begin
+      fail($sformatf("only %0d quads delivered", quad_done_cycle.size()));
+      return;
+    end
+    rate = rate_between(first_quad, quad_done_cycle.size() - 1);
+    $display("workload: %0d tones delivered, %0d counter reads, %.3f cycles per tone from quad %0d", tones_out_count, counter_reads, rate, first_quad);
+    $display("FIGURE cycles_per_tone %.3f", rate);
+    final_checks(1'b0);
+  endtask
+
+  task automatic test_stalls();
+    int high;
+    queue_burst(300);
+    ready_mode = 1;
+    wait_clk(300);
+    for (int length = 1; length <= 17; length++) begin
+      for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+        high = 1 + $urandom_range(20);
+        for (int i = 0; i < length; i++) begin
+          ready_pattern.push_back(1'b0);
+        end
+        for (int i = 0; i < high; i++) begin
+          ready_pattern.push_back(1'b1);
+        end
+      end
+    end
+    while (ready_pattern.size() > 0) begin
+      @(posedge clk);
+    end
+    ready_mode = 2;
+    foreach (ready_percent_list[i]) begin
+      ready_percent = ready_percent_list[i];
+      wait_clk(400);
+    end
+    ready_mode = 0;
+    queue_burst(9);
+    final_checks(1'b0);
+  endtask
+
+  task automatic test_bursts_long();
+    real rate;
+    for (int b = 0; b < 3; b++) begin
+      queue_burst(1596);
+    end
+    wait_drained(40000);
+    rate = rate_between(0, quad_done_cycle.size() - 1);
+    $display("bursts of 1596: %0d tones, %.4f cycles per tone after the first quad", tones_out_count, rate);
+    if (rate > real'(TONE_INTERVAL) / 4.0) begin
+      fail($sformatf("back-to-back bursts of 1596 tones: %.4f cycles per tone, expected %.1f", rate, real'(TONE_INTERVAL) / 4.0));
+    end
+    final_checks(1'b0);
+  endtask
+
+  task automatic test_bursts_short();
+    real rate;
+    int start_quad;
+    for (int b = 0; b < 6; b++) begin
+      queue_burst(260);
+    end
+    wait_drained(40000);
+    rate = rate_between(0, quad_done_cycle.size() - 1);
+    $display("bursts of 260: %0d tones, %.4f cycles per tone after the first quad", tones_out_count, rate);
+    if (rate > real'(TONE_INTERVAL) / 4.0) begin
+      fail($sformatf("back-to-back bursts of 260 tones: %.4f cycles per tone, expected %.1f", rate, real'(TONE_INTERVAL) / 4.0));
+    end
+    for (int length = 1; length <= 9; length++) begin
+      queue_burst(length);
+    end
+    wait_drained(20000);
+    ingress_gap_percent = 60;
+    for (int length = 9; length >= 1; length--) begin
+      queue_burst(length);
+      wait_clk($urandom_range(200));
+    end
+    final_checks(1'b0);
+  endtask
+
+  // reset sweeps: assert at offset cycles after a beat-0 of mid-burst tone with a register access in flight
+  task automatic reset_sweep(int kind, int offsets, int step);
+    logic [31:0] value;
+    bit ok;
+    longint reference;
+    for (int offset = 0; offset < offsets; offset += step) begin
+      reference = ingress_accepted + 20;
+      queue_burst(40);
+      while (ingress_accepted < reference) begin
+        @(posedge clk);
+      end
+      fork
+        begin
+          reg_aborted = 1'b0;
+          reg_access(1'b0, ADDR_CONTROL, '0, value, ok);
+          if (ok && value !== 32'h1) begin
+            fail($sformatf("CONTROL read around a reset gave 0x%08h", value));
+          end
+        end
+        begin
+          wait_clk(offset);
+          #($urandom_range(clk_high_ps + clk_low_ps - 20) + 10);
+          if (kind == 0) begin
+            core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
+          end
+          else if (kind == 1) begin
+            reg_reset(REG_RST_MIN_REG_CLK);
+          end
+          else begin
+            both_reset($urandom_range(3333));
+          end
+        end
+      join
+      if (kind != 1) begin
+        ingress_queue.delete();
+        @(posedge clk);
+        if ($urandom_range(1)) begin
+          queue_stray_beats(1 + $urandom_range(4));
+        end
+        queue_burst(1 + $urandom_range(8));
+      end
+      fork
+        reg_expect(ADDR_ID, ID_VALUE, "first access after a reset");
+        wait_drained(20000);
+      join
+    end
+  endtask
+
+  task automatic test_reset_core();
+    reset_sweep(0, 40, 1);
+    final_checks(1'b0);
+  endtask
+
+  task automatic test_reset_reg();
+    reset_sweep(1, 20, 1);
+    final_checks(1'b0);
+  endtask
+
+  task automatic test_reset_both();
+    reset_sweep(2, 20, 1);
+    final_checks(1'b0);
+  endtask
+
+  // resets with the egress FIFO full
+  task automatic test_reset_full();
+    for (int round = 0; round < 6; round++) begin
+      queue_burst(64);
+      ready_mode = 3;
+      wait_clk(400 + $urandom_range(100));
+      settle_off_edge();
+      if (round % 3 == 0) begin
+        core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
+      end
+      else if (round % 3 == 1) begin
+        fork
+          reg_reset(REG_RST_MIN_REG_CLK);
+          reg_expect(ADDR_ID, ID_VALUE, "read during a register reset");
+        join
+        ready_mode = 0;
+        wait_drained(20000);
+        continue;
+      end
+      else begin
+        both_reset($urandom_range(3333));
+      end
+      ingress_queue.delete();
+      ready_mode = 2;
+      ready_percent = 70;
+      queue_burst(5 + $urandom_range(12));
+      reg_expect(ADDR_ID, ID_VALUE, "first access after a reset");
+      wait_drained(20000);
+      ready_mode = 0;
+    end
+    final_checks(1'b0);
+  endtask
+
+  task automatic test_registers();
+    longint accepted_before;
+    beat_t beat;
+    logic [11:0] unused_addresses [6] = '{12'h018, 12'h01C, 12'h020, 12'h100, 12'h800, 12'hFFC};
+
+    // reset values
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL reset value");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS reset value");
+    reg_expect(ADDR_TONES_IN, 32'h0, "TONES_IN reset value");
+    reg_expect(ADDR_TONES_OUT, 32'h0, "TONES_OUT reset value");
+    reg_expect(ADDR_DROPPED, 32'h0, "DROPPED_BEATS reset value");
+
+    // read-only registers ignore writes
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write(ADDR_TONES_IN, 32'h1234_5678);
+    reg_write(ADDR_TONES_OUT, 32'h1234_5678);
+    reg_write(ADDR_DROPPED, 32'h1234_5678);
+    reg_expect(ADDR_TONES_IN, 32'h0, "TONES_IN after a write");
+    reg_expect(ADDR_TONES_OUT, 32'h0, "TONES_OUT after a write");
+    reg_expect(ADDR_DROPPED, 32'h0, "DROPPED_BEATS after a write");
+
+    // control
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after writing 0xfffffffe");
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after writing 0xffffffff");
+
+    // unused addresses
+    foreach (unused_addresses[i]) begin
+      reg_write(unused_addresses[i], 32'hA5A5_5A5A);
+      reg_expect(unused_addresses[i], 32'h0, "unused address");
+    end
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after writes to unused addresses");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after writes to unused addresses");
+
+    // beats before the first ingress_start are dropped and counted
+    queue_stray_beats(3);
+    queue_burst(6);
+    wait_drained(20000);
+    reg_expect(ADDR_DROPPED, 32'(dropped_count), "DROPPED_BEATS after stray beats");
+    reg_expect(ADDR_TONES_IN, 32'(tones_in_count), "TONES_IN after a burst");
+    reg_expect(ADDR_TONES_OUT, 32'(tones_out_count), "TONES_OUT after a burst");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after stray beats before a start");
+
+    // ingress_enable low stops ingress at a tone boundary
+    queue_burst(200);
+    wait_clk(50);
+    reg_write(ADDR_CONTROL, 32'h0);
+    wait_clk(4);
+    accepted_before = ingress_accepted;
+    wait_clk(600);
+    if (ingress_accepted > accepted_before + 1) begin
+      fail($sformatf("%0d beats accepted after ingress_enable was cleared", ingress_accepted - accepted_before));
+    end
+    if (last_accepted_index !== 1'b1) begin
+      fail("ingress stopped between the beats of a tone");
+    end
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after clearing ingress_enable");
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_drained(20000);
+
+    // framing errors, then a tone that both readings of realignment accept
+    queue_burst(4);
+    wait_ingress_empty();
+    beat.vector = 16'(take_vector());
+    beat.index = 1'b1;
+    beat.first = 1'b0;
+    beat.start = 1'b0;
+    beat.last = 1'b0;
+    ingress_queue.push_back(beat);
+    beat.index = 1'b0;
+    beat.first = 1'b1;
+    ingress_queue.push_back(beat);
+    beat.vector = 16'(take_vector());
+    ingress_queue.push_back(beat);
+    beat.vector = 16'(take_vector());
+    beat.start = 1'b1;
+    ingress_queue.push_back(beat);
+    beat.index = 1'b1;
+    beat.first = 1'b0;
+    beat.start = 1'b0;
+    beat.last = 1'b1;
+    ingress_queue.push_back(beat);
+    wait_drained(20000);
+    reg_expect(ADDR_STATUS, 32'h2, "STATUS after framing errors");
+    reg_write(ADDR_STATUS, 32'h1);
+    reg_expect(ADDR_STATUS, 32'h2, "STATUS after writing 1 to lane_mismatch");
+    reg_write(ADDR_STATUS, 32'h0);
+    reg_expect(ADDR_STATUS, 32'h2, "STATUS after writing 0");
+    reg_write(ADDR_STATUS, 32'h2);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after writing 1 to framing_error");
+    reg_expect(ADDR_TONES_IN, 32'(tones_in_count), "TONES_IN after framing errors");
+    reg_expect(ADDR_TONES_OUT, 32'(tones_out_count), "TONES_OUT after framing errors");
+  endtask
+
+  // watchdog
+  initial begin
+    #(64'd400_000_000);
+    $display("BENCH FAIL: watchdog at %0t ps", $time);
+    $finish;
+  end
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    reg_cycle = 0;
+    started = 1'b0;
+    seed = 1;
+    test_name = "workload";
+    period_ns = 0.833;
+    vector_file = "tests/cases/tones.hex";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("vectors=%s", vector_file));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high_ps = int'(period_ns * 1000.0) / 2;
+    clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
+    reg_half_ps = 1666;
+    void'($urandom(seed));
+
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    ingress_valid = 1'b0;
+    ingress_data = '0;
+    ingress_exponent = '0;
+    ingress_first = 1'b0;
+    ingress_start = 1'b0;
+    ingress_last = 1'b0;
+    ingress_current = '0;
+    ingress_gap_percent = 0;
+    ingress_hold = 1'b0;
+    ingress_accepted = 0;
+    egress_ready = 1'b1;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    reg_busy = 1'b0;
+    reg_acks = 0;
+    reg_aborted = 1'b0;
+    reg_last_ack_sample = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    ready_mode = 0;
+    ready_percent = 100;
+    core_reset_window = 1'b1;
+    reg_reset_window = 1'b1;
+    core_assert_edges = 0;
+    core_release_edges = 0;
+    reg_assert_edges = 0;
+    reg_release_edges = 0;
+    last_egress_stall = 1'b0;
+    last_egress_data = '0;
+    last_egress_lane_valid = '0;
+    last_egress_first = 1'b0;
+    last_egress_last = 1'b0;
+    traffic_done = 1'b0;
+    counter_reads_on = 1'b0;
+    counter_reads = 0;
+    flush_model();
+    load_vectors();
+    next_vector = $urandom_range(tone_count - 1);
+
+    // power-on reset at the minimum length
+    #(3000);
+    fork
+      begin
+        #(RST_MIN_CLK * (clk_high_ps + clk_low_ps) + RST_MIN_REG_CLK * 3333);
+        rst_n = 1'b1;
+      end
+      begin
+        #(REG_RST_MIN_REG_CLK * 3333);
+        reg_rst_n = 1'b1;
+      end
+    join
+    @(posedge clk);
+    started = 1'b1;
+
+    $display("test %s, seed %0d, clk %0d ps, reg_clk 3333 ps, %0d tone vectors", test_name, seed, clk_high_ps + clk_low_ps, tone_count);
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "bursts_long": test_bursts_long();
+      "bursts_short": test_bursts_short();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_both": test_reset_both();
+      "reset_full": test_reset_full();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%0d cycles, %0d beats in, %0d tones out, %0d register acknowledges", cycle, ingress_accepted, tones_out_count, reg_acks);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
