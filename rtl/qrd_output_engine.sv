@@ -9,7 +9,7 @@ module qrd_output_engine (
   output logic [10:0]  out_tag,
   output logic         credit_return,
 
-  input  logic [7:0]   complete_pointer,
+  input  logic         tone_complete,
   output logic [7:0]   free_pointer,
   output logic         read_request,
   output logic [6:0]   read_slot,
@@ -21,7 +21,6 @@ module qrd_output_engine (
   logic       advance;
   logic       read_pending;
   logic [3:0] pending_word;
-  logic [6:0] pending_tag;
 
   // advance register at the pin
   always_ff @(posedge clk) begin
@@ -32,8 +31,30 @@ module qrd_output_engine (
     end
   end
 
+  // complete tones not yet read; tone_ready is the registered form of a
+  // nonzero count, so that the read decision is one gate from the flops
+  logic [7:0] ready_count;
+  logic       tone_ready;
+  logic       last_read;
+
+  assign last_read = read_request && read_word == 4'd15;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_count <= '0;
+      tone_ready <= 1'b0;
+    end else begin
+      if (tone_complete && !last_read) begin
+        ready_count <= ready_count + 8'd1;
+      end else if (!tone_complete && last_read) begin
+        ready_count <= ready_count - 8'd1;
+      end
+      tone_ready <= tone_complete || !(ready_count == 8'd0 || (ready_count == 8'd1 && last_read));
+    end
+  end
+
   // word read when a complete tone is stored
-  assign read_request = advance && complete_pointer != free_pointer;
+  assign read_request = advance && tone_ready;
   assign read_slot = free_pointer[6:0];
 
   always_ff @(posedge clk) begin
@@ -44,10 +65,10 @@ module qrd_output_engine (
       credit_return <= 1'b0;
     end else begin
       read_pending <= read_request;
-      credit_return <= read_request && read_word == 4'd15;
+      credit_return <= last_read;
       if (read_request) begin
         read_word <= read_word + 4'd1;
-        if (read_word == 4'd15) begin
+        if (last_read) begin
           free_pointer <= free_pointer + 8'd1;
         end
       end
@@ -57,7 +78,6 @@ module qrd_output_engine (
   always_ff @(posedge clk) begin
     if (read_request) begin
       pending_word <= read_word;
-      pending_tag <= read_tag;
     end
   end
 
@@ -77,7 +97,7 @@ module qrd_output_engine (
       out_tag <= '0;
     end else begin
       out_data <= read_data;
-      out_tag <= {pending_tag, pending_word};
+      out_tag <= {read_tag, pending_word};
     end
   end
 

@@ -21,10 +21,12 @@ module qrd_result_store
   output logic [6:0]   read_tag,
 
   input  logic [7:0]   free_pointer,
-  output logic [7:0]   complete_pointer
+  output logic         tone_complete
 );
 
   localparam int WINDOW = 16;
+
+  logic [7:0] complete_pointer;
 
   logic [7:0]   read_hit;
   logic [7:0]   head_valid;
@@ -72,33 +74,58 @@ module qrd_result_store
 
   assign read_data = sram_data[read_sram];
 
-  // word counts of the slots in flight
-  logic [4:0] word_count [WINDOW];
-  logic [6:0] complete_slot;
-  logic       tone_done;
+  // written words of the slots in flight, one cycle behind the SRAM writes
+  logic [7:0]  written;
+  logic [7:0]  written_address [8];
+  logic [15:0] word_mask [WINDOW];
+  logic [WINDOW-1:0] slot_full;
+  logic [6:0]  complete_slot;
+  logic        tone_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= '0;
+    end else begin
+      written <= store_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      written_address[j] <= head_address[j];
+    end
+  end
 
   assign complete_slot = complete_pointer[6:0];
-  assign tone_done = word_count[complete_slot[3:0]] == 5'(WORDS_PER_TONE);
+  assign tone_done = slot_full[complete_slot[3:0]];
+  assign tone_complete = tone_done;
 
-  for (genvar k = 0; k < WINDOW; k++) begin : g_count
-    logic [3:0] arrivals;
+  for (genvar k = 0; k < WINDOW; k++) begin : g_mask
+    for (genvar w = 0; w < WORDS_PER_TONE; w++) begin : g_word
+      logic arrival;
 
-    always_comb begin
-      arrivals = '0;
-      for (int j = 0; j < 8; j++) begin
-        if (store_write[j] && head_address[j][4:1] == k[3:0]) begin
-          arrivals = arrivals + 4'd1;
+      assign arrival = written[w % 8] && written_address[w % 8][4:0] == {k[3:0], 1'(w / 8)};
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          word_mask[k][w] <= 1'b0;
+        end else if (tone_done && complete_slot[3:0] == k[3:0]) begin
+          word_mask[k][w] <= 1'b0;
+        end else if (arrival) begin
+          word_mask[k][w] <= 1'b1;
         end
       end
+
+      word_once: assert property (@(posedge clk) disable iff (!rst_n)
+        arrival |-> !word_mask[k][w]);
     end
 
+    // full lags the mask by one cycle and is looked at again only 16 tones later
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        word_count[k] <= '0;
-      end else if (tone_done && complete_slot[3:0] == k[3:0]) begin
-        word_count[k] <= 5'(arrivals);
+        slot_full[k] <= 1'b0;
       end else begin
-        word_count[k] <= word_count[k] + 5'(arrivals);
+        slot_full[k] <= &word_mask[k];
       end
     end
   end
@@ -133,7 +160,29 @@ module qrd_result_store
     assign tag_store[s] = value;
   end
 
-  assign read_tag = tag_store[read_slot];
+  // tag of the slot read, for the output register two edges after the read.
+  // The select has its own copy of the head slot and is split over those two
+  // cycles, because the store is 128 entries deep.
+  logic [6:0] tag_pointer;
+  logic [6:0] tag_group [8];
+  logic [2:0] tag_group_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_pointer <= '0;
+    end else if (read_request && read_word == 4'd15) begin
+      tag_pointer <= tag_pointer + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++) begin
+      tag_group[g] <= tag_store[{3'(g), tag_pointer[3:0]}];
+    end
+    tag_group_select <= tag_pointer[6:4];
+  end
+
+  assign read_tag = tag_group[tag_group_select];
 
   // allocation count, kept for the checks below
   logic [7:0] allocate_pointer;
@@ -153,7 +202,8 @@ module qrd_result_store
     tag_valid |-> 8'(allocate_pointer - free_pointer) < 8'(RESULT_SLOTS));
 
   read_complete_only: assert property (@(posedge clk) disable iff (!rst_n)
-    read_request |-> free_pointer != complete_pointer && read_slot == free_pointer[6:0]);
+    read_request |-> free_pointer != complete_pointer && read_slot == free_pointer[6:0]
+      && tag_pointer == read_slot);
 
   for (genvar j = 0; j < 8; j++) begin : g_check
     logic [6:0] offset;

@@ -24,7 +24,7 @@ module tb_result_store;
   logic [127:0] read_data;
   logic [6:0]   read_tag;
   logic [7:0]   free_pointer;
-  logic [7:0]   complete_pointer;
+  logic         tone_complete;
   logic         out_advance;
   logic         out_valid;
   logic [127:0] out_data;
@@ -48,7 +48,7 @@ module tb_result_store;
     .read_data        (read_data),
     .read_tag         (read_tag),
     .free_pointer     (free_pointer),
-    .complete_pointer (complete_pointer)
+    .tone_complete    (tone_complete)
   );
 
   qrd_output_engine u_output (
@@ -60,7 +60,7 @@ module tb_result_store;
     .out_data         (out_data),
     .out_tag          (out_tag),
     .credit_return    (credit_return),
-    .complete_pointer (complete_pointer),
+    .tone_complete    (tone_complete),
     .free_pointer     (free_pointer),
     .read_request     (read_request),
     .read_slot        (read_slot),
