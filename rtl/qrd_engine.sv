@@ -1,0 +1,231 @@
+module qrd_engine
+  import qrd_pkg::*;
+#(
+  parameter int LANE_COUNT = LANES
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_enable,
+
+  input  logic                    first_word,
+  input  logic                    tone_available,
+  input  logic [511:0]            tone_rows,
+  input  logic [IN_TAG_WIDTH-1:0] tone_tag,
+  output logic                    tone_take,
+
+  output logic                    tag_valid,
+  output logic [6:0]              tag_slot,
+  output logic [6:0]              tag_data,
+
+  output logic [7:0]              wr_valid,
+  output logic [127:0]            wr_data [8],
+  output logic [7:0]              wr_high,
+  output logic [6:0]              wr_slot [8]
+);
+
+  localparam int ENGINE_COUNT = LANE_COUNT / 4;
+
+  logic [GROUP_SLOT-1:0] phase_hot;
+  logic                  load_group;
+  logic [3:0]            word_select [ENGINE_COUNT];
+  logic [3:0]            word_high [ENGINE_COUNT];
+  logic [127:0]          word_data [ENGINE_COUNT][4];
+  logic                  unused;
+
+  assign unused = tone_tag[0];
+
+  qrd_sequencer #(.ENGINE_COUNT(ENGINE_COUNT)) u_sequencer (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .first_word     (first_word),
+    .tone_available (tone_available),
+    .tone_flags     ({tone_tag[3:1], tone_tag[13:10]}),
+    .tone_take      (tone_take),
+    .phase_hot      (phase_hot),
+    .load_group     (load_group),
+    .tag_valid      (tag_valid),
+    .tag_slot       (tag_slot),
+    .tag_data       (tag_data),
+    .word_select    (word_select),
+    .word_high      (word_high),
+    .wr_valid       (wr_valid),
+    .wr_high        (wr_high),
+    .wr_slot        (wr_slot)
+  );
+
+  // unit operands and results, one set an engine
+  logic [3:0][X_WIDTH-1:0]  sumsq_x_re [ENGINE_COUNT];
+  logic [3:0][X_WIDTH-1:0]  sumsq_x_im [ENGINE_COUNT];
+  logic [3:0]               sumsq_mask [ENGINE_COUNT];
+  logic [1:0]               sumsq_lead [ENGINE_COUNT];
+  logic [S_WIDTH-1:0]       sumsq_s [ENGINE_COUNT];
+  logic [S_WIDTH-1:0]       sumsq_a [ENGINE_COUNT];
+  logic [S_WIDTH-1:0]       root_s [ENGINE_COUNT];
+  logic                     root_zero [ENGINE_COUNT];
+  logic [Y_WIDTH-1:0]       root_y [ENGINE_COUNT];
+  logic [E_WIDTH-1:0]       root_e [ENGINE_COUNT];
+  logic [Q_WIDTH-1:0]       root_q [ENGINE_COUNT];
+
+  logic [X_WIDTH-1:0]       phase_x_re [ENGINE_COUNT];
+  logic [X_WIDTH-1:0]       phase_x_im [ENGINE_COUNT];
+  logic [Q_WIDTH-1:0]       phase_s_q [ENGINE_COUNT];
+  logic                     phase_a_zero [ENGINE_COUNT];
+  logic [Y_WIDTH-1:0]       phase_a_y [ENGINE_COUNT];
+  logic [E_WIDTH-1:0]       phase_a_e [ENGINE_COUNT];
+  logic [Q_WIDTH-1:0]       phase_a_q [ENGINE_COUNT];
+  logic [X_WIDTH-1:0]       phase_alpha_re [ENGINE_COUNT];
+  logic [X_WIDTH-1:0]       phase_alpha_im [ENGINE_COUNT];
+  logic [PG_WIDTH-1:0]      phase_pg_re [ENGINE_COUNT];
+  logic [PG_WIDTH-1:0]      phase_pg_im [ENGINE_COUNT];
+  logic [S_WIDTH-1:0]       phase_w [ENGINE_COUNT];
+  logic [3:0][PG_WIDTH-1:0] vector_z_re [ENGINE_COUNT];
+  logic [3:0][PG_WIDTH-1:0] vector_z_im [ENGINE_COUNT];
+  logic [3:0]               vector_w_zero [ENGINE_COUNT];
+  logic [3:0][Y_WIDTH-1:0]  vector_w_y [ENGINE_COUNT];
+  logic [3:0][E_WIDTH-1:0]  vector_w_e [ENGINE_COUNT];
+  logic [3:0][U_WIDTH-1:0]  vector_u_re [ENGINE_COUNT];
+  logic [3:0][U_WIDTH-1:0]  vector_u_im [ENGINE_COUNT];
+
+  logic                     lane_update [ENGINE_COUNT];
+  logic [3:0][U_WIDTH-1:0]  lane_u_re [ENGINE_COUNT];
+  logic [3:0][U_WIDTH-1:0]  lane_u_im [ENGINE_COUNT];
+  logic [3:0][D_WIDTH-1:0]  lane_b_re [ENGINE_COUNT];
+  logic [3:0][D_WIDTH-1:0]  lane_b_im [ENGINE_COUNT];
+  logic [3:0][X_WIDTH-1:0]  lane_y_re [ENGINE_COUNT];
+  logic [3:0][X_WIDTH-1:0]  lane_y_im [ENGINE_COUNT];
+  logic [3:0][L_WIDTH-1:0]  lane_result_re [ENGINE_COUNT];
+  logic [3:0][L_WIDTH-1:0]  lane_result_im [ENGINE_COUNT];
+  logic [3:0]               tree_mask [ENGINE_COUNT];
+  logic [D_WIDTH-1:0]       tree_all_re [ENGINE_COUNT];
+  logic [D_WIDTH-1:0]       tree_all_im [ENGINE_COUNT];
+  logic [D_WIDTH-1:0]       tree_low_re [ENGINE_COUNT];
+  logic [D_WIDTH-1:0]       tree_low_im [ENGINE_COUNT];
+  logic [D_WIDTH-1:0]       tree_high_re [ENGINE_COUNT];
+  logic [D_WIDTH-1:0]       tree_high_im [ENGINE_COUNT];
+
+  // working stores; group B takes the columns in the order 2, 3, 0, 1
+  for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_store
+    qrd_working_store u_store (
+      .clk            (clk),
+      .test_enable    (test_enable),
+      .phase_hot      (phase_hot),
+      .load_swap      (ENGINE_COUNT == 2 ? e == 1 : load_group),
+      .tone_rows      (tone_rows),
+      .tone_exponent  (tone_tag[9:4]),
+      .sumsq_x_re     (sumsq_x_re[e]),
+      .sumsq_x_im     (sumsq_x_im[e]),
+      .sumsq_mask     (sumsq_mask[e]),
+      .sumsq_lead     (sumsq_lead[e]),
+      .sumsq_s        (sumsq_s[e]),
+      .sumsq_a        (sumsq_a[e]),
+      .root_s         (root_s[e]),
+      .root_zero      (root_zero[e]),
+      .root_y         (root_y[e]),
+      .root_e         (root_e[e]),
+      .root_q         (root_q[e]),
+      .phase_x_re     (phase_x_re[e]),
+      .phase_x_im     (phase_x_im[e]),
+      .phase_s_q      (phase_s_q[e]),
+      .phase_a_zero   (phase_a_zero[e]),
+      .phase_a_y      (phase_a_y[e]),
+      .phase_a_e      (phase_a_e[e]),
+      .phase_a_q      (phase_a_q[e]),
+      .phase_alpha_re (phase_alpha_re[e]),
+      .phase_alpha_im (phase_alpha_im[e]),
+      .phase_pg_re    (phase_pg_re[e]),
+      .phase_pg_im    (phase_pg_im[e]),
+      .phase_w        (phase_w[e]),
+      .vector_z_re    (vector_z_re[e]),
+      .vector_z_im    (vector_z_im[e]),
+      .vector_w_zero  (vector_w_zero[e]),
+      .vector_w_y     (vector_w_y[e]),
+      .vector_w_e     (vector_w_e[e]),
+      .vector_u_re    (vector_u_re[e]),
+      .vector_u_im    (vector_u_im[e]),
+      .lane_update    (lane_update[e]),
+      .lane_u_re      (lane_u_re[e]),
+      .lane_u_im      (lane_u_im[e]),
+      .lane_b_re      (lane_b_re[e]),
+      .lane_b_im      (lane_b_im[e]),
+      .lane_y_re      (lane_y_re[e]),
+      .lane_y_im      (lane_y_im[e]),
+      .lane_result_re (lane_result_re[e]),
+      .lane_result_im (lane_result_im[e]),
+      .tree_mask      (tree_mask[e]),
+      .tree_all_re    (tree_all_re[e]),
+      .tree_all_im    (tree_all_im[e]),
+      .tree_low_re    (tree_low_re[e]),
+      .tree_low_im    (tree_low_im[e]),
+      .tree_high_re   (tree_high_re[e]),
+      .tree_high_im   (tree_high_im[e]),
+      .word_select    (word_select[e]),
+      .word_high      (word_high[e]),
+      .word_data      (word_data[e])
+    );
+  end
+
+  qrd_norm_unit #(.ENGINE_COUNT(ENGINE_COUNT)) u_norm (
+    .clk       (clk),
+    .x_re      (sumsq_x_re),
+    .x_im      (sumsq_x_im),
+    .row_mask  (sumsq_mask),
+    .lead_row  (sumsq_lead),
+    .s         (sumsq_s),
+    .a         (sumsq_a),
+    .root_in   (root_s),
+    .root_zero (root_zero),
+    .root_y    (root_y),
+    .root_e    (root_e),
+    .root_q    (root_q)
+  );
+
+  qrd_reflector_unit #(.ENGINE_COUNT(ENGINE_COUNT)) u_reflector (
+    .clk      (clk),
+    .x_re     (phase_x_re),
+    .x_im     (phase_x_im),
+    .s_q      (phase_s_q),
+    .a_zero   (phase_a_zero),
+    .a_y      (phase_a_y),
+    .a_e      (phase_a_e),
+    .a_q      (phase_a_q),
+    .alpha_re (phase_alpha_re),
+    .alpha_im (phase_alpha_im),
+    .pg_re    (phase_pg_re),
+    .pg_im    (phase_pg_im),
+    .w        (phase_w),
+    .z_re     (vector_z_re),
+    .z_im     (vector_z_im),
+    .w_zero   (vector_w_zero),
+    .w_y      (vector_w_y),
+    .w_e      (vector_w_e),
+    .u_re     (vector_u_re),
+    .u_im     (vector_u_im)
+  );
+
+  qrd_update_array #(.ENGINE_COUNT(ENGINE_COUNT)) u_update (
+    .clk       (clk),
+    .update    (lane_update),
+    .u_re      (lane_u_re),
+    .u_im      (lane_u_im),
+    .b_re      (lane_b_re),
+    .b_im      (lane_b_im),
+    .y_re      (lane_y_re),
+    .y_im      (lane_y_im),
+    .result_re (lane_result_re),
+    .result_im (lane_result_im),
+    .row_mask  (tree_mask),
+    .d_all_re  (tree_all_re),
+    .d_all_im  (tree_all_im),
+    .d_low_re  (tree_low_re),
+    .d_low_im  (tree_low_im),
+    .d_high_re (tree_high_re),
+    .d_high_im (tree_high_im)
+  );
+
+  // engine B, or the second slot of the one engine, writes SRAMs 4-7
+  for (genvar j = 0; j < 4; j++) begin : g_port
+    assign wr_data[j] = word_data[0][j];
+    assign wr_data[4+j] = word_data[ENGINE_COUNT-1][j];
+  end
+
+endmodule

@@ -1,0 +1,184 @@
+module qrd_sequencer
+  import qrd_pkg::*;
+  import qrd_schedule_pkg::*;
+#(
+  parameter int ENGINE_COUNT = ENGINES
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    first_word,
+  input  logic                    tone_available,
+  input  logic [6:0]              tone_flags,
+  output logic                    tone_take,
+
+  output logic [GROUP_SLOT-1:0]   phase_hot,
+  output logic                    load_group,
+
+  output logic                    tag_valid,
+  output logic [6:0]              tag_slot,
+  output logic [6:0]              tag_data,
+
+  output logic [3:0]              word_select [ENGINE_COUNT],
+  output logic [3:0]              word_high [ENGINE_COUNT],
+  output logic [7:0]              wr_valid,
+  output logic [7:0]              wr_high,
+  output logic [6:0]              wr_slot [8]
+);
+
+  localparam int INTERVAL = 32 / ENGINE_COUNT;
+  localparam int COUNT_WIDTH = $clog2(INTERVAL);
+
+  logic [COUNT_WIDTH-1:0] count;
+  logic                   running;
+  logic                   start;
+  logic                   tone_start;
+  logic                   second_group;
+  logic [6:0]             next_slot;
+
+  // interval counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      running <= 1'b0;
+      phase_hot <= GROUP_SLOT'(1);
+    end else if (running || first_word) begin
+      count <= count + 1'b1;
+      running <= 1'b1;
+      phase_hot <= {phase_hot[GROUP_SLOT-2:0], phase_hot[GROUP_SLOT-1]};
+    end
+  end
+
+  // tone start, one cycle before the boundary
+  if (ENGINE_COUNT == 2) begin : g_pair
+    assign tone_start = running && (&count) && tone_available;
+    assign start = tone_start;
+    assign tone_take = tone_start;
+    assign load_group = 1'b0;
+    assign second_group = 1'b0;
+  end else begin : g_single
+    // the second group reads the same head tone, which is popped only then
+    assign tone_start = running && (&count) && tone_available;
+    assign start = tone_start || (second_group && count == COUNT_WIDTH'(GROUP_SLOT - 1));
+    assign tone_take = second_group && count == COUNT_WIDTH'(GROUP_SLOT - 1);
+    assign load_group = second_group;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        second_group <= 1'b0;
+      end else if (tone_start) begin
+        second_group <= 1'b1;
+      end else if (tone_take) begin
+        second_group <= 1'b0;
+      end
+    end
+  end
+
+  // slot hand-over to the result store
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_slot <= '0;
+      tag_valid <= 1'b0;
+    end else begin
+      tag_valid <= tone_start;
+      if (tone_start) begin
+        next_slot <= next_slot + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tone_start) begin
+      tag_slot <= next_slot;
+      tag_data <= tone_flags;
+    end
+  end
+
+  // task chain, one stage per slot
+  logic       valid_stage [TASK_DEPTH];
+  logic       group_stage [TASK_DEPTH];
+  logic [6:0] slot_stage [TASK_DEPTH];
+  logic       task_valid [TASK_DEPTH+1];
+  logic       task_group [TASK_DEPTH+1];
+  logic [6:0] task_slot [TASK_DEPTH+1];
+
+  assign task_valid[0] = start;
+  assign task_group[0] = load_group;
+  assign task_slot[0] = second_group ? tag_slot : next_slot;
+
+  for (genvar n = 1; n <= TASK_DEPTH; n++) begin : g_task_tap
+    assign task_valid[n] = valid_stage[n-1];
+    assign task_group[n] = group_stage[n-1];
+    assign task_slot[n] = slot_stage[n-1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int n = 0; n < TASK_DEPTH; n++) begin
+        valid_stage[n] <= 1'b0;
+      end
+    end else if (phase_hot[GROUP_SLOT-1]) begin
+      for (int n = 0; n < TASK_DEPTH; n++) begin
+        valid_stage[n] <= task_valid[n];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase_hot[GROUP_SLOT-1]) begin
+      for (int n = 0; n < TASK_DEPTH; n++) begin
+        group_stage[n] <= task_group[n];
+        slot_stage[n] <= task_slot[n];
+      end
+    end
+  end
+
+  // result word writes
+  logic [3:0] write_r;
+  logic [3:0] write_f;
+  logic [6:0] write_slot [4];
+  logic [3:0] write_group;
+
+  for (genvar j = 0; j < 4; j++) begin : g_word
+    localparam int R_TAP = tap(WRITE_R_T[j], -1);
+    localparam int F_TAP = tap(WRITE_F_T[j], -1);
+    localparam int R_PHASE = slot_phase(WRITE_R_T[j]);
+    localparam int F_PHASE = slot_phase(WRITE_F_T[j]);
+
+    assign write_r[j] = phase_hot[R_PHASE] && task_valid[R_TAP];
+    assign write_f[j] = phase_hot[F_PHASE] && task_valid[F_TAP];
+    assign write_slot[j] = phase_hot[R_PHASE] ? task_slot[R_TAP] : task_slot[F_TAP];
+    assign write_group[j] = phase_hot[R_PHASE] ? task_group[R_TAP] : task_group[F_TAP];
+
+    for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_engine
+      assign word_select[e][j] = phase_hot[R_PHASE] || phase_hot[F_PHASE];
+      assign word_high[e][j] = phase_hot[F_PHASE];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_valid <= '0;
+    end else begin
+      for (int j = 0; j < 4; j++) begin
+        if (ENGINE_COUNT == 2) begin
+          wr_valid[j] <= write_r[j] || write_f[j];
+          wr_valid[4+j] <= write_r[j] || write_f[j];
+        end else begin
+          wr_valid[j] <= (write_r[j] || write_f[j]) && !write_group[j];
+          wr_valid[4+j] <= (write_r[j] || write_f[j]) && write_group[j];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      wr_high[j] <= write_f[j];
+      wr_high[4+j] <= write_f[j];
+      wr_slot[j] <= write_slot[j];
+      wr_slot[4+j] <= write_slot[j];
+    end
+  end
+
+endmodule
