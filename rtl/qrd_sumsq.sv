@@ -1,0 +1,50 @@
+module qrd_sumsq
+  import qrd_pkg::*;
+(
+  input  logic                           clk,
+  input  logic [3:0][X_WIDTH-1:0]        x_re,
+  input  logic [3:0][X_WIDTH-1:0]        x_im,
+  input  logic [3:0]                     row_mask,
+  input  logic [1:0]                     lead_row,
+  output logic [S_WIDTH-1:0]             s,
+  output logic [S_WIDTH-1:0]             a
+);
+
+  localparam int SQUARE_WIDTH = 2 * X_WIDTH - 1;
+
+  // squares of every component
+  logic [3:0][SQUARE_WIDTH-1:0] square_re;
+  logic [3:0][SQUARE_WIDTH-1:0] square_im;
+  logic [3:0] row_mask_1;
+  logic [1:0] lead_row_1;
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 4; row++) begin
+      square_re[row] <= SQUARE_WIDTH'($signed(x_re[row]) * $signed(x_re[row]));
+      square_im[row] <= SQUARE_WIDTH'($signed(x_im[row]) * $signed(x_im[row]));
+    end
+    row_mask_1 <= row_mask;
+    lead_row_1 <= lead_row;
+  end
+
+  // masked sum, clamped to the s range
+  logic [S_WIDTH+1:0] total;
+  logic [S_WIDTH-1:0] lead;
+
+  always_comb begin
+    total = '0;
+    for (int row = 0; row < 4; row++) begin
+      if (row_mask_1[row]) begin
+        total = total + (S_WIDTH+2)'(square_re[row]) + (S_WIDTH+2)'(square_im[row]);
+      end
+    end
+  end
+
+  assign lead = S_WIDTH'(square_re[lead_row_1]) + S_WIDTH'(square_im[lead_row_1]);
+
+  always_ff @(posedge clk) begin
+    s <= total[S_WIDTH+1:S_WIDTH] != 2'b00 ? '1 : total[S_WIDTH-1:0];
+    a <= lead;
+  end
+
+endmodule
