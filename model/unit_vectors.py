@@ -106,8 +106,7 @@ def sumsq_records(steps, generator):
 
 def phase_record(lead_entry, root_s, root_a):
     phase, alpha, pg, w = model.phase_unit(lead_entry, root_s, root_a)
-    return record([(lead_entry[0], 20), (lead_entry[1], 20),
-                   (root_s[0], 1), (root_s[3], 20),
+    return record([(lead_entry[0], 20), (lead_entry[1], 20), (root_s[3], 20),
                    (root_a[0], 1), (root_a[1], 17), (root_a[2], 6), (root_a[3], 20),
                    (phase[0], 18), (phase[1], 18), (alpha[0], 20), (alpha[1], 20),
                    (pg[0], 22), (pg[1], 22), (w, 40)])
