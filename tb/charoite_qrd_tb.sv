@@ -114,6 +114,9 @@ module charoite_qrd_tb;
   int clk_low_ps;
   int reg_half_ps;
   int errors;
+  int max_errors;
+  bit trace;
+  longint tones_checked;
   longint cycle;
   longint reg_cycle;
   bit started;
@@ -141,6 +144,7 @@ module charoite_qrd_tb;
   longint tones_in_count;
   longint tones_out_count;
   longint dropped_count;
+  longint framing_count;
   longint quad_done_cycle [$];
   longint quad_done_tones [$];
 
@@ -176,7 +180,7 @@ module charoite_qrd_tb;
   function automatic void fail(string message);
     errors++;
     $display("ERROR cycle %0d (%0t ps): %s", cycle, $time, message);
-    if (errors >= 20) begin
+    if (errors >= max_errors) begin
       $display("BENCH FAIL: %0d errors, stopping", errors);
       $finish;
     end
@@ -342,11 +346,14 @@ module charoite_qrd_tb;
   endfunction
 
   function automatic void model_ingress(beat_t beat);
+    if (trace) begin
+      $display("trace cycle %0d: beat %0d of vector %0d accepted, first %b start %b last %b, %0d tones in", cycle, beat.index, beat.vector, beat.first, beat.start, beat.last, tones_in_count);
+    end
     if (core_reset_window) begin
       return;
     end
     if (!unpack_synced) begin
-      if (!beat.start) begin
+      if (!(beat.start && beat.first)) begin
         dropped_count++;
         return;
       end
@@ -357,8 +364,14 @@ module charoite_qrd_tb;
         unpack_beat0 = beat;
         unpack_beat1 = 1'b1;
       end
+      else begin
+        dropped_count++;
+        framing_count++;
+      end
     end
     else if (beat.first) begin
+      dropped_count++;
+      framing_count++;
       unpack_beat0 = beat;
     end
     else begin
@@ -377,6 +390,7 @@ module charoite_qrd_tb;
     tones_in_count = 0;
     tones_out_count = 0;
     dropped_count = 0;
+    framing_count = 0;
   endfunction
 
   // egress ready
@@ -426,6 +440,7 @@ module charoite_qrd_tb;
       void'(quad_queue.pop_front());
       egress_word = 0;
       tones_out_count += $countones(quad.valid);
+      tones_checked += $countones(quad.valid);
       quad_done_cycle.push_back(cycle);
       quad_done_tones.push_back(tones_out_count);
     end
@@ -951,7 +966,7 @@ module charoite_qrd_tb;
     reg_write(ADDR_CONTROL, 32'h1);
     wait_drained(20000);
 
-    // framing errors, then a tone that both readings of realignment accept
+    // framing errors and realignment
     queue_burst(4);
     wait_ingress_empty();
     beat.vector = 16'(take_vector());
@@ -981,8 +996,10 @@ module charoite_qrd_tb;
     reg_expect(ADDR_STATUS, 32'h2, "STATUS after writing 0");
     reg_write(ADDR_STATUS, 32'h2);
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after writing 1 to framing_error");
-    reg_expect(ADDR_TONES_IN, 32'(tones_in_count), "TONES_IN after framing errors");
-    reg_expect(ADDR_TONES_OUT, 32'(tones_out_count), "TONES_OUT after framing errors");
+    if (framing_count != 3) begin
+      fail($sformatf("bench framing sequence gave %0d framing errors", framing_count));
+    end
+    final_checks(1'b0);
   endtask
 
   // watchdog
@@ -994,6 +1011,9 @@ module charoite_qrd_tb;
 
   initial begin
     errors = 0;
+    max_errors = 20;
+    trace = $test$plusargs("trace");
+    tones_checked = 0;
     cycle = 0;
     reg_cycle = 0;
     started = 1'b0;
@@ -1003,6 +1023,7 @@ module charoite_qrd_tb;
     vector_file = "tests/cases/tones.hex";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("vectors=%s", vector_file));
+    void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_high_ps = int'(period_ns * 1000.0) / 2;
@@ -1083,7 +1104,7 @@ module charoite_qrd_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("%0d cycles, %0d beats in, %0d tones out, %0d register acknowledges", cycle, ingress_accepted, tones_out_count, reg_acks);
+    $display("%0d cycles, %0d beats in, %0d tones checked at egress, %0d register acknowledges", cycle, ingress_accepted, tones_checked, reg_acks);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
