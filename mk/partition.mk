@@ -5,7 +5,7 @@ VERILATOR ?= verilator
 
 PARTITION_TEST_DIR := $(BUILD)/partition
 PARTITION_SIM_MODELS := rtl/models/fakeram_256x128.sv rtl/models/ICGx1_ASAP7_75t_L.sv
-PARTITION_BENCHES := tb_result_store tb_output_engine
+PARTITION_BENCHES := tb_result_store tb_output_engine tb_partition
 
 BENCH_UNITS_tb_result_store := qrd_result_store qrd_output_engine
 BENCH_UNITS_tb_output_engine := qrd_result_store qrd_output_engine
@@ -38,4 +38,4 @@ lint-partition:
 	    -v $(KIT_CELL_MODELS) || exit 1; \
 	done
 
-PARTITION_LINT_UNITS := qrd_input_buffer qrd_result_store qrd_output_engine qrd_feedthrough qrd_sync
+PARTITION_LINT_UNITS := qrd_partition qrd_sync
