@@ -1,5 +1,6 @@
 module qrd_engine
   import qrd_pkg::*;
+  import qrd_schedule_pkg::*;
 #(
   parameter int LANE_COUNT = LANES
 ) (
@@ -103,15 +104,63 @@ module qrd_engine
   logic [D_WIDTH-1:0]       tree_high_re [ENGINE_COUNT];
   logic [D_WIDTH-1:0]       tree_high_im [ENGINE_COUNT];
 
-  // working stores; group B takes the columns in the order 2, 3, 0, 1
+  // tone columns, held once for both groups
+  function automatic int deepest();
+    int depth = 0;
+    for (int j = 0; j < 4; j++) begin
+      depth = COL_IN_DEPTH[j] > depth ? COL_IN_DEPTH[j] : depth;
+    end
+    return depth;
+  endfunction
+
+  localparam int COLUMN_TAPS = deepest() + 1;
+  localparam int EXPONENT_TAPS = tap(WRITE_R_T[3], -1) + 1;
+
+  logic         load_swap;
+  logic [127:0] column_taps [4][COLUMN_TAPS];
+  logic [5:0]   exponent_taps [EXPONENT_TAPS];
+
+  assign load_swap = ENGINE_COUNT == 1 && load_group;
+
+  for (genvar j = 0; j < 4; j++) begin : g_column
+    logic [3:0][31:0] load_column;
+    logic [127:0]     taps [COL_IN_DEPTH[j]+1];
+
+    // the one engine runs group B in the order 2, 3, 0, 1
+    for (genvar r = 0; r < 4; r++) begin : g_row
+      assign load_column[r] = load_swap ? tone_rows[128*r + 32*((j + 2) % 4) +: 32]
+                                        : tone_rows[128*r + 32*j +: 32];
+    end
+
+    qrd_context_field #(.WIDTH(128), .DEPTH(COL_IN_DEPTH[j])) u_field (
+      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(-1)]),
+      .data (load_column), .taps (taps)
+    );
+
+    for (genvar n = 0; n < COLUMN_TAPS; n++) begin : g_tap
+      assign column_taps[j][n] = n <= COL_IN_DEPTH[j] ? taps[n] : '0;
+    end
+  end
+
+  qrd_context_field #(.WIDTH(6), .DEPTH(EXPONENT_TAPS - 1)) u_exponent (
+    .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(-1)]),
+    .data (tone_tag[9:4]), .taps (exponent_taps)
+  );
+
+  // working stores; engine B sees the columns in the order 2, 3, 0, 1
   for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_store
-    qrd_working_store u_store (
+    logic [127:0] store_columns [4][COLUMN_TAPS];
+
+    for (genvar j = 0; j < 4; j++) begin : g_order
+      assign store_columns[j] = column_taps[e == 1 ? (j + 2) % 4 : j];
+    end
+
+    qrd_working_store #(.COLUMN_TAPS(COLUMN_TAPS), .EXPONENT_TAPS(EXPONENT_TAPS)) u_store (
       .clk            (clk),
       .test_enable    (test_enable),
       .phase_hot      (phase_hot),
-      .load_swap      (ENGINE_COUNT == 2 ? e == 1 : load_group),
-      .tone_rows      (tone_rows),
-      .tone_exponent  (tone_tag[9:4]),
+      .column_taps    (store_columns),
+      .exponent_taps  (exponent_taps),
       .sumsq_x_re     (sumsq_x_re[e]),
       .sumsq_x_im     (sumsq_x_im[e]),
       .sumsq_mask     (sumsq_mask[e]),

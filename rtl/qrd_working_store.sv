@@ -1,14 +1,16 @@
 module qrd_working_store
   import qrd_pkg::*;
   import qrd_schedule_pkg::*;
-(
+#(
+  parameter int COLUMN_TAPS = 1,
+  parameter int EXPONENT_TAPS = 1
+) (
   input  logic                           clk,
   input  logic                           test_enable,
   input  logic [GROUP_SLOT-1:0]          phase_hot,
 
-  input  logic                           load_swap,
-  input  logic [511:0]                   tone_rows,
-  input  logic [5:0]                     tone_exponent,
+  input  logic [127:0]                   column_taps [4][COLUMN_TAPS],
+  input  logic [5:0]                     exponent_taps [EXPONENT_TAPS],
 
   output logic [3:0][X_WIDTH-1:0]        sumsq_x_re,
   output logic [3:0][X_WIDTH-1:0]        sumsq_x_im,
@@ -142,34 +144,6 @@ module qrd_working_store
   end
 
   assign root_word = {root_zero, root_y, root_e, root_q};
-
-  // tone load, columns in the group's order
-  logic [3:0][3:0][31:0] load_column;
-
-  for (genvar j = 0; j < 4; j++) begin : g_load
-    for (genvar r = 0; r < 4; r++) begin : g_row
-      assign load_column[j][r] = load_swap ? tone_rows[128*r + 32*((j + 2) % 4) +: 32]
-                                           : tone_rows[128*r + 32*j +: 32];
-    end
-  end
-
-  // input columns and exponent
-  for (genvar j = 0; j < 4; j++) begin : g_col_in
-    logic [127:0] taps [COL_IN_DEPTH[j]+1];
-
-    qrd_context_field #(.WIDTH(128), .DEPTH(COL_IN_DEPTH[j])) u_field (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(-1)]),
-      .data (load_column[j]), .taps (taps)
-    );
-  end
-
-  localparam int EXPONENT_DEPTH = tap(WRITE_R_T[3], -1);
-  logic [5:0] exponent_taps [EXPONENT_DEPTH+1];
-
-  qrd_context_field #(.WIDTH(6), .DEPTH(EXPONENT_DEPTH)) u_exponent (
-    .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(-1)]),
-    .data (tone_exponent), .taps (exponent_taps)
-  );
 
   // per-step norm and reflector values
   for (genvar k = 0; k < 4; k++) begin : g_step
@@ -339,7 +313,7 @@ module qrd_working_store
 
   for (genvar r = 0; r < 4; r++) begin : g_sumsq_row
     assign sumsq_pick[0][r] = phase_hot[slot_phase(SUMSQ_T[0])]
-        ? widen(g_col_in[0].taps[tap(SUMSQ_T[0], -1)][32*r +: 32]) : '0;
+        ? widen(column_taps[0][tap(SUMSQ_T[0], -1)][32*r +: 32]) : '0;
   end
 
   assign sumsq_pick[1][0] = '0;
@@ -395,7 +369,7 @@ module qrd_working_store
   logic [RA_WIDTH-1:0] phase_a_pick [4];
 
   assign phase_lead_pick[0] = phase_hot[slot_phase(PHASE_T[0])]
-      ? widen(g_col_in[0].taps[tap(PHASE_T[0], -1)][31:0]) : '0;
+      ? widen(column_taps[0][tap(PHASE_T[0], -1)][31:0]) : '0;
   assign phase_lead_pick[1] = phase_hot[slot_phase(PHASE_T[1])]
       ? g_step1[1].col_taps[tap(PHASE_T[1], UPDATE1_T[0] + LANE_LATENCY)][XC-1:0] : '0;
 
@@ -429,7 +403,7 @@ module qrd_working_store
 
   assign vector_z_pick[0][0] = g_step[0].pg_taps[tap(V0, PHASE_T[0] + PHASE_LATENCY)];
   for (genvar r = 1; r < 4; r++) begin : g_vector_step1
-    assign vector_z_pick[0][r] = widen_pg(widen(g_col_in[0].taps[tap(V0, -1)][32*r +: 32]));
+    assign vector_z_pick[0][r] = widen_pg(widen(column_taps[0][tap(V0, -1)][32*r +: 32]));
   end
 
   assign vector_z_pick[1][0] = '0;
@@ -480,8 +454,8 @@ module qrd_working_store
     for (genvar i = 0; i < 4; i++) begin : g_lane
       assign lane_u_pick[j-1][i] = g_reflector[0].u_taps[tap(DOT, U_WRITE)][UC*i +: UC];
       assign lane_u_pick[j+2][i] = g_reflector[0].u_taps[tap(UPDATE, U_WRITE)][UC*i +: UC];
-      assign lane_y_pick[j-1][i] = widen(g_col_in[j].taps[tap(DOT, -1)][32*i +: 32]);
-      assign lane_y_pick[j+2][i] = widen(g_col_in[j].taps[tap(UPDATE, -1)][32*i +: 32]);
+      assign lane_y_pick[j-1][i] = widen(column_taps[j][tap(DOT, -1)][32*i +: 32]);
+      assign lane_y_pick[j+2][i] = widen(column_taps[j][tap(UPDATE, -1)][32*i +: 32]);
       assign lane_d_pick[j-1][i] = '0;
       assign lane_d_pick[j+2][i] = g_step1[j].d_taps[tap(UPDATE, DOT + LANE_LATENCY + TREE_LATENCY)];
     end
