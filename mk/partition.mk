@@ -5,8 +5,10 @@ VERILATOR ?= verilator
 
 PARTITION_TEST_DIR := $(BUILD)/partition
 PARTITION_SIM_MODELS := rtl/models/fakeram_256x128.sv rtl/models/ICGx1_ASAP7_75t_L.sv
-PARTITION_BENCHES := tb_result_store tb_output_engine tb_partition
+PARTITION_BENCHES := tb_sync tb_input_buffer tb_result_store tb_output_engine tb_partition
 
+BENCH_UNITS_tb_sync := qrd_sync
+BENCH_UNITS_tb_input_buffer := qrd_input_buffer
 BENCH_UNITS_tb_result_store := qrd_result_store qrd_output_engine
 BENCH_UNITS_tb_output_engine := qrd_result_store qrd_output_engine
 BENCH_UNITS_tb_partition := qrd_partition
