@@ -5,9 +5,10 @@ VERILATOR ?= verilator
 
 TOP_TEST_DIR := $(BUILD)/top
 TOP_SIM_MODELS := rtl/models/fakeram_256x128.sv rtl/models/ICGx1_ASAP7_75t_L.sv
-TOP_BENCHES := tb_quad_path tb_register_port
+TOP_BENCHES := tb_quad_path tb_result_merge tb_register_port
 
 TOP_UNITS_tb_quad_path := qrd_ingress_unpacker qrd_channel_buffer qrd_exponent_store qrd_quad_scheduler qrd_distribution
+TOP_UNITS_tb_result_merge := qrd_result_merge
 TOP_UNITS_tb_register_port := qrd_reset_control qrd_register_front_end qrd_register_block
 
 TOP_LINT_UNITS := qrd_reset_control qrd_register_front_end qrd_register_block qrd_ingress_unpacker \
