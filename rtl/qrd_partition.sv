@@ -23,11 +23,12 @@ module qrd_partition
   output logic [7:0]               scan_out
 );
 
-  // reset register, one stage in every copy
-  logic reset_n;
+  // reset register, one stage in every copy. It has one flop for each unit,
+  // so that no single flop drives the whole reset net.
+  logic [3:0] unit_reset_n;
 
   always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+    unit_reset_n <= {4{rst_n}};
   end
 
   // input register
@@ -36,7 +37,7 @@ module qrd_partition
   logic [IN_TAG_WIDTH-1:0] input_tag;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!unit_reset_n[0]) begin
       input_valid <= 1'b0;
     end else begin
       input_valid <= in_valid;
@@ -56,7 +57,7 @@ module qrd_partition
 
   qrd_input_buffer u_input_buffer (
     .clk            (clk),
-    .rst_n          (reset_n),
+    .rst_n          (unit_reset_n[0]),
     .test_enable    (scan_en),
     .in_valid       (input_valid),
     .in_data        (input_data),
@@ -78,7 +79,7 @@ module qrd_partition
 
   qrd_engine u_engine (
     .clk            (clk),
-    .rst_n          (reset_n),
+    .rst_n          (unit_reset_n[1]),
     .test_enable    (scan_en),
     .first_word     (input_valid && input_tag[0]),
     .tone_available (tone_available),
@@ -105,7 +106,7 @@ module qrd_partition
 
   qrd_result_store u_result_store (
     .clk              (clk),
-    .rst_n            (reset_n),
+    .rst_n            (unit_reset_n[2]),
     .test_enable      (scan_en),
     .wr_valid         (wr_valid),
     .wr_data          (wr_data),
@@ -125,7 +126,7 @@ module qrd_partition
 
   qrd_output_engine u_output_engine (
     .clk              (clk),
-    .rst_n            (reset_n),
+    .rst_n            (unit_reset_n[3]),
     .test_enable      (scan_en),
     .out_advance      (out_advance),
     .out_valid        (out_valid),
