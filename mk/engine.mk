@@ -8,9 +8,9 @@ ENGINE_RUNS := default lanes4
 ENGINE_PARAMETERS_default :=
 ENGINE_PARAMETERS_lanes4 := -G LANE_COUNT=4
 
-TEST_TARGETS += test-engine
+TEST_TARGETS += test-engine check-schedule
 
-.PHONY: test-engine lint-engine schedule
+.PHONY: test-engine lint-engine schedule check-schedule
 
 test-engine: $(addprefix test-engine-,$(ENGINE_RUNS))
 
@@ -35,3 +35,11 @@ lint-engine: $(ENGINE_TEST_DIR)/engine.f
 # the schedule package is committed; this rewrites it from the package latencies
 schedule:
 	$(PYTHON) scripts/gen_schedule.py --report
+
+# the committed schedule must be what the generator writes today
+SCHEDULE_PACKAGE ?= rtl/qrd_schedule_pkg.sv
+
+check-schedule:
+	@mkdir -p $(ENGINE_TEST_DIR)
+	$(PYTHON) scripts/gen_schedule.py --output $(ENGINE_TEST_DIR)/qrd_schedule_pkg.sv
+	diff $(SCHEDULE_PACKAGE) $(ENGINE_TEST_DIR)/qrd_schedule_pkg.sv

@@ -147,7 +147,7 @@ module qrd_engine
     .data (tone_tag[9:4]), .taps (exponent_taps)
   );
 
-  // working stores; engine B sees the columns in the order 2, 3, 0, 1
+  // working stores, with engine B on columns 2, 3, 0, 1
   for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_store
     logic [127:0] store_columns [4][COLUMN_TAPS];
 

@@ -209,7 +209,7 @@ module qrd_working_store
     );
   end
 
-  // reflectors; step 2 keeps rows 1-3 only
+  // reflectors, rows 1-3 only for step 2
   for (genvar v = 0; v < 3; v++) begin : g_reflector
     localparam int FIRST = v == 1 ? 1 : 0;
     localparam int ROWS = 4 - FIRST;
@@ -391,7 +391,7 @@ module qrd_working_store
     {phase_a_zero, phase_a_y, phase_a_e, phase_a_q} = phase_a_pick[0] | phase_a_pick[1] | phase_a_pick[2] | phase_a_pick[3];
   end
 
-  // vector operands; the packed issue has branch b on lanes 0-1 and branch a on lanes 2-3
+  // vector operands, branch b on lanes 0-1 and branch a on lanes 2-3 when packed
   localparam int V0 = VECTOR_T[0];
   localparam int V1 = VECTOR_T[1];
   localparam int V2 = VECTOR_T[2];

@@ -1,11 +1,8 @@
 #!/usr/bin/env python3
 """Static modulo schedule of one permutation group, written as rtl/qrd_schedule_pkg.sv.
 
-The reflection tree of a group and the unit latencies (read from qrd_pkg) give
-the operations and their operands. Every operation is placed as early as its
-operands allow in a free issue slot of its unit, modulo the group slot. The
-result is checked on its own before the package is written, and the script
-exits with status 1 on any conflict or broken dependency.
+The script exits with status 1, and writes nothing, on any unit conflict or
+broken operand dependency.
 """
 
 import argparse
@@ -218,14 +215,11 @@ def cost(tree, slot):
 
 
 def search(tree, slot, budget):
-    """Shortest task latency that a depth-first search over issue times reaches.
+    """Depth-first search for the shortest task latency, tried target by target.
 
-    For each target latency, from the dependency bound upwards, every operation
-    gets a window from its operands' readiness to the latest time that still
-    leaves its longest tail inside the target. Operations are tried in
-    list-scheduling order, earliest free issue slot first. When no target up to
-    the list schedule's own latency is reached within the node budget, the list
-    schedule stands.
+    An operation may issue between its operands' readiness and the latest time
+    that still fits its longest tail into the target. The list schedule stands
+    when the node budget runs out first.
     """
     place(tree, slot)
     fallback = {name: op.time for name, op in tree.operations.items()}

@@ -187,7 +187,7 @@ module qrd_engine_tb;
     repeat (3) @(posedge clk);
   endtask
 
-  // one burst; a tone starts every interval plus a random gap of up to max_gap cycles
+  // one burst, a tone every interval plus a random gap of up to max_gap cycles
   task automatic run(string name, int count, int max_gap);
     automatic int done_before = tones_done;
     automatic int checked_before = words_checked;
