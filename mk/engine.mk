@@ -25,7 +25,7 @@ test-engine-%: $(ENGINE_TEST_DIR)/engine.f
 	  tests/unit/qrd_engine_tb.sv --top qrd_engine_tb $(ENGINE_PARAMETERS_$*) \
 	  > $(ENGINE_TEST_DIR)/$*.log 2>&1 \
 	  || { grep -v -i warning $(ENGINE_TEST_DIR)/$*.log | tail -20; exit 1; }
-	grep -v -i warning $(ENGINE_TEST_DIR)/$*.log | tail -4
+	grep -v -i warning $(ENGINE_TEST_DIR)/$*.log | tail -5
 	test "$$(tail -1 $(ENGINE_TEST_DIR)/$*.log)" = "BENCH PASS"
 
 lint-engine: $(ENGINE_TEST_DIR)/engine.f

@@ -218,6 +218,17 @@ module qrd_engine_tb;
     run("paced", PACED_TONES, 0);
     restart();
     run("gaps", GAP_TONES, 3 * INTERVAL);
+
+    // a reset with tones in flight must leave no write behind
+    restart();
+    sent_first = 0;
+    sent_last = -1;
+    for (int n = 0; n < 12; n++) begin
+      send_tone(n);
+      repeat (INTERVAL - 4) @(posedge clk);
+    end
+    restart();
+    run("after reset", 48, INTERVAL);
     if (errors == 0) begin
       $display("LANES %0d, task latency %0d, %0d tasks in flight", LANE_COUNT, TASK_LATENCY, TASKS_IN_FLIGHT);
       $display("BENCH PASS");
