@@ -1,6 +1,5 @@
 # partition unit benches and lint
 
-KIT_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR ?= verilator
 
 PARTITION_TEST_DIR := $(BUILD)/partition
@@ -24,7 +23,7 @@ test-partition-%:
 	@mkdir -p $(PARTITION_TEST_DIR)
 	for unit in $(BENCH_UNITS_$*); do $(PYTHON) scripts/rtl_lists.py --files $$unit; done \
 	  | awk '!seen[$$0]++' > $(PARTITION_TEST_DIR)/$*.f
-	$(SIM) $(SIM_FLAGS) -f $(PARTITION_TEST_DIR)/$*.f $(PARTITION_SIM_MODELS) -v $(KIT_CELL_MODELS) \
+	$(SIM) $(SIM_FLAGS) -f $(PARTITION_TEST_DIR)/$*.f $(PARTITION_SIM_MODELS) \
 	  tests/unit/$*.sv --top $* > $(PARTITION_TEST_DIR)/$*.log 2>&1 \
 	  || { grep -v -i warning $(PARTITION_TEST_DIR)/$*.log | tail -20; exit 1; }
 	grep -v -i warning $(PARTITION_TEST_DIR)/$*.log | tail -3
@@ -35,9 +34,8 @@ lint-partition:
 	for unit in $(PARTITION_LINT_UNITS); do $(PYTHON) scripts/rtl_lists.py --files $$unit; done \
 	  | awk '!seen[$$0]++' > $(PARTITION_TEST_DIR)/lint.f
 	for unit in $(PARTITION_LINT_UNITS); do \
-	  $(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $$unit \
-	    tests/unit/kit_models.vlt -f $(PARTITION_TEST_DIR)/lint.f $(PARTITION_SIM_MODELS) \
-	    -v $(KIT_CELL_MODELS) || exit 1; \
+	  $(VERILATOR) --lint-only -Wall --top-module $$unit \
+	    tests/unit/kit_models.vlt -f $(PARTITION_TEST_DIR)/lint.f $(PARTITION_SIM_MODELS) || exit 1; \
 	done
 
 PARTITION_LINT_UNITS := qrd_partition qrd_sync

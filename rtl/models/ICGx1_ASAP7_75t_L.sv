@@ -1,5 +1,5 @@
-// the platform ships a behavioural model of the RVT gate only, and the LVT cell
-// has the same function, so simulation maps the LVT name onto that model
+// written from the cell's Liberty function, because the platform's Verilog
+// models cover only the RVT flavour of this gate
 module ICGx1_ASAP7_75t_L (
   output logic GCLK,
   input  logic ENA,
@@ -7,11 +7,14 @@ module ICGx1_ASAP7_75t_L (
   input  logic CLK
 );
 
-  ICGx1_ASAP7_75t_R u_cell (
-    .GCLK (GCLK),
-    .ENA  (ENA),
-    .SE   (SE),
-    .CLK  (CLK)
-  );
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
 
 endmodule
