@@ -9,6 +9,7 @@ arith_sources = $(or $(ARITH_SOURCES_$(1)),rtl/qrd_pkg.sv rtl/qrd_$(1).sv)
 
 test-model:
 	$(PYTHON) tests/model/check_model.py --random 2000
+	$(PYTHON) tests/model/check_stream.py
 
 # each bench reads tests/cases/unit_NAME.hex and must print its pass line
 test-arith: $(addprefix test-arith-,$(ARITH_UNITS))
