@@ -41,6 +41,7 @@ module charoite_qrd
   logic [3:0] partition_rst_n;
   logic       west_rst_n;
   logic       east_rst_n;
+  logic       register_rst_n;
   logic       reg_open;
   logic       front_end_rst_n;
   logic       register_ack;
@@ -58,6 +59,7 @@ module charoite_qrd
     .partition_rst_n (partition_rst_n),
     .west_rst_n      (west_rst_n),
     .east_rst_n      (east_rst_n),
+    .register_rst_n  (register_rst_n),
     .reg_open        (reg_open),
     .front_end_rst_n (front_end_rst_n)
   );
@@ -96,7 +98,7 @@ module charoite_qrd
 
   qrd_register_block u_register_block (
     .clk             (clk),
-    .rst_n           (west_rst_n),
+    .rst_n           (register_rst_n),
     .core_hold_n     (core_hold_n),
     .request         (register_request),
     .held_write      (held_write),

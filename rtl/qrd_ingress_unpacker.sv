@@ -25,28 +25,73 @@ module qrd_ingress_unpacker (
 
   localparam int ENTRY_WIDTH = 256 + 6 + 3;
 
-  // two-entry input buffer behind a registered ready
+  // framing at the port, so the buffer holds only beats that are kept
+  logic ready;
+  logic push;
+  logic aligned;
+  logic expect_second;
+  logic keep;
+  logic drop;
+  logic misframed;
+  logic start;
+
+  assign ingress_ready = ready && port_open;
+  assign push = ingress_valid && ingress_ready;
+  assign start = ingress_start && ingress_first;
+
+  always_comb begin
+    keep = 1'b0;
+    misframed = 1'b0;
+    if (!aligned) begin
+      keep = start;
+    end else if (!expect_second) begin
+      keep = ingress_first;
+      misframed = !ingress_first;
+    end else begin
+      keep = 1'b1;
+      misframed = ingress_first;
+    end
+    drop = !keep;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      expect_second <= 1'b0;
+      tone_accepted <= 1'b0;
+      beat_dropped <= 1'b0;
+      framing_error <= 1'b0;
+    end else begin
+      if (push && keep) begin
+        aligned <= 1'b1;
+        expect_second <= ingress_first;
+      end
+      tone_accepted <= push && keep && !ingress_first;
+      // a partial tone cut by a new beat 0 counts that beat 0 as dropped
+      beat_dropped <= push && (drop || misframed);
+      framing_error <= push && misframed;
+    end
+  end
+
+  // two-entry buffer behind the registered ready
   logic [ENTRY_WIDTH-1:0] entry [2];
   logic [ENTRY_WIDTH-1:0] entry_input;
   logic [1:0]             entry_clk;
+  logic                   write;
   logic                   write_pointer;
   logic                   read_pointer;
   logic [1:0]             count;
   logic [1:0]             count_next;
-  logic                   ready;
-  logic                   in_tone;
-  logic                   in_tone_next;
-  logic                   push;
   logic                   pop;
+  logic                   in_tone_next;
 
-  assign ingress_ready = ready && port_open;
-  assign push = ingress_valid && ingress_ready;
-  assign entry_input = rst_n ? {ingress_last, ingress_start, ingress_first, ingress_exponent, ingress_data} : '0;
+  assign write = push && keep;
+  assign entry_input = rst_n ? {ingress_last && !ingress_first, start, ingress_first, ingress_exponent, ingress_data} : '0;
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
     qrd_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((push && write_pointer == i[0]) || !rst_n),
+      .enable      ((write && write_pointer == i[0]) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
@@ -61,87 +106,33 @@ module qrd_ingress_unpacker (
   end
 
   // ready is a flop, so it is raised only while a beat of the next cycle fits
-  assign count_next = count + 2'(push) - 2'(pop);
-  assign in_tone_next = push ? ingress_first : in_tone;
+  assign count_next = count + 2'(write) - 2'(pop);
+  assign in_tone_next = (push && keep) ? ingress_first : expect_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= 2'd0;
-      in_tone <= 1'b0;
       ready <= 1'b0;
     end else begin
-      write_pointer <= write_pointer ^ push;
+      write_pointer <= write_pointer ^ write;
       read_pointer <= read_pointer ^ pop;
       count <= count_next;
-      in_tone <= in_tone_next;
       ready <= count_next != 2'd2 && (ingress_enable || in_tone_next);
     end
   end
 
-  // framing
+  // beats to the channel buffer
   logic [ENTRY_WIDTH-1:0] head;
-  logic                   head_valid;
-  logic                   head_first;
-  logic                   head_start;
-  logic                   head_last;
-  logic                   aligned;
-  logic                   expect_second;
-  logic                   forward;
-  logic                   drop;
-  logic                   misframed;
 
   assign head = entry[read_pointer];
-  assign head_valid = count != 2'd0;
-  assign head_first = head[262];
-  assign head_start = head[263] && head_first;
-  assign head_last = head[264];
-
-  always_comb begin
-    forward = 1'b0;
-    drop = 1'b0;
-    misframed = 1'b0;
-    if (head_valid) begin
-      if (!aligned) begin
-        forward = head_start;
-        drop = !head_start;
-      end else if (!expect_second) begin
-        forward = head_first;
-        drop = !head_first;
-        misframed = !head_first;
-      end else begin
-        forward = 1'b1;
-        misframed = head_first;
-      end
-    end
-  end
-
-  assign beat_valid = forward;
-  assign beat_second = !head_first;
+  assign beat_valid = count != 2'd0;
+  assign beat_second = !head[262];
   assign beat_data = head[255:0];
   assign beat_exponent = head[261:256];
-  assign beat_start = head_start;
-  assign beat_last = head_last && !head_first;
-  assign pop = drop || (forward && beat_ready);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      aligned <= 1'b0;
-      expect_second <= 1'b0;
-      tone_accepted <= 1'b0;
-      beat_dropped <= 1'b0;
-      framing_error <= 1'b0;
-    end else begin
-      if (forward && beat_ready) begin
-        aligned <= 1'b1;
-        expect_second <= head_first;
-      end
-      tone_accepted <= forward && beat_ready && !head_first;
-      // a replaced partial tone counts its beat 0 as dropped
-      beat_dropped <= drop || (forward && beat_ready && misframed);
-      framing_error <= (drop && misframed) || (forward && beat_ready && misframed);
-    end
-  end
+  assign beat_start = head[263];
+  assign beat_last = head[264];
+  assign pop = beat_valid && beat_ready;
 
 endmodule

@@ -11,6 +11,7 @@ module qrd_reset_control (
   output logic [3:0] partition_rst_n,
   output logic       west_rst_n,
   output logic       east_rst_n,
+  output logic       register_rst_n,
   output logic       reg_open,
   output logic       front_end_rst_n
 );
@@ -24,29 +25,36 @@ module qrd_reset_control (
     .q      (core_hold_n)
   );
 
-  logic reset_armed;
   logic reset_stage;
-  logic leaf_reset;
+  logic reset_tail;
+  logic logic_in_reset;
+  logic register_armed;
 
-  // The logic is reset only once the register handshake has drained, so an
-  // access that the core has performed is still acknowledged.
   always_ff @(posedge clk) begin
-    reset_armed <= !core_hold_n && (reset_armed || !register_busy);
-    reset_stage <= reset_armed;
-    leaf_reset <= reset_stage;
+    reset_stage <= !core_hold_n;
+    reset_tail <= reset_stage;
   end
 
-  // leaf flops, equal depth for every partition and both strips
+  // Every leaf holds reset for two cycles or more, so a partition that adds a
+  // reset stage of its own still overlaps the top's reset by a cycle.
   always_ff @(posedge clk) begin
-    partition_rst_n <= {4{!reset_stage}};
-    west_rst_n <= !reset_stage;
-    east_rst_n <= !reset_stage;
+    partition_rst_n <= {4{!(reset_stage || reset_tail)}};
+    west_rst_n <= !(reset_stage || reset_tail);
+    east_rst_n <= !(reset_stage || reset_tail);
+    logic_in_reset <= reset_stage || reset_tail;
+  end
+
+  // The register block is reset only once its handshake has drained, so an
+  // access that the core has performed is still acknowledged.
+  always_ff @(posedge clk) begin
+    register_armed <= !core_hold_n && (register_armed || !register_busy);
+    register_rst_n <= !register_armed;
   end
 
   // ports close before the logic resets and open after it leaves reset
   always_ff @(posedge clk) begin
-    ingress_open <= core_hold_n && !reset_armed && !reset_stage && !leaf_reset;
-    egress_open <= core_hold_n && !reset_armed && !reset_stage && !leaf_reset;
+    ingress_open <= core_hold_n && !reset_stage && !reset_tail && !logic_in_reset && !register_armed && register_rst_n;
+    egress_open <= core_hold_n && !reset_stage && !reset_tail && !logic_in_reset;
   end
 
   // register clock domain

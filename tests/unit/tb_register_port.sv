@@ -48,6 +48,7 @@ module tb_register_port;
   logic [3:0]  partition_rst_n;
   logic        west_rst_n;
   logic        east_rst_n;
+  logic        register_rst_n;
   logic        reg_open;
   logic        front_end_rst_n;
   logic        request;
@@ -71,6 +72,7 @@ module tb_register_port;
     .partition_rst_n (partition_rst_n),
     .west_rst_n      (west_rst_n),
     .east_rst_n      (east_rst_n),
+    .register_rst_n  (register_rst_n),
     .reg_open        (reg_open),
     .front_end_rst_n (front_end_rst_n)
   );
@@ -96,7 +98,7 @@ module tb_register_port;
 
   qrd_register_block u_register_block (
     .clk             (clk),
-    .rst_n           (west_rst_n),
+    .rst_n           (register_rst_n),
     .core_hold_n     (core_hold_n),
     .request         (request),
     .held_write      (held_write),
@@ -167,13 +169,13 @@ module tb_register_port;
   bit logic_reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (u_register_block.access && west_rst_n) begin
+    if (u_register_block.access && register_rst_n) begin
       core_accesses++;
       if (!logic_reset_seen) begin
         accesses_before_reset++;
       end
     end
-    if (!west_rst_n) begin
+    if (!register_rst_n) begin
       logic_reset_seen = 1'b1;
     end
   end
