@@ -31,12 +31,17 @@ read_rtl {*}$options {*}$files
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# The port budgets count from the registers' mean clock arrival, and before the tree the helper gives
+# them on the plain clock. A zero latency keeps the estimate from charging the tree's depth to every port.
+set_clock_latency 0 [all_clocks]
+
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # leak_price weighs slvt against lvt; the share is held to the limit by a check after the run
 set leak_price [expr {[info exists ::env(SYNTH_LEAK_PRICE)] ? $::env(SYNTH_LEAK_PRICE) : 0.4}]
 set_layout_estimate -figures [list leak_price $leak_price]
-synthesize
+set goal [expr {[info exists ::env(SYNTH_GOAL)] ? $::env(SYNTH_GOAL) : "balanced"}]
+synthesize -goal $goal
 
 file mkdir $out
 write_netlist $out/synth.v
