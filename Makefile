@@ -33,7 +33,7 @@ synth-partition: $(PARTITION_NETLIST)
 
 $(SYNTH_DIR)/$(PARTITION)/inputs.sha256: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(PARTITION_RTL) constraints/$(PARTITION).func.sdc $(SYNTH_SCRIPT) \
-	  --text "$(SYNTH_VERSION)" --text "$(SYNTH_LEAK_PRICE)"
+	  --text "$(SYNTH_VERSION)" --text "$(SYNTH_LEAK_PRICE)" --text "$(SYNTH_GOAL)"
 
 $(PARTITION_NETLIST): $(SYNTH_DIR)/$(PARTITION)/inputs.sha256
 	printf '%s\n' $(PARTITION_RTL) > $(@D)/files.f
@@ -47,7 +47,7 @@ synth-top: $(TOP_NETLIST)
 
 $(SYNTH_DIR)/$(TOP)/inputs.sha256: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(TOP_RTL) constraints/$(TOP).func.sdc $(SYNTH_SCRIPT) \
-	  --text "$(SYNTH_VERSION)" --text "$(SYNTH_LEAK_PRICE)"
+	  --text "$(SYNTH_VERSION)" --text "$(SYNTH_LEAK_PRICE)" --text "$(SYNTH_GOAL)"
 
 $(TOP_NETLIST): $(SYNTH_DIR)/$(TOP)/inputs.sha256
 	printf '%s\n' $(TOP_RTL) > $(@D)/files.f
@@ -66,7 +66,7 @@ synth-units: $(foreach unit,$(UNITS),$(SYNTH_DIR)/units/$(unit)/synth.v)
 
 $(SYNTH_DIR)/units/%/inputs.sha256: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $$($(PYTHON) scripts/rtl_lists.py --files $*) constraints/qrd_unit.sdc $(SYNTH_SCRIPT) \
-	  --text "$(SYNTH_VERSION)" --text "$(SYNTH_LEAK_PRICE)"
+	  --text "$(SYNTH_VERSION)" --text "$(SYNTH_LEAK_PRICE)" --text "$(SYNTH_GOAL)"
 
 $(SYNTH_DIR)/units/%/synth.v: $(SYNTH_DIR)/units/%/inputs.sha256
 	$(PYTHON) scripts/rtl_lists.py --files $* > $(@D)/files.f

@@ -51,6 +51,20 @@ def ordered(units, root):
     return packages + [name for name in order if name not in packages]
 
 
+def late_packages(units, listed):
+    """(package, file) pairs where a listed file names a package that is listed after it."""
+    place = {pathlib.Path(name).stem: index for index, name in enumerate(listed)}
+    late = []
+    for index, name in enumerate(listed):
+        stem = pathlib.Path(name).stem
+        if stem not in units:
+            continue
+        for word in units[stem][2]:
+            if word in units and units[word][1] == "package" and place.get(word, -1) > index:
+                late.append((str(units[word][0].relative_to(ROOT)), name))
+    return late
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--write", action="store_true", help="rewrite the lists in place")
@@ -96,11 +110,12 @@ def main():
         listed = table
         for key in keys:
             listed = listed[key]
-        if listed != files:
-            missing = [name for name in files if name not in listed]
-            extra = [name for name in listed if name not in files]
-            faults.append(f"{label} differ from rtl/: missing {missing}, extra {extra}"
-                          + ("" if missing or extra else ", order differs"))
+        missing = [name for name in files if name not in listed]
+        extra = [name for name in listed if name not in files]
+        if missing or extra:
+            faults.append(f"{label} differ from rtl/: missing {missing}, extra {extra}")
+        faults += [f"{label}: {name} comes after {user}, which imports it"
+                   for name, user in late_packages(units, listed)]
     for fault in faults:
         print(f"rtl_lists: {fault}")
     sys.exit(1 if faults else 0)
