@@ -94,10 +94,10 @@ module qrd_input_buffer
   assign tone_rows = {row[read_tone][3], row[read_tone][2], row[read_tone][1], row[read_tone][0]};
   assign tone_tag = tag[read_tone];
 
-  no_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overwrite: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid |-> !full[write_tone] || (tone_take && read_tone == write_tone));
 
-  take_available: assert property (@(posedge clk) disable iff (!rst_n)
+  take_available: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     tone_take |-> tone_available);
 
 endmodule

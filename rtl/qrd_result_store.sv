@@ -116,7 +116,7 @@ module qrd_result_store
         end
       end
 
-      word_once: assert property (@(posedge clk) disable iff (!rst_n)
+      word_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         arrival |-> !word_mask[k][w]);
     end
 
@@ -195,13 +195,13 @@ module qrd_result_store
     end
   end
 
-  slot_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  slot_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     tag_valid |-> tag_slot == allocate_pointer[6:0]);
 
-  slot_was_read: assert property (@(posedge clk) disable iff (!rst_n)
+  slot_was_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     tag_valid |-> 8'(allocate_pointer - free_pointer) < 8'(RESULT_SLOTS));
 
-  read_complete_only: assert property (@(posedge clk) disable iff (!rst_n)
+  read_complete_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_request |-> free_pointer != complete_pointer && read_slot == free_pointer[6:0]
       && tag_pointer == read_slot);
 
@@ -211,13 +211,13 @@ module qrd_result_store
     assign offset = wr_slot[j] - complete_slot;
 
     // a write must land in a slot allocated since its last tone was read
-    write_allocated: assert property (@(posedge clk) disable iff (!rst_n)
+    write_allocated: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       wr_valid[j] |-> 8'(offset) < 8'(allocate_pointer - complete_pointer));
 
-    write_in_window: assert property (@(posedge clk) disable iff (!rst_n)
+    write_in_window: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       wr_valid[j] |-> offset < 7'(WINDOW));
 
-    one_access: assert property (@(posedge clk) disable iff (!rst_n)
+    one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(read_hit[j] && store_write[j]));
   end
 

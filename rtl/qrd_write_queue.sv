@@ -60,10 +60,10 @@ module qrd_write_queue (
   assign head_data = entry[read_pointer][127:0];
 
   // the engine never waits, so a push into a full queue loses a word
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push && count == 2'd2 && !take));
 
-  no_empty_pop: assert property (@(posedge clk) disable iff (!rst_n)
+  no_empty_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pop && !head_valid));
 
 endmodule
