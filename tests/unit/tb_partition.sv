@@ -160,7 +160,7 @@ module tb_partition;
     // advances: runs, stalls of each length from 1 to 17, random toggling, and
     // one long stall that fills every result slot
     if (sent == 40 && fill_until == 0) begin
-      fill_until = cycle + 2600;
+      fill_until = cycle + 170 * TONE_INTERVAL;
     end
     advance_history <= {advance_history[1:0], out_advance};
     if (!rst_n || cycle < fill_until) begin
