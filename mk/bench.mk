@@ -9,10 +9,11 @@ bench_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json"
 BENCH_RTL = $(call bench_json," ".join(d["files"] + [m["model"] for m in d["macros"] if m.get("model")]))
 BENCH_FILES = $(call bench_json," ".join(d["bench"]["files"]))
 BENCH_MODELS = $(filter-out $(BENCH_RTL),$(wildcard rtl/models/*.sv))
+BENCH_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-TEST_TARGETS += bench
+TEST_TARGETS += bench test-bus-latency
 
-.PHONY: bench bench-sim bench-verilator
+.PHONY: bench bench-sim bench-verilator test-bus-latency
 
 bench: bench-sim bench-verilator
 
@@ -28,7 +29,7 @@ bench-sim: $(BENCH_DIR)/runs.txt
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
 	  log=$(BENCH_DIR)/sim/$$name.log; \
-	  $(SIM) $(SIM_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(SIM) $(SIM_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) -v $(BENCH_KIT_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | grep -v -i warning | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "simulator $$name: pass"; \
 	  else echo "simulator $$name: FAIL ($$log)"; grep -E 'ERROR|BENCH FAIL|Error' $$log | head -5; failed=1; fi; \
@@ -38,7 +39,7 @@ bench-sim: $(BENCH_DIR)/runs.txt
 bench-verilator: $(BENCH_DIR)/runs.txt
 	@mkdir -p $(BENCH_DIR)/verilator
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
-	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator/obj $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator/obj $(BENCH_RTL) $(BENCH_MODELS) -v $(BENCH_KIT_MODELS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/verilator/build.log 2>&1 || { grep -E '%Error' $(BENCH_DIR)/verilator/build.log | head -20; exit 1; }
 	@failed=0; start=$$(date +%s); \
 	while read -r plusargs; do \
@@ -52,3 +53,12 @@ bench-verilator: $(BENCH_DIR)/runs.txt
 	done < $(BENCH_DIR)/runs.txt; \
 	echo "verilator runs took $$(( $$(date +%s) - start )) s together"; \
 	test $$failed -eq 0
+
+# bus path cycle counts, measured inside the design
+test-bus-latency:
+	@mkdir -p $(BENCH_DIR)/bus_latency
+	$(SIM) $(SIM_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) -v $(BENCH_KIT_MODELS) tests/bus_latency/bus_latency_tb.sv \
+	  --top bus_latency_tb $(BUS_LATENCY_ARGS) > $(BENCH_DIR)/bus_latency/run.log 2>&1 \
+	  || { grep -v -i warning $(BENCH_DIR)/bus_latency/run.log | tail -20; exit 1; }
+	grep -E '^(partition|ERROR)' $(BENCH_DIR)/bus_latency/run.log
+	test "$$(grep -v -i warning $(BENCH_DIR)/bus_latency/run.log | tail -1)" = "BENCH PASS"
