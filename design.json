@@ -91,6 +91,9 @@
     {
       "name": "fakeram_256x128",
       "model": "rtl/models/fakeram_256x128.sv"
+    },
+    {
+      "name": "qrd_partition"
     }
   ],
   "platform": "asap7",
