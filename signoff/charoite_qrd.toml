@@ -41,3 +41,15 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_front_end.request", "u_register_block.ack"]
+modes = ["func"]
+reason = "request and acknowledge of the register handshake, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_front_end.held_write", "u_register_front_end.held_address", "u_register_front_end.held_data", "u_register_block.rdata"]
+modes = ["func"]
+reason = "access fields held from before the request rises until its acknowledge falls, and read data held until the request falls; each side reads them only behind its synchronized strobe"
