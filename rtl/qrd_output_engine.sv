@@ -14,6 +14,8 @@ module qrd_output_engine (
   output logic         read_request,
   output logic [6:0]   read_slot,
   output logic [3:0]   read_word,
+  output logic [7:0]   read_hot,
+  output logic         read_last,
   input  logic [127:0] read_data,
   input  logic [6:0]   read_tag
 );
@@ -31,25 +33,31 @@ module qrd_output_engine (
     end
   end
 
-  // complete tones not yet read; tone_ready is the registered form of a
-  // nonzero count, so that the read decision is one gate from the flops
+  // complete tones not yet read. tone_ready is the registered form of a
+  // nonzero count, and the word decodes are registered too, so that the read
+  // decision and the SRAM selects are one gate from the flops.
   logic [7:0] ready_count;
   logic       tone_ready;
+  logic       tone_done;
+  logic       word_last;
   logic       last_read;
 
-  assign last_read = read_request && read_word == 4'd15;
+  assign last_read = read_request && word_last;
+  assign read_last = last_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      tone_done <= 1'b0;
       ready_count <= '0;
       tone_ready <= 1'b0;
     end else begin
-      if (tone_complete && !last_read) begin
+      tone_done <= tone_complete;
+      if (tone_done && !last_read) begin
         ready_count <= ready_count + 8'd1;
-      end else if (!tone_complete && last_read) begin
+      end else if (!tone_done && last_read) begin
         ready_count <= ready_count - 8'd1;
       end
-      tone_ready <= tone_complete || !(ready_count == 8'd0 || (ready_count == 8'd1 && last_read));
+      tone_ready <= tone_done || !(ready_count == 8'd0 || (ready_count == 8'd1 && last_read));
     end
   end
 
@@ -60,6 +68,8 @@ module qrd_output_engine (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_word <= '0;
+      read_hot <= 8'd1;
+      word_last <= 1'b0;
       free_pointer <= '0;
       read_pending <= 1'b0;
       credit_return <= 1'b0;
@@ -68,6 +78,8 @@ module qrd_output_engine (
       credit_return <= last_read;
       if (read_request) begin
         read_word <= read_word + 4'd1;
+        read_hot <= {read_hot[6:0], read_hot[7]};
+        word_last <= read_word == 4'd14;
         if (last_read) begin
           free_pointer <= free_pointer + 8'd1;
         end

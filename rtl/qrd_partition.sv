@@ -99,6 +99,8 @@ module qrd_partition
   logic         read_request;
   logic [6:0]   read_slot;
   logic [3:0]   read_word;
+  logic [7:0]   read_hot;
+  logic         read_last;
   logic [127:0] read_data;
   logic [6:0]   read_tag;
   logic [7:0]   free_pointer;
@@ -118,6 +120,8 @@ module qrd_partition
     .read_request     (read_request),
     .read_slot        (read_slot),
     .read_word        (read_word),
+    .read_hot         (read_hot),
+    .read_last        (read_last),
     .read_data        (read_data),
     .read_tag         (read_tag),
     .free_pointer     (free_pointer),
@@ -138,6 +142,8 @@ module qrd_partition
     .read_request     (read_request),
     .read_slot        (read_slot),
     .read_word        (read_word),
+    .read_hot         (read_hot),
+    .read_last        (read_last),
     .read_data        (read_data),
     .read_tag         (read_tag)
   );

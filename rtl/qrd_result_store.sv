@@ -17,6 +17,8 @@ module qrd_result_store
   input  logic         read_request,
   input  logic [6:0]   read_slot,
   input  logic [3:0]   read_word,
+  input  logic [7:0]   read_hot,
+  input  logic         read_last,
   output logic [127:0] read_data,
   output logic [6:0]   read_tag,
 
@@ -38,7 +40,7 @@ module qrd_result_store
 
   // one queue and one SRAM per word column
   for (genvar j = 0; j < 8; j++) begin : g_column
-    assign read_hit[j] = read_request && read_word[2:0] == j[2:0];
+    assign read_hit[j] = read_request && read_hot[j];
     assign store_write[j] = head_valid[j] && !read_hit[j];
 
     qrd_write_queue u_queue (
@@ -170,7 +172,7 @@ module qrd_result_store
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_pointer <= '0;
-    end else if (read_request && read_word == 4'd15) begin
+    end else if (read_last) begin
       tag_pointer <= tag_pointer + 7'd1;
     end
   end
@@ -200,6 +202,9 @@ module qrd_result_store
 
   slot_was_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     tag_valid |-> 8'(allocate_pointer - free_pointer) < 8'(RESULT_SLOTS));
+
+  read_decodes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    read_request |-> read_hot == 8'd1 << read_word[2:0] && read_last == (read_word == 4'd15));
 
   read_complete_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_request |-> free_pointer != complete_pointer && read_slot == free_pointer[6:0]
