@@ -21,6 +21,7 @@ module qrd_quad_scheduler
   logic [3:0] credit_seen;
   logic [7:0] credit [4];
   logic       credit_ready;
+  logic       quad_ready;
   logic       start;
 
   always_ff @(posedge clk) begin
@@ -37,8 +38,6 @@ module qrd_quad_scheduler
     end
   end
 
-  assign credit_ready = credit[0] != 0 && credit[1] != 0 && credit[2] != 0 && credit[3] != 0;
-
   // quad selection and pacing
   logic                      bank;
   logic [6:0]                quad;
@@ -50,7 +49,19 @@ module qrd_quad_scheduler
 
   assign quad_total = 7'((bank_count[bank] + 9'd3) >> 2);
   assign remaining = bank_count[bank] - {quad, 2'b00};
-  assign start = bank_closed[bank] && quad < quad_total && credit_ready && interval == '0;
+  assign start = quad_ready && credit_ready && interval == '0;
+
+  // The readiness flags lag the state by a cycle. That is safe because the
+  // interval keeps the cycle after a start free of starts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quad_ready <= 1'b0;
+      credit_ready <= 1'b0;
+    end else begin
+      quad_ready <= bank_closed[bank] && quad < quad_total;
+      credit_ready <= credit[0] != 0 && credit[1] != 0 && credit[2] != 0 && credit[3] != 0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
