@@ -72,8 +72,8 @@ module tb_input_buffer;
         completing = 1'b0;
       end
 
-      // words of a tone on consecutive cycles; now and then a tone is cut
-      // after two words and sent again from word 0
+      // words of a tone on consecutive cycles, and now and then a tone cut
+      // after two words and followed by a new one from word 0
       if (word < 4) begin
         if (word == 2 && $urandom_range(0, 19) == 0) begin
           rows = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
