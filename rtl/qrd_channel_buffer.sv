@@ -33,8 +33,8 @@ module qrd_channel_buffer (
   assign other_drained = !bank_closed[!fill_bank];
   assign fill_position = fill_count[7:0];
 
-  // A bank closes only between tones. A new burst also closes a bank that
-  // holds tones, so that every burst starts in lane 0 of a fresh bank.
+  // a bank closes only between tones, and a new burst also closes a bank
+  // that holds tones, so every burst starts in lane 0 of a fresh bank
   always_comb begin
     close = 1'b0;
     if (fill_open && !partial && fill_count != 9'd0) begin

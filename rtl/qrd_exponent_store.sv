@@ -15,9 +15,8 @@ module qrd_exponent_store (
   output logic [7:0]  read_tone [4]
 );
 
-  // Each row holds one quad as four {end, start, exponent} fields. Tones of
-  // the quad being filled collect in a staging row, and the whole row is
-  // copied into the store after every tone, so no row needs a hold path.
+  // a row holds a quad as four {end, start, exponent} fields, and the staging
+  // row is copied whole after every tone, so no row needs a hold path
   logic [7:0] staging [4];
   logic       row_write;
   logic [6:0] row_index;

@@ -51,8 +51,8 @@ module qrd_quad_scheduler
   assign remaining = bank_count[bank] - {quad, 2'b00};
   assign start = quad_ready && credit_ready && interval == '0;
 
-  // The readiness flags lag the state by a cycle. That is safe because the
-  // interval keeps the cycle after a start free of starts.
+  // the readiness flags lag by a cycle, which is safe because the interval
+  // keeps the cycle after a start free of starts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quad_ready <= 1'b0;

@@ -61,8 +61,8 @@ module qrd_register_front_end (
 
   assign reg_ack = ack_pulse && port_open;
 
-  // Held access fields have no reset: they load only from an idle handshake
-  // and must stay stable while the core may still sample them.
+  // the held fields have no reset and load only from an idle handshake,
+  // because the core may still be sampling them
   logic held_clk;
 
   qrd_clock_gate u_held_gate (

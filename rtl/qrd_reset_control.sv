@@ -35,8 +35,8 @@ module qrd_reset_control (
     reset_tail <= reset_stage;
   end
 
-  // Every leaf holds reset for two cycles or more, so a partition that adds a
-  // reset stage of its own still overlaps the top's reset by a cycle.
+  // every leaf holds reset for two cycles or more, so a partition that adds
+  // a reset stage of its own still overlaps the top's reset by a cycle
   always_ff @(posedge clk) begin
     partition_rst_n <= {4{!(reset_stage || reset_tail)}};
     west_rst_n <= !(reset_stage || reset_tail);
@@ -44,8 +44,8 @@ module qrd_reset_control (
     logic_in_reset <= reset_stage || reset_tail;
   end
 
-  // The register block is reset only once its handshake has drained, so an
-  // access that the core has performed is still acknowledged.
+  // the register block waits for its handshake to drain, so an access that
+  // the core has performed is still acknowledged
   always_ff @(posedge clk) begin
     register_armed <= !core_hold_n && (register_armed || !register_busy);
     register_rst_n <= !register_armed;

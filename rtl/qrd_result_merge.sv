@@ -20,9 +20,8 @@ module qrd_result_merge
   output logic [2:0]               tones_delivered
 );
 
-  // Beats in flight take a slot from the advance until they leave the egress
-  // register: 7 cycles at full rate, so 8 FIFO entries and the egress register
-  // give one spare slot.
+  // a beat holds a slot from its advance until it leaves the egress register,
+  // 7 cycles at full rate, so 8 entries and the egress register leave one spare
   localparam int FIFO_DEPTH = 8;
   localparam int SLOTS = FIFO_DEPTH + 1;
   localparam int RETURN_DELAY = 5;

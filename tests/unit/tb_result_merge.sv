@@ -86,8 +86,8 @@ module tb_result_merge;
     end
   endtask
 
-  // Each model registers the advance, reads a word in the next cycle if a
-  // whole tone is stored, and drives it from its output register after that.
+  // each model registers the advance, reads a word in the next cycle if a
+  // whole tone is stored, and drives it from its output register after that
   int   read_quad [4];
   int   read_word [4];
   logic advance_seen [4];
