@@ -47,6 +47,6 @@ set_output_delay {*}$core -min 0 [get_ports credit_return]
 set_input_delay {*}$core -max 417 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# scan_out carries no functional data, and is timed as a plain output with the whole cycle
-set_output_delay {*}$core -max 0 [get_ports {scan_out[*]}]
+# scan_out carries no functional data, and is timed as a plain clk output
+set_output_delay {*}$core -max 417 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -25,7 +25,7 @@ Ports                                     Dir    Outside max  Inside max  Outsid
 ``out_advance``                           in     583 ps       225 ps      0 ps
 ``credit_return``                         out    417 ps       391 ps      0 ps
 ``rst_n``                                 in     417 ps       391 ps      0 ps
-``scan_out``                              out    0 ps         808 ps      0 ps
+``scan_out``                              out    417 ps       391 ps      0 ps
 ========================================  =====  ===========  ==========  ===========
 
 The inside figure is 833 ps less the outside figure and the uncertainty.
@@ -73,7 +73,7 @@ Test ports
 is held at 0 in functional mode, where those pins are not selected.
 ``scan_out`` is driven by the last flop of a chain once the chains are
 stitched. In functional mode it carries no data and is timed as a plain output
-with the whole cycle.
+with the budget of ``ft_out``.
 
 In ``scan_shift`` the clock is 10 ns. ``scan_in`` and ``scan_out`` take 3000 ps
 outside and the rest inside, and the functional ports keep their functional
@@ -84,7 +84,9 @@ Top ports
 
 The top's port budgets are those of the specification's limits (ingress
 300 ps, egress 420 ps, register port 1600 ps against ``reg_clk``), with the
-same driver and the specification's loads. ``rst_n`` and ``reg_rst_n`` have
+same driver and the specification's loads. ``scan_out`` has 300 ps outside in
+functional mode and 3000 ps in ``scan_shift``, as ``scan_in`` has in shift.
+``rst_n`` and ``reg_rst_n`` have
 no port delay. Each feeds only its synchronizer, and its wire is bounded by
 one period of its domain. Paths between ``clk`` and ``reg_clk`` belong to the
 register handshake and are bounded to one ``clk`` period.

@@ -14,6 +14,52 @@ synth = "build/synth/charoite_qrd/synth.v"
 def = "build/layout/charoite_qrd/final.def"
 gds = "build/layout/charoite_qrd/final.gds"
 
+# the specification's port budgets hold in shift too, where the period makes them easy
+[[timing.port]]
+name = ["ingress_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["egress_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 12
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["scan_shift"]
+input_ns = [0.0, 1.6]
+output_ns = [0.0, 1.6]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 8
+
+# scan ports take 30% of the shift period outside, and scan_out is a plain clk output in functional mode
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["scan_shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 4
+
+# clocks, resets and static test pins
+[[timing.port]]
+name = ["clk", "reg_clk", "rst_n", "reg_rst_n", "scan_en", "scan_mode"]
+driver = "BUFx4f_ASAP7_75t_L"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]

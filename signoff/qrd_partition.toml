@@ -14,6 +14,40 @@ synth = "build/synth/qrd_partition/synth.v"
 def = "build/layout/qrd_partition/final.def"
 gds = "build/layout/qrd_partition/final.gds"
 
+# port budgets, derived in the partition budget document
+[[timing.port]]
+name = ["in_valid", "in_data", "in_tag", "out_valid", "out_data", "out_tag", "out_advance"]
+input_ns = [0.0, 0.583]
+output_ns = [0.0, 0.583]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["ft_in", "ft_out", "credit_return", "rst_n"]
+input_ns = [0.0, 0.417]
+output_ns = [0.0, 0.417]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["scan_shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.417]
+driver = "BUFx4f_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["clk", "scan_en"]
+driver = "BUFx4f_ASAP7_75t_L"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
