@@ -73,32 +73,42 @@ high and ends with a beat 1 that has ``ingress_last`` high. A burst has one
 tone or more and no upper length. ``ingress_exponent`` is ignored on beat 1,
 and ``ingress_start`` and ``ingress_last`` are ignored on a beat where they
 are out of place (``ingress_start`` without ``ingress_first``,
-``ingress_last`` on beat 0).
+``ingress_last`` on beat 0). Tones that follow ``ingress_last`` without a new
+``ingress_start`` are accepted and start a new bank, but their first quad
+carries no ``egress_first``.
 
 ``ingress_ready`` is low:
 
-- during a core reset and in the cycles after it until the port opens,
-- while the bank that the unpacker fills is closed and the other bank has not
-  drained,
+- while a core reset is in progress, until the port opens after it,
+- while the unpacker's two-beat buffer is full, which happens when both
+  channel-buffer banks are closed or a bank is being closed,
 - from the next tone boundary on while CONTROL.ingress_enable is 0.
 
 Framing
 ~~~~~~~
 
 After every core reset the unpacker drops beats until a beat with
-``ingress_start`` and counts every dropped beat in DROPPED_BEATS. A beat with
-``ingress_first`` where beat 1 was expected, or a beat without it where beat 0
-was expected, sets STATUS.framing_error. The partial tone is then dropped and
-the unpacker realigns on the next ``ingress_first``. A dropped tone is not
-counted in TONES_IN and never reaches a partition.
+``ingress_start`` and ``ingress_first``, and counts every dropped beat in
+DROPPED_BEATS. These drops do not set STATUS.framing_error. Once aligned, the
+unpacker checks every beat:
+
+- A beat without ``ingress_first`` where beat 0 was expected sets
+  STATUS.framing_error and is dropped.
+- A beat with ``ingress_first`` where beat 1 was expected sets
+  STATUS.framing_error. The partial tone (its beat 0) is dropped and the new
+  beat is taken as beat 0 of the next tone.
+
+Every dropped beat is counted in DROPPED_BEATS. A dropped tone is not counted
+in TONES_IN and never reaches a partition.
 
 Egress
 ~~~~~~
 
 A beat is transferred on a rising ``clk`` edge at which ``egress_valid`` and
 ``egress_ready`` are both high. Once ``egress_valid`` is high it stays high,
-with the beat unchanged, until the beat is taken. ``egress_ready`` may change
-in any cycle.
+with the beat unchanged, until the beat is taken or a core reset closes the
+port. ``egress_valid`` comes from flops and does not depend on
+``egress_ready``, which may change in any cycle.
 
 A quad leaves as 16 beats in word order (w = 0 to 15), and quads leave in
 ingress order. ``egress_lane_valid`` is the same on the 16 beats of a quad.
@@ -125,8 +135,11 @@ The register port is a four-phase handshake on ``reg_clk``:
    may raise it again after that.
 
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` must stay stable while ``reg_req``
-is high. ``reg_ack`` can take several ``reg_clk`` cycles because the
-request and the acknowledge each cross through a two-flop synchronizer.
+is high. ``reg_addr[1:0]`` is ignored. ``reg_ack`` takes a few ``reg_clk``
+cycles because the request and the acknowledge each cross through a two-flop
+synchronizer. A new access starts only after ``reg_req`` has been seen low
+following the acknowledge. ``reg_rdata`` is 0 with the acknowledge of a
+write.
 
 Registers
 ---------
@@ -150,8 +163,8 @@ Addr   Name            Access  Reset        Content
 
 CONTROL.ingress_enable
   When it is 0, ``ingress_ready`` goes low at the next tone boundary and stays
-  low. Tones already accepted are processed and delivered. Setting it to 1
-  opens the port again.
+  low. A tone whose beat 0 has been accepted is completed first. Tones already
+  accepted are processed and delivered. Setting it to 1 opens the port again.
 
 STATUS.lane_mismatch
   Set when the four lanes of a result beat in the merge differ in
@@ -164,7 +177,7 @@ STATUS.framing_error
   do not set it.
 
 TONES_IN
-  Incremented when beat 1 of a real tone is accepted.
+  Incremented when beat 1 of a tone is accepted and kept.
 
 TONES_OUT
   Incremented on the transfer of beat 15 of a quad by the number of lanes with
@@ -211,7 +224,7 @@ valid    [1]       real tone (0 for padding)
 start    [2]       first tone of a burst
 end      [3]       last tone of a burst
 exp      [9:4]     block exponent
-quad     [13:10]   quad index
+quad     [13:10]   quad index, quads started since reset modulo 16
 =======  ========  ==========================================================
 
 =======  ========  ==========================================================
@@ -232,7 +245,9 @@ Input bus
 ~~~~~~~~~
 
 A tone arrives as four words on consecutive cycles with ``in_valid`` high,
-word 0 first. The partition takes every tag field from word 0. The input
+word 0 first. The top sends the tag with every word, and the partition takes
+every tag field from word 0. A padding tone has zero words and a tag that is
+zero but for the quad index and the first flag. The input
 buffer holds two tones. The top sends at most one tone every
 ``TONE_INTERVAL`` cycles to every partition and sends a tone only against a
 credit, so the input buffer never overflows and ``in_valid`` has no ready.
@@ -252,8 +267,8 @@ Credits
 ~~~~~~~
 
 The top holds a credit counter for every partition, 128 after reset,
-decremented when a quad starts and incremented on every ``credit_return``
-pulse. A partition pulses ``credit_return`` for one cycle when word 15 of a
+decremented when a quad starts and incremented one cycle after every
+``credit_return`` pulse. A partition pulses ``credit_return`` for one cycle when word 15 of a
 tone has been read from its result store. A credit is one result slot.
 
 Meeting requests
@@ -270,53 +285,64 @@ resource, and says where the order is free.
      - Outcome
    * - A bank closes while the unpacker writes
      - A bank closes only between tones. A tone whose beat 0 has been written
-       is completed in the same bank, and the next tone goes to the other
-       bank at n = 0. A quad-boundary close waits for the next n with
-       n mod 4 = 0.
+       is completed in the same bank. In the cycle in which a bank closes no
+       beat is taken, and the next tone goes to the other bank at n = 0. A
+       close at a quad boundary waits for the next n with n mod 4 = 0.
    * - ``ingress_last`` and a full bank on the same tone
      - The bank closes once. The next burst starts in the other bank at n = 0.
-       No empty bank is closed.
+       An empty bank is never closed.
+   * - ``ingress_start`` while the bank holds tones of an unterminated burst
+     - The bank closes before the new tone, which goes to lane 0 of the
+       other bank. The last quad of the old burst is padded and carries no
+       ``egress_last``.
    * - ``ingress_start`` in the middle of a tone
      - The beat carries ``ingress_first`` where beat 1 was expected, so
-       STATUS.framing_error is set and the partial tone is dropped. The beat
-       is taken as beat 0 of the first tone of a new burst.
+       STATUS.framing_error is set and the partial tone is dropped and
+       counted in DROPPED_BEATS. The beat is taken as beat 0 of the first
+       tone of a new burst, which starts in lane 0 as in the case above.
    * - A register access during a core reset
-     - The front end is closed before the register logic is reset. An access
-       that the core has performed is acknowledged. An access that has not
-       reached the core waits and is performed after the reset, on the reset
-       values.
+     - From the second ``clk`` edge of the reset the register block takes no
+       new access. An access that it has performed is acknowledged, and the
+       register block is reset after that handshake has completed. An access
+       that has not been performed waits and is performed after the reset,
+       on the reset values.
    * - A register access during ``reg_rst_n``
      - ``reg_ack`` stays low and the access is not acknowledged. If the
-       request had already crossed, the core may have performed it (a write
-       can take effect). The master must repeat the access after the reset.
-       An access raised in the first cycle after ``reg_rst_n`` ends is
-       performed and acknowledged normally.
+       request had already crossed, the core may have performed it. If
+       ``reg_req`` is still high when the port reopens, the access is started
+       again, performed and acknowledged, so it can be performed twice. A
+       repeated write of 1 to STATUS can then clear a flag that was set
+       between the two. An access raised in the first cycle after the port
+       reopens is performed and acknowledged normally.
    * - An ``egress_ready`` stall with ``out_advance`` in flight
-     - The merge issues ``out_advance`` only while the egress FIFO has room
-       for every beat then in flight, so the beats in flight enter the FIFO
-       and none is lost or repeated.
+     - Every advance in flight holds a free slot of the egress FIFO and the
+       egress register, so its beat is stored and none is lost or repeated.
+       No new advance is issued while no slot is free.
    * - A write and a read of one result-store SRAM in one cycle
      - The read wins. The write waits in the SRAM's two-word queue and is
        written in the next cycle without a read. A tone is readable only
-       after its last word is in the SRAM, so a read never sees a queued
+       after its last word is in the SRAM, so a read never needs a queued
        word.
    * - A STATUS flag is set in the cycle in which a write of 1 clears it
      - The set wins, and the flag reads 1 afterwards, so the new event is
        kept.
    * - A counter is read in a cycle in which it increments
-     - The read returns the value before the increment. The increment is not
-       lost and shows on the next read.
+     - The read returns the value held before that increment. The increment
+       is not lost and shows on the next read. All 32 bits are read on one
+       ``clk`` edge.
    * - ``egress_first`` and ``egress_last`` in a burst of one quad
      - Both are given in the same quad, ``egress_first`` on beat 0 and
        ``egress_last`` on beat 15. They never fall on one beat, because a
        quad is always 16 beats.
-   * - A quad start and ``credit_return`` in one cycle
+   * - A quad start and a returned credit in one cycle
      - The credit counter is unchanged.
    * - Both resets at once
      - Each domain resets as it would alone. Their order of assertion and
        release is free.
    * - STATUS.lane_mismatch and STATUS.framing_error in one cycle
      - Both flags are set.
+   * - TONES_IN, TONES_OUT and DROPPED_BEATS incrementing in one cycle
+     - Every counter takes its own increment.
    * - A CONTROL write of ingress_enable = 0 in the middle of a tone
      - The tone is completed and ``ingress_ready`` goes low at the next tone
        boundary.
