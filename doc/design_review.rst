@@ -27,16 +27,18 @@ Review of the plan
      - Reads win. Each SRAM has a two-word write queue that drains in cycles
        without a read, and a tone is readable only when its last word is in
        the SRAM.
-     - Stalls of every length from 1 to 17 cycles and random toggling with
-       every word checked, and the result-store assertion against two
-       accesses in one cycle and queue overflow.
+     - ``+test=stalls`` (stalls of 1 to 17 cycles and random ``egress_ready``,
+       every word checked), ``tests/unit/tb_result_merge.sv``,
+       ``tests/unit/tb_partition.sv``, and the assertions ``one_access`` and
+       ``no_overflow`` of the result store and its queues.
    * - R2
      - serious
      - One inverse square root pipeline gives 16 issues in a 16-cycle interval
        against 24 needed, so a tone takes 24 cycles and the block drops to
        200 M tones/s.
      - Two root pipelines at ``LANES`` = 8, one for each group, and one at 4.
-     - Workload run, cycles per tone 4.0 at ``LANES`` = 8.
+     - ``+test=workload``, which prints FIGURE cycles_per_tone (limit 4.0 at
+       ``LANES`` = 8).
    * - R3
      - serious
      - Back-to-back bursts of 1,596 tones leave a 60-tone last bank, which
@@ -44,8 +46,9 @@ Review of the plan
        partitions idle 272 cycles a burst (4.17 cycles a tone).
      - Only closed banks are read, and the filling bank closes at a quad
        boundary once the other has drained.
-     - Back-to-back bursts of 1,596 and of 260 tones at full ingress rate,
-       cycles per tone 4.0.
+     - ``+test=bursts_long`` (bursts of 1,596 tones) and ``+test=bursts_short``
+       (bursts of 260), both failing above 4.0 cycles a tone, and
+       ``tests/unit/tb_quad_path.sv``.
    * - R4
      - serious
      - The reset synchronizer and pipeline delay the internal reset by a few
@@ -53,8 +56,10 @@ Review of the plan
        reset pin is asserted and hold random values at power-up.
      - Every handshake port is closed by a flop of its own clock before the
        logic behind it is reset (revised by S2).
-     - Each reset alone asserted at every cycle of a transfer, checking that
-       nothing is accepted while the logic is in reset.
+     - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both``,
+       which assert the reset at 40 or 20 offsets a cycle apart in mid-burst
+       with a register access in flight and fail on a transfer from the third
+       edge after the pin.
    * - R5
      - serious
      - A core reset between the two beats of a tone leaves beat 1 at the
@@ -63,8 +68,9 @@ Review of the plan
      - ``ingress_first`` marks beat 0 of every tone. After a core reset the
        unpacker drops beats up to ``ingress_start`` and counts them (revised
        by S3).
-     - ``rst_n`` alone between beat 0 and beat 1, then every tone checked and
-       DROPPED_BEATS compared.
+     - ``+test=reset_core`` (stray beats after the reset, then a new burst,
+       every tone checked) and ``+test=registers`` (beats before the first
+       ``ingress_start``, DROPPED_BEATS checked).
    * - R6
      - serious
      - Counters, flags and control on ``reg_clk`` miss core events and let
@@ -73,16 +79,18 @@ Review of the plan
      - Registers sit in the ``clk`` domain and an access crosses as one
        handshake with held address and data. ``reg_rst_n`` resets only the
        front end.
-     - Counter reads during the workload against the bench's own count,
-       ``reg_rst_n`` alone in mid-traffic, and the crossing check in sign-off.
+     - ``+test=workload`` (TONES_IN and TONES_OUT read during traffic against
+       the bench's counts), ``+test=reset_reg`` in mid-traffic, and the
+       clock-domain crossing check of sign-off.
    * - R7
      - serious
      - Partitions that leave reset on different edges start their schedules
        apart, so one beat carries word w of one lane and word w-1 of another.
      - Equal reset depth to every partition, schedules started from the first
        word of a quad, and a lane alignment check in the merge.
-     - Lane alignment assertion on every egress beat, and resets at every
-       phase of a quad.
+     - The merge's lane check, read back as STATUS = 0 at the end of every
+       bench run, and ``+test=reset_core`` with resets at 40 consecutive
+       cycles, more than two quads.
    * - R8
      - serious
      - The floorplan table summed to 573 um against a 570 um die, and the
@@ -90,28 +98,30 @@ Review of the plan
        utilization above 63 %.
      - Partition core sized at 63 % with taps and the margin outside it, die
        about 580 x 290 um with 10 um channels, re-derived at first synthesis.
-     - Floorplan runs with utilization and outline of both levels in the run
-       table, and the floorplan check in CI.
+     - ``make check-floorplan`` in CI with the utilization and outline of both
+       levels, and the run table.
    * - R9
      - moderate
      - A zero leading entry gives a zero phase, and a zero column takes
        inverse square roots of 0, so the column is not triangularized.
      - Phase 1 for a zero leading entry, and the identity reflector with a
        zero scale for a zero column.
-     - Directed cases with zero entries, zero columns, rank-deficient
-       matrices and full-scale entries.
+     - The directed tones 20 to 56 of ``tests/cases/tones.hex`` in ``make
+       test-model``, the unit tests under ``tests/unit`` and every bench run.
    * - R10
      - moderate
      - Numbering tones across banks puts the first tone after a padded quad
        in lane 1 and lets a quad span two banks.
      - Tones are numbered from 0 in every bank and the lane is n mod 4.
-     - Bursts of every length from 1 to 9 tones.
+     - ``+test=bursts_short`` (bursts of every length from 1 to 9 tones, back
+       to back and with gaps) and ``tests/unit/tb_quad_path.sv``.
    * - R11
      - moderate
      - Padded lanes would feed stale or unknown words to the norm unit.
      - Padded lanes carry zero words and raise no flag.
-     - Four-state simulation of reset and a short burst, with no control
-       output unknown.
+     - Every bench run in the four-state simulator, which fails on an unknown
+       ``ingress_ready``, ``egress_valid`` or ``reg_ack`` and on unknown flags
+       with a valid beat.
    * - R12
      - moderate
      - A scan chain that crosses from ``reg_clk`` to ``clk`` flops has about
@@ -119,7 +129,7 @@ Review of the plan
      - A lockup latch at every domain boundary in a chain, and both clocks on
        one waveform in ``scan_shift``.
      - Scan shift simulation through every chain, and ``scan_shift`` hold in
-       sign-off.
+       sign-off. Not yet run, because the chains are stitched after placement.
    * - R13
      - moderate
      - A ``reg_rst_n`` of minimum length can end before the core drops its
@@ -127,40 +137,29 @@ Review of the plan
      - The minimum length of ``reg_rst_n`` includes the handshake round trip,
        the acknowledge synchronizer is reset, and a request starts only while
        the synchronized acknowledge is low.
-     - ``reg_rst_n`` at minimum length during an access, then an access in the
-       first cycle after it.
+     - ``tests/unit/tb_register_port.sv`` (``reg_rst_n`` at its minimum length
+       in every cycle of a read, then an access) and ``+test=reset_reg``.
    * - R14
      - moderate
      - A gated register bank whose enable ignores reset keeps its state
        through reset.
      - Every clock gate enable includes the reset.
-     - Resets in mid-traffic with the egress FIFO full.
+     - ``+test=reset_full`` (each reset with the egress FIFO full).
    * - R15
      - moderate
      - Strip branches taken from the clock root leave about 570 ps unshared,
        so the 5 % derate alone costs about 57 ps of the 120 ps skew.
      - Strip branches leave the trunk at the center, and about 30 ps of the
        skew is held for the derate.
-     - Insertion delay and skew per partition and per strip against the cap,
-       on the clock tree and on the routed layout.
+     - A report of insertion delay and skew per partition and per strip against
+       the cap on the routed layout. Not yet run.
    * - R16
      - moderate
      - 200 + 400 ps nominal, derated by 5 % and with the 25 ps clock driver,
        gives 655 ps against the 650 ps cap.
      - Budgets stated as derated slow-corner figures with the driver, 200 ps
        for the top and 375 ps for a partition.
-     - The same insertion report on the routed layouts.
-
-Review of the revised plan
---------------------------
-
-The fixes above were reviewed again. Five cases still failed on the revised
-plan and were fixed in the specification.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 9 34 30 22
-
+     - The same report on the routed layouts. Not yet run.
    * - Id
      - Severity
      - Failing case
@@ -174,8 +173,8 @@ plan and were fixed in the specification.
      - The top keeps 128 credits for every partition, one for each result
        slot, and a credit returns only when the last word of a tone has been
        read.
-     - Egress stalled until the credits run out, then released, with every
-       word checked.
+     - ``tests/unit/tb_partition.sv`` (one long stall that uses every result
+       slot, at 8 and at 4 lanes) and ``+test=stalls``.
    * - S2
      - serious
      - Gating the port handshakes with the reset pin made ``ingress_ready``,
@@ -183,7 +182,9 @@ plan and were fixed in the specification.
      - A port-open flop of the port's own clock closes the port one edge
        after the synchronized reset, and the logic is reset at least one
        cycle later.
-     - Each reset asserted at every cycle of a transfer.
+     - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both``, and
+       ``tests/unit/tb_register_port.sv``, which fail when a port accepts a
+       transfer from the third edge after its reset pin falls.
    * - S3
      - serious
      - Realigning on ``ingress_first`` after a core reset resumed in the middle
@@ -192,7 +193,9 @@ plan and were fixed in the specification.
      - The unpacker drops beats up to ``ingress_start``, and egress marks the
        first and last quad of a burst with ``egress_first`` and
        ``egress_last``.
-     - ``rst_n`` alone in mid-burst, and bursts of one quad and more.
+     - ``+test=reset_core`` (stray beats before a new burst),
+       ``+test=bursts_short`` (bursts of one quad and more) and
+       ``tests/model/check_stream.py``.
    * - S4
      - moderate
      - A core reset during a register access reset the core's side of the
@@ -201,7 +204,9 @@ plan and were fixed in the specification.
      - The core reset closes the front end and drains its handshake before
        the register logic is reset. A waiting access is performed after the
        reset.
-     - ``rst_n`` at minimum length in every cycle of a register access.
+     - ``tests/unit/tb_register_port.sv`` (``rst_n`` at its minimum length in
+       every cycle of a write, each access counted to be done once) and
+       ``+test=reset_core`` with a register access in flight.
    * - S5
      - moderate
      - The held address and data of the crossing were reset by
@@ -209,4 +214,5 @@ plan and were fixed in the specification.
        a request and a write could land on a wrong address.
      - The held registers have no reset and no reset term in their clock gate
        enable, and load only while the handshake is idle.
-     - ``reg_rst_n`` at minimum length in every cycle of a register access.
+     - ``tests/unit/tb_register_port.sv`` (``reg_rst_n`` at its minimum length
+       in every cycle of a read) and ``+test=reset_both``.
