@@ -25,8 +25,8 @@ Review of the plan
        the read phase, so a read and a scheduled write meet on one SRAM and a
        word is lost or a lane slips a beat.
      - Reads win. Each SRAM has a two-word write queue that drains in cycles
-       without a read, and a tone is readable only when its last word is in
-       the SRAM.
+       without a read, and a tone is readable only when its last word is in the
+       SRAM.
      - ``+test=stalls`` (stalls of 1 to 17 cycles and random ``egress_ready``,
        every word checked), ``tests/unit/tb_result_merge.sv``,
        ``tests/unit/tb_partition.sv``, and the assertions ``one_access`` and
@@ -34,8 +34,8 @@ Review of the plan
    * - R2
      - serious
      - One inverse square root pipeline gives 16 issues in a 16-cycle interval
-       against 24 needed, so a tone takes 24 cycles and the block drops to
-       200 M tones/s.
+       against 24 needed, so a tone takes 24 cycles and the block drops to 200
+       M tones/s.
      - Two root pipelines at ``LANES`` = 8, one for each group, and one at 4.
      - ``+test=workload``, which prints FIGURE cycles_per_tone (limit 4.0 at
        ``LANES`` = 8).
@@ -52,22 +52,22 @@ Review of the plan
    * - R4
      - serious
      - The reset synchronizer and pipeline delay the internal reset by a few
-       edges, so the handshake ports keep accepting transfers after their
-       reset pin is asserted and hold random values at power-up.
+       edges, so the handshake ports keep accepting transfers after their reset
+       pin is asserted and hold random values at power-up.
      - Every handshake port is closed by a flop of its own clock before the
        logic behind it is reset (revised by S2).
      - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both``,
        which assert the reset at 40 or 20 offsets a cycle apart in mid-burst
-       with a register access in flight and fail on a transfer from the third
-       edge after the pin.
+       with a register access in flight and fail when a port is still open
+       after the third edge of the reset.
    * - R5
      - serious
      - A core reset between the two beats of a tone leaves beat 1 at the
-       source, which is then taken as beat 0, and every later tone of the
-       burst is split.
+       source, which is then taken as beat 0, and every later tone of the burst
+       is split.
      - ``ingress_first`` marks beat 0 of every tone. After a core reset the
-       unpacker drops beats up to ``ingress_start`` and counts them (revised
-       by S3).
+       unpacker drops beats up to ``ingress_start`` and counts them (revised by
+       S3).
      - ``+test=reset_core`` (stray beats after the reset, then a new burst,
        every tone checked) and ``+test=registers`` (beats before the first
        ``ingress_start``, DROPPED_BEATS checked).
@@ -93,25 +93,25 @@ Review of the plan
        cycles, more than two quads.
    * - R8
      - serious
-     - The floorplan table summed to 573 um against a 570 um die, and the
-       63 % core area was taken as the outline, so any margin raised
-       utilization above 63 %.
+     - The floorplan table summed to 573 um against a 570 um die, and the 63 %
+       core area was taken as the outline, so any margin raised utilization
+       above 63 %.
      - Partition core sized at 63 % with taps and the margin outside it, die
        about 580 x 290 um with 10 um channels, re-derived at first synthesis.
      - ``make check-floorplan`` in CI with the utilization and outline of both
        levels, and the run table.
    * - R9
      - moderate
-     - A zero leading entry gives a zero phase, and a zero column takes
-       inverse square roots of 0, so the column is not triangularized.
-     - Phase 1 for a zero leading entry, and the identity reflector with a
-       zero scale for a zero column.
+     - A zero leading entry gives a zero phase, and a zero column takes inverse
+       square roots of 0, so the column is not triangularized.
+     - Phase 1 for a zero leading entry, and the identity reflector with a zero
+       scale for a zero column.
      - The directed tones 20 to 56 of ``tests/cases/tones.hex`` in ``make
        test-model``, the unit tests under ``tests/unit`` and every bench run.
    * - R10
      - moderate
-     - Numbering tones across banks puts the first tone after a padded quad
-       in lane 1 and lets a quad span two banks.
+     - Numbering tones across banks puts the first tone after a padded quad in
+       lane 1 and lets a quad span two banks.
      - Tones are numbered from 0 in every bank and the lane is n mod 4.
      - ``+test=bursts_short`` (bursts of every length from 1 to 9 tones, back
        to back and with gaps) and ``tests/unit/tb_quad_path.sv``.
@@ -141,14 +141,14 @@ Review of the plan
        in every cycle of a read, then an access) and ``+test=reset_reg``.
    * - R14
      - moderate
-     - A gated register bank whose enable ignores reset keeps its state
-       through reset.
+     - A gated register bank whose enable ignores reset keeps its state through
+       reset.
      - Every clock gate enable includes the reset.
      - ``+test=reset_full`` (each reset with the egress FIFO full).
    * - R15
      - moderate
-     - Strip branches taken from the clock root leave about 570 ps unshared,
-       so the 5 % derate alone costs about 57 ps of the 120 ps skew.
+     - Strip branches taken from the clock root leave about 570 ps unshared, so
+       the 5 % derate alone costs about 57 ps of the 120 ps skew.
      - Strip branches leave the trunk at the center, and about 30 ps of the
        skew is held for the derate.
      - A report of insertion delay and skew per partition and per strip against
@@ -167,24 +167,22 @@ Review of the plan
      - Covered by
    * - S1
      - serious
-     - Credit withheld by the partition counted stored and queued words but
-       not the tones still in the engine, so a long egress stall could leave
-       a finished tone without a result slot.
-     - The top keeps 128 credits for every partition, one for each result
-       slot, and a credit returns only when the last word of a tone has been
-       read.
+     - Credit withheld by the partition counted stored and queued words but not
+       the tones still in the engine, so a long egress stall could leave a
+       finished tone without a result slot.
+     - The top keeps 128 credits for every partition, one for each result slot,
+       and a credit returns only when the last word of a tone has been read.
      - ``tests/unit/tb_partition.sv`` (one long stall that uses every result
        slot, at 8 and at 4 lanes) and ``+test=stalls``.
    * - S2
      - serious
      - Gating the port handshakes with the reset pin made ``ingress_ready``,
        ``egress_valid`` and ``reg_ack`` change asynchronously to their clock.
-     - A port-open flop of the port's own clock closes the port one edge
-       after the synchronized reset, and the logic is reset at least one
-       cycle later.
+     - A port-open flop of the port's own clock closes the port one edge after
+       the synchronized reset, and the logic is reset at least one cycle later.
      - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both``, and
-       ``tests/unit/tb_register_port.sv``, which fail when a port accepts a
-       transfer from the third edge after its reset pin falls.
+       ``tests/unit/tb_register_port.sv``, which fail when a port is still open
+       after the third edge of its reset.
    * - S3
      - serious
      - Realigning on ``ingress_first`` after a core reset resumed in the middle
@@ -201,17 +199,16 @@ Review of the plan
      - A core reset during a register access reset the core's side of the
        handshake, so the access was lost or the front end waited for an
        acknowledge that never came.
-     - The core reset closes the front end and drains its handshake before
-       the register logic is reset. A waiting access is performed after the
-       reset.
+     - The core reset closes the front end and drains its handshake before the
+       register logic is reset. A waiting access is performed after the reset.
      - ``tests/unit/tb_register_port.sv`` (``rst_n`` at its minimum length in
        every cycle of a write, each access counted to be done once) and
        ``+test=reset_core`` with a register access in flight.
    * - S5
      - moderate
-     - The held address and data of the crossing were reset by
-       ``reg_rst_n``, so they could change while the core was still sampling
-       a request and a write could land on a wrong address.
+     - The held address and data of the crossing were reset by ``reg_rst_n``,
+       so they could change while the core was still sampling a request and a
+       write could land on a wrong address.
      - The held registers have no reset and no reset term in their clock gate
        enable, and load only while the handshake is idle.
      - ``tests/unit/tb_register_port.sv`` (``reg_rst_n`` at its minimum length
