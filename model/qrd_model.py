@@ -115,8 +115,9 @@ def sumsq(column, rows, lead):
 
 # reflector unit
 
-def phase_unit(lead_entry, root_s, root_a):
-    """Returns (phase, alpha, pg, w) for the lead entry and the two roots."""
+def phase_unit(lead_entry, s, a, root_s, root_a):
+    """Returns (phase, alpha, pg, w) for the lead entry, the step's sums and their roots."""
+    assert 0 <= a <= s <= S_MAX
     zs, _, _, qs = root_s
     za, ya, ea, qa = root_a
     nrm = qs
@@ -126,9 +127,11 @@ def phase_unit(lead_entry, root_s, root_a):
     else:
         phase = tuple(shift_right(c * ya, 16 - ea) for c in lead_entry)
     g = nrm + mag0
-    w = min(nrm * g, S_MAX)
     alpha = tuple(sat(-((p * nrm) >> 16), X_WIDTH) for p in phase)
     pg = tuple((p * g) >> 16 for p in phase)
+    # take w from pg and the sums rather than from the roots, so that abs(u)^2 = 2
+    # does not depend on how well nrm and mag0 resolve a small column
+    w = min((magnitude(pg) + s - a) >> 1, S_MAX)
     return phase, alpha, pg, w
 
 
@@ -210,7 +213,7 @@ def reflect(matrix, rows, lead, column, trailing, trace=None):
     s, a = sumsq(entries, rows, lead)
     root_s = root(s)
     root_a = root(a)
-    phase, alpha, pg, w = phase_unit(entries[lead], root_s, root_a)
+    phase, alpha, pg, w = phase_unit(entries[lead], s, a, root_s, root_a)
     root_w = root(w)
 
     u = {}

@@ -104,9 +104,11 @@ def sumsq_records(steps, generator):
 
 # phase
 
-def phase_record(lead_entry, root_s, root_a):
-    phase, alpha, pg, w = model.phase_unit(lead_entry, root_s, root_a)
-    return record([(lead_entry[0], 20), (lead_entry[1], 20), (root_s[3], 20),
+def phase_record(lead_entry, s, a):
+    root_s = model.root(s)
+    root_a = model.root(a)
+    phase, alpha, pg, w = model.phase_unit(lead_entry, s, a, root_s, root_a)
+    return record([(lead_entry[0], 20), (lead_entry[1], 20), (s, 40), (a, 40), (root_s[3], 20),
                    (root_a[0], 1), (root_a[1], 17), (root_a[2], 6), (root_a[3], 20),
                    (phase[0], 18), (phase[1], 18), (alpha[0], 20), (alpha[1], 20),
                    (pg[0], 22), (pg[1], 22), (w, 40)])
@@ -115,15 +117,15 @@ def phase_record(lead_entry, root_s, root_a):
 def phase_records(steps, generator):
     records = []
     for step in steps:
-        records.append(phase_record(step.lead_entry, step.root_s, step.root_a))
+        records.append(phase_record(step.lead_entry, step.s, step.a))
     for _ in range(2000):
         lead = (random_x(generator), random_x(generator))
         a = model.magnitude(lead)
         extra = random_s(generator) if generator.randrange(2) else 0
         s = min(a + extra, model.S_MAX)
         if generator.randrange(8) == 0:
-            s = generator.choice([model.S_MAX, random_s(generator)])
-        records.append(phase_record(lead, model.root(s), model.root(a)))
+            s = max(a, generator.choice([model.S_MAX, random_s(generator)]))
+        records.append(phase_record(lead, s, a))
     return records
 
 

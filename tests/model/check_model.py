@@ -31,6 +31,13 @@ LIMIT_UNITARY = 2.0e-3
 LIMIT_NORM = 1.0e-3
 LIMIT_SIGMA = 1.0e-3
 
+# reconstruction (LSB of Q3.13) and unitarity limits of the tones outside the budget
+OUTSIDE_LIMITS = {
+    "reduced scale": (16.0, 2.0e-3),
+    "tiny": (2.0, 1.0),
+    "singular": (1024.0, 1.5),
+}
+
 
 def signed16(value):
     value &= 0xFFFF
@@ -205,10 +212,11 @@ def main():
                       generator.randrange(64)))
 
     # the budget holds for normalized tones (peak entry at least half of full scale)
-    # with a condition number below 100, the others are measured only
+    # with a condition number below 100, the others have looser limits on Q alone
     held = Budget("normalized, cond < 100")
     good = Budget("normalized, cond < 10")
     others = {}
+    classes = {}
     failures = []
     for name, matrix, exponent in cases:
         failures.extend(check_zero_columns(matrix, exponent))
@@ -227,6 +235,12 @@ def main():
                 key = "peak of %02d bits" % bits
             else:
                 key = "normalized, cond < 1e4"
+            if not bits or condition >= 1e4:
+                classes[key] = "singular"
+            elif bits < 5:
+                classes[key] = "tiny"
+            else:
+                classes[key] = "reduced scale"
             budget = others.setdefault(key, Budget(key))
         failures.extend(check_tone(matrix, exponent, budget, True))
 
@@ -241,6 +255,22 @@ def main():
         failures.append("R or u error over the budget")
     if recon > LIMIT_RECON or unitary > LIMIT_UNITARY or norm > LIMIT_NORM or sigma > LIMIT_SIGMA:
         failures.append("reconstruction, unitarity, norm or scale over the budget")
+
+    print()
+    print("%-24s %6s %10s %10s %10s %10s" % ("outside the budget", "n", "recon max", "limit",
+                                              "unitary", "limit"))
+    for name, (recon_limit, unitary_limit) in OUTSIDE_LIMITS.items():
+        members = [others[key] for key in sorted(others) if classes[key] == name]
+        if not members:
+            failures.append("no %s tones" % name)
+            continue
+        tones = sum(budget.tones for budget in members)
+        recon = max(budget.recon for budget in members)
+        unitary = max(budget.unitary for budget in members)
+        print("%-24s %6d %10.2f %10.2f %10.2e %10.2e" % (name, tones, recon, recon_limit,
+                                                         unitary, unitary_limit))
+        if recon > recon_limit or unitary > unitary_limit:
+            failures.append("reconstruction or unitarity of %s tones over the limit" % name)
 
     if failures:
         for failure in sorted(set(failures)):
