@@ -44,7 +44,7 @@ Targets
 
 These are the specification's limits. The sign-off limits of both levels
 (``signoff/charoite_qrd.limits.toml`` and ``signoff/qrd_partition.limits.toml``)
-carry the same figures.
+hold the figures that sign-off measures, and project scripts check the rest.
 
 ====================================  =========================================
 Item                                  Target
@@ -197,8 +197,9 @@ working store.
 
 An engine starts a tone at a tone-interval boundary when the input buffer
 holds a complete tone. Its interval counter stays at 0 after reset until the
-first word of the first tone arrives, and then runs freely. Four partitions that receive word 0 on
-the same edge therefore stay in lockstep wherever the reset was released.
+first word of the first tone arrives, and then runs freely. Four partitions
+that receive word 0 on the same edge therefore stay in lockstep wherever the
+reset was released.
 
 Data formats and arithmetic
 ---------------------------
@@ -223,7 +224,7 @@ Input entry            signed 16, 15 frac        Q1.15 per component
 X, working entry       signed 20, 17 frac        x = in16 << 2
 U, reflector entry     signed 18, 16 frac        saturated with sat18sym
 D, dot result          signed 21, 17 frac
-L, lane product sum    signed 23, 17 frac        lane output in dot mode
+L, lane dot output     signed 23, 17 frac        one row of conj(u) y
 S, sums of squares     unsigned 40, 34 frac      also w
 P, phase               signed 18, 16 frac
 pg                     signed 22, 17 frac
@@ -494,8 +495,8 @@ captures the word one cycle later. ``out_valid`` rises three cycles after
 advance sends nothing. After word 15 of a tone the slot is freed and
 ``credit_return`` pulses.
 
-The merge broadcasts ``out_advance`` to the four partitions from one register
-in the east strip, so all four see the same latency. An advance takes a slot
+The merge drives ``out_advance`` to each partition from a register of its own,
+all four at the same depth, so the partitions see the same latency. An advance takes a slot
 of the egress FIFO and the egress register from its issue until its beat
 leaves the egress register, or until it is known to have brought no beat. At
 full rate that is 7 cycles: the advance register and the ``out_advance``
@@ -533,8 +534,9 @@ Results of P0, P1           output      station   egress
 ==========================  ==========  ========  ========  ====================  ===================
 
 Distribution takes 4 cycles and results take 2 cycles with an empty FIFO,
-within the bounds of 4 cycles each. The testbench measures both
-(``tests/bus_latency``). The control wires against the data flow
+within the bounds of 4 cycles each. The bus latency test
+(``tests/bus_latency``, ``make test-bus-latency``) measures every word on both
+paths and fails unless these counts hold for every partition. The control wires against the data flow
 (``out_advance`` to P0 and P1, credits from P2 and P3) run in the middle
 channel with repeaters and, where timing asks, a station of their own.
 
