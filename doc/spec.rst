@@ -276,8 +276,8 @@ For the rows R of a step with lead row r0, over column entries x_r in X:
 Reflector, phase part
 ~~~~~~~~~~~~~~~~~~~~~
 
-From root(s) = (zs, ys, es, qs) and root(a) = (za, ya, ea, qa), for each
-component c of re and im:
+From the sums s and a, root(s) = (zs, ys, es, qs) and root(a) = (za, ya, ea,
+qa), for each component c of re and im:
 
 ::
 
@@ -285,9 +285,13 @@ component c of re and im:
   phase.c  = (x_r0.c * ya) >> (16 - ea)        otherwise
   nrm      = qs
   g        = nrm + qa                          # 17 frac, unsigned
-  w        = min(nrm * g, 2^40 - 1)            # 34 frac
   alpha.c  = sat20(-((phase.c * nrm) >> 16))   # R diagonal, 17 frac
   pg.c     = (phase.c * g) >> 16               # 17 frac
+  w        = min((pg.re^2 + pg.im^2 + s - a) >> 1, 2^40 - 1)   # 34 frac
+
+w is half the squared norm of the vector z below. It is taken from pg and the
+sums rather than from the roots, so that \|u\|^2 = 2 holds however coarsely
+the roots resolve a small column.
 
 Reflector, vector part
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -412,7 +416,9 @@ The measured figures come from ``make test-model`` (2224 normalized tones,
 from the 512 tones of ``tests/cases/tones.hex`` and 4000 random tones with
 seed 1), which fails when a limit is exceeded. The error is set by the root
 unit, whose single Newton step from a 7-bit seed leaves a relative error of
-about 1e-4 in 1/sqrt(s).
+about 1e-4 in 1/sqrt(s). Tones at reduced scale, tiny tones and singular
+tones are held to limits on the reconstruction and unitarity errors only,
+which *Reference model* gives with their figures.
 
 Data flow
 ---------
