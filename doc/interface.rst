@@ -156,9 +156,9 @@ Addr   Name            Access  Reset        Content
 0x004  CONTROL         RW      0x0000_0001  [0] ingress_enable, [31:1] read as 0
 0x008  STATUS          RW1C    0x0000_0000  sticky flags, [0] lane_mismatch,
                                             [1] framing_error, [31:2] read as 0
-0x00C  TONES_IN        RO      0            real tones accepted by the unpacker
+0x00C  TONES_IN        RO      0            tones accepted by the unpacker
 0x010  TONES_OUT       RO      0            real tones delivered at egress
-0x014  DROPPED_BEATS   RO      0            beats dropped by the unpacker while realigning
+0x014  DROPPED_BEATS   RO      0            beats dropped by the unpacker
 =====  ==============  ======  ===========  ====================================================
 
 CONTROL.ingress_enable
@@ -203,7 +203,7 @@ Port               Dir  Width  Description
 ``in_data``        in   128    row w of the tone as word w, four consecutive
                                cycles a tone
 ``in_tag``         in   14     tone tag, see below
-``out_valid``      out  1      output register holds a word
+``out_valid``      out  1      high for one cycle with every word sent
 ``out_data``       out  128    word w of the head tone
 ``out_tag``        out  11     word tag, see below
 ``out_advance``    in   1      read the next word into the output register if a
@@ -247,11 +247,11 @@ Input bus
 A tone arrives as four words on consecutive cycles with ``in_valid`` high,
 word 0 first. The top sends the tag with every word, and the partition takes
 every tag field from word 0. A padding tone has zero words and a tag that is
-zero but for the quad index and the first flag. The input
-buffer holds two tones. The top sends at most one tone every
-``TONE_INTERVAL`` cycles to every partition and sends a tone only against a
-credit, so the input buffer never overflows and ``in_valid`` has no ready.
-The four partitions receive word 0 of a quad on the same edge.
+zero but for the quad index and the first flag. The input buffer holds two
+tones. The top sends at most one tone every ``TONE_INTERVAL`` cycles to every
+partition and sends a tone only against a credit, so the input buffer never
+overflows and ``in_valid`` has no ready. The four partitions receive word 0
+of a quad on the same edge.
 
 Output bus
 ~~~~~~~~~~
@@ -268,8 +268,9 @@ Credits
 
 The top holds a credit counter for every partition, 128 after reset,
 decremented when a quad starts and incremented one cycle after every
-``credit_return`` pulse. A partition pulses ``credit_return`` for one cycle when word 15 of a
-tone has been read from its result store. A credit is one result slot.
+``credit_return`` pulse. A partition pulses ``credit_return`` for one cycle
+when word 15 of a tone has been read from its result store. A credit is one
+result slot.
 
 Meeting requests
 ----------------
@@ -285,8 +286,9 @@ resource, and says where the order is free.
      - Outcome
    * - A bank closes while the unpacker writes
      - A bank closes only between tones. A tone whose beat 0 has been written
-       is completed in the same bank. In the cycle in which a bank closes no
-       beat is taken, and the next tone goes to the other bank at n = 0. A
+       is completed in the same bank. In the cycle in which a bank closes the
+       channel buffer takes no beat (the unpacker holds it), and the next
+       tone goes to the other bank at n = 0. A
        close at a quad boundary waits for the next n with n mod 4 = 0.
    * - ``ingress_last`` and a full bank on the same tone
      - The bank closes once. The next burst starts in the other bank at n = 0.
