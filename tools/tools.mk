@@ -7,3 +7,8 @@ SIM_FLAGS ?= --seed $(SIM_SEED) -Wno-fatal
 SYNTH         ?= gatesyn
 SYNTH_SCRIPT  ?= tools/synth.tcl
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
+
+# place and route, as $(call pnr_run,THREADS,SCRIPT); the scripts hold only OpenROAD commands
+PNR       ?= laypnr
+PNR_FLAGS ?= -no_init -exit
+pnr_run    = $(PNR) $(PNR_FLAGS) -threads $(1) $(2)
