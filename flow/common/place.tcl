@@ -1,0 +1,31 @@
+source $::env(FLOW_DIR)/common/libraries.tcl
+read_db $::env(OUT_DIR)/floorplan.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_thread_count $::env(THREADS)
+
+# repair keeps off the weak cells and every sequential cell, so that no flop
+# leaves the scan set and no clock gate appears
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+
+# global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# repair and legalization
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# results
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1
+report_design_area
+write_db $::env(OUT_DIR)/placed.odb
+write_def $::env(OUT_DIR)/placed.def

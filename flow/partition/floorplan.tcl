@@ -1,0 +1,66 @@
+source $::env(FLOW_DIR)/common/libraries.tcl
+source $::env(FLOW_DIR)/common/outline.tcl
+
+read_verilog $::env(NETLIST)
+link_design qrd_partition
+
+# outline
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $partition_width $partition_height] \
+  -core_area [list $partition_margin_x $partition_margin_y \
+    [expr {$partition_width - $partition_margin_x}] [expr {$partition_height - $partition_margin_y}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M6 -clock M2-M6
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# result store rams
+set rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend rams [$inst getName]
+  }
+}
+set rams [lsort -dictionary $rams]
+if {[llength $rams] != 8} {
+  error "expected 8 result store rams, found [llength $rams]"
+}
+
+# four back-to-back pairs against the outer (north) edge; the east ram of a pair
+# is mirrored to turn its pins towards the next logic column
+set ram_width 16.72
+set ram_height 84.0
+set site_width 0.054
+set pair_width [expr {2 * $ram_width}]
+set column_width [expr {($core_right - $core_left - 4 * $pair_width) / 5.0}]
+set ram_y [expr {$core_top - $ram_height}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set x [expr {$core_left + ($pair + 1) * $column_width + $pair * $pair_width}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  place_macro -macro_name [lindex $rams [expr {2 * $pair}]] \
+    -location [list $x $ram_y] -orientation R0 -exact
+  place_macro -macro_name [lindex $rams [expr {2 * $pair + 1}]] \
+    -location [list [expr {$x + $ram_width}] $ram_y] -orientation MY -exact
+}
+foreach name $rams {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# halos and taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $ram_halo -halo_width_y $ram_halo
+
+source $::env(FLOW_DIR)/partition/power_grid.tcl
+source $::env(FLOW_DIR)/partition/pins.tcl
+source $::env(FLOW_DIR)/common/scan_swap.tcl
+
+write_db $::env(OUT_DIR)/floorplan.odb
+write_def $::env(OUT_DIR)/floorplan.def
