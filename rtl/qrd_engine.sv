@@ -69,6 +69,8 @@ module qrd_engine
 
   logic [X_WIDTH-1:0]       phase_x_re [ENGINE_COUNT];
   logic [X_WIDTH-1:0]       phase_x_im [ENGINE_COUNT];
+  logic [S_WIDTH-1:0]       phase_s [ENGINE_COUNT];
+  logic [S_WIDTH-1:0]       phase_a [ENGINE_COUNT];
   logic [Q_WIDTH-1:0]       phase_s_q [ENGINE_COUNT];
   logic                     phase_a_zero [ENGINE_COUNT];
   logic [Y_WIDTH-1:0]       phase_a_y [ENGINE_COUNT];
@@ -113,6 +115,12 @@ module qrd_engine
     return depth;
   endfunction
 
+  // with two engines, field j also feeds engine B's column (j + 2) mod 4, so it keeps the longer of the two lives
+  function automatic int field_depth(int j);
+    int partner = ENGINE_COUNT == 2 ? COL_IN_DEPTH[(j + 2) % 4] : 0;
+    return COL_IN_DEPTH[j] > partner ? COL_IN_DEPTH[j] : partner;
+  endfunction
+
   localparam int COLUMN_TAPS = deepest() + 1;
   localparam int EXPONENT_TAPS = tap(WRITE_R_T[3], -1) + 1;
 
@@ -124,7 +132,7 @@ module qrd_engine
 
   for (genvar j = 0; j < 4; j++) begin : g_column
     logic [3:0][31:0] load_column;
-    logic [127:0]     taps [COL_IN_DEPTH[j]+1];
+    logic [127:0]     taps [field_depth(j)+1];
 
     // the one engine runs group B in the order 2, 3, 0, 1
     for (genvar r = 0; r < 4; r++) begin : g_row
@@ -132,13 +140,17 @@ module qrd_engine
                                         : tone_rows[128*r + 32*j +: 32];
     end
 
-    qrd_context_field #(.WIDTH(128), .DEPTH(COL_IN_DEPTH[j])) u_field (
+    qrd_context_field #(.WIDTH(128), .DEPTH(field_depth(j))) u_field (
       .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(-1)]),
       .data (load_column), .taps (taps)
     );
 
     for (genvar n = 0; n < COLUMN_TAPS; n++) begin : g_tap
-      assign column_taps[j][n] = n <= COL_IN_DEPTH[j] ? taps[n] : '0;
+      if (n <= field_depth(j)) begin : g_held
+        assign column_taps[j][n] = taps[n];
+      end else begin : g_empty
+        assign column_taps[j][n] = '0;
+      end
     end
   end
 
@@ -174,6 +186,8 @@ module qrd_engine
       .root_q         (root_q[e]),
       .phase_x_re     (phase_x_re[e]),
       .phase_x_im     (phase_x_im[e]),
+      .phase_s        (phase_s[e]),
+      .phase_a        (phase_a[e]),
       .phase_s_q      (phase_s_q[e]),
       .phase_a_zero   (phase_a_zero[e]),
       .phase_a_y      (phase_a_y[e]),
@@ -232,6 +246,8 @@ module qrd_engine
     .clk      (clk),
     .x_re     (phase_x_re),
     .x_im     (phase_x_im),
+    .s        (phase_s),
+    .a        (phase_a),
     .s_q      (phase_s_q),
     .a_zero   (phase_a_zero),
     .a_y      (phase_a_y),

@@ -4,6 +4,8 @@ module qrd_phase
   input  logic                        clk,
   input  logic signed [X_WIDTH-1:0]   x_re,
   input  logic signed [X_WIDTH-1:0]   x_im,
+  input  logic [S_WIDTH-1:0]          s,
+  input  logic [S_WIDTH-1:0]          a,
   input  logic [Q_WIDTH-1:0]          s_q,
   input  logic                        a_zero,
   input  logic [Y_WIDTH-1:0]          a_y,
@@ -20,10 +22,11 @@ module qrd_phase
 
   localparam int G_WIDTH = Q_WIDTH + 1;
   localparam int LEAD_WIDTH = X_WIDTH + Y_WIDTH;
-  localparam int W_FULL = Q_WIDTH + G_WIDTH;
   localparam int PRODUCT_WIDTH = P_WIDTH + G_WIDTH + 1;
+  localparam int SQUARE_WIDTH = 2 * PG_WIDTH - 1;
+  localparam int ENERGY_WIDTH = SQUARE_WIDTH + 2;
 
-  // x_r0 * ya in two halves, and g
+  // x_r0 * ya in two halves, g, and s - a
   logic signed [X_WIDTH+9:0] lead_high_re_1;
   logic signed [X_WIDTH+9:0] lead_high_im_1;
   logic signed [X_WIDTH+8:0] lead_low_re_1;
@@ -32,6 +35,7 @@ module qrd_phase
   logic [G_WIDTH-1:0] sum_1;
   logic zero_1;
   logic [4:0] shift_1;
+  logic [S_WIDTH-1:0] rest_1;
 
   always_ff @(posedge clk) begin
     lead_high_re_1 <= x_re * $signed({1'b0, a_y[16:8]});
@@ -42,9 +46,10 @@ module qrd_phase
     sum_1 <= G_WIDTH'(s_q) + G_WIDTH'(a_q);
     zero_1 <= a_zero;
     shift_1 <= 5'(6'sd16 - a_e);
+    rest_1 <= s - a;
   end
 
-  // phase, and nrm * g in two halves
+  // phase
   logic signed [LEAD_WIDTH-1:0] lead_re;
   logic signed [LEAD_WIDTH-1:0] lead_im;
 
@@ -55,23 +60,17 @@ module qrd_phase
   logic signed [P_WIDTH-1:0] phase_im_2;
   logic [Q_WIDTH-1:0] norm_2;
   logic [G_WIDTH-1:0] sum_2;
-  logic [Q_WIDTH+10:0] energy_high_2;
-  logic [Q_WIDTH+9:0] energy_low_2;
+  logic [S_WIDTH-1:0] rest_2;
 
   always_ff @(posedge clk) begin
     phase_re_2 <= zero_1 ? P_WIDTH'(1 << 16) : P_WIDTH'(lead_re >>> shift_1);
     phase_im_2 <= zero_1 ? '0 : P_WIDTH'(lead_im >>> shift_1);
     norm_2 <= norm_1;
     sum_2 <= sum_1;
-    energy_high_2 <= norm_1 * sum_1[20:10];
-    energy_low_2 <= norm_1 * sum_1[9:0];
+    rest_2 <= rest_1;
   end
 
-  // phase * nrm and phase * g in two halves, w
-  logic [W_FULL-1:0] energy;
-
-  assign energy = (W_FULL'(energy_high_2) << 10) + W_FULL'(energy_low_2);
-
+  // phase * nrm and phase * g in two halves
   logic signed [P_WIDTH+10:0] alpha_high_re_3;
   logic signed [P_WIDTH+10:0] alpha_high_im_3;
   logic signed [P_WIDTH+10:0] alpha_low_re_3;
@@ -82,7 +81,7 @@ module qrd_phase
   logic signed [P_WIDTH+10:0] pg_low_im_3;
   logic signed [P_WIDTH-1:0] phase_re_3;
   logic signed [P_WIDTH-1:0] phase_im_3;
-  logic [S_WIDTH-1:0] w_3;
+  logic [S_WIDTH-1:0] rest_3;
 
   always_ff @(posedge clk) begin
     alpha_high_re_3 <= phase_re_2 * $signed({1'b0, norm_2[19:10]});
@@ -95,7 +94,7 @@ module qrd_phase
     pg_low_im_3 <= phase_im_2 * $signed({1'b0, sum_2[9:0]});
     phase_re_3 <= phase_re_2;
     phase_im_3 <= phase_im_2;
-    w_3 <= energy[W_FULL-1:S_WIDTH] != '0 ? '1 : energy[S_WIDTH-1:0];
+    rest_3 <= rest_2;
   end
 
   // alpha = sat20(-(phase * nrm >> 16)), pg = phase * g >> 16
@@ -121,14 +120,60 @@ module qrd_phase
     return X_WIDTH'(negated);
   endfunction
 
+  logic signed [X_WIDTH-1:0] alpha_re_4;
+  logic signed [X_WIDTH-1:0] alpha_im_4;
+  logic signed [PG_WIDTH-1:0] pg_re_4;
+  logic signed [PG_WIDTH-1:0] pg_im_4;
+  logic signed [P_WIDTH-1:0] phase_re_4;
+  logic signed [P_WIDTH-1:0] phase_im_4;
+  logic [S_WIDTH-1:0] rest_4;
+
   always_ff @(posedge clk) begin
-    alpha_re <= negate_saturate(alpha_product_re);
-    alpha_im <= negate_saturate(alpha_product_im);
-    pg_re <= PG_WIDTH'(pg_product_re >>> 16);
-    pg_im <= PG_WIDTH'(pg_product_im >>> 16);
-    phase_re <= phase_re_3;
-    phase_im <= phase_im_3;
-    w <= w_3;
+    alpha_re_4 <= negate_saturate(alpha_product_re);
+    alpha_im_4 <= negate_saturate(alpha_product_im);
+    pg_re_4 <= PG_WIDTH'(pg_product_re >>> 16);
+    pg_im_4 <= PG_WIDTH'(pg_product_im >>> 16);
+    phase_re_4 <= phase_re_3;
+    phase_im_4 <= phase_im_3;
+    rest_4 <= rest_3;
+  end
+
+  // squares of pg
+  logic [SQUARE_WIDTH-1:0] square_re_5;
+  logic [SQUARE_WIDTH-1:0] square_im_5;
+  logic signed [X_WIDTH-1:0] alpha_re_5;
+  logic signed [X_WIDTH-1:0] alpha_im_5;
+  logic signed [PG_WIDTH-1:0] pg_re_5;
+  logic signed [PG_WIDTH-1:0] pg_im_5;
+  logic signed [P_WIDTH-1:0] phase_re_5;
+  logic signed [P_WIDTH-1:0] phase_im_5;
+  logic [S_WIDTH-1:0] rest_5;
+
+  always_ff @(posedge clk) begin
+    square_re_5 <= SQUARE_WIDTH'(pg_re_4 * pg_re_4);
+    square_im_5 <= SQUARE_WIDTH'(pg_im_4 * pg_im_4);
+    alpha_re_5 <= alpha_re_4;
+    alpha_im_5 <= alpha_im_4;
+    pg_re_5 <= pg_re_4;
+    pg_im_5 <= pg_im_4;
+    phase_re_5 <= phase_re_4;
+    phase_im_5 <= phase_im_4;
+    rest_5 <= rest_4;
+  end
+
+  // w = (abs(pg)^2 + s - a) / 2, clamped to the s range
+  logic [ENERGY_WIDTH-2:0] half_energy;
+
+  assign half_energy = (ENERGY_WIDTH-1)'((ENERGY_WIDTH'(square_re_5) + ENERGY_WIDTH'(square_im_5) + ENERGY_WIDTH'(rest_5)) >> 1);
+
+  always_ff @(posedge clk) begin
+    alpha_re <= alpha_re_5;
+    alpha_im <= alpha_im_5;
+    pg_re <= pg_re_5;
+    pg_im <= pg_im_5;
+    phase_re <= phase_re_5;
+    phase_im <= phase_im_5;
+    w <= half_energy[ENERGY_WIDTH-2:S_WIDTH] != '0 ? '1 : half_energy[S_WIDTH-1:0];
   end
 
 endmodule

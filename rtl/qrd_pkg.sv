@@ -26,7 +26,7 @@ package qrd_pkg;
   // unit latencies in cycles, read by the schedule generator
   localparam int SUMSQ_LATENCY = 2;
   localparam int ROOT_LATENCY = 7;
-  localparam int PHASE_LATENCY = 4;
+  localparam int PHASE_LATENCY = 6;
   localparam int VECTOR_LATENCY = 2;
   localparam int LANE_LATENCY = 4;
   localparam int TREE_LATENCY = 1;

@@ -7,6 +7,8 @@ module qrd_reflector_unit
 
   input  logic [X_WIDTH-1:0]        x_re [ENGINE_COUNT],
   input  logic [X_WIDTH-1:0]        x_im [ENGINE_COUNT],
+  input  logic [S_WIDTH-1:0]        s [ENGINE_COUNT],
+  input  logic [S_WIDTH-1:0]        a [ENGINE_COUNT],
   input  logic [Q_WIDTH-1:0]        s_q [ENGINE_COUNT],
   input  logic                      a_zero [ENGINE_COUNT],
   input  logic [Y_WIDTH-1:0]        a_y [ENGINE_COUNT],
@@ -35,6 +37,8 @@ module qrd_reflector_unit
       .clk      (clk),
       .x_re     (x_re[e]),
       .x_im     (x_im[e]),
+      .s        (s[e]),
+      .a        (a[e]),
       .s_q      (s_q[e]),
       .a_zero   (a_zero[e]),
       .a_y      (a_y[e]),

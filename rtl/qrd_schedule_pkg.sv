@@ -5,46 +5,46 @@ package qrd_schedule_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // issue times from the task start
-  localparam int SUMSQ_T [4] = '{0, 33, 68, 67};
-  localparam int ROOT_S_T [4] = '{2, 36, 74, 70};
-  localparam int ROOT_A_T [4] = '{3, 37, 75, 73};
-  localparam int PHASE_T [4] = '{10, 44, 82, 80};
-  localparam int ROOT_W_T [4] = '{14, 48, 88, 87};
-  localparam int VECTOR_T [3] = '{21, 55, 95};
-  localparam int DOT1_T [3] = '{23, 25, 24};
-  localparam int UPDATE1_T [3] = '{28, 30, 29};
-  localparam int DOT2_T [2] = '{59, 58};
-  localparam int UPDATE2_T [2] = '{64, 63};
-  localparam int DOT3_T = 97;
-  localparam int UPDATE3_T = 102;
-  localparam int WRITE_R_T [4] = '{34, 86, 106, 106};
-  localparam int WRITE_F_T [4] = '{23, 97, 97, 95};
+  localparam int SUMSQ_T [4] = '{0, 34, 74, 70};
+  localparam int ROOT_S_T [4] = '{2, 37, 76, 72};
+  localparam int ROOT_A_T [4] = '{3, 38, 77, 73};
+  localparam int PHASE_T [4] = '{10, 45, 84, 80};
+  localparam int ROOT_W_T [4] = '{16, 52, 90, 87};
+  localparam int VECTOR_T [3] = '{23, 59, 97};
+  localparam int DOT1_T [3] = '{25, 27, 26};
+  localparam int UPDATE1_T [3] = '{30, 32, 31};
+  localparam int DOT2_T [2] = '{65, 61};
+  localparam int UPDATE2_T [2] = '{70, 66};
+  localparam int DOT3_T = 99;
+  localparam int UPDATE3_T = 104;
+  localparam int WRITE_R_T [4] = '{36, 90, 108, 108};
+  localparam int WRITE_F_T [4] = '{25, 99, 99, 97};
 
   // registers a context field keeps, one per slot of its life
-  localparam int S_DEPTH [4] = '{0, 1, 1, 1};
+  localparam int S_DEPTH [4] = '{1, 1, 1, 1};
   localparam int A_DEPTH [4] = '{1, 1, 1, 1};
   localparam int RS_DEPTH [4] = '{1, 1, 1, 1};
   localparam int RA_DEPTH [4] = '{0, 0, 0, 0};
   localparam int PG_DEPTH [4] = '{1, 1, 1, 1};
-  localparam int W_DEPTH [4] = '{0, 0, 1, 1};
+  localparam int W_DEPTH [4] = '{0, 1, 0, 1};
   localparam int ALPHA_DEPTH [4] = '{2, 3, 0, 2};
   localparam int RW_DEPTH [4] = '{0, 0, 0, 1};
   localparam int SIGMA_DEPTH [4] = '{5, 3, 0, 1};
   localparam int U_DEPTH [3] = '{1, 1, 1};
   localparam int U_SLOT_DEPTH [3] = '{0, 3, 0};
-  localparam int COL_IN_DEPTH [4] = '{2, 2, 2, 2};
-  localparam int COL_S1_DEPTH [3] = '{2, 2, 2};
+  localparam int COL_IN_DEPTH [4] = '{2, 2, 3, 2};
+  localparam int COL_S1_DEPTH [3] = '{2, 3, 2};
   localparam int R0_DEPTH [3] = '{1, 0, 1};
   localparam int D1_DEPTH [3] = '{0, 0, 0};
-  localparam int COL_S2_DEPTH [2] = '{3, 3};
-  localparam int R1_DEPTH [2] = '{2, 2};
+  localparam int COL_S2_DEPTH [2] = '{2, 3};
+  localparam int R1_DEPTH [2] = '{1, 2};
   localparam int D2_DEPTH [2] = '{0, 0};
   localparam int D3_DEPTH = 0;
   localparam int R3_DEPTH = 0;
   localparam int TASK_DEPTH = 7;
 
   // cycles from the task start to the last result word
-  localparam int TASK_LATENCY = 107;
+  localparam int TASK_LATENCY = 109;
   localparam int TASKS_IN_FLIGHT = 7;
 
   function automatic int slot_phase(int t);

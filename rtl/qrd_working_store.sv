@@ -27,6 +27,8 @@ module qrd_working_store
 
   output logic [X_WIDTH-1:0]             phase_x_re,
   output logic [X_WIDTH-1:0]             phase_x_im,
+  output logic [S_WIDTH-1:0]             phase_s,
+  output logic [S_WIDTH-1:0]             phase_a,
   output logic [Q_WIDTH-1:0]             phase_s_q,
   output logic                           phase_a_zero,
   output logic [Y_WIDTH-1:0]             phase_a_y,
@@ -365,6 +367,8 @@ module qrd_working_store
 
   // phase operands
   logic [XC-1:0]       phase_lead_pick [4];
+  logic [S_WIDTH-1:0]  phase_sum_pick [4];
+  logic [S_WIDTH-1:0]  phase_lead_sum_pick [4];
   logic [RS_WIDTH-1:0] phase_s_pick [4];
   logic [RA_WIDTH-1:0] phase_a_pick [4];
 
@@ -379,6 +383,10 @@ module qrd_working_store
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_phase_pick
+    assign phase_sum_pick[k] = phase_hot[slot_phase(PHASE_T[k])]
+        ? g_step[k].s_taps[tap(PHASE_T[k], SUMSQ_T[k] + SUMSQ_LATENCY)] : '0;
+    assign phase_lead_sum_pick[k] = phase_hot[slot_phase(PHASE_T[k])]
+        ? g_step[k].a_taps[tap(PHASE_T[k], SUMSQ_T[k] + SUMSQ_LATENCY)] : '0;
     assign phase_s_pick[k] = phase_hot[slot_phase(PHASE_T[k])]
         ? g_step[k].rs_taps[tap(PHASE_T[k], ROOT_S_T[k] + ROOT_LATENCY)] : '0;
     assign phase_a_pick[k] = phase_hot[slot_phase(PHASE_T[k])]
@@ -387,6 +395,8 @@ module qrd_working_store
 
   always_comb begin
     {phase_x_im, phase_x_re} = phase_lead_pick[0] | phase_lead_pick[1] | phase_lead_pick[2] | phase_lead_pick[3];
+    phase_s = phase_sum_pick[0] | phase_sum_pick[1] | phase_sum_pick[2] | phase_sum_pick[3];
+    phase_a = phase_lead_sum_pick[0] | phase_lead_sum_pick[1] | phase_lead_sum_pick[2] | phase_lead_sum_pick[3];
     phase_s_q = phase_s_pick[0] | phase_s_pick[1] | phase_s_pick[2] | phase_s_pick[3];
     {phase_a_zero, phase_a_y, phase_a_e, phase_a_q} = phase_a_pick[0] | phase_a_pick[1] | phase_a_pick[2] | phase_a_pick[3];
   end

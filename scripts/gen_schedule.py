@@ -113,7 +113,8 @@ class Tree:
                            [("S%d" % k, sumsq, c["S_WIDTH"]), ("A%d" % k, sumsq, c["S_WIDTH"])])
             self.operation("ROOT_S%d" % k, "root", ["S%d" % k], [("RS%d" % k, root, root_s)])
             self.operation("ROOT_A%d" % k, "root", ["A%d" % k], [("RA%d" % k, root, root_a)])
-            self.operation("PHASE%d" % k, "phase", [pivot[k], "RS%d" % k, "RA%d" % k],
+            self.operation("PHASE%d" % k, "phase",
+                           [pivot[k], "S%d" % k, "A%d" % k, "RS%d" % k, "RA%d" % k],
                            [("PG%d" % k, phase, 2 * c["PG_WIDTH"]), ("W%d" % k, phase, c["S_WIDTH"]),
                             ("ALPHA%d" % k, phase, slot)])
             self.operation("ROOT_W%d" % k, "root", ["W%d" % k],

@@ -3,7 +3,7 @@
 module qrd_phase_tb;
   import qrd_pkg::*;
 
-  localparam int INPUT_WIDTH = 104;
+  localparam int INPUT_WIDTH = 184;
   localparam int OUTPUT_WIDTH = 160;
 
   logic clk = 1'b0;
@@ -12,6 +12,8 @@ module qrd_phase_tb;
 
   logic signed [X_WIDTH-1:0] x_re;
   logic signed [X_WIDTH-1:0] x_im;
+  logic [S_WIDTH-1:0] s;
+  logic [S_WIDTH-1:0] a;
   logic [Q_WIDTH-1:0] s_q;
   logic a_zero;
   logic [Y_WIDTH-1:0] a_y;
@@ -29,6 +31,8 @@ module qrd_phase_tb;
     .clk      (clk),
     .x_re     (x_re),
     .x_im     (x_im),
+    .s        (s),
+    .a        (a),
     .s_q      (s_q),
     .a_zero   (a_zero),
     .a_y      (a_y),
@@ -62,7 +66,7 @@ module qrd_phase_tb;
     $fclose(file);
     if (vectors.size() == 0) $fatal(1, "qrd_phase_tb FAIL no vectors");
 
-    {x_re, x_im, s_q, a_zero, a_y, a_e, a_q} = '0;
+    {x_re, x_im, s, a, s_q, a_zero, a_y, a_e, a_q} = '0;
     for (int cycle = 0; cycle < vectors.size() + PHASE_LATENCY; cycle++) begin
       @(negedge clk);
       if (cycle >= PHASE_LATENCY) begin
@@ -77,7 +81,7 @@ module qrd_phase_tb;
           end
         end
       end
-      if (cycle < vectors.size()) {x_re, x_im, s_q, a_zero, a_y, a_e, a_q} = vectors[cycle][INPUT_WIDTH+OUTPUT_WIDTH-1:OUTPUT_WIDTH];
+      if (cycle < vectors.size()) {x_re, x_im, s, a, s_q, a_zero, a_y, a_e, a_q} = vectors[cycle][INPUT_WIDTH+OUTPUT_WIDTH-1:OUTPUT_WIDTH];
     end
 
     if (errors != 0) $fatal(1, "qrd_phase_tb FAIL %0d of %0d vectors", errors, vectors.size());
