@@ -38,14 +38,14 @@ bench-sim: $(BENCH_DIR)/runs.txt
 
 bench-verilator: $(BENCH_DIR)/runs.txt
 	@mkdir -p $(BENCH_DIR)/verilator
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps --x-initial unique --x-assign unique \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator/obj $(BENCH_RTL) $(BENCH_MODELS) -v $(BENCH_KIT_MODELS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/verilator/build.log 2>&1 || { grep -E '%Error' $(BENCH_DIR)/verilator/build.log | head -20; exit 1; }
 	@failed=0; start=$$(date +%s); \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
 	  log=$(BENCH_DIR)/verilator/$$name.log; \
-	  timeout 120 $(BENCH_DIR)/verilator/obj/V$(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  timeout 120 $(BENCH_DIR)/verilator/obj/V$(BENCH_TOP) +verilator+seed+1 $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "verilator $$name: pass"; \
 	  else echo "verilator $$name: FAIL ($$log)"; grep -E 'ERROR|BENCH FAIL|Error' $$log | head -5; failed=1; fi; \

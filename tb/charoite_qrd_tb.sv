@@ -14,18 +14,24 @@ module charoite_qrd_tb;
   localparam logic [11:0] ADDR_DROPPED = 12'h014;
   localparam logic [31:0] ID_VALUE = {16'h5152, 8'h01, 8'(LANES)};
 
-  // reset timing in cycles of the own clock, counted from the first edge that sees the pin
+  // reset sequence in edges of the own clock, from the first edge that sees the pin
   localparam int CORE_OPEN_EDGES = 3;
   localparam int REG_OPEN_EDGES = 3;
-  localparam int CORE_REOPEN_EDGES = 3;
-  localparam int REG_REOPEN_EDGES = 3;
-  localparam int RST_MIN_CLK = 40;
-  localparam int RST_MIN_REG_CLK = 12;
-  localparam int REG_RST_MIN_REG_CLK = 12;
+  localparam int CORE_REOPEN_EDGES = 6;
+  localparam int REG_REOPEN_EDGES = 5;
+
+  // minimum reset lengths, 8 T_clk + 4 T_reg and 4 T_clk + 2 T_reg
+  localparam int RST_MIN_CLK = 8;
+  localparam int RST_MIN_REG_CLK = 4;
+  localparam int REG_RST_MIN_CLK = 4;
+  localparam int REG_RST_MIN_REG_CLK = 2;
 
   // vector file, 21 lines a tone
   localparam int TONE_LINES = 21;
   localparam int MAX_TONES = 1024;
+
+  // throughput windows start once the partitions' pipelines have filled
+  localparam int FILL_QUADS = 4;
 
   localparam int REG_TIMEOUT = 400;
   localparam int REG_DRIVE_PS = 200;
@@ -575,6 +581,9 @@ module charoite_qrd_tb;
       end
       if (reg_ack === 1'b1) begin
         read_data = reg_rdata;
+        if (write && reg_rdata !== '0) begin
+          fail($sformatf("reg_rdata 0x%08h with the acknowledge of a write to 0x%03h", reg_rdata, address));
+        end
         reg_acks++;
         ok = 1'b1;
         break;
@@ -671,10 +680,10 @@ module charoite_qrd_tb;
     flush_model();
   endtask
 
-  task automatic reg_reset(int reg_cycles);
+  task automatic reg_reset(int clk_cycles, int reg_cycles);
     reg_rst_n = 1'b0;
     reg_reset_window = 1'b1;
-    #(reg_cycles * 3333);
+    #(clk_cycles * (clk_high_ps + clk_low_ps) + reg_cycles * 3333);
     reg_rst_n = 1'b1;
   endtask
 
@@ -683,7 +692,7 @@ module charoite_qrd_tb;
       core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
       begin
         #(offset_ps);
-        reg_reset(REG_RST_MIN_REG_CLK);
+        reg_reset(REG_RST_MIN_CLK, REG_RST_MIN_REG_CLK);
       end
     join
   endtask
@@ -703,7 +712,16 @@ module charoite_qrd_tb;
     reg_expect(ADDR_DROPPED, 32'(dropped_count), "DROPPED_BEATS at the end");
   endtask
 
+  // also names the first gaps longer than a quad, to place a shortfall
   function automatic real rate_between(int first_quad, int last_quad);
+    int shown;
+    shown = 0;
+    for (int q = first_quad + 1; q <= last_quad && shown < 4; q++) begin
+      if (quad_done_cycle[q] - quad_done_cycle[q - 1] > 16) begin
+        $display("quad %0d ends at cycle %0d, %0d cycles after the one before", q, quad_done_cycle[q], quad_done_cycle[q] - quad_done_cycle[q - 1]);
+        shown++;
+      end
+    end
     return real'(quad_done_cycle[last_quad] - quad_done_cycle[first_quad]) / real'(quad_done_tones[last_quad] - quad_done_tones[first_quad]);
   endfunction
 
@@ -729,7 +747,7 @@ module charoite_qrd_tb;
     if (counter_reads < 8) begin
       fail($sformatf("only %0d counter reads during traffic", counter_reads));
     end
-    first_quad = 16;
+    first_quad = 4 * FILL_QUADS;
     if (quad_done_cycle.size() < first_quad + 64) begin
       fail($sformatf("only %0d quads delivered", quad_done_cycle.size()));
       return;
@@ -775,8 +793,8 @@ module charoite_qrd_tb;
       queue_burst(1596);
     end
     wait_drained(40000);
-    rate = rate_between(0, quad_done_cycle.size() - 1);
-    $display("bursts of 1596: %0d tones, %.4f cycles per tone after the first quad", tones_out_count, rate);
+    rate = rate_between(FILL_QUADS, quad_done_cycle.size() - 1);
+    $display("bursts of 1596: %0d tones, %.4f cycles per tone from quad %0d on", tones_out_count, rate, FILL_QUADS);
     if (rate > real'(TONE_INTERVAL) / 4.0) begin
       fail($sformatf("back-to-back bursts of 1596 tones: %.4f cycles per tone, expected %.1f", rate, real'(TONE_INTERVAL) / 4.0));
     end
@@ -785,13 +803,12 @@ module charoite_qrd_tb;
 
   task automatic test_bursts_short();
     real rate;
-    int start_quad;
     for (int b = 0; b < 6; b++) begin
       queue_burst(260);
     end
     wait_drained(40000);
-    rate = rate_between(0, quad_done_cycle.size() - 1);
-    $display("bursts of 260: %0d tones, %.4f cycles per tone after the first quad", tones_out_count, rate);
+    rate = rate_between(FILL_QUADS, quad_done_cycle.size() - 1);
+    $display("bursts of 260: %0d tones, %.4f cycles per tone from quad %0d on", tones_out_count, rate, FILL_QUADS);
     if (rate > real'(TONE_INTERVAL) / 4.0) begin
       fail($sformatf("back-to-back bursts of 260 tones: %.4f cycles per tone, expected %.1f", rate, real'(TONE_INTERVAL) / 4.0));
     end
@@ -833,7 +850,7 @@ module charoite_qrd_tb;
             core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
           end
           else if (kind == 1) begin
-            reg_reset(REG_RST_MIN_REG_CLK);
+            reg_reset(REG_RST_MIN_CLK, REG_RST_MIN_REG_CLK);
           end
           else begin
             both_reset($urandom_range(3333));
@@ -882,7 +899,7 @@ module charoite_qrd_tb;
       end
       else if (round % 3 == 1) begin
         fork
-          reg_reset(REG_RST_MIN_REG_CLK);
+          reg_reset(REG_RST_MIN_CLK, REG_RST_MIN_REG_CLK);
           reg_expect(ADDR_ID, ID_VALUE, "read during a register reset");
         join
         ready_mode = 0;
@@ -1083,7 +1100,7 @@ module charoite_qrd_tb;
         rst_n = 1'b1;
       end
       begin
-        #(REG_RST_MIN_REG_CLK * 3333);
+        #(REG_RST_MIN_CLK * (clk_high_ps + clk_low_ps) + REG_RST_MIN_REG_CLK * 3333);
         reg_rst_n = 1'b1;
       end
     join
