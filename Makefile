@@ -84,16 +84,28 @@ place-top: $(TOP_PLACED)
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 
+# both levels run even when the first fails
 signoff-design:
-	$(SIGNOFF) run signoff/$(PARTITION).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(PARTITION).design
-	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(TOP).design
+	status=0; \
+	$(SIGNOFF) run signoff/$(PARTITION).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(PARTITION).design -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(TOP).design -j $(THREADS) || status=1; \
+	exit $$status
 
 PARTITION_EARLY ?= $(PARTITION_PLACED)
 TOP_EARLY ?= $(TOP_PLACED)
+# The top's early run times the partitions by the placed partition's views once all three corners exist,
+# and by their ports alone before that.
+PARTITION_EARLY_VIEWS = $(foreach corner,slow typical fast,$(PARTITION_PLACED_LIB:_slow.lib=_$(corner).lib))
+early_views = $(if $(filter 3,$(words $(wildcard $(PARTITION_EARLY_VIEWS)))),\
+  -D partition_slow=$(word 1,$(PARTITION_EARLY_VIEWS)) -D partition_typical=$(word 2,$(PARTITION_EARLY_VIEWS)) \
+  -D partition_fast=$(word 3,$(PARTITION_EARLY_VIEWS)))
 
 signoff-early: $(PARTITION_EARLY) $(TOP_EARLY)
-	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(PARTITION_EARLY) --out $(SIGNOFF_OUT)/$(PARTITION).early
-	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_EARLY) --out $(SIGNOFF_OUT)/$(TOP).early
+	status=0; \
+	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(PARTITION_EARLY) --out $(SIGNOFF_OUT)/$(PARTITION).early -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_EARLY) \
+	  $(early_views) --out $(SIGNOFF_OUT)/$(TOP).early -j $(THREADS) || status=1; \
+	exit $$status
 
 # tests
 test: $(TEST_TARGETS)

@@ -1,6 +1,12 @@
 include = "signoff/charoite_qrd.limits.toml"
 design = "design.json"
 
+# the partition's timing views; an early run points them at the view of the placed partition
+[vars]
+partition_slow = "build/layout/qrd_partition/qrd_partition_slow.lib"
+partition_typical = "build/layout/qrd_partition/qrd_partition_typical.lib"
+partition_fast = "build/layout/qrd_partition/qrd_partition_fast.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/charoite_qrd.func.sdc"]
@@ -68,7 +74,7 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name = "qrd_partition"
 lef = "build/layout/qrd_partition/qrd_partition.lef"
 gds = "build/layout/qrd_partition/final.gds"
-lib = { slow = "build/layout/qrd_partition/qrd_partition_slow.lib", typical = "build/layout/qrd_partition/qrd_partition_typical.lib", fast = "build/layout/qrd_partition/qrd_partition_fast.lib" }
+lib = { slow = "$partition_slow", typical = "$partition_typical", fast = "$partition_fast" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
