@@ -1,4 +1,5 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 units-833,units,synthesis,1,,,,,,units_833ps.rst
+units-833-2,units,synthesis,1,,,,,,units_833ps.rst
 synth-1,qrd_partition,synthesis,-104,,,,,29258,synthesis_first.rst
 synth-1,charoite_qrd,synthesis,1,,,,,15485,synthesis_first.rst

@@ -44,6 +44,27 @@ so the latencies in ``qrd_pkg`` stand and no unit gets another stage. The
 headroom is what is left for wires inside the update array and the norm unit
 once the partition is placed.
 
+Second run
+----------
+
+The phase unit grew by two stages (``PHASE_LATENCY`` 6), and the other units
+changed in detail, so the units were synthesized again from commit a1f3ffd.
+
+================  ======  =========  ==========  ===========  ==========  ==================
+Unit              Cells   Registers  Area (um2)  Slack (ps)   Speed (ps)  Headroom (ps)
+================  ======  =========  ==========  ===========  ==========  ==================
+``qrd_sumsq``     6,212   398        660         3            620         213
+``qrd_root``      3,360   382        386         1            561         272
+``qrd_phase``     9,003   1,152      1,107       2            612         221
+``qrd_vector``    10,939  664        1,196       1            648         185
+``qrd_lane``      5,338   527        636         2            574         259
+``qrd_dot_tree``  1,236   126        139         1            494         339
+================  ======  =========  ==========  ===========  ==========  ==================
+
+Every unit still has at least 185 ps of headroom, and the decision stands.
+The phase unit's two stages added 425 registers and 1,107 cells. The speed
+builds were run with ``make synth-units SYNTH_GOAL=speed``.
+
 Not checked
 -----------
 
