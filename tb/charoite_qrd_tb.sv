@@ -258,7 +258,7 @@ module charoite_qrd_tb;
   end
 
   // ingress stream
-  task automatic queue_burst(int tones);
+  task automatic queue_burst(int tones, bit terminated = 1'b1);
     beat_t beat;
     for (int t = 0; t < tones; t++) begin
       beat.vector = 16'(take_vector());
@@ -270,7 +270,7 @@ module charoite_qrd_tb;
       beat.index = 1'b1;
       beat.first = 1'b0;
       beat.start = 1'b0;
-      beat.last = (t == tones - 1);
+      beat.last = terminated && (t == tones - 1);
       ingress_queue.push_back(beat);
     end
   endtask
@@ -553,7 +553,7 @@ module charoite_qrd_tb;
   end
 
   // register master
-  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data, output bit ok);
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data, output bit ok, input bit hold = 1'b0);
     int waited;
     ok = 1'b0;
     read_data = '0;
@@ -575,7 +575,7 @@ module charoite_qrd_tb;
     waited = 0;
     forever begin
       @(posedge reg_clk);
-      if (!reg_rst_n) begin
+      if (!reg_rst_n && !hold) begin
         reg_aborted = 1'b1;
         break;
       end
@@ -838,7 +838,7 @@ module charoite_qrd_tb;
       fork
         begin
           reg_aborted = 1'b0;
-          reg_access(1'b0, ADDR_CONTROL, '0, value, ok);
+          reg_access(1'b0, ADDR_CONTROL, '0, value, ok, kind == 1 && offset % 2 == 1);
           if (ok && value !== 32'h1) begin
             fail($sformatf("CONTROL read around a reset gave 0x%08h", value));
           end
@@ -943,6 +943,11 @@ module charoite_qrd_tb;
     reg_expect(ADDR_TONES_OUT, 32'h0, "TONES_OUT after a write");
     reg_expect(ADDR_DROPPED, 32'h0, "DROPPED_BEATS after a write");
 
+    // the two low address bits are ignored
+    reg_expect(12'h001, ID_VALUE, "ID at byte address 0x001");
+    reg_expect(12'h00B, 32'h0, "STATUS at byte address 0x00b");
+    reg_expect(12'h006, 32'h1, "CONTROL at byte address 0x006");
+
     // control
     reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
     reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after writing 0xfffffffe");
@@ -983,8 +988,13 @@ module charoite_qrd_tb;
     reg_write(ADDR_CONTROL, 32'h1);
     wait_drained(20000);
 
-    // framing errors and realignment
-    queue_burst(4);
+    // a new burst after an unterminated one starts in lane 0
+    queue_burst(6, 1'b0);
+    queue_burst(3);
+    wait_drained(20000);
+
+    // an unterminated burst, framing errors, then a new burst started in place of beat 1
+    queue_burst(5, 1'b0);
     wait_ingress_empty();
     beat.vector = 16'(take_vector());
     beat.index = 1'b1;
