@@ -138,7 +138,8 @@ Review of the plan
        the acknowledge synchronizer is reset, and a request starts only while
        the synchronized acknowledge is low.
      - ``tests/unit/tb_register_port.sv`` (``reg_rst_n`` at its minimum length
-       in every cycle of a read, then an access) and ``+test=reset_reg``.
+       in every cycle of a read, then an access) and ``+test=reset_reg`` (a
+       request held through the reset and repeated after it).
    * - R14
      - moderate
      - A gated register bank whose enable ignores reset keeps its state through
@@ -192,8 +193,9 @@ Review of the plan
        first and last quad of a burst with ``egress_first`` and
        ``egress_last``.
      - ``+test=reset_core`` (stray beats before a new burst),
-       ``+test=bursts_short`` (bursts of one quad and more) and
-       ``tests/model/check_stream.py``.
+       ``+test=bursts_short`` (bursts of one quad and more),
+       ``+test=registers`` (a new burst after an unterminated one, and a new
+       burst started in place of beat 1) and ``tests/model/check_stream.py``.
    * - S4
      - moderate
      - A core reset during a register access reset the core's side of the
