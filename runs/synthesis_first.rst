@@ -1,7 +1,7 @@
 First synthesis of both levels
 ==============================
 
-Both levels were synthesized at full size from the RTL of commit 2b72fab with
+Both levels were synthesized at full size from the RTL of commit a1f3ffd with
 ``make synth-partition synth-top``: the partition on its own against
 ``constraints/qrd_partition.func.sdc``, and the top against
 ``constraints/charoite_qrd.func.sdc`` with the four partitions as black boxes.
@@ -25,7 +25,7 @@ slack is by the synthesis's estimate of the layout. The row at four lanes is a
 trial with ``LANES`` set to 4 in a copy of the package, from a slightly older
 RTL, and is not built by make.
 
-The partition at eight lanes is twice the plan's 70,000 cells. The working
+A clean checkout of that commit gave the same figures under CI. The partition at eight lanes is twice the plan's 70,000 cells. The working
 store alone holds 9,612 register bits and the update array 4,468, which makes
 23,355 registers in all. This exceeds the 110,000 cells that one sign-off run
 fits on this machine, so a full sign-off of the partition at eight lanes is
