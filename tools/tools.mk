@@ -12,3 +12,4 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
 PNR       ?= laypnr
 PNR_FLAGS ?= -no_init -exit
 pnr_run    = $(PNR) $(PNR_FLAGS) -threads $(1) $(2)
+PNR_PLACE_SETTINGS ?= tools/place_settings.tcl
