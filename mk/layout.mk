@@ -31,9 +31,9 @@ $(PARTITION_LAYOUT)/floorplan.odb: $(PARTITION_NETLIST) $(COMMON_TCL) $(wildcard
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 	grep '^scan swap' $(@D)/floorplan.log
 
-$(PARTITION_PLACED): $(PARTITION_LAYOUT)/floorplan.odb constraints/$(PARTITION).func.sdc
+$(PARTITION_PLACED): $(PARTITION_LAYOUT)/floorplan.odb constraints/$(PARTITION).func.sdc $(PNR_PLACE_SETTINGS)
 	$(LAYOUT_ENV) OUT_DIR=$(@D) SDC=constraints/$(PARTITION).func.sdc THREADS=$(PLACE_THREADS) \
-	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_DENSITY=$(PARTITION_DENSITY) \
+	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_DENSITY=$(PARTITION_DENSITY) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }
 	grep -E '^(worst slack|tns|Design area)' $(@D)/place.log
@@ -57,9 +57,9 @@ $(TOP_LAYOUT)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_PLACED_
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 	grep '^scan swap' $(@D)/floorplan.log
 
-$(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb constraints/$(TOP).func.sdc
+$(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb constraints/$(TOP).func.sdc $(PNR_PLACE_SETTINGS)
 	$(TOP_ENV) OUT_DIR=$(@D) SDC=constraints/$(TOP).func.sdc THREADS=$(PLACE_THREADS) \
-	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_DENSITY=$(TOP_DENSITY) \
+	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_DENSITY=$(TOP_DENSITY) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }
 	grep -E '^(worst slack|tns|Design area)' $(@D)/place.log

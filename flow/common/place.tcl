@@ -8,6 +8,9 @@ set_thread_count $::env(THREADS)
 # leaves the scan set and no clock gate appears
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+if {[info exists ::env(PLACE_SETTINGS)]} {
+  source $::env(PLACE_SETTINGS)
+}
 
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

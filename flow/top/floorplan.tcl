@@ -99,6 +99,32 @@ foreach name $rams column $columns {
   incr level
 }
 
+# register block at the south end of the west strip
+# an inclusive region holds the named registers and leaves the unnamed logic
+# free to follow them, so the strip needs no fence against other cells
+proc keep_in_region {name pattern box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box left bottom right top
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "region $name: $count instances"
+}
+
+set register_top [expr {$core_top - 3 * ($ram_height + $ram_gap)}]
+keep_in_region register_block {^u_register_(block|front_end)[./]} \
+  [list $core_left $core_bottom [expr {$partition_west - $ram_halo}] $register_top]
+
 # halos and taps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \

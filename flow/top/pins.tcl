@@ -33,11 +33,41 @@ proc spread_pins {names layers edge low high} {
   }
 }
 
-# ingress on the west edge, egress on the east edge, over most of the height
+# ingress on the west edge, over most of the height
 set edge_low 8.0
 set edge_high [expr {$die_top - 8.0}]
 spread_pins [ports_matching {^ingress_}] {M4 M6} west $edge_low $edge_high
-spread_pins [ports_matching {^egress_}] {M4 M6} east $edge_low $edge_high
+
+# egress data level with the partition pins that carry each lane, so that the
+# station, fifo and egress register of a bit line up across the east strip;
+# lanes 0 and 1 come from p0 and p1 through the feedthroughs of p2 and p3
+proc pin_level {inst_name pin_name} {
+  set block [ord::get_db_block]
+  set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+}
+
+set lane_sources [list \
+  [list [lindex $partitions 2] ft_out 1] \
+  [list [lindex $partitions 3] ft_out 1] \
+  [list [lindex $partitions 2] out_data 0] \
+  [list [lindex $partitions 3] out_data 0]]
+set lane 0
+foreach source $lane_sources {
+  lassign $source inst_name bus first
+  for {set bit 0} {$bit < 128} {incr bit} {
+    set y [pin_level $inst_name "$bus\[[expr {$bit + $first}]\]"]
+    set name "egress_data\[[expr {128 * $lane + $bit}]\]"
+    place_pin -pin_name $name -layer M6 -location [list $die_right $y] -force_to_die_boundary
+  }
+  incr lane
+}
+
+# egress control at the horizontal channel, between the north and south lanes
+set control [ports_matching {^egress_(valid|ready|first|last|lane_valid)}]
+set middle [expr {$partition_north - $channel_width / 2.0}]
+set half [expr {0.5 * [llength $control] / 2.0}]
+spread_pins $control {M4 M6} east [expr {$middle - $half}] [expr {$middle + $half}]
 
 # register port, resets and scan on the south edge under the west strip
 set south_pins [concat \
