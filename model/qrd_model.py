@@ -20,6 +20,9 @@ PG_WIDTH = 22
 S_MAX = (1 << S_WIDTH) - 1
 Y_MAX = (1 << Y_WIDTH) - 1
 
+# round(sqrt(2) 2^16), turns 1/sqrt(w) into 1/sqrt(w / 2)
+SQRT2_Q16 = 92682
+
 GROUP_A = (0, 1, 2, 3)
 GROUP_B = (2, 3, 0, 1)
 
@@ -116,7 +119,10 @@ def sumsq(column, rows, lead):
 # reflector unit
 
 def phase_unit(lead_entry, s, a, root_s, root_a):
-    """Returns (phase, alpha, pg, w) for the lead entry, the step's sums and their roots."""
+    """Returns (phase, alpha, pg, w) for the lead entry, the step's sums and their roots.
+
+    w is abs(z)^2, clamped to the range of s.
+    """
     assert 0 <= a <= s <= S_MAX
     zs, _, _, qs = root_s
     za, ya, ea, qa = root_a
@@ -131,15 +137,27 @@ def phase_unit(lead_entry, s, a, root_s, root_a):
     pg = tuple((p * g) >> 16 for p in phase)
     # take w from pg and the sums rather than from the roots, so that abs(u)^2 = 2
     # does not depend on how well nrm and mag0 resolve a small column
-    w = min((magnitude(pg) + s - a) >> 1, S_MAX)
+    w = min(energy(pg, s, a), S_MAX)
     return phase, alpha, pg, w
 
 
-def vector_entry(z, root_w):
+def energy(pg, s, a):
+    return magnitude(pg) + s - a
+
+
+def reflector_scale(root_w):
+    """Returns (zero, ys, e) with 1/sqrt(w / 2) = ys 2^(e-15), ys below 2^17."""
     zw, yw, ew, _ = root_w
+    ys = rnd(yw * SQRT2_Q16, 16)
+    assert ys <= Y_MAX
+    return zw, ys, ew
+
+
+def vector_entry(z, scale):
+    zw, ys, ew = scale
     if zw:
         return (0, 0)
-    return tuple(sat18sym(shift_right(c * yw, 16 - ew)) for c in z)
+    return tuple(sat18sym(shift_right(c * ys, 16 - ew)) for c in z)
 
 
 # update lanes
@@ -176,11 +194,11 @@ def encode_u(entry):
     return pack_slot(*(sat(rnd(c, 2), 16) for c in entry))
 
 
-def encode_scale(root_w):
-    zw, yw, ew, _ = root_w
+def encode_scale(scale):
+    zw, ys, ew = scale
     if zw:
         return 0
-    mantissa = min(rnd(yw, 1), 0xFFFF)
+    mantissa = min(rnd(ys, 1), 0xFFFF)
     return (to_unsigned(ew, 16) << 16) | mantissa
 
 
@@ -214,12 +232,16 @@ def reflect(matrix, rows, lead, column, trailing, trace=None):
     root_s = root(s)
     root_a = root(a)
     phase, alpha, pg, w = phase_unit(entries[lead], s, a, root_s, root_a)
+    # abs(z)^2 is at most 4 s, and reflections keep s near its input value of at most 8,
+    # so the clamp at 64 never acts on a tone
+    assert energy(pg, s, a) <= S_MAX
     root_w = root(w)
+    scale = reflector_scale(root_w)
 
     u = {}
     for r in rows:
         z = pg if r == lead else entries[r]
-        u[r] = vector_entry(z, root_w)
+        u[r] = vector_entry(z, scale)
 
     dots = {}
     products = {}
@@ -237,34 +259,35 @@ def reflect(matrix, rows, lead, column, trailing, trace=None):
     if trace is not None:
         step.s, step.a, step.w = s, a, w
         step.root_s, step.root_a, step.root_w = root_s, root_a, root_w
+        step.scale = scale
         step.lead_entry = entries[lead]
         step.phase, step.alpha, step.pg = phase, alpha, pg
         step.u, step.dots, step.products = u, dots, products
         step.entries = entries
         trace.append(step)
-    return alpha, u, root_w
+    return alpha, u, scale
 
 
 def group(matrix, order, trace=None):
-    """Runs one permutation group. Returns (R entries in slot order, u list, scale roots)."""
+    """Runs one permutation group. Returns (R entries in slot order, u list, reflector scales)."""
     c0, c1, c2, c3 = order
     work = [list(row) for row in matrix]
 
-    alpha1, u1, w1 = reflect(work, (0, 1, 2, 3), 0, c0, (c1, c2, c3), trace)
+    alpha1, u1, scale1 = reflect(work, (0, 1, 2, 3), 0, c0, (c1, c2, c3), trace)
     r0 = [alpha1, work[0][c1], work[0][c2], work[0][c3]]
-    alpha2, u2, w2 = reflect(work, (1, 2, 3), 1, c1, (c2, c3), trace)
+    alpha2, u2, scale2 = reflect(work, (1, 2, 3), 1, c1, (c2, c3), trace)
     r1 = [alpha2, work[1][c2], work[1][c3]]
 
     branch = [list(row) for row in work]
-    alpha3a, u3a, w3a = reflect(work, (2, 3), 2, c2, (c3,), trace)
+    alpha3a, u3a, scale3a = reflect(work, (2, 3), 2, c2, (c3,), trace)
     r2a = [alpha3a, work[2][c3], work[3][c3]]
-    alpha3b, u3b, w3b = reflect(branch, (2, 3), 2, c3, (c2,), trace)
+    alpha3b, u3b, scale3b = reflect(branch, (2, 3), 2, c3, (c2,), trace)
     r2b = [alpha3b, branch[2][c2], branch[3][c2]]
 
     r_entries = r0 + r1 + r2a + r2b
     u_entries = [u1[0], u1[1], u1[2], u1[3], u2[1], u2[2], u2[3],
                  u3a[2], u3a[3], u3b[2], u3b[3]]
-    scales = [w1, w2, w3a, w3b]
+    scales = [scale1, scale2, scale3a, scale3b]
     return r_entries, u_entries, scales
 
 
@@ -291,7 +314,7 @@ def pack_rows(matrix16):
 
 def group_words(r_entries, u_entries, scales, exponent):
     r_slots = [encode_r(v) for v in r_entries] + [0, 0, exponent & 0x3F]
-    u_slots = [encode_u(v) for v in u_entries] + [encode_scale(w) for w in scales] + [0]
+    u_slots = [encode_u(v) for v in u_entries] + [encode_scale(scale) for scale in scales] + [0]
     return pack_words(r_slots), pack_words(u_slots)
 
 

@@ -55,8 +55,10 @@ def random_x(generator, width=model.X_WIDTH):
 # root
 
 def root_record(s):
-    zero, y, e, q = model.root(s)
-    return record([(s, 40), (zero, 1), (y, 17), (e, 6), (q, 20)])
+    result = model.root(s)
+    zero, y, e, q = result
+    _, ys, _ = model.reflector_scale(result)
+    return record([(s, 40), (zero, 1), (y, 17), (e, 6), (q, 20), (ys, 17)])
 
 
 def root_records(steps, generator):
@@ -131,12 +133,12 @@ def phase_records(steps, generator):
 
 # vector
 
-def vector_record(z, roots):
-    u = [model.vector_entry(entry, root_w) for entry, root_w in zip(z, roots)]
+def vector_record(z, scales):
+    u = [model.vector_entry(entry, scale) for entry, scale in zip(z, scales)]
     return record(lanes([e[0] for e in z], 22) + lanes([e[1] for e in z], 22)
-                  + lanes([r[0] for r in roots], 1)
-                  + lanes([r[1] for r in roots], 17)
-                  + lanes([r[2] for r in roots], 6)
+                  + lanes([r[0] for r in scales], 1)
+                  + lanes([r[1] for r in scales], 17)
+                  + lanes([r[2] for r in scales], 6)
                   + lanes([e[0] for e in u], 18) + lanes([e[1] for e in u], 18))
 
 
@@ -148,17 +150,18 @@ def vector_records(steps, generator):
     records = []
     for index, step in enumerate(steps):
         z = step_z(step)
-        records.append(vector_record(z, [step.root_w] * 4))
+        records.append(vector_record(z, [step.scale] * 4))
         if len(step.rows) == 2 and index > 0 and len(steps[index - 1].rows) == 2:
             other = steps[index - 1]
             zb = step_z(step)
             za = step_z(other)
             records.append(vector_record([zb[2], zb[3], za[2], za[3]],
-                                         [step.root_w] * 2 + [other.root_w] * 2))
+                                         [step.scale] * 2 + [other.scale] * 2))
     for _ in range(2000):
         z = [(random_x(generator, 22), random_x(generator, 22)) for _ in range(4)]
-        roots = [model.root(random_s(generator) if generator.randrange(6) else 0) for _ in range(4)]
-        records.append(vector_record(z, roots))
+        scales = [model.reflector_scale(model.root(random_s(generator) if generator.randrange(6) else 0))
+                  for _ in range(4)]
+        records.append(vector_record(z, scales))
     return records
 
 

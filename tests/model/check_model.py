@@ -34,8 +34,8 @@ LIMIT_SIGMA = 1.0e-3
 # reconstruction (LSB of Q3.13) and unitarity limits of the tones outside the budget
 OUTSIDE_LIMITS = {
     "reduced scale": (16.0, 2.0e-3),
-    "tiny": (2.0, 1.0),
-    "singular": (1024.0, 1.5),
+    "tiny": (1.5, 1.5e-3),
+    "singular": (16.0, 1.0e-3),
 }
 
 
