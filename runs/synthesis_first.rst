@@ -60,8 +60,8 @@ Clock gates
 
 The RTL's own clock gates (244 in the partition, 140 at the top) take
 ``scan_en`` on their test pin. Synthesis infers a further 21 in the partition
-and 20 at the top, whose test pin it ties low. The scan step after placement
-has to connect those pins to ``scan_en``.
+and 20 at the top, whose test pin it ties low. The scan flop swap after the
+floorplan joins those pins to ``scan_en`` (21 and 20 gates in the CI run).
 
 Not checked
 -----------
