@@ -859,7 +859,6 @@ module charoite_qrd_tb;
       join
       if (kind != 1) begin
         ingress_queue.delete();
-        @(posedge clk);
         if ($urandom_range(1)) begin
           queue_stray_beats(1 + $urandom_range(4));
         end
@@ -873,17 +872,17 @@ module charoite_qrd_tb;
   endtask
 
   task automatic test_reset_core();
-    reset_sweep(0, 40, 1);
+    reset_sweep(0, 48, 1);
     final_checks(1'b0);
   endtask
 
   task automatic test_reset_reg();
-    reset_sweep(1, 20, 1);
+    reset_sweep(1, 40, 1);
     final_checks(1'b0);
   endtask
 
   task automatic test_reset_both();
-    reset_sweep(2, 20, 1);
+    reset_sweep(2, 40, 2);
     final_checks(1'b0);
   endtask
 
