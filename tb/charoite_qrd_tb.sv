@@ -460,8 +460,11 @@ module charoite_qrd_tb;
       if ($isunknown(egress_valid) || $isunknown(ingress_ready)) begin
         fail("ingress_ready or egress_valid unknown");
       end
-      if (egress_valid === 1'b1 && $isunknown({egress_lane_valid, egress_first, egress_last})) begin
-        fail("egress flags unknown on a valid beat");
+      if ($isunknown({egress_lane_valid, egress_first, egress_last})) begin
+        fail("egress flags unknown");
+      end
+      if (scan_out !== '0) begin
+        fail($sformatf("scan_out %b, expected low", scan_out));
       end
       if (last_egress_stall && !core_reset_window && rst_n) begin
         if (egress_valid !== 1'b1) begin
