@@ -470,10 +470,9 @@ result word for the alignment check.
 Each partition has one credit counter in the scheduler. The counter is 128
 after reset, is decremented when a quad starts (padding lanes included) and
 is incremented by every ``credit_return`` pulse, which passes one station
-register on its way. A partition returns a credit
-when the last word of a tone has been read out of its result store. Every
-admitted tone thus owns a result slot, and its slot is its admission count
-mod 128.
+register on its way. A partition returns a credit when the last word of a
+tone has been read out of its result store. Every admitted tone thus owns a
+result slot, and its slot is its admission count mod 128.
 
 The input buffer of a partition holds two tones and cannot overflow, because
 the scheduler starts at most one quad every ``TONE_INTERVAL`` cycles and the
@@ -502,16 +501,16 @@ advance sends nothing. After word 15 of a tone the slot is freed and
 ``credit_return`` pulses.
 
 The merge drives ``out_advance`` to each partition from a register of its own,
-all four at the same depth, so the partitions see the same latency. An advance takes a slot
-of the egress FIFO and the egress register from its issue until its beat
-leaves the egress register, or until it is known to have brought no beat. At
-full rate that is 7 cycles: the advance register and the ``out_advance``
-register at the merge, the partition's advance register, the SRAM read and
-the output register, the station, and the egress register. The FIFO therefore
-has 8 entries, which with the egress register give 9 slots and one to spare,
-and the merge issues an advance only while a slot is free. An
-``egress_ready`` stall thus loses no beat, and one beat a cycle leaves while
-``egress_ready`` is high. The FIFO is bypassed when it is empty.
+all four at the same depth, so the partitions see the same latency. An
+advance takes a slot of the egress FIFO and the egress register from its
+issue until its beat leaves the egress register, or until it is known to have
+brought no beat. At full rate that is 7 cycles: the advance register and
+the ``out_advance`` register at the merge, the partition's advance register,
+the SRAM read and the output register, the station, and the egress register.
+The FIFO therefore has 8 entries, which with the egress register give 9 slots
+and one to spare, and the merge issues an advance only while a slot is free.
+An ``egress_ready`` stall thus loses no beat, and one beat a cycle leaves
+while ``egress_ready`` is high. The FIFO is bypassed when it is empty.
 
 The merge checks that the four lanes of every beat agree in ``out_valid``,
 quad index and word index, and sets STATUS.lane_mismatch when they differ.
@@ -542,9 +541,10 @@ Results of P0, P1           output      station   egress
 Distribution takes 4 cycles and results take 2 cycles with an empty FIFO,
 within the bounds of 4 cycles each. The bus latency test
 (``tests/bus_latency``, ``make test-bus-latency``) measures every word on both
-paths and fails unless these counts hold for every partition. The control wires against the data flow
-(``out_advance`` to P0 and P1, credits from P2 and P3) run in the middle
-channel with repeaters and, where timing asks, a station of their own.
+paths and fails unless these counts hold for every partition. The control
+wires against the data flow (``out_advance`` to P0 and P1, credits from P2
+and P3) run in the middle channel with repeaters and, where timing asks, a
+station of their own.
 
 Floorplan
 ---------
