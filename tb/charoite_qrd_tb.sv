@@ -720,7 +720,7 @@ module charoite_qrd_tb;
     int shown;
     shown = 0;
     for (int q = first_quad + 1; q <= last_quad && shown < 4; q++) begin
-      if (quad_done_cycle[q] - quad_done_cycle[q - 1] > 16) begin
+      if (quad_done_cycle[q] - quad_done_cycle[q - 1] > TONE_INTERVAL) begin
         $display("quad %0d ends at cycle %0d, %0d cycles after the one before", q, quad_done_cycle[q], quad_done_cycle[q] - quad_done_cycle[q - 1]);
         shown++;
       end
