@@ -66,6 +66,7 @@ module qrd_engine
   logic [Y_WIDTH-1:0]       root_y [ENGINE_COUNT];
   logic [E_WIDTH-1:0]       root_e [ENGINE_COUNT];
   logic [Q_WIDTH-1:0]       root_q [ENGINE_COUNT];
+  logic [Y_WIDTH-1:0]       root_ys [ENGINE_COUNT];
 
   logic [X_WIDTH-1:0]       phase_x_re [ENGINE_COUNT];
   logic [X_WIDTH-1:0]       phase_x_im [ENGINE_COUNT];
@@ -84,7 +85,7 @@ module qrd_engine
   logic [3:0][PG_WIDTH-1:0] vector_z_re [ENGINE_COUNT];
   logic [3:0][PG_WIDTH-1:0] vector_z_im [ENGINE_COUNT];
   logic [3:0]               vector_w_zero [ENGINE_COUNT];
-  logic [3:0][Y_WIDTH-1:0]  vector_w_y [ENGINE_COUNT];
+  logic [3:0][Y_WIDTH-1:0]  vector_w_ys [ENGINE_COUNT];
   logic [3:0][E_WIDTH-1:0]  vector_w_e [ENGINE_COUNT];
   logic [3:0][U_WIDTH-1:0]  vector_u_re [ENGINE_COUNT];
   logic [3:0][U_WIDTH-1:0]  vector_u_im [ENGINE_COUNT];
@@ -184,6 +185,7 @@ module qrd_engine
       .root_y         (root_y[e]),
       .root_e         (root_e[e]),
       .root_q         (root_q[e]),
+      .root_ys        (root_ys[e]),
       .phase_x_re     (phase_x_re[e]),
       .phase_x_im     (phase_x_im[e]),
       .phase_s        (phase_s[e]),
@@ -201,7 +203,7 @@ module qrd_engine
       .vector_z_re    (vector_z_re[e]),
       .vector_z_im    (vector_z_im[e]),
       .vector_w_zero  (vector_w_zero[e]),
-      .vector_w_y     (vector_w_y[e]),
+      .vector_w_ys    (vector_w_ys[e]),
       .vector_w_e     (vector_w_e[e]),
       .vector_u_re    (vector_u_re[e]),
       .vector_u_im    (vector_u_im[e]),
@@ -239,7 +241,8 @@ module qrd_engine
     .root_zero (root_zero),
     .root_y    (root_y),
     .root_e    (root_e),
-    .root_q    (root_q)
+    .root_q    (root_q),
+    .root_ys   (root_ys)
   );
 
   qrd_reflector_unit #(.ENGINE_COUNT(ENGINE_COUNT)) u_reflector (
@@ -261,7 +264,7 @@ module qrd_engine
     .z_re     (vector_z_re),
     .z_im     (vector_z_im),
     .w_zero   (vector_w_zero),
-    .w_y      (vector_w_y),
+    .w_ys     (vector_w_ys),
     .w_e      (vector_w_e),
     .u_re     (vector_u_re),
     .u_im     (vector_u_im)

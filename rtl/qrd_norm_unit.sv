@@ -16,7 +16,8 @@ module qrd_norm_unit
   output logic                     root_zero [ENGINE_COUNT],
   output logic [Y_WIDTH-1:0]       root_y [ENGINE_COUNT],
   output logic [E_WIDTH-1:0]       root_e [ENGINE_COUNT],
-  output logic [Q_WIDTH-1:0]       root_q [ENGINE_COUNT]
+  output logic [Q_WIDTH-1:0]       root_q [ENGINE_COUNT],
+  output logic [Y_WIDTH-1:0]       root_ys [ENGINE_COUNT]
 );
 
   for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_engine
@@ -36,7 +37,8 @@ module qrd_norm_unit
       .zero (root_zero[e]),
       .y    (root_y[e]),
       .e    (root_e[e]),
-      .q    (root_q[e])
+      .q    (root_q[e]),
+      .ys   (root_ys[e])
     );
   end
 

@@ -161,10 +161,10 @@ module qrd_phase
     rest_5 <= rest_4;
   end
 
-  // w = (abs(pg)^2 + s - a) / 2, clamped to the s range
-  logic [ENERGY_WIDTH-2:0] half_energy;
+  // w = abs(pg)^2 + s - a, clamped to the s range
+  logic [ENERGY_WIDTH-1:0] energy;
 
-  assign half_energy = (ENERGY_WIDTH-1)'((ENERGY_WIDTH'(square_re_5) + ENERGY_WIDTH'(square_im_5) + ENERGY_WIDTH'(rest_5)) >> 1);
+  assign energy = ENERGY_WIDTH'(square_re_5) + ENERGY_WIDTH'(square_im_5) + ENERGY_WIDTH'(rest_5);
 
   always_ff @(posedge clk) begin
     alpha_re <= alpha_re_5;
@@ -173,7 +173,7 @@ module qrd_phase
     pg_im <= pg_im_5;
     phase_re <= phase_re_5;
     phase_im <= phase_im_5;
-    w <= half_energy[ENERGY_WIDTH-2:S_WIDTH] != '0 ? '1 : half_energy[S_WIDTH-1:0];
+    w <= energy[ENERGY_WIDTH-1:S_WIDTH] != '0 ? '1 : energy[S_WIDTH-1:0];
   end
 
 endmodule

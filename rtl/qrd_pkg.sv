@@ -23,6 +23,9 @@ package qrd_pkg;
   localparam int P_WIDTH = 18;
   localparam int PG_WIDTH = 22;
 
+  // round(sqrt(2) 2^16), turns the root of w = abs(z)^2 into 1/sqrt(w / 2)
+  localparam int SQRT2_Q16 = 92682;
+
   // unit latencies in cycles, read by the schedule generator
   localparam int SUMSQ_LATENCY = 2;
   localparam int ROOT_LATENCY = 7;

@@ -23,7 +23,7 @@ module qrd_reflector_unit
   input  logic [3:0][PG_WIDTH-1:0]  z_re [ENGINE_COUNT],
   input  logic [3:0][PG_WIDTH-1:0]  z_im [ENGINE_COUNT],
   input  logic [3:0]                w_zero [ENGINE_COUNT],
-  input  logic [3:0][Y_WIDTH-1:0]   w_y [ENGINE_COUNT],
+  input  logic [3:0][Y_WIDTH-1:0]   w_ys [ENGINE_COUNT],
   input  logic [3:0][E_WIDTH-1:0]   w_e [ENGINE_COUNT],
   output logic [3:0][U_WIDTH-1:0]   u_re [ENGINE_COUNT],
   output logic [3:0][U_WIDTH-1:0]   u_im [ENGINE_COUNT]
@@ -58,7 +58,7 @@ module qrd_reflector_unit
       .z_re   (z_re[e]),
       .z_im   (z_im[e]),
       .w_zero (w_zero[e]),
-      .w_y    (w_y[e]),
+      .w_ys   (w_ys[e]),
       .w_e    (w_e[e]),
       .u_re   (u_re[e]),
       .u_im   (u_im[e])

@@ -6,7 +6,8 @@ module qrd_root
   output logic                zero,
   output logic [Y_WIDTH-1:0]  y,
   output logic signed [E_WIDTH-1:0] e,
-  output logic [Q_WIDTH-1:0]  q
+  output logic [Q_WIDTH-1:0]  q,
+  output logic [Y_WIDTH-1:0]  ys
 );
 
   // normalize by an even shift
@@ -104,19 +105,24 @@ module qrd_root
     inverse_5 <= inverse;
   end
 
-  // mh * y in two halves
+  // mh * y in two halves, and y * sqrt(2)
+  localparam int SCALED_WIDTH = 2 * Y_WIDTH;
+
   logic zero_6;
   logic [4:0] half_shift_6;
   logic [Y_WIDTH-1:0] inverse_6;
   logic [25:0] root_high_6;
   logic [26:0] root_low_6;
+  logic [Y_WIDTH-1:0] scaled_6;
 
+  // y never exceeds 65530, so the rounded product stays below 2^17
   always_ff @(posedge clk) begin
     zero_6 <= zero_5;
     half_shift_6 <= half_shift_5;
     inverse_6 <= inverse_5;
     root_high_6 <= mantissa_5 * inverse_5[16:9];
     root_low_6 <= mantissa_5 * inverse_5[8:0];
+    scaled_6 <= Y_WIDTH'((SCALED_WIDTH'(inverse_5) * SCALED_WIDTH'(SQRT2_Q16) + SCALED_WIDTH'(1 << 15)) >> 16);
   end
 
   logic [Q_WIDTH-1:0] root;
@@ -128,6 +134,7 @@ module qrd_root
     y <= zero_6 ? '0 : inverse_6;
     e <= zero_6 ? '0 : E_WIDTH'(signed'({1'b0, half_shift_6}) - 3);
     q <= zero_6 ? '0 : root;
+    ys <= zero_6 ? '0 : scaled_6;
   end
 
 endmodule

@@ -5,7 +5,7 @@ module qrd_vector
   input  logic [3:0][PG_WIDTH-1:0]    z_re,
   input  logic [3:0][PG_WIDTH-1:0]    z_im,
   input  logic [3:0]                  w_zero,
-  input  logic [3:0][Y_WIDTH-1:0]     w_y,
+  input  logic [3:0][Y_WIDTH-1:0]     w_ys,
   input  logic [3:0][E_WIDTH-1:0]     w_e,
   output logic [3:0][U_WIDTH-1:0]     u_re,
   output logic [3:0][U_WIDTH-1:0]     u_im
@@ -14,7 +14,7 @@ module qrd_vector
   localparam int PRODUCT_WIDTH = PG_WIDTH + Y_WIDTH;
   localparam int U_LIMIT = (1 << (U_WIDTH - 1)) - 1;
 
-  // z * yw in two halves
+  // z * ys in two halves
   logic signed [PG_WIDTH+9:0] high_re_1 [4];
   logic signed [PG_WIDTH+9:0] high_im_1 [4];
   logic signed [PG_WIDTH+8:0] low_re_1 [4];
@@ -24,10 +24,10 @@ module qrd_vector
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      high_re_1[lane] <= $signed(z_re[lane]) * $signed({1'b0, w_y[lane][16:8]});
-      high_im_1[lane] <= $signed(z_im[lane]) * $signed({1'b0, w_y[lane][16:8]});
-      low_re_1[lane] <= $signed(z_re[lane]) * $signed({1'b0, w_y[lane][7:0]});
-      low_im_1[lane] <= $signed(z_im[lane]) * $signed({1'b0, w_y[lane][7:0]});
+      high_re_1[lane] <= $signed(z_re[lane]) * $signed({1'b0, w_ys[lane][16:8]});
+      high_im_1[lane] <= $signed(z_im[lane]) * $signed({1'b0, w_ys[lane][16:8]});
+      low_re_1[lane] <= $signed(z_re[lane]) * $signed({1'b0, w_ys[lane][7:0]});
+      low_im_1[lane] <= $signed(z_im[lane]) * $signed({1'b0, w_ys[lane][7:0]});
       shift_1[lane] <= 5'(6'sd16 - $signed(w_e[lane]));
     end
     zero_1 <= w_zero;

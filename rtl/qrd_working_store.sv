@@ -24,6 +24,7 @@ module qrd_working_store
   input  logic [Y_WIDTH-1:0]             root_y,
   input  logic [E_WIDTH-1:0]             root_e,
   input  logic [Q_WIDTH-1:0]             root_q,
+  input  logic [Y_WIDTH-1:0]             root_ys,
 
   output logic [X_WIDTH-1:0]             phase_x_re,
   output logic [X_WIDTH-1:0]             phase_x_im,
@@ -43,7 +44,7 @@ module qrd_working_store
   output logic [3:0][PG_WIDTH-1:0]       vector_z_re,
   output logic [3:0][PG_WIDTH-1:0]       vector_z_im,
   output logic [3:0]                     vector_w_zero,
-  output logic [3:0][Y_WIDTH-1:0]        vector_w_y,
+  output logic [3:0][Y_WIDTH-1:0]        vector_w_ys,
   output logic [3:0][E_WIDTH-1:0]        vector_w_e,
   input  logic [3:0][U_WIDTH-1:0]        vector_u_re,
   input  logic [3:0][U_WIDTH-1:0]        vector_u_im,
@@ -187,12 +188,12 @@ module qrd_working_store
 
     qrd_context_field #(.WIDTH(RW_WIDTH), .DEPTH(RW_DEPTH[k])) u_rw (
       .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(RW_WRITE)]),
-      .data ({root_zero, root_y, root_e}), .taps (rw_taps)
+      .data ({root_zero, root_ys, root_e}), .taps (rw_taps)
     );
 
     qrd_context_field #(.WIDTH(32), .DEPTH(SIGMA_DEPTH[k])) u_sigma (
       .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(RW_WRITE)]),
-      .data (encode_scale(root_zero, root_y, root_e)), .taps (sigma_taps)
+      .data (encode_scale(root_zero, root_ys, root_e)), .taps (sigma_taps)
     );
 
     qrd_context_field #(.WIDTH(PGC), .DEPTH(PG_DEPTH[k])) u_pg (
@@ -443,7 +444,7 @@ module qrd_working_store
                   | (phase_hot[slot_phase(V1)] ? vector_w_pick[1][i] : '0)
                   | (phase_hot[slot_phase(V2)] ? vector_w_pick[2][i] : '0);
       {vector_z_im[i], vector_z_re[i]} = vector_z[i];
-      {vector_w_zero[i], vector_w_y[i], vector_w_e[i]} = vector_w[i];
+      {vector_w_zero[i], vector_w_ys[i], vector_w_e[i]} = vector_w[i];
     end
   end
 

@@ -3,7 +3,7 @@
 module qrd_root_tb;
   import qrd_pkg::*;
 
-  localparam int WIDTH = 84;
+  localparam int WIDTH = 101;
 
   logic clk = 1'b0;
 
@@ -14,6 +14,7 @@ module qrd_root_tb;
   logic [Y_WIDTH-1:0] y;
   logic signed [E_WIDTH-1:0] e;
   logic [Q_WIDTH-1:0] q;
+  logic [Y_WIDTH-1:0] ys;
 
   qrd_root u_root (
     .clk  (clk),
@@ -21,7 +22,8 @@ module qrd_root_tb;
     .zero (zero),
     .y    (y),
     .e    (e),
-    .q    (q)
+    .q    (q),
+    .ys   (ys)
   );
 
   logic [WIDTH-1:0] vectors [$];
@@ -30,6 +32,7 @@ module qrd_root_tb;
   logic [Y_WIDTH-1:0] expected_y;
   logic [E_WIDTH-1:0] expected_e;
   logic [Q_WIDTH-1:0] expected_q;
+  logic [Y_WIDTH-1:0] expected_ys;
   int errors = 0;
 
   initial begin
@@ -50,12 +53,12 @@ module qrd_root_tb;
     for (int cycle = 0; cycle < vectors.size() + ROOT_LATENCY; cycle++) begin
       @(negedge clk);
       if (cycle >= ROOT_LATENCY) begin
-        {expected_s, expected_zero, expected_y, expected_e, expected_q} = vectors[cycle - ROOT_LATENCY];
-        if ({zero, y, e, q} !== {expected_zero, expected_y, expected_e, expected_q}) begin
+        {expected_s, expected_zero, expected_y, expected_e, expected_q, expected_ys} = vectors[cycle - ROOT_LATENCY];
+        if ({zero, y, e, q, ys} !== {expected_zero, expected_y, expected_e, expected_q, expected_ys}) begin
           errors++;
           if (errors <= 10) begin
-            $display("mismatch s %h: zero %b y %h e %h q %h, expected %b %h %h %h", expected_s,
-                     zero, y, e, q, expected_zero, expected_y, expected_e, expected_q);
+            $display("mismatch s %h: zero %b y %h e %h q %h ys %h, expected %b %h %h %h %h", expected_s,
+                     zero, y, e, q, ys, expected_zero, expected_y, expected_e, expected_q, expected_ys);
           end
         end
       end

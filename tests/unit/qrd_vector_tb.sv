@@ -13,7 +13,7 @@ module qrd_vector_tb;
   logic [3:0][PG_WIDTH-1:0] z_re;
   logic [3:0][PG_WIDTH-1:0] z_im;
   logic [3:0] w_zero;
-  logic [3:0][Y_WIDTH-1:0] w_y;
+  logic [3:0][Y_WIDTH-1:0] w_ys;
   logic [3:0][E_WIDTH-1:0] w_e;
   logic [3:0][U_WIDTH-1:0] u_re;
   logic [3:0][U_WIDTH-1:0] u_im;
@@ -23,7 +23,7 @@ module qrd_vector_tb;
     .z_re   (z_re),
     .z_im   (z_im),
     .w_zero (w_zero),
-    .w_y    (w_y),
+    .w_ys   (w_ys),
     .w_e    (w_e),
     .u_re   (u_re),
     .u_im   (u_im)
@@ -48,7 +48,7 @@ module qrd_vector_tb;
     $fclose(file);
     if (vectors.size() == 0) $fatal(1, "qrd_vector_tb FAIL no vectors");
 
-    {z_re, z_im, w_zero, w_y, w_e} = '0;
+    {z_re, z_im, w_zero, w_ys, w_e} = '0;
     for (int cycle = 0; cycle < vectors.size() + VECTOR_LATENCY; cycle++) begin
       @(negedge clk);
       if (cycle >= VECTOR_LATENCY) begin
@@ -63,7 +63,7 @@ module qrd_vector_tb;
           end
         end
       end
-      if (cycle < vectors.size()) {z_re, z_im, w_zero, w_y, w_e} = vectors[cycle][INPUT_WIDTH+OUTPUT_WIDTH-1:OUTPUT_WIDTH];
+      if (cycle < vectors.size()) {z_re, z_im, w_zero, w_ys, w_e} = vectors[cycle][INPUT_WIDTH+OUTPUT_WIDTH-1:OUTPUT_WIDTH];
     end
 
     if (errors != 0) $fatal(1, "qrd_vector_tb FAIL %0d of %0d vectors", errors, vectors.size());
