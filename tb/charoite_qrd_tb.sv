@@ -124,7 +124,6 @@ module charoite_qrd_tb;
   bit trace;
   longint tones_checked;
   longint cycle;
-  longint reg_cycle;
   bit started;
 
   logic [127:0] vector_mem [TONE_LINES * MAX_TONES];
@@ -135,7 +134,6 @@ module charoite_qrd_tb;
   beat_t ingress_queue [$];
   beat_t ingress_current;
   int ingress_gap_percent;
-  bit ingress_hold;
   longint ingress_accepted;
   logic last_accepted_index;
 
@@ -174,11 +172,8 @@ module charoite_qrd_tb;
 
   bit reg_busy;
   int reg_acks;
-  logic [31:0] reg_last_rdata;
-  bit reg_aborted;
   bit reg_last_ack_sample;
 
-  bit traffic_done;
   bit counter_reads_on;
   int counter_reads;
 
@@ -253,10 +248,6 @@ module charoite_qrd_tb;
     cycle <= cycle + 1;
   end
 
-  always @(posedge reg_clk) begin
-    reg_cycle <= reg_cycle + 1;
-  end
-
   // ingress stream
   task automatic queue_burst(int tones, bit terminated = 1'b1);
     beat_t beat;
@@ -312,7 +303,7 @@ module charoite_qrd_tb;
         ingress_accepted++;
         last_accepted_index <= ingress_current.index;
       end
-      if (ingress_queue.size() > 0 && !ingress_hold && (ingress_valid && !ingress_ready || $urandom_range(99) >= ingress_gap_percent)) begin
+      if (ingress_queue.size() > 0 && (ingress_valid && !ingress_ready || $urandom_range(99) >= ingress_gap_percent)) begin
         present_beat(ingress_queue[0]);
       end
       else begin
@@ -579,7 +570,6 @@ module charoite_qrd_tb;
     forever begin
       @(posedge reg_clk);
       if (!reg_rst_n && !hold) begin
-        reg_aborted = 1'b1;
         break;
       end
       if (reg_ack === 1'b1) begin
@@ -840,7 +830,6 @@ module charoite_qrd_tb;
       end
       fork
         begin
-          reg_aborted = 1'b0;
           reg_access(1'b0, ADDR_CONTROL, '0, value, ok, kind == 1 && offset % 2 == 1);
           if (ok && value !== 32'h1) begin
             fail($sformatf("CONTROL read around a reset gave 0x%08h", value));
@@ -1044,7 +1033,6 @@ module charoite_qrd_tb;
     trace = $test$plusargs("trace");
     tones_checked = 0;
     cycle = 0;
-    reg_cycle = 0;
     started = 1'b0;
     seed = 1;
     test_name = "workload";
@@ -1070,7 +1058,6 @@ module charoite_qrd_tb;
     ingress_last = 1'b0;
     ingress_current = '0;
     ingress_gap_percent = 0;
-    ingress_hold = 1'b0;
     ingress_accepted = 0;
     egress_ready = 1'b1;
     reg_req = 1'b0;
@@ -1079,7 +1066,6 @@ module charoite_qrd_tb;
     reg_wdata = '0;
     reg_busy = 1'b0;
     reg_acks = 0;
-    reg_aborted = 1'b0;
     reg_last_ack_sample = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
@@ -1097,7 +1083,6 @@ module charoite_qrd_tb;
     last_egress_lane_valid = '0;
     last_egress_first = 1'b0;
     last_egress_last = 1'b0;
-    traffic_done = 1'b0;
     counter_reads_on = 1'b0;
     counter_reads = 0;
     flush_model();
