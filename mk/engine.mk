@@ -1,12 +1,12 @@
-# engine unit bench, at the package's LANES and again at 4 lanes
+# engine unit bench, at the package's LANES and again at 8 lanes
 
 ENGINE_TEST_DIR := $(BUILD)/engine
 VERILATOR ?= verilator
 ENGINE_SIM_MODELS := rtl/models/ICGx1_ASAP7_75t_L.sv
 ENGINE_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-ENGINE_RUNS := default lanes4
+ENGINE_RUNS := default lanes8
 ENGINE_PARAMETERS_default :=
-ENGINE_PARAMETERS_lanes4 := -G LANE_COUNT=4
+ENGINE_PARAMETERS_lanes8 := -G LANE_COUNT=8
 
 TEST_TARGETS += test-engine check-schedule
 

@@ -16,7 +16,7 @@ TEST_TARGETS += test-partition
 
 .PHONY: test-partition lint-partition
 
-test-partition: $(addprefix test-partition-,$(PARTITION_BENCHES)) test-partition-lanes4
+test-partition: $(addprefix test-partition-,$(PARTITION_BENCHES)) test-partition-lanes8
 
 # each bench runs from the repository root and must end with BENCH PASS
 test-partition-%:
@@ -29,18 +29,18 @@ test-partition-%:
 	grep -v -i warning $(PARTITION_TEST_DIR)/$*.log | tail -3
 	test "$$(tail -1 $(PARTITION_TEST_DIR)/$*.log)" = "BENCH PASS"
 
-# the partition again at 4 lanes, from a copy of the package with LANES changed
-test-partition-lanes4:
-	@mkdir -p $(PARTITION_TEST_DIR)/lanes4
-	sed 's/LANES = [0-9]*;/LANES = 4;/' rtl/qrd_pkg.sv > $(PARTITION_TEST_DIR)/lanes4/qrd_pkg.sv
-	grep -q 'LANES = 4;' $(PARTITION_TEST_DIR)/lanes4/qrd_pkg.sv
+# the partition again at 8 lanes, from a copy of the package with LANES changed
+test-partition-lanes8:
+	@mkdir -p $(PARTITION_TEST_DIR)/lanes8
+	sed 's/LANES = [0-9]*;/LANES = 8;/' rtl/qrd_pkg.sv > $(PARTITION_TEST_DIR)/lanes8/qrd_pkg.sv
+	grep -q 'LANES = 8;' $(PARTITION_TEST_DIR)/lanes8/qrd_pkg.sv
 	$(PYTHON) scripts/rtl_lists.py --files qrd_partition \
-	  | sed 's#^rtl/qrd_pkg.sv#$(PARTITION_TEST_DIR)/lanes4/qrd_pkg.sv#' > $(PARTITION_TEST_DIR)/lanes4/files.f
-	$(SIM) $(SIM_FLAGS) -f $(PARTITION_TEST_DIR)/lanes4/files.f $(PARTITION_SIM_MODELS) \
-	  tests/unit/tb_partition.sv --top tb_partition > $(PARTITION_TEST_DIR)/lanes4/run.log 2>&1 \
-	  || { grep -v -i warning $(PARTITION_TEST_DIR)/lanes4/run.log | tail -20; exit 1; }
-	grep -v -i warning $(PARTITION_TEST_DIR)/lanes4/run.log | tail -3
-	test "$$(tail -1 $(PARTITION_TEST_DIR)/lanes4/run.log)" = "BENCH PASS"
+	  | sed 's#^rtl/qrd_pkg.sv#$(PARTITION_TEST_DIR)/lanes8/qrd_pkg.sv#' > $(PARTITION_TEST_DIR)/lanes8/files.f
+	$(SIM) $(SIM_FLAGS) -f $(PARTITION_TEST_DIR)/lanes8/files.f $(PARTITION_SIM_MODELS) \
+	  tests/unit/tb_partition.sv --top tb_partition > $(PARTITION_TEST_DIR)/lanes8/run.log 2>&1 \
+	  || { grep -v -i warning $(PARTITION_TEST_DIR)/lanes8/run.log | tail -20; exit 1; }
+	grep -v -i warning $(PARTITION_TEST_DIR)/lanes8/run.log | tail -3
+	test "$$(tail -1 $(PARTITION_TEST_DIR)/lanes8/run.log)" = "BENCH PASS"
 
 lint-partition:
 	@mkdir -p $(PARTITION_TEST_DIR)

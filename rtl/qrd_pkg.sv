@@ -1,7 +1,7 @@
 package qrd_pkg;
 
   // sizing
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int ENGINES = LANES / 4;
   localparam int TONE_INTERVAL = 32 / ENGINES;
   localparam int GROUP_SLOT = 16;

@@ -4,7 +4,7 @@ module tb_result_store;
   import qrd_pkg::*;
 
   localparam int TONES = 400;
-  localparam int FILL_STALL = 2600;
+  localparam int FILL_STALL = (RESULT_SLOTS + 35) * TONE_INTERVAL;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
