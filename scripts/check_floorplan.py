@@ -219,10 +219,10 @@ def check_scan(design, failures):
         reached[net] = inverted
         for instance, pin in design["nets"][net]:
             master = design["components"].get(instance, {}).get("master", "")
-            if pin == "A" and re.match(r"^(BUF|INV|HB)", master):
+            if pin == "A" and re.match(r"^(BUF|INV|HB|CKINV)", master):
                 output = drivers.get(instance, {}).get("Y")
                 if output:
-                    frontier.append((output, inverted ^ master.startswith("INV")))
+                    frontier.append((output, inverted ^ master.startswith(("INV", "CKINV"))))
     gates = [name for name, c in design["components"].items() if re.match(r"^ICG", c["master"])]
     bad = 0
     for name in scan + gates:

@@ -13,7 +13,8 @@ if {[info exists ::env(PLACE_SETTINGS)]} {
 }
 
 # global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20
 
 # repair and legalization
 estimate_parasitics -placement
@@ -21,6 +22,11 @@ repair_design
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# second repair on the legal placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 # results
