@@ -3,3 +3,5 @@ units-833,units,synthesis,1,,,,,,units_833ps.rst
 units-833-2,units,synthesis,1,,,,,,units_833ps.rst
 synth-1,qrd_partition,synthesis,-104,,,,,29258,synthesis_first.rst
 synth-1,charoite_qrd,synthesis,1,,,,,15485,synthesis_first.rst
+ci-1,qrd_partition,placement,-63.5,-16088.5,,,,32582,ci_first.rst
+ci-1,charoite_qrd,placement,-268.4,-676.4,,,,214816,ci_first.rst
