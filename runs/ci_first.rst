@@ -1,7 +1,7 @@
 First whole CI run
 ==================
 
-``.ci/run`` was run on a clean checkout of commit 286d1b3 with ``THREADS=4``
+``.ci/run`` was run on a clean checkout of commit da5ae3e (``LANES`` = 8) with ``THREADS=4``
 and ``PLACE_THREADS=4``. It ended with ``16 passed, 0 failed`` after
 10 minutes 25 seconds, which is inside the 30 minutes aimed at.
 
