@@ -5,3 +5,5 @@ synth-1,qrd_partition,synthesis,-104,,,,,29258,synthesis_first.rst
 synth-1,charoite_qrd,synthesis,1,,,,,15485,synthesis_first.rst
 ci-1,qrd_partition,placement,-63.5,-16088.5,,,,32582,ci_first.rst
 ci-1,charoite_qrd,placement,-268.4,-676.4,,,,214816,ci_first.rst
+synth-2,qrd_partition,synthesis,-149,,,,,21102,synthesis_first.rst
+synth-2,charoite_qrd,synthesis,,,,,,15471,synthesis_first.rst

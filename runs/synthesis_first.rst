@@ -63,6 +63,15 @@ The RTL's own clock gates (244 in the partition, 140 at the top) take
 and 20 at the top, whose test pin it ties low. The scan flop swap after the
 floorplan joins those pins to ``scan_en`` (21 and 20 gates in the CI run).
 
+Four lanes
+----------
+
+``LANES`` was then set to 4 in the package, because eight lanes do not fit one
+sign-off run. At commit 409fa07 the partition came to 76,080 cells with 14,820
+registers and 21,102 um2, 149 ps short by the estimate on a lane's complex
+product (``u_lane.u_im_1`` to ``u_lane.ir_low_2``), with 4.5% SLVT. The top
+came to 24,592 cells and 15,471 um2, which makes 328,912 cells for the block.
+
 Not checked
 -----------
 
