@@ -35,13 +35,15 @@ module qrd_channel_buffer (
 
   // a bank closes only between tones, and a new burst also closes a bank
   // that holds tones, so every burst starts in lane 0 of a fresh bank
+  // a burst start that cuts a partial tone closes the bank too and leaves
+  // the partial tone behind, uncounted
   always_comb begin
     close = 1'b0;
-    if (fill_open && !partial && fill_count != 9'd0) begin
-      close = fill_count == 9'd256
-           || burst_ended
-           || (beat_valid && !beat_second && beat_start)
-           || (fill_count[1:0] == 2'd0 && other_drained);
+    if (fill_open && fill_count != 9'd0) begin
+      close = (beat_valid && !beat_second && beat_start)
+           || (!partial && fill_count == 9'd256)
+           || (!partial && burst_ended)
+           || (!partial && fill_count[1:0] == 2'd0 && other_drained);
     end
   end
 
@@ -61,6 +63,7 @@ module qrd_channel_buffer (
         bank_closed[fill_bank] <= 1'b1;
         fill_bank <= !fill_bank;
         burst_ended <= 1'b0;
+        partial <= 1'b0;
       end
       if (accept) begin
         partial <= !beat_second;
