@@ -11,8 +11,8 @@ built in ASAP7 at 1.2 GHz as a top level ``charoite_qrd`` and four instances
 ``qrd_partition``.
 
 Ports, registers and the transfer rules of every interface are given in
-*Charoite-QRD interface*. The floorplan is derived in *Charoite-QRD
-floorplan*.
+*Charoite-QRD interface*. The sizes of the floorplan are derived in
+*Floorplan*.
 
 Algorithm
 ---------
@@ -73,14 +73,19 @@ Distribution latency                  4 cycles at most, channel-buffer read
                                       to partition input register
 Result latency                        4 cycles at most, partition output
                                       register to egress register
-Throughput at ``LANES`` = 8           one tone every 4 cycles (300 M tones/s)
+Throughput                            one tone every ``TONE_INTERVAL`` / 4
+                                      cycles (8 cycles, 150 M tones/s, at
+                                      ``LANES`` = 4)
 ====================================  =========================================
 
 Structure
 ---------
 
-The sizing parameter ``LANES`` (update lanes per partition) is 8. The value 4 is
-also supported. Values 5 to 7 would leave lanes idle and are not supported.
+The sizing parameter ``LANES`` (update lanes per partition) is 4. It was
+planned at 8, but the first synthesis gave 145,074 cells a partition at 8
+lanes and 75,117 at 4, and 4 comes nearest the planned 70,000 (run record
+*First synthesis of both levels*). The RTL also supports 8, which doubles the
+throughput. Values 5 to 7 would leave lanes idle and are not supported.
 ``LANES`` is set in ``qrd_pkg`` and the partition is instantiated without a
 parameter override. Two constants are derived from it.
 
@@ -427,9 +432,10 @@ Tones are handled in quads. Tones are numbered n from 0 within each
 channel-buffer bank, and tone n = 4g + p of a bank goes to partition p as
 lane p of quad g. A quad that a burst leaves short is padded with zero tones
 that carry ``tone_valid`` low. The four partitions run in lockstep, and egress
-beat w of a quad carries word w of the four tones. A quad takes 16 beats, so
-at ``LANES`` = 8 the egress carries one beat every cycle at full rate and the
-ingress carries two beats every four cycles. Egress order equals ingress order.
+beat w of a quad carries word w of the four tones. A quad takes 16 beats and
+a quad starts every ``TONE_INTERVAL`` cycles, so at full rate the egress
+carries a beat in every other cycle at ``LANES`` = 4 (every cycle at 8) and
+the ingress two beats every 8 cycles (every 4 at 8). Egress order equals ingress order.
 
 Channel buffer
 ~~~~~~~~~~~~~~
@@ -549,34 +555,22 @@ station of their own.
 Floorplan
 ---------
 
-The die is a 2:1 rectangle of about 580 x 290 um with a 2 um margin. The
-partitions form a 2x2 array with P0 north-west and P2 north-east in R0, and
-P1 south-west and P3 south-east mirrored in X. East partitions are never
-mirrored in Y, so that the pin bands of west and east neighbours stay aligned.
-The west strip holds the ingress unpacker at the west edge, the channel-buffer
-SRAMs, the exponent store, the scheduler and the distribution, with the
-register block at its south end. The east strip holds the stations of P2 and
-P3, the egress FIFO and the egress register.
+The die is a 2:1 rectangle. The partitions form a 2x2 array with P0
+north-west and P2 north-east in R0, and P1 south-west and P3 south-east
+mirrored in X. East partitions are never mirrored in Y, so that the pin bands
+of west and east neighbours stay level. The west strip holds the ingress
+unpacker at the west edge, the channel-buffer SRAMs, the exponent store, the
+scheduler and the distribution, with the register block at its south end.
+The east strip holds the stations of P2 and P3, the egress FIFO and the
+egress register. One vertical and one horizontal channel, each at most 12 um
+wide, separate the partitions.
 
-==============  ====================  =================================
-Region          Size (um)             Note
-==============  ====================  =================================
-Die             about 580 x 290       2 um margin at each edge
-Partition       229 x 136 outline     227 x 134 core, four copies
-West strip      84 wide               full height
-East strip      22 wide               full height
-Channels        10 wide               one vertical, one horizontal
-==============  ====================  =================================
-
-The width is 2 + 84 + 229 + 10 + 229 + 22 + 2 = 578 um and the height is
-2 + 136 + 10 + 136 + 2 = 286 um. A partition holds about 70,000 cells at about
-0.10 um2 each, plus 10 % for scan, and eight SRAMs of 16.72 x 84 um
-(11,236 um2 together). At 63 % utilization counting cells, taps and macros
-this needs about 30,000 um2 of core. These are first figures. The first
-synthesis gave 145,074 cells for a partition at ``LANES`` = 8, twice the
-estimate (run record *First synthesis of both levels*), so the outline that
-the layout derives from synthesis in *Charoite-QRD floorplan* is larger than
-this sketch.
+The partition core is sized so that its cells, taps and eight SRAMs fill
+63 % of it, with the margin outside the core. The plan's first sketch took
+70,000 cells at about 0.10 um2 each plus 10 % for scan, and eight SRAMs of
+16.72 x 84 um (11,236 um2), which gave a partition core of about 30,000 um2
+and a die of about 580 x 290 um. The sizes of the current RTL are derived from
+its synthesis by ``flow/floorplan.py`` and given in *Floorplan*.
 
 Each partition edge carries two pin bands. On the west edge band A holds
 ``in_`` and band B holds ``ft_in``, and on the east edge band A holds
