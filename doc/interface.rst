@@ -118,7 +118,8 @@ beat 15 of a quad that holds the last tone of a burst. Because a burst always
 starts in lane 0 of a new bank, the first quad of every burst carries
 ``egress_first``.
 
-At ``LANES`` = 8 a full-rate stream needs ``egress_ready`` high in every cycle.
+A full-rate stream needs ``egress_ready`` high in every other cycle on
+average at ``LANES`` = 4, and in every cycle at 8.
 Egress data are exact to the bit against the reference model.
 
 Register port
@@ -151,8 +152,8 @@ as are writes to read-only registers. Counters wrap at 2^32.
 =====  ==============  ======  ===========  ====================================================
 Addr   Name            Access  Reset        Content
 =====  ==============  ======  ===========  ====================================================
-0x000  ID              RO      0x5152_01LL  [31:16] 0x5152, [15:8] version 0x01, [7:0]
-                                            ``LANES`` (LL = 0x08 at ``LANES`` = 8)
+0x000  ID              RO      0x5152_0104  [31:16] 0x5152, [15:8] version 0x01, [7:0]
+                                            ``LANES`` (0x04, or 0x08 at 8 lanes)
 0x004  CONTROL         RW      0x0000_0001  [0] ingress_enable, [31:1] read as 0
 0x008  STATUS          RW1C    0x0000_0000  sticky flags, [0] lane_mismatch,
                                             [1] framing_error, [31:2] read as 0
