@@ -37,8 +37,9 @@ Review of the plan
        against 24 needed, so a tone takes 24 cycles and the block drops to 200
        M tones/s.
      - Two root pipelines at ``LANES`` = 8, one for each group, and one at 4.
-     - ``+test=workload``, which prints FIGURE cycles_per_tone (limit 4.0 at
-       ``LANES`` = 8).
+     - ``+test=workload``, which prints FIGURE cycles_per_tone, to be
+       ``TONE_INTERVAL`` / 4 (8.0 at the four lanes now built, and the sign-off
+       goal of 4.0 at eight).
    * - R3
      - serious
      - Back-to-back bursts of 1,596 tones leave a 60-tone last bank, which
@@ -47,8 +48,8 @@ Review of the plan
      - Only closed banks are read, and the filling bank closes at a quad
        boundary once the other has drained.
      - ``+test=bursts_long`` (bursts of 1,596 tones) and ``+test=bursts_short``
-       (bursts of 260), both failing above 4.0 cycles a tone, and
-       ``tests/unit/tb_quad_path.sv``.
+       (bursts of 260), both failing above ``TONE_INTERVAL`` / 4 cycles a tone,
+       and ``tests/unit/tb_quad_path.sv``.
    * - R4
      - serious
      - The reset synchronizer and pipeline delay the internal reset by a few
