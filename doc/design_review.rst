@@ -58,9 +58,10 @@ Review of the plan
      - Every handshake port is closed by a flop of its own clock before the
        logic behind it is reset (revised by S2).
      - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both``,
-       which assert the reset at 40 or 20 offsets a cycle apart in mid-burst
-       with a register access in flight and fail when a port is still open
-       after the third edge of the reset.
+       which assert the reset at 40 to 48 offsets in mid-burst with a register
+       access in flight, at the minimum lengths, and fail when a port is still
+       open after the third edge of the reset or opens before the edge that the
+       specification gives.
    * - R5
      - serious
      - A core reset between the two beats of a tone leaves beat 1 at the
@@ -90,8 +91,8 @@ Review of the plan
      - Equal reset depth to every partition, schedules started from the first
        word of a quad, and a lane alignment check in the merge.
      - The merge's lane check, read back as STATUS = 0 at the end of every
-       bench run, and ``+test=reset_core`` with resets at 40 consecutive
-       cycles, more than two quads.
+       bench run, and ``+test=reset_core`` with resets at 48 consecutive
+       cycles, more than a tone interval.
    * - R8
      - serious
      - The floorplan table summed to 573 um against a 570 um die, and the 63 %
