@@ -750,9 +750,9 @@ Test mode
 
 ``scan_mode`` selects the test mode, in which both reset synchronizers are
 bypassed and the reset comes straight from the pin into the distribution
-pipeline. ``scan_en`` is the shift enable and
-the test enable of every clock gate. In ``scan_shift`` both clocks run on the
-same 10 ns waveform and are timed together.
+pipeline. ``scan_en`` is the shift enable and the test enable of every clock
+gate. In ``scan_shift`` both clocks run on the same 10 ns waveform and are
+timed together.
 
 Full scan uses eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``). Each
 chain runs through a segment of the top and one segment of every partition,
