@@ -1,0 +1,241 @@
+Floorplan
+=========
+
+The block is a 2:1 die with four copies of ``qrd_partition`` in a two by two
+array, a west strip that holds the ingress unpacker, the channel buffer, the
+scheduler, the distribution and the register block, and a narrow east strip
+that holds the result merge. P0 (north-west) and P2 (north-east) stand in R0,
+P1 (south-west) and P3 (south-east) in MX. An east partition is never mirrored
+in y, because its pin bands must stay level with those of its west neighbour.
+
+The numbers below come from the first synthesis at four lanes (the RTL of
+commit 5540a3c). ``flow/floorplan.py`` derives them from the two netlists and
+writes them to ``flow/common/outline.tcl``, which the floorplan scripts of
+both levels read. ``make outline`` repeats the derivation. The outline is
+fixed when the RTL is frozen.
+
+.. image:: images/charoite_qrd.png
+
+Partition outline
+-----------------
+
+The core is sized so that standard cells, taps and the eight result store
+SRAMs fill 63% of it. Cell area is taken from the synthesized netlist, and
+the growth from the swap of every plain flop for its scan twin
+(``DFFHQNx1`` at 1.08 um to ``SDFHx1`` at 1.35 um) is added. Taps are
+counted from the rows that the outline gives.
+
+==============================  ==============
+Item                            Area (um2)
+==============================  ==============
+Standard cells (76,072)         10,094
+Scan flop growth (14,820 flops) 1,080
+Eight ``fakeram_256x128``       11,236
+Taps and end caps (estimate)    131
+Total                           22,541
+Core at 63%                     35,780
+==============================  ==============
+
+The core's aspect ratio is not free. The die must be twice as wide as it is
+high, and its width holds two partitions, the west and east strips and the
+vertical channel, while its height holds two partitions and the horizontal
+channel. With the strip widths below, that condition gives a core height of
+144.72 um (536 rows of 0.27 um) and a width of 247.27 um (4,579 sites of
+0.054 um), which holds 63.0%. The outline adds 19 sites (1.03 um) on each side
+and 4 rows (1.08 um) at the top and bottom.
+
+==============================  ==============================
+Figure                          Value
+==============================  ==============================
+Outline                         249.32 x 146.88 um
+Core                            247.27 x 144.72 um
+Utilization at the floorplan    63.0% (cells, taps and SRAMs)
+Utilization after placement     65.3% (with repair buffers)
+Halo around each SRAM           1.08 um on every side
+Tap spacing                     one tap every 50 um in a row,
+                                staggered by 25 um between rows
+==============================  ==============================
+
+Inside the partition, the SRAMs stand in one row against the outer (north)
+edge in four back-to-back pairs. The west SRAM of each pair is in R0 and the
+east one in MY, so both keep their pin edges (M4, all on one side) towards
+the logic columns between the pairs. Five logic columns remain, of 22.7 um on
+average. The pairs are moved to the M5 strap grid (below), which leaves the
+columns between 20.6 and 26.0 um wide. A row piece beside a macro that is
+shorter than 14 um gets no tap, so every column must be at least 14 um plus
+the halo wide, and ``flow/floorplan.py`` refuses an outline that breaks this.
+The logic lies in the columns and in the 60 um band below the SRAM row.
+
+Partition pins
+--------------
+
+The bus pins sit on M6 in two bands on each side edge, beside the SRAM row.
+Each band holds 143 slots, one on every third M6 track (0.192 um), skipping
+the tracks within 0.15 um of a supply strap.
+
+==========  =============  =================  =========================
+Edge        Band           Pins               y (um, partition frame)
+==========  =============  =================  =========================
+West        A              ``in_*``           107.9 to 140.9
+West        B              ``ft_in``          70.9 to 103.8
+East        A              ``ft_out``         107.9 to 140.9
+East        B              ``out_*``          71.4 to 103.8
+South       middle         ``clk`` and the    118.5 to 129.8 (x)
+                           control pins
+==========  =============  =================  =========================
+
+Both bands run in the bundle order of the feedthrough (valid, data, tag), so
+``ft_out[k]`` of P0 is level with bit k of P2's ``in_`` bundle, and ``out_``
+of P0 is level with ``ft_in`` of P2. Each of these buses crosses the vertical
+channel straight on M6. The clock pin is at the middle of the inner (south)
+edge on M5, with 1 um free on each side. ``rst_n``, ``out_advance``,
+``scan_en`` and ``scan_in`` lie west of it and ``credit_return`` and
+``scan_out`` east of it, on M5 tracks between the M5 straps.
+
+Top die
+-------
+
+==============================  ==============================
+Figure                          Value
+==============================  ==============================
+Die                             615.60 x 307.80 um (2:1)
+Margin to the core              2.0 um in x (37 sites), 1.89 um in y
+                                (7 rows)
+West strip                      86.1 um
+East strip                      16.5 um
+Vertical channel                10.3 um
+Horizontal channel              10.1 um
+==============================  ==============================
+
+The die height is 2 x 2.0 + 2 x 146.88 + 10 um, rounded to a whole pair of rows,
+and the width is twice the height. The west strip is sized by its SRAM
+columns rather than by its logic (3,007 um2 of cells): three SRAM widths of
+16.72 um, two logic columns of at least 16.7 um (14 um of taps plus halos),
+and one halo. The east strip holds 1,456 um2 of merge logic, which would fit
+in 8 um, but it too must be at least 16.7 um wide. What the 2:1 rounding
+leaves over is shared between the two strips. The partitions are placed at
+origins that keep their M5 and M6 pins on the top's tracks (x on a 0.432 um
+grid, y on the M6 pitch, with the offset of the mirror for P1 and P3), which
+moves the channels from 10.04 um to the figures above. Both stay under the
+12 um limit.
+
+West strip, from the west edge:
+
+======================  =========  ====================================
+Column                  Width      Contents
+======================  =========  ====================================
+Ingress                 17.4 um    unpacker, beside the ingress pins
+SRAM column A (R0)      16.7 um    three channel buffer SRAMs, pins west
+SRAM column B (MY)      16.7 um    three SRAMs, back to back with A,
+                                   pins east
+Distribution            17.5 um    read side, rotation, launch registers
+SRAM column C (R0)      16.7 um    two SRAMs at the north end, pins
+                                   west, backed by the partitions
+======================  =========  ====================================
+
+The three SRAMs of a column are stacked from the top with 2.16 um between
+them. The register block is held by a region to the south end of the strip,
+below the lowest SRAMs (y under 47.4 um), where the register port pins are.
+
+Top pins
+--------
+
+==================  ======  ==========================================
+Ports               Edge    Placement
+==================  ======  ==========================================
+``ingress_*``       west    spread over the height, M4 and M6 in turn
+``egress_data``     east    level with the partition pin that carries
+                            each bit, on M6
+``egress_*``        east    control at the horizontal channel
+``reg_*``, resets,  south   under the west strip, on M5
+scan
+``clk``             south   middle of the vertical channel, on M5
+==================  ======  ==========================================
+
+Lane p of ``egress_data`` carries the results of partition p. Lanes 0 and 1
+leave P2 and P3 through their feedthroughs (``ft_out``, band A) and lanes 2
+and 3 through their own ``out_`` bands, so each egress bit is placed level
+with the pin it comes from. The station, FIFO entry and egress register of
+a bit then line up across the east strip. With the egress pins spread
+evenly instead, the merge logic was pulled across the die and the top missed
+by 146 ps, and by 345 ps once the merge registers were also held in the east
+strip.
+
+Power grid
+----------
+
+============  ========  ==================================================
+Level         Layer     Shapes
+============  ========  ==================================================
+Partition     M1, M2    rails on every row, 0.018 um
+Partition     M5        VDD and VSS straps of 0.12 um, 0.192 um apart, every
+                        5.4 um
+Partition     M6        straps of 0.288 um, 0.096 um apart, every 5.4 um, to
+                        the outline; these are the supply pins
+Partition     M4 to M5  vias onto each SRAM's M4 rails
+Top           M1, M2    rails in the strips and channels
+Top           M7        straps of 0.544 um, every 10.8 um, joined to the
+                        rails and to the partitions' M6 pins
+Top           M8, M9    straps of 1.6 um, every 21.6 um; M9 carries the
+                        supply pins
+Top           M5, M6    straps over each channel buffer SRAM, joined to its
+                        M4 rails and to M7
+============  ========  ==================================================
+
+Each SRAM pair starts 2.2 um past an M5 strap. A strap that straddles an
+SRAM edge can't place its vias onto the SRAM's rails, which had cut off one
+SRAM's M4 to M5 connection at 109 places before this rule.
+
+The static drop of 3% a rail is shared as 1.0% in a partition and 2.0% in the
+top grid. Inside a partition the grid is fed from the top over every M6 strap,
+so the drop is that of the rails between M5 straps: a rail segment of 5.4 um
+carries a few microamperes, which is well under 1 mV. The top mesh is sized
+for about 0.4 A, from four partitions of roughly 60 mW each and the top's own
+logic and SRAMs at 2 mW each. That current figure is an estimate and the
+drop is not yet measured. Vias between M6 and M7 use a cut pitch of 0.078 um
+and between M8 and M9 one of 0.114 um, because the default arrays break the
+spacing rules of the DRC deck and of the GDS.
+
+Scan flops
+----------
+
+After the floorplan, every ``DFFHQNxN`` is rebuilt as ``SDFHxN`` under its own
+name, with ``SE`` on ``scan_en``. ASAP7 has no scan twin for other flops,
+which synthesis does not use. The clock gates that synthesis inferred come
+with ``SE`` tied low, and they are joined to ``scan_en`` at the same step.
+Scan inputs stay open until the chains are stitched after placement.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` (``make check-floorplan``) reads the placed DEF
+of each level with the flow's settings and fails on any of the following.
+
+==============================  ==============================================
+Target                          Rule
+==============================  ==============================================
+Outline                         die equal to ``outline.tcl``; top at 2:1
+Utilization                     partition 60% to 75% of the core (cells, taps,
+                                SRAMs); top regions under 75%
+Halos                           no cell within 1.08 um of a macro, no macro
+                                overlap
+Pin sides                       every port on its edge, bands level across the
+                                partition, band A above band B, clock within
+                                2 um of the inner edge's middle
+Macro orientation               SRAM pairs R0 and MY, back to back, on the
+                                outer edge, columns at least 15.1 um; P0 and
+                                P2 in R0, P1 and P3 in MX, channels at most
+                                12 um, clock pin in the vertical channel,
+                                channel buffer SRAMs in the west strip
+Routing layers                  the flow's signal layers, wires and pins no
+                                higher than the sign-off limit (M6 in a
+                                partition, M7 at the top), supply no higher
+                                than M6 and M9
+Scan                            no plain flop left, every ``SE`` of a scan
+                                flop or clock gate reached from ``scan_en``
+                                through buffers and an even number of
+                                inverters
+==============================  ==============================================
+
+Taps are judged by ``signoff run --early`` on the same DEF, which passed at
+both levels.
