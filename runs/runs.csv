@@ -7,3 +7,5 @@ ci-1,qrd_partition,placement,-63.5,-16088.5,,,,32582,ci_first.rst
 ci-1,charoite_qrd,placement,-268.4,-676.4,,,,214816,ci_first.rst
 synth-2,qrd_partition,synthesis,-149,,,,,21102,synthesis_first.rst
 synth-2,charoite_qrd,synthesis,,,,,,15471,synthesis_first.rst
+place-1,qrd_partition,placement,-72.0,-6202,,0.099,,23362,placement_first.rst
+place-1,charoite_qrd,placement,83.2,0,,0.099,,163916,placement_first.rst
