@@ -11,12 +11,16 @@ if {[info exists ::env(EXTRA_LEF)]} {
 }
 read_def $::env(DEF)
 
-# cells, macros and pins, without wires
+# placement density on a 1 um grid, macros and pins, without wires
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
+gui::set_heatmap Placement GridX 1
+gui::set_heatmap Placement GridY 1
+gui::set_heatmap Placement ShowLegend 0
+gui::set_heatmap Placement rebuild
 foreach {control visible} {
   "Layers/*" true
   "Shape Types/Routing/*" false
