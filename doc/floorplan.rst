@@ -119,6 +119,14 @@ grid, y on the M6 pitch, with the offset of the mirror for P1 and P3), which
 moves the channels from 10.04 um to the figures above. Both stay under the
 12 um limit.
 
+The top is floorplanned and placed against an abstract of the placed
+partition (``build/layout/qrd_partition/qrd_partition.lef``), which keeps its
+outline, its pins and its M6 supply straps and blocks M1 to M6 over the whole
+outline. Paths into and out of the partitions are timed with a slow timing
+model of the placed partition, written from the partition's constraints
+without their driving cells. Both views are written by ``make place-partition``
+after the partition is placed, so top figures that rest on them are estimates.
+
 West strip, from the west edge:
 
 ======================  =========  ====================================

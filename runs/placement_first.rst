@@ -88,6 +88,13 @@ The top now has 83 ps in hand. Its latest path runs from the scheduler's
 ``read_quad`` into the exponent store's ``read_tone``, and the
 ``egress_ready`` path to ``tones_delivered`` follows at +87 ps.
 
+The floorplan check was seen to fail on two altered copies of the placed
+DEFs. In the partition, one SRAM turned to R180, one scan flop put back to
+``DFFHQNx1``, ``in_data[5]`` moved off the west edge and the signal layers
+raised to M7 gave four failures and exit status 1. At the top, P2 mirrored in
+y gave ``partition u_partition_2 is FN, not N`` and exit status 1. A missing
+DEF also ends with status 1.
+
 What was not checked
 --------------------
 
