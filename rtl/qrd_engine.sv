@@ -27,6 +27,7 @@ module qrd_engine
   localparam int ENGINE_COUNT = LANE_COUNT / 4;
 
   logic [GROUP_SLOT-1:0] phase_hot;
+  logic [GROUP_SLOT-1:0] unit_phase [ENGINE_COUNT][PHASE_COPIES];
   logic                  load_group;
   logic [3:0]            word_select [ENGINE_COUNT];
   logic [3:0]            word_high [ENGINE_COUNT];
@@ -43,6 +44,7 @@ module qrd_engine
     .tone_flags     ({tone_tag[3:1], tone_tag[13:10]}),
     .tone_take      (tone_take),
     .phase_hot      (phase_hot),
+    .unit_phase     (unit_phase),
     .load_group     (load_group),
     .tag_valid      (tag_valid),
     .tag_slot       (tag_slot),
@@ -171,7 +173,7 @@ module qrd_engine
     qrd_working_store #(.COLUMN_TAPS(COLUMN_TAPS), .EXPONENT_TAPS(EXPONENT_TAPS)) u_store (
       .clk            (clk),
       .test_enable    (test_enable),
-      .phase_hot      (phase_hot),
+      .unit_phase     (unit_phase[e]),
       .column_taps    (store_columns),
       .exponent_taps  (exponent_taps),
       .sumsq_x_re     (sumsq_x_re[e]),

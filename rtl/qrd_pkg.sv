@@ -34,6 +34,17 @@ package qrd_pkg;
   localparam int LANE_LATENCY = 4;
   localparam int TREE_LATENCY = 1;
 
+  // copies of the sequencer's phase register, one set an engine
+  localparam int COPY_FIELDS = 0;
+  localparam int COPY_SUMSQ = 1;
+  localparam int COPY_ROOT = 2;
+  localparam int COPY_PHASE = 3;
+  localparam int COPY_VECTOR = 4;
+  localparam int COPY_TREE = 5;
+  localparam int COPY_WORDS = 6;
+  localparam int COPY_LANE = 7;
+  localparam int PHASE_COPIES = COPY_LANE + 4;
+
   // bus tags
   localparam int IN_TAG_WIDTH = 14;
   localparam int OUT_TAG_WIDTH = 11;

@@ -13,6 +13,7 @@ module qrd_sequencer
   output logic                    tone_take,
 
   output logic [GROUP_SLOT-1:0]   phase_hot,
+  output logic [GROUP_SLOT-1:0]   unit_phase [ENGINE_COUNT][PHASE_COPIES],
   output logic                    load_group,
 
   output logic                    tag_valid,
@@ -46,6 +47,20 @@ module qrd_sequencer
       count <= count + 1'b1;
       running <= 1'b1;
       phase_hot <= {phase_hot[GROUP_SLOT-2:0], phase_hot[GROUP_SLOT-1]};
+    end
+  end
+
+  // copies of the phase register, one for each unit's operand select and one for each lane, so
+  // that no single flop fans out across the engine. They move exactly as phase_hot does.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENGINE_COUNT; e++) begin
+      for (int c = 0; c < PHASE_COPIES; c++) begin
+        if (!rst_n) begin
+          unit_phase[e][c] <= GROUP_SLOT'(1);
+        end else if (running || first_word) begin
+          unit_phase[e][c] <= {unit_phase[e][c][GROUP_SLOT-2:0], unit_phase[e][c][GROUP_SLOT-1]};
+        end
+      end
     end
   end
 
@@ -151,8 +166,8 @@ module qrd_sequencer
     assign write_group[j] = phase_hot[R_PHASE] ? task_group[R_TAP] : task_group[F_TAP];
 
     for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_engine
-      assign word_select[e][j] = phase_hot[R_PHASE] || phase_hot[F_PHASE];
-      assign word_high[e][j] = phase_hot[F_PHASE];
+      assign word_select[e][j] = unit_phase[e][COPY_WORDS][R_PHASE] || unit_phase[e][COPY_WORDS][F_PHASE];
+      assign word_high[e][j] = unit_phase[e][COPY_WORDS][F_PHASE];
     end
   end
 

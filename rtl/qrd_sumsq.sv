@@ -27,16 +27,18 @@ module qrd_sumsq
     lead_row_1 <= lead_row;
   end
 
-  // masked sum, clamped to the s range
+  // the mask clears single squares, so the eight terms add in one tree
   logic [S_WIDTH+1:0] total;
   logic [S_WIDTH-1:0] lead;
+  logic [SQUARE_WIDTH-1:0] term_re [4];
+  logic [SQUARE_WIDTH-1:0] term_im [4];
 
   always_comb begin
     total = '0;
     for (int row = 0; row < 4; row++) begin
-      if (row_mask_1[row]) begin
-        total = total + (S_WIDTH+2)'(square_re[row]) + (S_WIDTH+2)'(square_im[row]);
-      end
+      term_re[row] = row_mask_1[row] ? square_re[row] : '0;
+      term_im[row] = row_mask_1[row] ? square_im[row] : '0;
+      total = total + (S_WIDTH+2)'(term_re[row]) + (S_WIDTH+2)'(term_im[row]);
     end
   end
 

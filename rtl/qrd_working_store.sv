@@ -7,7 +7,7 @@ module qrd_working_store
 ) (
   input  logic                           clk,
   input  logic                           test_enable,
-  input  logic [GROUP_SLOT-1:0]          phase_hot,
+  input  logic [GROUP_SLOT-1:0]          unit_phase [PHASE_COPIES],
 
   input  logic [127:0]                   column_taps [4][COLUMN_TAPS],
   input  logic [5:0]                     exponent_taps [EXPONENT_TAPS],
@@ -136,6 +136,21 @@ module qrd_working_store
             {(D_WIDTH - X_WIDTH){entry[X_WIDTH-1]}}, entry[X_WIDTH-1:0]};
   endfunction
 
+  // phase copies by consumer
+  logic [GROUP_SLOT-1:0] field_select;
+  logic [GROUP_SLOT-1:0] sumsq_select;
+  logic [GROUP_SLOT-1:0] root_select;
+  logic [GROUP_SLOT-1:0] phase_select;
+  logic [GROUP_SLOT-1:0] vector_select;
+  logic [GROUP_SLOT-1:0] tree_select;
+
+  assign field_select = unit_phase[COPY_FIELDS];
+  assign sumsq_select = unit_phase[COPY_SUMSQ];
+  assign root_select = unit_phase[COPY_ROOT];
+  assign phase_select = unit_phase[COPY_PHASE];
+  assign vector_select = unit_phase[COPY_VECTOR];
+  assign tree_select = unit_phase[COPY_TREE];
+
   // unit results as entries
   logic [3:0][XC-1:0] lane_x;
   logic [3:0][UC-1:0] vector_u;
@@ -167,47 +182,47 @@ module qrd_working_store
     logic [31:0]         alpha_taps [ALPHA_DEPTH[k]+1];
 
     qrd_context_field #(.WIDTH(S_WIDTH), .DEPTH(S_DEPTH[k])) u_s (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(SUMSQ_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(SUMSQ_WRITE)]),
       .data (sumsq_s), .taps (s_taps)
     );
 
     qrd_context_field #(.WIDTH(S_WIDTH), .DEPTH(A_DEPTH[k])) u_a (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(SUMSQ_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(SUMSQ_WRITE)]),
       .data (sumsq_a), .taps (a_taps)
     );
 
     qrd_context_field #(.WIDTH(RS_WIDTH), .DEPTH(RS_DEPTH[k])) u_rs (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(RS_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(RS_WRITE)]),
       .data (root_q), .taps (rs_taps)
     );
 
     qrd_context_field #(.WIDTH(RA_WIDTH), .DEPTH(RA_DEPTH[k])) u_ra (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(RA_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(RA_WRITE)]),
       .data (root_word), .taps (ra_taps)
     );
 
     qrd_context_field #(.WIDTH(RW_WIDTH), .DEPTH(RW_DEPTH[k])) u_rw (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(RW_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(RW_WRITE)]),
       .data ({root_zero, root_ys, root_e}), .taps (rw_taps)
     );
 
     qrd_context_field #(.WIDTH(32), .DEPTH(SIGMA_DEPTH[k])) u_sigma (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(RW_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(RW_WRITE)]),
       .data (encode_scale(root_zero, root_ys, root_e)), .taps (sigma_taps)
     );
 
     qrd_context_field #(.WIDTH(PGC), .DEPTH(PG_DEPTH[k])) u_pg (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(PHASE_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(PHASE_WRITE)]),
       .data ({phase_pg_im, phase_pg_re}), .taps (pg_taps)
     );
 
     qrd_context_field #(.WIDTH(S_WIDTH), .DEPTH(W_DEPTH[k])) u_w (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(PHASE_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(PHASE_WRITE)]),
       .data (phase_w), .taps (w_taps)
     );
 
     qrd_context_field #(.WIDTH(32), .DEPTH(ALPHA_DEPTH[k])) u_alpha (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(PHASE_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(PHASE_WRITE)]),
       .data (encode_r({phase_alpha_im, phase_alpha_re})), .taps (alpha_taps)
     );
   end
@@ -229,12 +244,12 @@ module qrd_working_store
     end
 
     qrd_context_field #(.WIDTH(ROWS * UC), .DEPTH(U_DEPTH[v])) u_u (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(WRITE)]),
       .data (u_data), .taps (u_taps)
     );
 
     qrd_context_field #(.WIDTH(ROWS * 32), .DEPTH(U_SLOT_DEPTH[v])) u_slot (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(WRITE)]),
       .data (slot_data), .taps (slot_taps)
     );
   end
@@ -249,17 +264,17 @@ module qrd_working_store
     logic [31:0]       r_taps [R0_DEPTH[j-1]+1];
 
     qrd_context_field #(.WIDTH(DC), .DEPTH(D1_DEPTH[j-1])) u_d (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(D_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(D_WRITE)]),
       .data ({tree_all_im, tree_all_re}), .taps (d_taps)
     );
 
     qrd_context_field #(.WIDTH(3 * XC), .DEPTH(COL_S1_DEPTH[j-1])) u_col (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(C_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(C_WRITE)]),
       .data (lane_x[3:1]), .taps (col_taps)
     );
 
     qrd_context_field #(.WIDTH(32), .DEPTH(R0_DEPTH[j-1])) u_r (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(C_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(C_WRITE)]),
       .data (encode_r(lane_x[0])), .taps (r_taps)
     );
   end
@@ -274,17 +289,17 @@ module qrd_working_store
     logic [31:0]       r_taps [R1_DEPTH[j-2]+1];
 
     qrd_context_field #(.WIDTH(DC), .DEPTH(D2_DEPTH[j-2])) u_d (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(D_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(D_WRITE)]),
       .data ({tree_all_im, tree_all_re}), .taps (d_taps)
     );
 
     qrd_context_field #(.WIDTH(2 * XC), .DEPTH(COL_S2_DEPTH[j-2])) u_col (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(C_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(C_WRITE)]),
       .data (lane_x[3:2]), .taps (col_taps)
     );
 
     qrd_context_field #(.WIDTH(32), .DEPTH(R1_DEPTH[j-2])) u_r (
-      .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(C_WRITE)]),
+      .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(C_WRITE)]),
       .data (encode_r(lane_x[1])), .taps (r_taps)
     );
   end
@@ -302,12 +317,12 @@ module qrd_working_store
   end
 
   qrd_context_field #(.WIDTH(2 * DC), .DEPTH(D3_DEPTH)) u_d3 (
-    .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(D3_WRITE)]),
+    .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(D3_WRITE)]),
     .data ({tree_high_im, tree_high_re, tree_low_im, tree_low_re}), .taps (d3_taps)
   );
 
   qrd_context_field #(.WIDTH(4 * 32), .DEPTH(R3_DEPTH)) u_r3 (
-    .clk (clk), .test_enable (test_enable), .load (phase_hot[slot_phase(R3_WRITE)]),
+    .clk (clk), .test_enable (test_enable), .load (field_select[slot_phase(R3_WRITE)]),
     .data (r3_data), .taps (r3_taps)
   );
 
@@ -315,20 +330,20 @@ module qrd_working_store
   logic [3:0][XC-1:0] sumsq_pick [4];
 
   for (genvar r = 0; r < 4; r++) begin : g_sumsq_row
-    assign sumsq_pick[0][r] = phase_hot[slot_phase(SUMSQ_T[0])]
+    assign sumsq_pick[0][r] = sumsq_select[slot_phase(SUMSQ_T[0])]
         ? widen(column_taps[0][tap(SUMSQ_T[0], -1)][32*r +: 32]) : '0;
   end
 
   assign sumsq_pick[1][0] = '0;
   for (genvar r = 1; r < 4; r++) begin : g_sumsq_step2
-    assign sumsq_pick[1][r] = phase_hot[slot_phase(SUMSQ_T[1])]
+    assign sumsq_pick[1][r] = sumsq_select[slot_phase(SUMSQ_T[1])]
         ? g_step1[1].col_taps[tap(SUMSQ_T[1], UPDATE1_T[0] + LANE_LATENCY)][XC*(r-1) +: XC] : '0;
   end
 
   for (genvar k = 2; k < 4; k++) begin : g_sumsq_step3
     assign sumsq_pick[k][1:0] = '0;
     for (genvar r = 2; r < 4; r++) begin : g_row
-      assign sumsq_pick[k][r] = phase_hot[slot_phase(SUMSQ_T[k])]
+      assign sumsq_pick[k][r] = sumsq_select[slot_phase(SUMSQ_T[k])]
           ? g_step2[k].col_taps[tap(SUMSQ_T[k], UPDATE2_T[k-2] + LANE_LATENCY)][XC*(r-2) +: XC] : '0;
     end
   end
@@ -342,8 +357,8 @@ module qrd_working_store
   logic sumsq_step2;
   logic sumsq_step3;
 
-  assign sumsq_step2 = phase_hot[slot_phase(SUMSQ_T[1])];
-  assign sumsq_step3 = phase_hot[slot_phase(SUMSQ_T[2])] || phase_hot[slot_phase(SUMSQ_T[3])];
+  assign sumsq_step2 = sumsq_select[slot_phase(SUMSQ_T[1])];
+  assign sumsq_step3 = sumsq_select[slot_phase(SUMSQ_T[2])] || sumsq_select[slot_phase(SUMSQ_T[3])];
   assign sumsq_mask = {2'b11, !sumsq_step3, !sumsq_step3 && !sumsq_step2};
   assign sumsq_lead = {sumsq_step3, sumsq_step2};
 
@@ -351,11 +366,11 @@ module qrd_working_store
   logic [S_WIDTH-1:0] root_pick [12];
 
   for (genvar k = 0; k < 4; k++) begin : g_root_pick
-    assign root_pick[3*k] = phase_hot[slot_phase(ROOT_S_T[k])]
+    assign root_pick[3*k] = root_select[slot_phase(ROOT_S_T[k])]
         ? g_step[k].s_taps[tap(ROOT_S_T[k], SUMSQ_T[k] + SUMSQ_LATENCY)] : '0;
-    assign root_pick[3*k+1] = phase_hot[slot_phase(ROOT_A_T[k])]
+    assign root_pick[3*k+1] = root_select[slot_phase(ROOT_A_T[k])]
         ? g_step[k].a_taps[tap(ROOT_A_T[k], SUMSQ_T[k] + SUMSQ_LATENCY)] : '0;
-    assign root_pick[3*k+2] = phase_hot[slot_phase(ROOT_W_T[k])]
+    assign root_pick[3*k+2] = root_select[slot_phase(ROOT_W_T[k])]
         ? g_step[k].w_taps[tap(ROOT_W_T[k], PHASE_T[k] + PHASE_LATENCY)] : '0;
   end
 
@@ -373,24 +388,24 @@ module qrd_working_store
   logic [RS_WIDTH-1:0] phase_s_pick [4];
   logic [RA_WIDTH-1:0] phase_a_pick [4];
 
-  assign phase_lead_pick[0] = phase_hot[slot_phase(PHASE_T[0])]
+  assign phase_lead_pick[0] = phase_select[slot_phase(PHASE_T[0])]
       ? widen(column_taps[0][tap(PHASE_T[0], -1)][31:0]) : '0;
-  assign phase_lead_pick[1] = phase_hot[slot_phase(PHASE_T[1])]
+  assign phase_lead_pick[1] = phase_select[slot_phase(PHASE_T[1])]
       ? g_step1[1].col_taps[tap(PHASE_T[1], UPDATE1_T[0] + LANE_LATENCY)][XC-1:0] : '0;
 
   for (genvar k = 2; k < 4; k++) begin : g_phase_lead
-    assign phase_lead_pick[k] = phase_hot[slot_phase(PHASE_T[k])]
+    assign phase_lead_pick[k] = phase_select[slot_phase(PHASE_T[k])]
         ? g_step2[k].col_taps[tap(PHASE_T[k], UPDATE2_T[k-2] + LANE_LATENCY)][XC-1:0] : '0;
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_phase_pick
-    assign phase_sum_pick[k] = phase_hot[slot_phase(PHASE_T[k])]
+    assign phase_sum_pick[k] = phase_select[slot_phase(PHASE_T[k])]
         ? g_step[k].s_taps[tap(PHASE_T[k], SUMSQ_T[k] + SUMSQ_LATENCY)] : '0;
-    assign phase_lead_sum_pick[k] = phase_hot[slot_phase(PHASE_T[k])]
+    assign phase_lead_sum_pick[k] = phase_select[slot_phase(PHASE_T[k])]
         ? g_step[k].a_taps[tap(PHASE_T[k], SUMSQ_T[k] + SUMSQ_LATENCY)] : '0;
-    assign phase_s_pick[k] = phase_hot[slot_phase(PHASE_T[k])]
+    assign phase_s_pick[k] = phase_select[slot_phase(PHASE_T[k])]
         ? g_step[k].rs_taps[tap(PHASE_T[k], ROOT_S_T[k] + ROOT_LATENCY)] : '0;
-    assign phase_a_pick[k] = phase_hot[slot_phase(PHASE_T[k])]
+    assign phase_a_pick[k] = phase_select[slot_phase(PHASE_T[k])]
         ? g_step[k].ra_taps[tap(PHASE_T[k], ROOT_A_T[k] + ROOT_LATENCY)] : '0;
   end
 
@@ -437,19 +452,42 @@ module qrd_working_store
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      vector_z[i] = (phase_hot[slot_phase(V0)] ? vector_z_pick[0][i] : '0)
-                  | (phase_hot[slot_phase(V1)] ? vector_z_pick[1][i] : '0)
-                  | (phase_hot[slot_phase(V2)] ? vector_z_pick[2][i] : '0);
-      vector_w[i] = (phase_hot[slot_phase(V0)] ? vector_w_pick[0][i] : '0)
-                  | (phase_hot[slot_phase(V1)] ? vector_w_pick[1][i] : '0)
-                  | (phase_hot[slot_phase(V2)] ? vector_w_pick[2][i] : '0);
+      vector_z[i] = (vector_select[slot_phase(V0)] ? vector_z_pick[0][i] : '0)
+                  | (vector_select[slot_phase(V1)] ? vector_z_pick[1][i] : '0)
+                  | (vector_select[slot_phase(V2)] ? vector_z_pick[2][i] : '0);
+      vector_w[i] = (vector_select[slot_phase(V0)] ? vector_w_pick[0][i] : '0)
+                  | (vector_select[slot_phase(V1)] ? vector_w_pick[1][i] : '0)
+                  | (vector_select[slot_phase(V2)] ? vector_w_pick[2][i] : '0);
       {vector_z_im[i], vector_z_re[i]} = vector_z[i];
       {vector_w_zero[i], vector_w_ys[i], vector_w_e[i]} = vector_w[i];
     end
   end
 
+  // lane issues, each lane from its own phase copy
+  logic [11:0] lane_issue [4];
+  logic [3:0]  lane_mode;
+
+  for (genvar i = 0; i < 4; i++) begin : g_issue
+    logic [GROUP_SLOT-1:0] select;
+
+    assign select = unit_phase[COPY_LANE + i];
+
+    for (genvar j = 1; j < 4; j++) begin : g_step1
+      assign lane_issue[i][j-1] = select[slot_phase(DOT1_T[j-1])];
+      assign lane_issue[i][j+2] = select[slot_phase(UPDATE1_T[j-1])];
+    end
+
+    for (genvar j = 2; j < 4; j++) begin : g_step2
+      assign lane_issue[i][j+4] = select[slot_phase(DOT2_T[j-2])];
+      assign lane_issue[i][j+6] = select[slot_phase(UPDATE2_T[j-2])];
+    end
+
+    assign lane_issue[i][10] = select[slot_phase(DOT3_T)];
+    assign lane_issue[i][11] = select[slot_phase(UPDATE3_T)];
+    assign lane_mode[i] = lane_issue[i][11] || (|lane_issue[i][9:8]) || (|lane_issue[i][5:3]);
+  end
+
   // lane operands, one candidate per lane issue
-  logic [11:0] lane_issue;
   logic [3:0][UC-1:0] lane_u_pick [12];
   logic [3:0][XC-1:0] lane_y_pick [12];
   logic [3:0][DC-1:0] lane_d_pick [12];
@@ -458,9 +496,6 @@ module qrd_working_store
     localparam int DOT = DOT1_T[j-1];
     localparam int UPDATE = UPDATE1_T[j-1];
     localparam int U_WRITE = VECTOR_T[0] + VECTOR_LATENCY;
-
-    assign lane_issue[j-1] = phase_hot[slot_phase(DOT)];
-    assign lane_issue[j+2] = phase_hot[slot_phase(UPDATE)];
 
     for (genvar i = 0; i < 4; i++) begin : g_lane
       assign lane_u_pick[j-1][i] = g_reflector[0].u_taps[tap(DOT, U_WRITE)][UC*i +: UC];
@@ -477,9 +512,6 @@ module qrd_working_store
     localparam int UPDATE = UPDATE2_T[j-2];
     localparam int U_WRITE = VECTOR_T[1] + VECTOR_LATENCY;
     localparam int C_WRITE = UPDATE1_T[j-1] + LANE_LATENCY;
-
-    assign lane_issue[j+4] = phase_hot[slot_phase(DOT)];
-    assign lane_issue[j+6] = phase_hot[slot_phase(UPDATE)];
 
     assign lane_u_pick[j+4][0] = '0;
     assign lane_u_pick[j+6][0] = '0;
@@ -501,9 +533,6 @@ module qrd_working_store
   // packed issue: lanes 0-1 update column 2 (branch b), lanes 2-3 column 3 (branch a)
   localparam int U3_WRITE = VECTOR_T[2] + VECTOR_LATENCY;
   localparam int D3_TAP = tap(UPDATE3_T, D3_WRITE);
-
-  assign lane_issue[10] = phase_hot[slot_phase(DOT3_T)];
-  assign lane_issue[11] = phase_hot[slot_phase(UPDATE3_T)];
 
   for (genvar i = 0; i < 4; i++) begin : g_lane_step3
     localparam int J = i < 2 ? 2 : 3;
@@ -527,26 +556,26 @@ module qrd_working_store
     lane_d = '0;
     for (int n = 0; n < 12; n++) begin
       for (int i = 0; i < 4; i++) begin
-        lane_u[i] = lane_u[i] | (lane_issue[n] ? lane_u_pick[n][i] : '0);
-        lane_y[i] = lane_y[i] | (lane_issue[n] ? lane_y_pick[n][i] : '0);
-        lane_d[i] = lane_d[i] | (lane_issue[n] ? lane_d_pick[n][i] : '0);
+        lane_u[i] = lane_u[i] | (lane_issue[i][n] ? lane_u_pick[n][i] : '0);
+        lane_y[i] = lane_y[i] | (lane_issue[i][n] ? lane_y_pick[n][i] : '0);
+        lane_d[i] = lane_d[i] | (lane_issue[i][n] ? lane_d_pick[n][i] : '0);
       end
     end
   end
 
-  assign lane_update = |lane_issue[11] || (|lane_issue[9:8]) || (|lane_issue[5:3]);
+  assign lane_update = lane_mode[0];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       {lane_u_im[i], lane_u_re[i]} = lane_u[i];
       {lane_y_im[i], lane_y_re[i]} = lane_y[i];
-      {lane_b_im[i], lane_b_re[i]} = lane_update ? lane_d[i] : widen_d(lane_y[i]);
+      {lane_b_im[i], lane_b_re[i]} = lane_mode[i] ? lane_d[i] : widen_d(lane_y[i]);
     end
   end
 
   // step 2 sums leave out row 0
-  assign tree_mask = phase_hot[slot_phase(DOT2_T[0] + LANE_LATENCY)]
-                  || phase_hot[slot_phase(DOT2_T[1] + LANE_LATENCY)] ? 4'b1110 : 4'b1111;
+  assign tree_mask = tree_select[slot_phase(DOT2_T[0] + LANE_LATENCY)]
+                  || tree_select[slot_phase(DOT2_T[1] + LANE_LATENCY)] ? 4'b1110 : 4'b1111;
 
   // result words
   logic [127:0] word_r [4];
