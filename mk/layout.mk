@@ -36,7 +36,7 @@ $(PARTITION_PLACED): $(PARTITION_LAYOUT)/floorplan.odb constraints/$(PARTITION).
 	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_DENSITY=$(PARTITION_DENSITY) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }
-	grep -E '^(worst slack|tns|Design area)' $(@D)/place.log
+	grep -E '^(worst slack|tns|Design area)' $(@D)/placed_timing.rpt
 
 # The top is placed against the abstract and slow view of the placed partition.
 $(PARTITION_LEF) $(PARTITION_PLACED_LIB) &: $(PARTITION_PLACED)
@@ -62,7 +62,7 @@ $(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb constraints/$(TOP).func.sdc $(PNR_PLA
 	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_DENSITY=$(TOP_DENSITY) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }
-	grep -E '^(worst slack|tns|Design area)' $(@D)/place.log
+	grep -E '^(worst slack|tns|Design area)' $(@D)/placed_timing.rpt
 
 # floorplan and scan targets on the placed layouts
 check-floorplan: $(PARTITION_PLACED) $(TOP_PLACED)

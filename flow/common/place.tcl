@@ -29,12 +29,13 @@ repair_timing -setup
 detailed_placement
 check_placement -verbose
 
-# results
+# results at the slow corner, with the derates and uncertainty of the constraints
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
+set report $::env(OUT_DIR)/placed_timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1
-report_design_area
+  -fields {slew cap fanout} -digits 1 >> $report
+report_design_area >> $report
 write_db $::env(OUT_DIR)/placed.odb
 write_def $::env(OUT_DIR)/placed.def
