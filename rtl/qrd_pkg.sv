@@ -27,10 +27,10 @@ package qrd_pkg;
   localparam int SQRT2_Q16 = 92682;
 
   // unit latencies in cycles, read by the schedule generator
-  localparam int SUMSQ_LATENCY = 2;
+  localparam int SUMSQ_LATENCY = 3;
   localparam int ROOT_LATENCY = 7;
   localparam int PHASE_LATENCY = 6;
-  localparam int VECTOR_LATENCY = 2;
+  localparam int VECTOR_LATENCY = 3;
   localparam int LANE_LATENCY = 4;
   localparam int TREE_LATENCY = 1;
 

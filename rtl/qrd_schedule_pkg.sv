@@ -5,20 +5,20 @@ package qrd_schedule_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // issue times from the task start
-  localparam int SUMSQ_T [4] = '{0, 34, 74, 70};
-  localparam int ROOT_S_T [4] = '{2, 37, 76, 72};
-  localparam int ROOT_A_T [4] = '{3, 38, 77, 73};
-  localparam int PHASE_T [4] = '{10, 45, 84, 80};
-  localparam int ROOT_W_T [4] = '{16, 52, 90, 87};
-  localparam int VECTOR_T [3] = '{23, 59, 97};
-  localparam int DOT1_T [3] = '{25, 27, 26};
-  localparam int UPDATE1_T [3] = '{30, 32, 31};
-  localparam int DOT2_T [2] = '{65, 61};
-  localparam int UPDATE2_T [2] = '{70, 66};
-  localparam int DOT3_T = 99;
-  localparam int UPDATE3_T = 104;
-  localparam int WRITE_R_T [4] = '{36, 90, 108, 108};
-  localparam int WRITE_F_T [4] = '{25, 99, 99, 97};
+  localparam int SUMSQ_T [4] = '{0, 36, 76, 72};
+  localparam int ROOT_S_T [4] = '{3, 39, 79, 75};
+  localparam int ROOT_A_T [4] = '{4, 40, 80, 76};
+  localparam int PHASE_T [4] = '{11, 47, 87, 83};
+  localparam int ROOT_W_T [4] = '{17, 53, 93, 89};
+  localparam int VECTOR_T [3] = '{24, 60, 100};
+  localparam int DOT1_T [3] = '{27, 29, 28};
+  localparam int UPDATE1_T [3] = '{32, 34, 33};
+  localparam int DOT2_T [2] = '{67, 63};
+  localparam int UPDATE2_T [2] = '{72, 68};
+  localparam int DOT3_T = 103;
+  localparam int UPDATE3_T = 110;
+  localparam int WRITE_R_T [4] = '{38, 93, 114, 114};
+  localparam int WRITE_F_T [4] = '{27, 103, 103, 100};
 
   // registers a context field keeps, one per slot of its life
   localparam int S_DEPTH [4] = '{1, 1, 1, 1};
@@ -26,26 +26,26 @@ package qrd_schedule_pkg;
   localparam int RS_DEPTH [4] = '{1, 1, 1, 1};
   localparam int RA_DEPTH [4] = '{0, 0, 0, 0};
   localparam int PG_DEPTH [4] = '{1, 1, 1, 1};
-  localparam int W_DEPTH [4] = '{0, 1, 0, 1};
+  localparam int W_DEPTH [4] = '{0, 0, 0, 0};
   localparam int ALPHA_DEPTH [4] = '{2, 3, 0, 2};
   localparam int RW_DEPTH [4] = '{0, 0, 0, 1};
   localparam int SIGMA_DEPTH [4] = '{5, 3, 0, 1};
   localparam int U_DEPTH [3] = '{1, 1, 1};
   localparam int U_SLOT_DEPTH [3] = '{0, 3, 0};
-  localparam int COL_IN_DEPTH [4] = '{2, 2, 3, 2};
+  localparam int COL_IN_DEPTH [4] = '{2, 3, 3, 3};
   localparam int COL_S1_DEPTH [3] = '{2, 3, 2};
   localparam int R0_DEPTH [3] = '{1, 0, 1};
   localparam int D1_DEPTH [3] = '{0, 0, 0};
-  localparam int COL_S2_DEPTH [2] = '{2, 3};
-  localparam int R1_DEPTH [2] = '{1, 2};
+  localparam int COL_S2_DEPTH [2] = '{3, 3};
+  localparam int R1_DEPTH [2] = '{2, 2};
   localparam int D2_DEPTH [2] = '{0, 0};
-  localparam int D3_DEPTH = 0;
+  localparam int D3_DEPTH = 1;
   localparam int R3_DEPTH = 0;
-  localparam int TASK_DEPTH = 7;
+  localparam int TASK_DEPTH = 8;
 
   // cycles from the task start to the last result word
-  localparam int TASK_LATENCY = 109;
-  localparam int TASKS_IN_FLIGHT = 7;
+  localparam int TASK_LATENCY = 115;
+  localparam int TASKS_IN_FLIGHT = 8;
 
   function automatic int slot_phase(int t);
     return ((t % 16) + 16) % 16;

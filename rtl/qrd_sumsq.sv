@@ -12,6 +12,19 @@ module qrd_sumsq
 
   localparam int SQUARE_WIDTH = 2 * X_WIDTH - 1;
 
+  // operand registers, since the operands come through the store's select
+  logic [3:0][X_WIDTH-1:0] x_re_0;
+  logic [3:0][X_WIDTH-1:0] x_im_0;
+  logic [3:0] row_mask_0;
+  logic [1:0] lead_row_0;
+
+  always_ff @(posedge clk) begin
+    x_re_0 <= x_re;
+    x_im_0 <= x_im;
+    row_mask_0 <= row_mask;
+    lead_row_0 <= lead_row;
+  end
+
   // squares of every component
   logic [3:0][SQUARE_WIDTH-1:0] square_re;
   logic [3:0][SQUARE_WIDTH-1:0] square_im;
@@ -20,11 +33,11 @@ module qrd_sumsq
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 4; row++) begin
-      square_re[row] <= SQUARE_WIDTH'($signed(x_re[row]) * $signed(x_re[row]));
-      square_im[row] <= SQUARE_WIDTH'($signed(x_im[row]) * $signed(x_im[row]));
+      square_re[row] <= SQUARE_WIDTH'($signed(x_re_0[row]) * $signed(x_re_0[row]));
+      square_im[row] <= SQUARE_WIDTH'($signed(x_im_0[row]) * $signed(x_im_0[row]));
     end
-    row_mask_1 <= row_mask;
-    lead_row_1 <= lead_row;
+    row_mask_1 <= row_mask_0;
+    lead_row_1 <= lead_row_0;
   end
 
   // the mask clears single squares, so the eight terms add in one tree

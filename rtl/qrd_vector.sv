@@ -14,6 +14,21 @@ module qrd_vector
   localparam int PRODUCT_WIDTH = PG_WIDTH + Y_WIDTH;
   localparam int U_LIMIT = (1 << (U_WIDTH - 1)) - 1;
 
+  // operand registers, since the operands come through the store's select
+  logic [3:0][PG_WIDTH-1:0] z_re_0;
+  logic [3:0][PG_WIDTH-1:0] z_im_0;
+  logic [3:0]               w_zero_0;
+  logic [3:0][Y_WIDTH-1:0]  w_ys_0;
+  logic [3:0][E_WIDTH-1:0]  w_e_0;
+
+  always_ff @(posedge clk) begin
+    z_re_0 <= z_re;
+    z_im_0 <= z_im;
+    w_zero_0 <= w_zero;
+    w_ys_0 <= w_ys;
+    w_e_0 <= w_e;
+  end
+
   // z * ys in two halves
   logic signed [PG_WIDTH+9:0] high_re_1 [4];
   logic signed [PG_WIDTH+9:0] high_im_1 [4];
@@ -24,13 +39,13 @@ module qrd_vector
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      high_re_1[lane] <= $signed(z_re[lane]) * $signed({1'b0, w_ys[lane][16:8]});
-      high_im_1[lane] <= $signed(z_im[lane]) * $signed({1'b0, w_ys[lane][16:8]});
-      low_re_1[lane] <= $signed(z_re[lane]) * $signed({1'b0, w_ys[lane][7:0]});
-      low_im_1[lane] <= $signed(z_im[lane]) * $signed({1'b0, w_ys[lane][7:0]});
-      shift_1[lane] <= 5'(6'sd16 - $signed(w_e[lane]));
+      high_re_1[lane] <= $signed(z_re_0[lane]) * $signed({1'b0, w_ys_0[lane][16:8]});
+      high_im_1[lane] <= $signed(z_im_0[lane]) * $signed({1'b0, w_ys_0[lane][16:8]});
+      low_re_1[lane] <= $signed(z_re_0[lane]) * $signed({1'b0, w_ys_0[lane][7:0]});
+      low_im_1[lane] <= $signed(z_im_0[lane]) * $signed({1'b0, w_ys_0[lane][7:0]});
+      shift_1[lane] <= 5'(6'sd16 - $signed(w_e_0[lane]));
     end
-    zero_1 <= w_zero;
+    zero_1 <= w_zero_0;
   end
 
   // sum, scale by 2^ew and saturate symmetrically
