@@ -13,16 +13,17 @@ module qrd_lane
   output logic signed [L_WIDTH-1:0]   result_im
 );
 
-  localparam int HIGH_WIDTH = U_WIDTH + D_WIDTH - 10;
-  localparam int LOW_WIDTH = U_WIDTH + 11;
   localparam int SUM_WIDTH = U_WIDTH + D_WIDTH + 1;
+  localparam int HALF_WIDTH = U_WIDTH + 13;
   localparam int P_FULL = SUM_WIDTH - 16;
   localparam int X_MAX = (1 << (X_WIDTH - 1)) - 1;
 
-  // operand registers
+  // operand registers. u_im is stored with the sign that each part of the complex product takes
+  // in the current mode, so that the second stage adds its two products in one tree.
   logic update_1;
   logic signed [U_WIDTH-1:0] u_re_1;
-  logic signed [U_WIDTH-1:0] u_im_1;
+  logic signed [U_WIDTH:0]   u_im_re_1;
+  logic signed [U_WIDTH:0]   u_im_im_1;
   logic signed [D_WIDTH-1:0] b_re_1;
   logic signed [D_WIDTH-1:0] b_im_1;
   logic signed [X_WIDTH-1:0] y_re_1;
@@ -31,14 +32,15 @@ module qrd_lane
   always_ff @(posedge clk) begin
     update_1 <= update;
     u_re_1 <= u_re;
-    u_im_1 <= u_im;
+    u_im_re_1 <= update ? -(U_WIDTH+1)'(u_im) : (U_WIDTH+1)'(u_im);
+    u_im_im_1 <= update ? (U_WIDTH+1)'(u_im) : -(U_WIDTH+1)'(u_im);
     b_re_1 <= b_re;
     b_im_1 <= b_im;
     y_re_1 <= y_re;
     y_im_1 <= y_im;
   end
 
-  // the four products, each split on the halves of b
+  // each part of the product, split on the halves of b
   logic signed [D_WIDTH-11:0] b_re_high;
   logic signed [D_WIDTH-11:0] b_im_high;
   logic signed [10:0] b_re_low;
@@ -52,40 +54,22 @@ module qrd_lane
   logic update_2;
   logic signed [X_WIDTH-1:0] y_re_2;
   logic signed [X_WIDTH-1:0] y_im_2;
-  logic signed [HIGH_WIDTH-1:0] rr_high_2;
-  logic signed [HIGH_WIDTH-1:0] ii_high_2;
-  logic signed [HIGH_WIDTH-1:0] ri_high_2;
-  logic signed [HIGH_WIDTH-1:0] ir_high_2;
-  logic signed [LOW_WIDTH-1:0] rr_low_2;
-  logic signed [LOW_WIDTH-1:0] ii_low_2;
-  logic signed [LOW_WIDTH-1:0] ri_low_2;
-  logic signed [LOW_WIDTH-1:0] ir_low_2;
+  logic signed [HALF_WIDTH-1:0] re_high_2;
+  logic signed [HALF_WIDTH-1:0] re_low_2;
+  logic signed [HALF_WIDTH-1:0] im_high_2;
+  logic signed [HALF_WIDTH-1:0] im_low_2;
 
   always_ff @(posedge clk) begin
     update_2 <= update_1;
     y_re_2 <= y_re_1;
     y_im_2 <= y_im_1;
-    rr_high_2 <= u_re_1 * b_re_high;
-    ii_high_2 <= u_im_1 * b_im_high;
-    ri_high_2 <= u_re_1 * b_im_high;
-    ir_high_2 <= u_im_1 * b_re_high;
-    rr_low_2 <= u_re_1 * b_re_low;
-    ii_low_2 <= u_im_1 * b_im_low;
-    ri_low_2 <= u_re_1 * b_im_low;
-    ir_low_2 <= u_im_1 * b_re_low;
+    re_high_2 <= HALF_WIDTH'(u_re_1 * b_re_high) + HALF_WIDTH'(u_im_re_1 * b_im_high);
+    re_low_2 <= HALF_WIDTH'(u_re_1 * b_re_low) + HALF_WIDTH'(u_im_re_1 * b_im_low);
+    im_high_2 <= HALF_WIDTH'(u_re_1 * b_im_high) + HALF_WIDTH'(u_im_im_1 * b_re_high);
+    im_low_2 <= HALF_WIDTH'(u_re_1 * b_im_low) + HALF_WIDTH'(u_im_im_1 * b_re_low);
   end
 
-  // complex sum with the rounding constant, signs set by the mode
-  logic signed [SUM_WIDTH-1:0] rr;
-  logic signed [SUM_WIDTH-1:0] ii;
-  logic signed [SUM_WIDTH-1:0] ri;
-  logic signed [SUM_WIDTH-1:0] ir;
-
-  assign rr = (SUM_WIDTH'(rr_high_2) <<< 10) + SUM_WIDTH'(rr_low_2);
-  assign ii = (SUM_WIDTH'(ii_high_2) <<< 10) + SUM_WIDTH'(ii_low_2);
-  assign ri = (SUM_WIDTH'(ri_high_2) <<< 10) + SUM_WIDTH'(ri_low_2);
-  assign ir = (SUM_WIDTH'(ir_high_2) <<< 10) + SUM_WIDTH'(ir_low_2);
-
+  // halves joined, with the rounding constant
   logic update_3;
   logic signed [X_WIDTH-1:0] y_re_3;
   logic signed [X_WIDTH-1:0] y_im_3;
@@ -96,13 +80,8 @@ module qrd_lane
     update_3 <= update_2;
     y_re_3 <= y_re_2;
     y_im_3 <= y_im_2;
-    if (update_2) begin
-      product_re_3 <= P_FULL'((rr - ii + SUM_WIDTH'(1 << 15)) >>> 16);
-      product_im_3 <= P_FULL'((ri + ir + SUM_WIDTH'(1 << 15)) >>> 16);
-    end else begin
-      product_re_3 <= P_FULL'((rr + ii + SUM_WIDTH'(1 << 15)) >>> 16);
-      product_im_3 <= P_FULL'((ri - ir + SUM_WIDTH'(1 << 15)) >>> 16);
-    end
+    product_re_3 <= P_FULL'(((SUM_WIDTH'(re_high_2) <<< 10) + SUM_WIDTH'(re_low_2) + SUM_WIDTH'(1 << 15)) >>> 16);
+    product_im_3 <= P_FULL'(((SUM_WIDTH'(im_high_2) <<< 10) + SUM_WIDTH'(im_low_2) + SUM_WIDTH'(1 << 15)) >>> 16);
   end
 
   // dot mode passes L, update mode gives sat20(y - P)
