@@ -9,3 +9,9 @@ synth-2,qrd_partition,synthesis,-149,,,,,21102,synthesis_first.rst
 synth-2,charoite_qrd,synthesis,,,,,,15471,synthesis_first.rst
 place-1,qrd_partition,placement,-72.0,-6202,,0.099,,23362,placement_first.rst
 place-1,charoite_qrd,placement,83.2,0,,0.099,,163916,placement_first.rst
+timing-1,qrd_partition,synthesis,4,,,,,21700,partition_timing.rst
+timing-2,qrd_partition,synthesis,5,,,,,21651,partition_timing.rst
+timing-3,qrd_partition,synthesis,0,,,,,21481,partition_timing.rst
+timing-3,qrd_partition,placement,52.5,0,,0.0999,,23767,partition_timing.rst
+timing-0-lanes8,qrd_partition,synthesis,-187,,,,,28678,partition_timing.rst
+timing-3-lanes8,qrd_partition,synthesis,0,,,,,29292,partition_timing.rst
