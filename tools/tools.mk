@@ -13,3 +13,9 @@ PNR       ?= laypnr
 PNR_FLAGS ?= -no_init -exit
 pnr_run    = $(PNR) $(PNR_FLAGS) -threads $(1) $(2)
 PNR_PLACE_SETTINGS ?= tools/place_settings.tcl
+
+# simulator options, for the rules in mk/
+sim_top       = --top $(1)
+sim_list      = -f $(1)
+sim_library   = $(if $(1),-v $(1))
+sim_parameter = -G $(1)
