@@ -16,7 +16,7 @@ test-arith: $(addprefix test-arith-,$(ARITH_UNITS))
 
 test-arith-%:
 	@mkdir -p $(ARITH_BUILD)
-	$(SIM) $(SIM_FLAGS) $(call arith_sources,$*) tests/unit/qrd_$*_tb.sv --top qrd_$*_tb \
+	$(SIM) $(SIM_FLAGS) $(call arith_sources,$*) tests/unit/qrd_$*_tb.sv $(call sim_top,qrd_$*_tb) \
 	  > $(ARITH_BUILD)/qrd_$*_tb.log 2>&1 || { tail -20 $(ARITH_BUILD)/qrd_$*_tb.log; exit 1; }
 	grep "^qrd_$*_tb PASS" $(ARITH_BUILD)/qrd_$*_tb.log
 

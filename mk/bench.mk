@@ -29,7 +29,7 @@ bench-sim: $(BENCH_DIR)/runs.txt
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
 	  log=$(BENCH_DIR)/sim/$$name.log; \
-	  $(SIM) $(SIM_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) -v $(BENCH_KIT_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(SIM) $(SIM_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) $(call sim_library,$(BENCH_KIT_MODELS)) $(BENCH_FILES) $(call sim_top,$(BENCH_TOP)) $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | grep -v -i warning | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "simulator $$name: pass"; \
 	  else echo "simulator $$name: FAIL ($$log)"; grep -E 'ERROR|BENCH FAIL|Error' $$log | head -5; failed=1; fi; \
@@ -57,8 +57,8 @@ bench-verilator: $(BENCH_DIR)/runs.txt
 # bus path cycle counts, measured inside the design
 test-bus-latency:
 	@mkdir -p $(BENCH_DIR)/bus_latency
-	$(SIM) $(SIM_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) -v $(BENCH_KIT_MODELS) tests/bus_latency/bus_latency_tb.sv \
-	  --top bus_latency_tb $(BUS_LATENCY_ARGS) > $(BENCH_DIR)/bus_latency/run.log 2>&1 \
+	$(SIM) $(SIM_FLAGS) $(BENCH_RTL) $(BENCH_MODELS) $(call sim_library,$(BENCH_KIT_MODELS)) tests/bus_latency/bus_latency_tb.sv \
+	  $(call sim_top,bus_latency_tb) $(BUS_LATENCY_ARGS) > $(BENCH_DIR)/bus_latency/run.log 2>&1 \
 	  || { grep -v -i warning $(BENCH_DIR)/bus_latency/run.log | tail -20; exit 1; }
 	grep -E '^(partition|ERROR)' $(BENCH_DIR)/bus_latency/run.log
 	test "$$(grep -v -i warning $(BENCH_DIR)/bus_latency/run.log | tail -1)" = "BENCH PASS"

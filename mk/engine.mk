@@ -6,7 +6,7 @@ ENGINE_SIM_MODELS := rtl/models/ICGx1_ASAP7_75t_L.sv
 ENGINE_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 ENGINE_RUNS := default lanes8
 ENGINE_PARAMETERS_default :=
-ENGINE_PARAMETERS_lanes8 := -G LANE_COUNT=8
+ENGINE_PARAMETERS_lanes8 := $(call sim_parameter,LANE_COUNT=8)
 
 TEST_TARGETS += test-engine check-schedule
 
@@ -21,8 +21,8 @@ $(ENGINE_TEST_DIR)/engine.f: $(wildcard rtl/*.sv) scripts/rtl_lists.py
 
 # each run must end with BENCH PASS
 test-engine-%: $(ENGINE_TEST_DIR)/engine.f
-	$(SIM) $(SIM_FLAGS) -f $< $(ENGINE_SIM_MODELS) -v $(ENGINE_KIT_MODELS) \
-	  tests/unit/qrd_engine_tb.sv --top qrd_engine_tb $(ENGINE_PARAMETERS_$*) \
+	$(SIM) $(SIM_FLAGS) $(call sim_list,$<) $(ENGINE_SIM_MODELS) $(call sim_library,$(ENGINE_KIT_MODELS)) \
+	  tests/unit/qrd_engine_tb.sv $(call sim_top,qrd_engine_tb) $(ENGINE_PARAMETERS_$*) \
 	  > $(ENGINE_TEST_DIR)/$*.log 2>&1 \
 	  || { grep -v -i warning $(ENGINE_TEST_DIR)/$*.log | tail -20; exit 1; }
 	grep -v -i warning $(ENGINE_TEST_DIR)/$*.log | tail -5

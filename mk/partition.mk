@@ -23,8 +23,8 @@ test-partition-%:
 	@mkdir -p $(PARTITION_TEST_DIR)
 	for unit in $(BENCH_UNITS_$*); do $(PYTHON) scripts/rtl_lists.py --files $$unit; done \
 	  | awk '!seen[$$0]++' > $(PARTITION_TEST_DIR)/$*.f
-	$(SIM) $(SIM_FLAGS) -f $(PARTITION_TEST_DIR)/$*.f $(PARTITION_SIM_MODELS) \
-	  tests/unit/$*.sv --top $* > $(PARTITION_TEST_DIR)/$*.log 2>&1 \
+	$(SIM) $(SIM_FLAGS) $(call sim_list,$(PARTITION_TEST_DIR)/$*.f) $(PARTITION_SIM_MODELS) \
+	  tests/unit/$*.sv $(call sim_top,$*) > $(PARTITION_TEST_DIR)/$*.log 2>&1 \
 	  || { grep -v -i warning $(PARTITION_TEST_DIR)/$*.log | tail -20; exit 1; }
 	grep -v -i warning $(PARTITION_TEST_DIR)/$*.log | tail -3
 	test "$$(tail -1 $(PARTITION_TEST_DIR)/$*.log)" = "BENCH PASS"
@@ -36,8 +36,8 @@ test-partition-lanes8:
 	grep -q 'LANES = 8;' $(PARTITION_TEST_DIR)/lanes8/qrd_pkg.sv
 	$(PYTHON) scripts/rtl_lists.py --files qrd_partition \
 	  | sed 's#^rtl/qrd_pkg.sv#$(PARTITION_TEST_DIR)/lanes8/qrd_pkg.sv#' > $(PARTITION_TEST_DIR)/lanes8/files.f
-	$(SIM) $(SIM_FLAGS) -f $(PARTITION_TEST_DIR)/lanes8/files.f $(PARTITION_SIM_MODELS) \
-	  tests/unit/tb_partition.sv --top tb_partition > $(PARTITION_TEST_DIR)/lanes8/run.log 2>&1 \
+	$(SIM) $(SIM_FLAGS) $(call sim_list,$(PARTITION_TEST_DIR)/lanes8/files.f) $(PARTITION_SIM_MODELS) \
+	  tests/unit/tb_partition.sv $(call sim_top,tb_partition) > $(PARTITION_TEST_DIR)/lanes8/run.log 2>&1 \
 	  || { grep -v -i warning $(PARTITION_TEST_DIR)/lanes8/run.log | tail -20; exit 1; }
 	grep -v -i warning $(PARTITION_TEST_DIR)/lanes8/run.log | tail -3
 	test "$$(tail -1 $(PARTITION_TEST_DIR)/lanes8/run.log)" = "BENCH PASS"

@@ -26,8 +26,8 @@ test-top-unit-%:
 	@mkdir -p $(TOP_TEST_DIR)
 	for unit in qrd_pkg $(TOP_UNITS_$*); do $(PYTHON) scripts/rtl_lists.py --files $$unit; done \
 	  | awk '!seen[$$0]++' > $(TOP_TEST_DIR)/$*.f
-	$(SIM) $(SIM_FLAGS) -f $(TOP_TEST_DIR)/$*.f $(TOP_SIM_MODELS) -v $(KIT_CELL_MODELS) \
-	  tests/unit/$*.sv --top $* > $(TOP_TEST_DIR)/$*.log 2>&1 \
+	$(SIM) $(SIM_FLAGS) $(call sim_list,$(TOP_TEST_DIR)/$*.f) $(TOP_SIM_MODELS) $(call sim_library,$(KIT_CELL_MODELS)) \
+	  tests/unit/$*.sv $(call sim_top,$*) > $(TOP_TEST_DIR)/$*.log 2>&1 \
 	  || { grep -v -i warning $(TOP_TEST_DIR)/$*.log | tail -20; exit 1; }
 	grep -v -i warning $(TOP_TEST_DIR)/$*.log | tail -3
 	test "$$(tail -1 $(TOP_TEST_DIR)/$*.log)" = "BENCH PASS"
