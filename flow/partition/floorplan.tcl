@@ -40,8 +40,15 @@ set site_width 0.054
 set pair_width [expr {2 * $ram_width}]
 set column_width [expr {($core_right - $core_left - 4 * $pair_width) / 5.0}]
 set ram_y [expr {$core_top - $ram_height}]
+
+# pairs start 2.2 um past an M5 strap pair, so that no strap straddles a ram
+# edge, where its vias to the ram's M4 rails fail
+set strap_pitch 5.4
+set strap_offset 0.3
+set strap_start [expr {$core_left + $strap_offset + 2.2}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {$core_left + ($pair + 1) * $column_width + $pair * $pair_width}]
+  set x [expr {$strap_start + round(($x - $strap_start) / $strap_pitch) * $strap_pitch}]
   set x [expr {round($x / $site_width) * $site_width}]
   place_macro -macro_name [lindex $rams [expr {2 * $pair}]] \
     -location [list $x $ram_y] -orientation R0 -exact
