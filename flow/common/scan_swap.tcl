@@ -25,10 +25,14 @@ foreach inst [$block getInsts] {
     }
   }
   set module [$inst getModule]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_inst [odb::dbInst_create $block $scan_master $name]
   if {$module ne "NULL"} {
     $module addInst $scan_inst
+  }
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
   }
   dict for {pin net} $nets {
     [$scan_inst findITerm $pin] connect $net

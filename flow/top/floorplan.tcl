@@ -100,8 +100,8 @@ foreach name $rams column $columns {
 }
 
 # register block at the south end of the west strip
-# an inclusive region holds the named registers and leaves the unnamed logic
-# free to follow them, so the strip needs no fence against other cells
+# the placer treats a region as a fence: its named registers stay inside, and
+# every other cell, the block's own unnamed gates included, stays outside
 proc keep_in_region {name pattern box} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -124,6 +124,15 @@ proc keep_in_region {name pattern box} {
 set register_top [expr {$core_top - 3 * ($ram_height + $ram_gap)}]
 keep_in_region register_block {^u_register_(block|front_end)[./]} \
   [list $core_left $core_bottom [expr {$partition_west - $ram_halo}] $register_top]
+
+# the egress tone count is read by the register block at the far end of the
+# die; its flops are held at the crossing of the channels, so that the
+# egress_ready input and the counter behind it each get half of the distance
+set crossing_x [expr {$partition_west + $partition_width + $channel_width / 2.0}]
+set crossing_y [expr {$partition_north - $channel_width / 2.0}]
+keep_in_region tone_count {^u_result_merge[./]tones_delivered} \
+  [list [expr {$crossing_x - 4.0}] [expr {$crossing_y - 2.0}] \
+    [expr {$crossing_x + 4.0}] [expr {$crossing_y + 2.0}]]
 
 # halos and taps
 tapcell -distance 25 \
