@@ -50,7 +50,6 @@ Figure                          Value
 Outline                         249.32 x 146.88 um
 Core                            247.27 x 144.72 um
 Utilization at the floorplan    63.0% (cells, taps and SRAMs)
-Utilization after placement     65.3% (with repair buffers)
 Halo around each SRAM           1.08 um on every side
 Tap spacing                     one tap every 50 um in a row,
                                 staggered by 25 um between rows
@@ -142,8 +141,16 @@ SRAM column C (R0)      16.7 um    two SRAMs at the north end, pins
 ======================  =========  ====================================
 
 The three SRAMs of a column are stacked from the top with 2.16 um between
-them. The register block is held by a region to the south end of the strip,
-below the lowest SRAMs (y under 47.4 um), where the register port pins are.
+them. The register block's registers are held by a region at the south end of
+the strip, below the lowest SRAMs (y under 47.4 um), where the register port
+pins are. The placer treats a region as a fence, so the block's unnamed gates
+stand just outside it.
+
+The egress tone count (``u_result_merge.tones_delivered``) is read by the
+register block at the far corner of the die, so its three flops are held by a
+region of 8 x 4 um at the crossing of the two channels. The path from
+``egress_ready`` and the path to the counter then each cover about half of
+the distance.
 
 Top pins
 --------

@@ -44,11 +44,39 @@ where a run on the previous partition views read -30.9 ps::
 The three ``tones_delivered`` flops feed the 32-bit ``tones_out`` counter in
 the register block at the south end of the west strip, so the placer sets them
 somewhere between the egress pins and the counter, and the slack of this path
-moves by tens of picoseconds from one placement to the next. On the previous
-partition views, holding the flops in the east strip with a region made the
-top worse (-162 ps, on the egress register's paths to its pins), as did
-holding all merge registers there (-130 ps). A register stage on ``tones_delivered`` beside the register block
-would leave the egress side a whole cycle and is the fix to make in the RTL.
+moved by tens of picoseconds between placements. On the previous partition
+views, holding the flops in the east strip with a region made the top worse
+(-162 ps), as did holding all merge registers there (-130 ps). Those runs
+showed that the placer treats a region as a fence. The egress register, kept
+out of the east strip by the region, missed on its paths to the egress pins.
+
+They also showed that the register block's region had been empty. The scan
+flop swap destroys and rebuilds each flop, and the new flops had lost their
+group, so the register block's registers were placed just north of their box.
+
+Fix
+---
+
+The swap now puts each new flop into the group of the old one. The three
+``tones_delivered`` flops are held by a region of 8 x 4 um at the crossing of
+the two channels, which splits the crossing between the two cycles. A
+register stage on ``tones_delivered`` beside the register block would still
+be the better cure, and it would let the region go. The same flow then ran
+from a clean export of commit 622ffa4, on a partition netlist of 79,727 cells.
+
+=================================================  ===========  ===========
+Top path                                           Before (ps)  After (ps)
+=================================================  ===========  ===========
+``egress_ready`` to ``tones_delivered``            -34.3        +115.3
+``tones_delivered`` to ``tones_out``               not worst    +155.4
+top WNS, TNS                                       -34.3, -38   +104.4, 0
+partition WNS, TNS                                 +52.5, 0     +52.5, 0
+=================================================  ===========  ===========
+
+The "before" column is a clean export of commit 5f972ed, with the same
+partition netlist. The top's latest path is now the scheduler's ``read_quad``
+into the exponent store's ``read_tone`` at +104 ps, and the partition's is a
+product stage of lane 3 at +52.5 ps.
 
 ``signoff run --early`` on these two DEFs passed placement (taps),
 exceptions, constrained and sdc at both levels. Its lock check did not apply,
