@@ -17,3 +17,5 @@ timing-0-lanes8,qrd_partition,synthesis,-187,,,,,28678,partition_timing.rst
 timing-3-lanes8,qrd_partition,synthesis,0,,,,,29292,partition_timing.rst
 place-2,qrd_partition,placement,57.0,0,,0.0998,,23843,placement_second.rst
 place-2,charoite_qrd,placement,47.0,0,,0.0992,,163781,placement_second.rst
+place-3,qrd_partition,placement,52.5,0,,0.0999,,23767,placement_second.rst
+place-3,charoite_qrd,placement,104.4,0,,0.0951,,163873,placement_second.rst
