@@ -78,6 +78,14 @@ partition netlist. The top's latest path is now the scheduler's ``read_quad``
 into the exponent store's ``read_tone`` at +104 ps, and the partition's is a
 product stage of lane 3 at +52.5 ps.
 
+A trial global route of both placed layouts of commit 622ffa4, outside the
+flow and before any clock tree, ended with no overflow at either level
+(the partition at 25.2% of its routing resources, the top at 7.8%), after
+21,980 and 51,684 tracks of overflow in the first routes. Of the exponent
+store's 4,296 registers, 1,546 were placed in the horizontal channel beside
+the west strip, which narrows the channel for the clock trunk and the control
+wires; this is to be watched when the top is routed.
+
 ``signoff run --early`` on these two DEFs passed placement (taps),
 exceptions, constrained and sdc at both levels. Its lock check did not apply,
 because it ran in the exported tree, away from the shared lock.
