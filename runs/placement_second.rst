@@ -86,6 +86,7 @@ store's 4,296 registers, 1,546 were placed in the horizontal channel beside
 the west strip, which narrows the channel for the clock trunk and the control
 wires; this is to be watched when the top is routed.
 
-``signoff run --early`` on these two DEFs passed placement (taps),
-exceptions, constrained and sdc at both levels. Its lock check did not apply,
-because it ran in the exported tree, away from the shared lock.
+``signoff run --early`` passed placement (taps), exceptions, constrained and
+sdc at both levels, on the DEFs of commit 252bd1f and again on those of commit
+622ffa4. Its lock check did not apply, because it ran in the exported tree,
+away from the shared lock.
