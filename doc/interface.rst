@@ -273,8 +273,8 @@ decremented when a quad starts and incremented one cycle after every
 when word 15 of a tone has been read from its result store. A credit is one
 result slot.
 
-Meeting requests
-----------------
+Concurrent requests
+-------------------
 
 The table gives the outcome wherever two requests can meet on one address or
 resource, and says where the order is free.

@@ -212,7 +212,7 @@ Data formats and arithmetic
 
 The model and the RTL agree on every bit. Values are integers with an implied
 binary point, and "f frac" means f fractional bits. ``>>`` is an arithmetic
-(floor) shift and min is taken on the integers. The helper functions are
+(floor) shift and min is taken on the integers. Three functions are used.
 
 ::
 
@@ -272,7 +272,7 @@ formats.
 Sums of squares
 ~~~~~~~~~~~~~~~
 
-For the rows R of a step with lead row r0, over column entries x_r in X:
+For the rows R of a step with leading row r0, over column entries x_r in X:
 
 ::
 
@@ -334,7 +334,7 @@ uses (0, 1, 2, 3) and group B uses (2, 3, 0, 1). Steps 3a and 3b both start
 from the matrix after step 2.
 
 ====  ======  ====  ======  ========  ==========================================
-Step  Rows    Lead  Column  Trailing  R entries
+Step  Rows    r0    Column  Trailing  R entries
 ====  ======  ====  ======  ========  ==========================================
 1     0 to 3  0     c0      c1 c2 c3  r00 = alpha1, r01 r02 r03 = row 0 of c1,
                                       c2, c3 after the update
