@@ -18,7 +18,7 @@ include $(sort $(wildcard mk/*.mk))
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-partition synth-top synth-units check-lists check-vt place-partition place-top
-.PHONY: signoff-design signoff-early test ci
+.PHONY: signoff-design signoff-early signoff-mutants check-slack test ci
 
 json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 PARTITION_RTL := $(call json_files,designs/$(PARTITION).json)
@@ -107,13 +107,29 @@ signoff-early: $(PARTITION_EARLY) $(TOP_EARLY)
 	  $(early_views) --out $(SIGNOFF_OUT)/$(TOP).early -j $(THREADS) || status=1; \
 	exit $$status
 
+# negative placed slack fails unless signoff/pending lists it
+check-slack: $(PARTITION_PLACED) $(TOP_PLACED)
+	status=0; \
+	$(PYTHON) scripts/check_slack.py --level $(PARTITION) --report $(dir $(PARTITION_PLACED))placed_timing.rpt || status=1; \
+	$(PYTHON) scripts/check_slack.py --level $(TOP) --report $(dir $(TOP_PLACED))placed_timing.rpt || status=1; \
+	exit $$status
+
+# mutants, both levels, each in its own folder
+MUTANT_THREADS ?= 8
+
+signoff-mutants:
+	status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml --only mutants --out $(SIGNOFF_OUT)/$(TOP).mutants -j $(MUTANT_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(PARTITION).toml --only mutants --out $(SIGNOFF_OUT)/$(PARTITION).mutants -j $(MUTANT_THREADS) || status=1; \
+	exit $$status
+
 # tests
 test: $(TEST_TARGETS)
 
 # continuous integration: every step runs, and the summary line counts them
 FLOORPLAN_CHECK ?= check-floorplan
-CI_STEPS := check-lists signoff-design synth-partition synth-top place-partition place-top signoff-early \
-  $(FLOORPLAN_CHECK) $(TEST_TARGETS)
+CI_STEPS := check-lists signoff-design synth-partition synth-top place-partition place-top check-slack signoff-early \
+  $(FLOORPLAN_CHECK) $(TEST_TARGETS) signoff-mutants
 
 ci:
 	@passed=0; failed=0; \
