@@ -9,7 +9,7 @@ def read_slack(path):
     values = {}
     with open(path) as report:
         for line in report:
-            match = re.match(r"^(worst slack|tns)\s+(-?[0-9.]+)\s*$", line.strip())
+            match = re.match(r"^(worst slack|tns)(?:\s+max)?\s+(-?[0-9.]+)\s*$", line.strip())
             if match:
                 values[match.group(1)] = float(match.group(2))
     return values
