@@ -292,10 +292,36 @@ module qrd_engine
     .d_high_im (tree_high_im)
   );
 
-  // engine B, or the second slot of the one engine, writes SRAMs 4-7
-  for (genvar j = 0; j < 4; j++) begin : g_port
-    assign wr_data[j] = word_data[0][j];
-    assign wr_data[4+j] = word_data[ENGINE_COUNT-1][j];
+  // word register j feeds R SRAM j and reflector SRAM 4+j
+  if (ENGINE_COUNT == 2) begin : g_pair_ports
+    logic [127:0] late_word [4];
+
+    // engine B's words wait one cycle, as the sequencer delays their writes
+    for (genvar j = 0; j < 4; j++) begin : g_late
+      logic         late_clk;
+      logic [127:0] word;
+
+      qrd_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((wr_valid[j] && !wr_high[j]) || (wr_valid[4+j] && !wr_high[4+j])),
+        .test_enable (test_enable),
+        .gated_clk   (late_clk)
+      );
+
+      always_ff @(posedge late_clk) begin
+        word <= word_data[1][j];
+      end
+
+      assign late_word[j] = word;
+    end
+
+    for (genvar k = 0; k < 8; k++) begin : g_port
+      assign wr_data[k] = wr_high[k] ? late_word[k % 4] : word_data[0][k % 4];
+    end
+  end else begin : g_single_ports
+    for (genvar k = 0; k < 8; k++) begin : g_port
+      assign wr_data[k] = word_data[0][k % 4];
+    end
   end
 
 endmodule

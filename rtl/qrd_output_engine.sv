@@ -78,7 +78,12 @@ module qrd_output_engine (
       credit_return <= last_read;
       if (read_request) begin
         read_word <= read_word + 4'd1;
-        read_hot <= {read_hot[6:0], read_hot[7]};
+        // words 0-7 come from SRAMs 0-3 and words 8-15 from SRAMs 4-7, each SRAM twice
+        if (read_word[2:0] == 3'd7) begin
+          read_hot <= {read_hot[6:0], read_hot[7]};
+        end else begin
+          read_hot <= {read_hot[6:4], read_hot[7], read_hot[2:0], read_hot[3]};
+        end
         word_last <= read_word == 4'd14;
         if (last_read) begin
           free_pointer <= free_pointer + 8'd1;

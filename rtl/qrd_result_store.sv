@@ -38,7 +38,8 @@ module qrd_result_store
   logic [127:0] sram_data [8];
   logic [2:0]   read_sram;
 
-  // one queue and one SRAM per word column
+  // SRAMs 0-3 hold the R words and SRAMs 4-7 the reflector words, group A at
+  // even and group B at odd addresses
   for (genvar j = 0; j < 8; j++) begin : g_column
     assign read_hit[j] = read_request && read_hot[j];
     assign store_write[j] = head_valid[j] && !read_hit[j];
@@ -61,7 +62,7 @@ module qrd_result_store
       .clk        (clk),
       .enable     (read_hit[j] || head_valid[j]),
       .write      (store_write[j]),
-      .address    (read_hit[j] ? {read_slot, read_word[3]} : head_address[j]),
+      .address    (read_hit[j] ? {read_slot, read_word[2]} : head_address[j]),
       .write_data (head_data[j]),
       .read_data  (sram_data[j])
     );
@@ -70,7 +71,7 @@ module qrd_result_store
   // read data select
   always_ff @(posedge clk) begin
     if (read_request) begin
-      read_sram <= read_word[2:0];
+      read_sram <= {read_word[3], read_word[1:0]};
     end
   end
 
@@ -104,9 +105,11 @@ module qrd_result_store
 
   for (genvar k = 0; k < WINDOW; k++) begin : g_mask
     for (genvar w = 0; w < WORDS_PER_TONE; w++) begin : g_word
+      localparam int SRAM = 4 * (w / 8) + w % 4;
+
       logic arrival;
 
-      assign arrival = written[w % 8] && written_address[w % 8][4:0] == {k[3:0], 1'(w / 8)};
+      assign arrival = written[SRAM] && written_address[SRAM][4:0] == {k[3:0], 1'((w / 4) % 2)};
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -204,7 +207,7 @@ module qrd_result_store
     tag_valid |-> 8'(allocate_pointer - free_pointer) < 8'(RESULT_SLOTS));
 
   read_decodes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    read_request |-> read_hot == 8'd1 << read_word[2:0] && read_last == (read_word == 4'd15));
+    read_request |-> read_hot == 8'd1 << {read_word[3], read_word[1:0]} && read_last == (read_word == 4'd15));
 
   read_complete_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_request |-> free_pointer != complete_pointer && read_slot == free_pointer[6:0]
@@ -224,6 +227,10 @@ module qrd_result_store
 
     one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(read_hit[j] && store_write[j]));
+
+    // the two-word queue relies on at least three unread cycles between reads of one SRAM
+    read_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      read_hit[j] |-> !$past(read_hit[j], 1) && !$past(read_hit[j], 2) && !$past(read_hit[j], 3));
   end
 
 endmodule

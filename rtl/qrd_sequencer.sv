@@ -151,8 +151,8 @@ module qrd_sequencer
   // result word writes
   logic [3:0] write_r;
   logic [3:0] write_f;
-  logic [6:0] write_slot [4];
-  logic [3:0] write_group;
+  logic [6:0] slot_r [4];
+  logic [6:0] slot_f [4];
 
   for (genvar j = 0; j < 4; j++) begin : g_word
     localparam int R_TAP = tap(WRITE_R_T[j], -1);
@@ -162,8 +162,8 @@ module qrd_sequencer
 
     assign write_r[j] = phase_hot[R_PHASE] && task_valid[R_TAP];
     assign write_f[j] = phase_hot[F_PHASE] && task_valid[F_TAP];
-    assign write_slot[j] = phase_hot[R_PHASE] ? task_slot[R_TAP] : task_slot[F_TAP];
-    assign write_group[j] = phase_hot[R_PHASE] ? task_group[R_TAP] : task_group[F_TAP];
+    assign slot_r[j] = task_slot[R_TAP];
+    assign slot_f[j] = task_slot[F_TAP];
 
     for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_engine
       assign word_select[e][j] = unit_phase[e][COPY_WORDS][R_PHASE] || unit_phase[e][COPY_WORDS][F_PHASE];
@@ -171,28 +171,59 @@ module qrd_sequencer
     end
   end
 
+  // SRAM ports: R words on 0-3 and reflector words on 4-7, each of both groups
+  logic [7:0] write_word;
+  logic [7:0] group_a_write;
+  logic [7:0] group_b_write;
+
+  assign write_word = {write_f, write_r};
+
+  if (ENGINE_COUNT == 2) begin : g_pair_writes
+    logic [7:0] engine_b_write;
+
+    // engine B runs the same schedule as engine A, so its words are written
+    // one cycle later to keep to one write a cycle on every SRAM port
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        engine_b_write <= '0;
+      end else begin
+        engine_b_write <= write_word;
+      end
+    end
+
+    assign group_a_write = write_word;
+    assign group_b_write = engine_b_write;
+  end else begin : g_single_writes
+    for (genvar j = 0; j < 4; j++) begin : g_group
+      assign group_b_write[j] = write_r[j] && task_group[tap(WRITE_R_T[j], -1)];
+      assign group_b_write[4+j] = write_f[j] && task_group[tap(WRITE_F_T[j], -1)];
+    end
+
+    assign group_a_write = write_word & ~group_b_write;
+  end
+
+  one_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (group_a_write & group_b_write) == '0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_valid <= '0;
     end else begin
-      for (int j = 0; j < 4; j++) begin
-        if (ENGINE_COUNT == 2) begin
-          wr_valid[j] <= write_r[j] || write_f[j];
-          wr_valid[4+j] <= write_r[j] || write_f[j];
-        end else begin
-          wr_valid[j] <= (write_r[j] || write_f[j]) && !write_group[j];
-          wr_valid[4+j] <= (write_r[j] || write_f[j]) && write_group[j];
-        end
-      end
+      wr_valid <= group_a_write | group_b_write;
     end
   end
 
+  // engine B's write reuses the slot that engine A's left in the register,
+  // because the task chain may have moved on by then
   always_ff @(posedge clk) begin
+    wr_high <= group_b_write;
     for (int j = 0; j < 4; j++) begin
-      wr_high[j] <= write_f[j];
-      wr_high[4+j] <= write_f[j];
-      wr_slot[j] <= write_slot[j];
-      wr_slot[4+j] <= write_slot[j];
+      if (ENGINE_COUNT == 1 || !group_b_write[j]) begin
+        wr_slot[j] <= slot_r[j];
+      end
+      if (ENGINE_COUNT == 1 || !group_b_write[4+j]) begin
+        wr_slot[4+j] <= slot_f[j];
+      end
     end
   end
 

@@ -129,7 +129,7 @@ module qrd_engine_tb;
       for (int port = 0; port < 8; port++) begin
         if (wr_valid[port]) begin
           automatic int slot = int'(wr_slot[port]);
-          automatic int word = port + 8 * int'(wr_high[port]);
+          automatic int word = 8 * (port / 4) + port % 4 + 4 * int'(wr_high[port]);
           automatic int tone = slot_tone[slot];
           automatic logic [127:0] expected = tone_set[TONE_LINES * (tone % SET_TONES) + 5 + word];
           if (tone < 0) begin

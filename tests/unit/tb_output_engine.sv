@@ -96,7 +96,7 @@ module tb_output_engine;
     return 7'(slot * 37 + 5);
   endfunction
 
-  // one tone: tag, then words w and w + 8 of every SRAM in two cycles
+  // one tone: tag, then the group A words and the group B words in two cycles
   task automatic store_tone();
     int slot;
     slot = next_slot;
@@ -109,7 +109,7 @@ module tb_output_engine;
     for (int half = 0; half < 2; half++) begin
       for (int j = 0; j < 8; j++) begin
         wr_valid[j] <= 1'b1;
-        wr_data[j] <= word_value(slot, j + 8 * half);
+        wr_data[j] <= word_value(slot, 8 * (j / 4) + j % 4 + 4 * half);
         wr_high[j] <= half == 1;
         wr_slot[j] <= 7'(slot);
       end

@@ -102,19 +102,16 @@ module tb_result_store;
     return x[22:16];
   endfunction
 
-  // engine-like write schedule: each SRAM gets its two words at distinct
-  // residues modulo 16, as the static schedule guarantees
+  // engine-like write schedule: the group B word of an SRAM follows its group A
+  // word by one cycle, as at 8 lanes, or by 16 cycles, as at 4 lanes
   initial begin
-    for (int j = 0; j < 8; j++) begin
-      int low;
-      int high;
-      low = int'($urandom_range(0, 15));
-      high = int'($urandom_range(0, 14));
-      if (high >= low) begin
-        high = high + 1;
-      end
-      write_offset[j] = low + 16 * int'($urandom_range(1, 4));
-      write_offset[j + 8] = high + 16 * int'($urandom_range(1, 4));
+    for (int k = 0; k < 8; k++) begin
+      int word;
+      int gap;
+      word = 8 * (k / 4) + k % 4;
+      gap = TONE_INTERVAL == 16 || $urandom_range(0, 1) == 0 ? 1 : 16;
+      write_offset[word] = int'($urandom_range(0, 15)) + 16 * int'($urandom_range(1, 4));
+      write_offset[word + 4] = write_offset[word] + gap;
     end
     salt = $urandom;
     for (int n = 0; n < TONES; n++) begin
@@ -218,10 +215,11 @@ module tb_result_store;
     for (int n = first_writing; n < tones_started; n++) begin
       for (int w = 0; w < 16; w++) begin
         if (cycle == start_cycle[n] + write_offset[w]) begin
-          wr_valid[w % 8] <= 1'b1;
-          wr_data[w % 8] <= word_value(n, w);
-          wr_high[w % 8] <= w >= 8;
-          wr_slot[w % 8] <= 7'(n);
+          automatic int sram = 4 * (w / 8) + w % 4;
+          wr_valid[sram] <= 1'b1;
+          wr_data[sram] <= word_value(n, w);
+          wr_high[sram] <= (w / 4) % 2 == 1;
+          wr_slot[sram] <= 7'(n);
         end
       end
     end
