@@ -324,8 +324,12 @@ resource, and says where the order is free.
    * - A write and a read of one result-store SRAM in one cycle
      - The read wins. The write waits in the SRAM's two-word queue and is
        written in the next cycle without a read. A tone is readable only
-       after its last word is in the SRAM, so a read never needs a queued
-       word.
+       after all 16 of its words are in the SRAMs, so a read never needs a
+       queued word.
+   * - Group A and group B words for one result-store SRAM
+     - They never meet. At ``LANES`` = 8 engine B writes its words one cycle
+       after engine A, and at 4 the group B words follow 16 cycles after the
+       group A words, so every SRAM takes at most one word a cycle.
    * - A STATUS flag is set in the cycle in which a write of 1 clears it
      - The set wins, and the flag reads 1 afterwards, so the new event is
        kept.

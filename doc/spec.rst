@@ -150,8 +150,9 @@ Engine (``qrd_engine``)
   of a tone in consecutive 16-cycle slots.
 
 Result store (``qrd_result_store``, ``qrd_write_queue``)
-  Eight 256x128 SRAMs holding 128 tone slots of 16 words. SRAM j holds words
-  j and j+8 of every tone. Every SRAM has a two-word write queue.
+  Eight 256x128 SRAMs holding 128 tone slots of 16 words. SRAMs 0 to 3 hold
+  the R factors and SRAMs 4 to 7 the reflector sets, two words of every tone
+  in each. Every SRAM has a two-word write queue.
 
 Output engine (``qrd_output_engine``)
   Reads one word per ``out_advance`` into the output register and returns a
@@ -488,14 +489,56 @@ engine takes one tone every ``TONE_INTERVAL`` cycles.
 Result store
 ~~~~~~~~~~~~
 
-The engine writes word w of a tone to SRAM (w mod 8) at address
-2*slot + (w >= 8). Group A words (0 to 3 and 8 to 11) go to SRAMs 0 to 3 and
-group B words to SRAMs 4 to 7. Reads of the output engine always win the
-single port of an SRAM. Every write enters the SRAM's two-word queue and is
-written in the first following cycle in which that SRAM is not read. The
-output engine reads an SRAM at most once in eight cycles, so the queue never
-overflows, and an assertion checks this. A tone becomes readable when all 16
-of its words are in the SRAMs, and tones complete in slot order.
+SRAMs 0 to 3 of the result store hold the R words of every tone and SRAMs 4
+to 7 its reflector words. Each SRAM holds one word of each group, the group A
+word at address 2*slot and the group B word at address 2*slot + 1, with j
+from 0 to 3 in the table.
+
+=======  ======================  ======================
+SRAM     Address 2*slot          Address 2*slot + 1
+=======  ======================  ======================
+j        word j (R, group A)     word j+4 (R, group B)
+4+j      word 8+j (reflectors,   word 12+j (reflectors,
+         group A)                group B)
+=======  ======================  ======================
+
+The engine has one write port for every SRAM, and a port takes at most one
+word a cycle.
+
+=============  =====  ====================================================
+Signal         Width  Meaning
+=============  =====  ====================================================
+``wr_valid``   8      bit k: a word for SRAM k in this cycle
+``wr_data``    8x128  the word for SRAM k
+``wr_high``    8      bit k: address bit 0, high for a group B word
+``wr_slot``    8x7    tone slot for SRAM k, address bits 7:1
+``tag_valid``  1      one pulse for every tone that the engine starts
+``tag_slot``   7      slot of that tone, its admission count mod 128
+``tag_data``   7      [6] burst end, [5] burst start, [4] tone valid,
+                      [3:0] quad index
+=============  =====  ====================================================
+
+Word register j of an engine forms word j of its group's R block and word j
+of its reflector block at two different phases of the slot, and writes them
+to SRAM j and SRAM 4+j. At ``LANES`` = 4 the one engine writes the group B
+words 16 cycles after the group A words. At ``LANES`` = 8 both engines run
+the same schedule, so the words of engine B pass one more register and are
+written one cycle after those of engine A. The last word of a tone then
+reaches the store 116 cycles after the tone starts. Every SRAM thus takes two
+words a tone, in consecutive cycles at 8 lanes and 16 cycles apart at 4
+lanes.
+
+Reads of the output engine always win the single port of an SRAM. Every
+write enters the SRAM's two-word queue and is written in the first following
+cycle in which that SRAM is not read. The output engine reads word w from
+SRAM (w mod 4) for w < 8 and from SRAM 4 + (w mod 4) for w >= 8, so reads of
+one SRAM are at least four cycles apart. A queued word is therefore written
+at most one cycle late, and a queue never holds more than two words.
+Assertions check that the two groups never write one port in the same cycle,
+that reads of one SRAM keep their spacing, that no queue overflows, and that
+every write lands in a slot that has been admitted and is not yet
+complete. A tone becomes readable when all 16 of its words are in the SRAMs,
+and tones complete in slot order.
 
 Output and egress
 ~~~~~~~~~~~~~~~~~
