@@ -19,3 +19,5 @@ place-2,qrd_partition,placement,57.0,0,,0.0998,,23843,placement_second.rst
 place-2,charoite_qrd,placement,47.0,0,,0.0992,,163781,placement_second.rst
 place-3,qrd_partition,placement,52.5,0,,0.0999,,23767,placement_second.rst
 place-3,charoite_qrd,placement,104.4,0,,0.0951,,163873,placement_second.rst
+place-4,qrd_partition,placement,63.6,0,,0.0987,,23619,placement_third.rst
+place-4,charoite_qrd,placement,62.0,0,,0.0804,,166520,placement_third.rst
