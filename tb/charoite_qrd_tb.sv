@@ -26,6 +26,10 @@ module charoite_qrd_tb;
   localparam int REG_RST_MIN_CLK = 4;
   localparam int REG_RST_MIN_REG_CLK = 2;
 
+  // the core reset sweep starts its register access from 30 cycles after the
+  // pin falls, past the release, to 17 cycles before it
+  localparam int CORE_ACCESS_LEAD = 30;
+
   // vector file, 21 lines a tone
   localparam int TONE_LINES = 21;
   localparam int MAX_TONES = 1024;
@@ -177,6 +181,17 @@ module charoite_qrd_tb;
   bit counter_reads_on;
   int counter_reads;
 
+  logic [519:0] clk_outputs_after_edge;
+  logic [32:0] reg_outputs_after_edge;
+
+  time core_fall_time;
+  time core_rise_time;
+  longint tones_in_at_fall;
+  bit expect_burst_start;
+
+  time reg_request_time;
+  time reg_ack_time;
+
   // error reporting
   function automatic void fail(string message);
     errors++;
@@ -249,13 +264,13 @@ module charoite_qrd_tb;
   end
 
   // ingress stream
-  task automatic queue_burst(int tones, bit terminated = 1'b1);
+  task automatic queue_burst(int tones, bit terminated = 1'b1, bit opened = 1'b1);
     beat_t beat;
     for (int t = 0; t < tones; t++) begin
       beat.vector = 16'(take_vector());
       beat.index = 1'b0;
       beat.first = 1'b1;
-      beat.start = (t == 0);
+      beat.start = opened && (t == 0);
       beat.last = 1'b0;
       ingress_queue.push_back(beat);
       beat.index = 1'b1;
@@ -276,6 +291,20 @@ module charoite_qrd_tb;
       beat.last = 1'b0;
       ingress_queue.push_back(beat);
     end
+  endtask
+
+  // rest of a burst cut by a core reset
+  task automatic queue_burst_tail(int tones, bit half_tone);
+    beat_t beat;
+    if (half_tone) begin
+      beat.vector = 16'(take_vector());
+      beat.index = 1'b1;
+      beat.first = 1'b0;
+      beat.start = 1'b0;
+      beat.last = (tones == 0);
+      ingress_queue.push_back(beat);
+    end
+    queue_burst(tones, 1'b1, 1'b0);
   endtask
 
   task automatic present_beat(beat_t beat);
@@ -413,6 +442,12 @@ module charoite_qrd_tb;
   task automatic check_egress_beat();
     quad_t quad;
     logic [127:0] expected;
+    if (expect_burst_start) begin
+      expect_burst_start = 1'b0;
+      if (egress_first !== 1'b1) begin
+        fail("first egress beat after a core reset without egress_first");
+      end
+    end
     if (quad_queue.size() == 0) begin
       fail($sformatf("egress beat with no tone expected (lane_valid %b first %b last %b)", egress_lane_valid, egress_first, egress_last));
       return;
@@ -474,6 +509,24 @@ module charoite_qrd_tb;
         check_egress_beat();
       end
     end
+  end
+
+  // an output may change only on a rising edge of its own clock, so its value
+  // just before an edge must equal its value just after the edge before
+  always @(posedge clk) begin
+    if (started && {ingress_ready, egress_valid, egress_data, egress_lane_valid, egress_first, egress_last} !== clk_outputs_after_edge) begin
+      fail("an ingress or egress output changed between rising edges of clk");
+    end
+    #1;
+    clk_outputs_after_edge = {ingress_ready, egress_valid, egress_data, egress_lane_valid, egress_first, egress_last};
+  end
+
+  always @(posedge reg_clk) begin
+    if (started && {reg_ack, reg_rdata} !== reg_outputs_after_edge) begin
+      fail("reg_ack or reg_rdata changed between rising edges of reg_clk");
+    end
+    #1;
+    reg_outputs_after_edge = {reg_ack, reg_rdata};
   end
 
   // port closure around core reset
@@ -546,7 +599,15 @@ module charoite_qrd_tb;
     end
   end
 
-  // register master
+  // register master. The access fields need only be stable while reg_req is
+  // high, so between accesses they carry a write of 0 to CONTROL, which stops
+  // ingress if it is ever performed.
+  function automatic void drive_idle_fields();
+    reg_we = 1'b1;
+    reg_addr = ADDR_CONTROL;
+    reg_wdata = 32'h0;
+  endfunction
+
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data, output bit ok, input bit hold = 1'b0);
     int waited;
     ok = 1'b0;
@@ -566,6 +627,7 @@ module charoite_qrd_tb;
     reg_we = write;
     reg_addr = address;
     reg_wdata = data;
+    reg_request_time = $time;
     waited = 0;
     forever begin
       @(posedge reg_clk);
@@ -573,6 +635,7 @@ module charoite_qrd_tb;
         break;
       end
       if (reg_ack === 1'b1) begin
+        reg_ack_time = $time;
         read_data = reg_rdata;
         if (write && reg_rdata !== '0) begin
           fail($sformatf("reg_rdata 0x%08h with the acknowledge of a write to 0x%03h", reg_rdata, address));
@@ -589,7 +652,7 @@ module charoite_qrd_tb;
     end
     #(REG_DRIVE_PS);
     reg_req = 1'b0;
-    reg_we = 1'b0;
+    drive_idle_fields();
     reg_busy = 1'b0;
   endtask
 
@@ -605,6 +668,19 @@ module charoite_qrd_tb;
     reg_access(1'b0, address, '0, value, ok);
     if (ok && value !== expected) begin
       fail($sformatf("%s: read 0x%03h gave 0x%08h, expected 0x%08h", what, address, value, expected));
+    end
+  endtask
+
+  // CONTROL is put back to 1 after a wrong read, so that ingress goes on
+  task automatic expect_control(input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    bit ok;
+    reg_access(1'b0, ADDR_CONTROL, '0, value, ok);
+    if (ok && value !== expected) begin
+      fail($sformatf("%s: CONTROL read 0x%08h, expected 0x%08h", what, value, expected));
+    end
+    if (ok && value !== 32'h1) begin
+      reg_write(ADDR_CONTROL, 32'h1);
     end
   endtask
 
@@ -667,10 +743,14 @@ module charoite_qrd_tb;
   // resets
   task automatic core_reset(int clk_cycles, int reg_cycles);
     rst_n = 1'b0;
+    core_fall_time = $time;
     core_reset_window = 1'b1;
+    tones_in_at_fall = tones_in_count;
     #(clk_cycles * (clk_high_ps + clk_low_ps) + reg_cycles * 3333);
     rst_n = 1'b1;
+    core_rise_time = $time;
     flush_model();
+    expect_burst_start = 1'b1;
   endtask
 
   task automatic reg_reset(int clk_cycles, int reg_cycles);
@@ -817,7 +897,101 @@ module charoite_qrd_tb;
     final_checks(1'b0);
   endtask
 
-  // reset sweeps: assert at offset cycles after a beat-0 of mid-burst tone with a register access in flight
+  // a register access that starts lead cycles before a core reset, or -lead
+  // cycles after the pin falls. An access acknowledged before the pin rises was
+  // performed before the reset, and one acknowledged later after it.
+  task automatic core_reset_access(int lead, bit write);
+    logic [31:0] value;
+    bit ok;
+    longint low;
+    longint high;
+    time request_time;
+    time ack_time;
+    low = tones_in_count;
+    high = 0;
+    fork
+      begin
+        if (lead < 0) begin
+          wait_clk(-lead);
+        end
+        if (write) begin
+          reg_access(1'b1, ADDR_CONTROL, 32'h0, value, ok);
+        end
+        else begin
+          reg_access(1'b0, ADDR_TONES_IN, '0, value, ok);
+        end
+        high = tones_in_count;
+      end
+      begin
+        if (lead > 0) begin
+          wait_clk(lead);
+        end
+        #($urandom_range(clk_high_ps + clk_low_ps - 20) + 10);
+        core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
+      end
+    join
+    if (!ok) begin
+      return;
+    end
+    request_time = reg_request_time;
+    ack_time = reg_ack_time;
+    if (request_time > core_fall_time && ack_time < core_rise_time) begin
+      fail($sformatf("access requested %0d ps into a core reset acknowledged before the reset ended", request_time - core_fall_time));
+    end
+
+    // the reset clears a write performed before it
+    if (write) begin
+      if (ack_time < core_rise_time) begin
+        expect_control(32'h1, "write of 0 acknowledged before a core reset ended");
+      end
+      else begin
+        expect_control(32'h0, "write of 0 acknowledged after a core reset");
+      end
+      return;
+    end
+
+    // a counter read returns the count before the reset or the count since it
+    if (ack_time >= core_fall_time && ack_time < core_rise_time) begin
+      high = tones_in_at_fall + 1;
+    end
+    else if (ack_time >= core_rise_time) begin
+      low = 0;
+    end
+    if (longint'(value) < low || longint'(value) > high) begin
+      fail($sformatf("TONES_IN read %0d around a core reset (acknowledged %0d ps after the pin fell, reset %0d ps long), expected %0d to %0d", value, ack_time - core_fall_time, core_rise_time - core_fall_time, low, high));
+    end
+  endtask
+
+  // a write cut by a register reset, then the next access raised in the first
+  // register cycle after it. Neither may be performed with fields of the other
+  // or with the idle fields, which would clear CONTROL or STATUS.
+  task automatic register_reset_access(int offset);
+    logic [31:0] value;
+    bit ok;
+    fork
+      begin
+        reg_access(1'b1, ADDR_CONTROL, 32'hFFFF_FFFF, value, ok, offset % 2 == 1);
+        if (offset % 4 < 2) begin
+          reg_access(1'b1, ADDR_STATUS, 32'h0, value, ok);
+        end
+        else begin
+          reg_access(1'b0, ADDR_STATUS, '0, value, ok);
+          if (ok && value !== 32'h2) begin
+            fail($sformatf("STATUS read 0x%08h after a register reset, expected 0x00000002", value));
+          end
+        end
+      end
+      begin
+        wait_clk(offset);
+        #($urandom_range(clk_high_ps + clk_low_ps - 20) + 10);
+        reg_reset(REG_RST_MIN_CLK, REG_RST_MIN_REG_CLK);
+      end
+    join
+    expect_control(32'h1, "register reset between two accesses");
+    reg_expect(ADDR_STATUS, 32'h2, "STATUS after a register reset between two accesses");
+  endtask
+
+  // reset sweeps, each reset in mid-burst with a register access in flight
   task automatic reset_sweep(int kind, int offsets, int step);
     logic [31:0] value;
     bit ok;
@@ -828,32 +1002,38 @@ module charoite_qrd_tb;
       while (ingress_accepted < reference) begin
         @(posedge clk);
       end
-      fork
-        begin
-          reg_access(1'b0, ADDR_CONTROL, '0, value, ok, kind == 1 && offset % 2 == 1);
-          if (ok && value !== 32'h1) begin
-            fail($sformatf("CONTROL read around a reset gave 0x%08h", value));
+      if (kind == 0) begin
+        core_reset_access(offset - CORE_ACCESS_LEAD, offset % 2 == 0);
+      end
+      else if (kind == 1) begin
+        register_reset_access(offset);
+      end
+      else begin
+
+        // the core pin falls up to 16 ns after the request rises and the register
+        // pin up to 24 ns after that, so the register reset also cuts requests
+        // that wait through the core reset
+        fork
+          begin
+            reg_access(1'b0, ADDR_CONTROL, '0, value, ok);
+            if (ok && value !== 32'h1) begin
+              fail($sformatf("CONTROL read around a reset gave 0x%08h", value));
+            end
           end
-        end
-        begin
-          wait_clk(offset);
-          #($urandom_range(clk_high_ps + clk_low_ps - 20) + 10);
-          if (kind == 0) begin
-            core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
+          begin
+            @(posedge reg_req);
+            #((offset % 8) * 2000 + $urandom_range(2000));
+            both_reset((offset / 8) * 4000 + $urandom_range(4000));
           end
-          else if (kind == 1) begin
-            reg_reset(REG_RST_MIN_CLK, REG_RST_MIN_REG_CLK);
-          end
-          else begin
-            both_reset($urandom_range(3333));
-          end
-        end
-      join
+        join
+
+        // a request cut by the register reset may still be performed after the
+        // core reset, but only as the read that it was
+        expect_control(32'h1, "both resets during a read");
+      end
       if (kind != 1) begin
         ingress_queue.delete();
-        if ($urandom_range(1)) begin
-          queue_stray_beats(1 + $urandom_range(4));
-        end
+        queue_burst_tail($urandom_range(3), $urandom_range(1));
         queue_burst(1 + $urandom_range(8));
       end
       fork
@@ -869,12 +1049,20 @@ module charoite_qrd_tb;
   endtask
 
   task automatic test_reset_reg();
+
+    // a stray beat 1 sets STATUS.framing_error, so that a stray write of 1 shows
+    queue_burst(2);
+    queue_burst_tail(0, 1'b1);
+    queue_burst(2);
+    wait_drained(20000);
+    reg_expect(ADDR_STATUS, 32'h2, "STATUS after a stray beat 1");
+
     reset_sweep(1, 40, 1);
-    final_checks(1'b0);
+    final_checks(1'b1);
   endtask
 
   task automatic test_reset_both();
-    reset_sweep(2, 40, 2);
+    reset_sweep(2, 48, 1);
     final_checks(1'b0);
   endtask
 
@@ -1061,9 +1249,7 @@ module charoite_qrd_tb;
     ingress_accepted = 0;
     egress_ready = 1'b1;
     reg_req = 1'b0;
-    reg_we = 1'b0;
-    reg_addr = '0;
-    reg_wdata = '0;
+    drive_idle_fields();
     reg_busy = 1'b0;
     reg_acks = 0;
     reg_last_ack_sample = 1'b0;
@@ -1085,6 +1271,14 @@ module charoite_qrd_tb;
     last_egress_last = 1'b0;
     counter_reads_on = 1'b0;
     counter_reads = 0;
+    clk_outputs_after_edge = '0;
+    reg_outputs_after_edge = '0;
+    core_fall_time = 0;
+    core_rise_time = 0;
+    tones_in_at_fall = 0;
+    expect_burst_start = 1'b1;
+    reg_request_time = 0;
+    reg_ack_time = 0;
     flush_model();
     load_vectors();
     next_vector = $urandom_range(tone_count - 1);
