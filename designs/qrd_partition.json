@@ -71,6 +71,8 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=reset_full",
+      "+test=reset_busy",
+      "+test=stall_long",
       "+test=registers"
     ]
   },

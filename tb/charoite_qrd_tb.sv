@@ -40,6 +40,13 @@ module charoite_qrd_tb;
   localparam int REG_TIMEOUT = 400;
   localparam int REG_DRIVE_PS = 200;
 
+  // tones held behind a stalled egress once ingress stops: every result slot,
+  // one full bank, and a closed bank of one quad or more that has no credit left
+  localparam int RESULT_SLOTS = 128;
+  localparam int BANK_TONES = 256;
+  localparam int STALL_TONES_MIN = 4 * RESULT_SLOTS + BANK_TONES + 4;
+  localparam int STALL_TONES_MAX = 4 * RESULT_SLOTS + 2 * BANK_TONES;
+
   typedef struct packed {
     logic [15:0] vector;
     logic index;
@@ -188,6 +195,8 @@ module charoite_qrd_tb;
   time core_rise_time;
   longint tones_in_at_fall;
   bit expect_burst_start;
+  int quads_since_reset;
+  longint quads_begun;
 
   time reg_request_time;
   time reg_ack_time;
@@ -417,6 +426,7 @@ module charoite_qrd_tb;
     tones_out_count = 0;
     dropped_count = 0;
     framing_count = 0;
+    quads_since_reset = 0;
   endfunction
 
   // egress ready
@@ -453,6 +463,9 @@ module charoite_qrd_tb;
       return;
     end
     quad = quad_queue[0];
+    if (egress_word == 0) begin
+      quads_begun++;
+    end
     if (egress_lane_valid !== quad.valid) begin
       fail($sformatf("quad beat %0d: egress_lane_valid %b, expected %b", egress_word, egress_lane_valid, quad.valid));
     end
@@ -475,6 +488,7 @@ module charoite_qrd_tb;
       tones_checked += $countones(quad.valid);
       quad_done_cycle.push_back(cycle);
       quad_done_tones.push_back(tones_out_count);
+      quads_since_reset++;
     end
     else begin
       egress_word++;
@@ -714,6 +728,34 @@ module charoite_qrd_tb;
       waited++;
       if (waited > 200000) begin
         fail("ingress never drained");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quads(int count);
+    int waited;
+    waited = 0;
+    while (quads_since_reset < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("only %0d quads delivered since the last reset, waiting for %0d", quads_since_reset, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_quad_begin();
+    longint begun;
+    int waited;
+    begun = quads_begun;
+    waited = 0;
+    while (quads_begun == begun) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4 * TONE_INTERVAL) begin
+        fail("no quad began at egress in steady traffic");
         return;
       end
     end
@@ -1066,6 +1108,60 @@ module charoite_qrd_tb;
     final_checks(1'b0);
   endtask
 
+  // egress stalled for longer than every result slot takes to fill, with
+  // ingress offering beats throughout
+  task automatic test_stall_long();
+    longint accepted;
+    longint stall_start;
+    queue_burst(STALL_TONES_MAX + 80);
+    ready_mode = 3;
+    stall_start = cycle;
+    wait_clk(RESULT_SLOTS * TONE_INTERVAL + 4 * BANK_TONES);
+    accepted = ingress_accepted;
+    wait_clk(1000);
+    $display("long stall: %0d beats accepted before ingress stopped, egress_ready low for %0d cycles", accepted, cycle - stall_start);
+    if (ingress_accepted != accepted) begin
+      fail($sformatf("%0d beats accepted in the last 1000 cycles of a long egress stall", ingress_accepted - accepted));
+    end
+    if (accepted < 2 * STALL_TONES_MIN || accepted > 2 * STALL_TONES_MAX + 2) begin
+      fail($sformatf("%0d beats accepted during a long egress stall, expected %0d to %0d", accepted, 2 * STALL_TONES_MIN, 2 * STALL_TONES_MAX + 2));
+    end
+    ready_mode = 2;
+    ready_percent = 70;
+    wait_drained(40000);
+
+    // every result slot full again, then a core reset and traffic through all slots
+    queue_burst(4 * RESULT_SLOTS + 40);
+    ready_mode = 3;
+    wait_clk(RESULT_SLOTS * TONE_INTERVAL + 400);
+    settle_off_edge();
+    core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
+    ingress_queue.delete();
+    ready_mode = 2;
+    ready_percent = 60;
+    queue_burst(4 * RESULT_SLOTS + 8);
+    wait_drained(40000);
+    ready_mode = 0;
+    final_checks(1'b0);
+  endtask
+
+  // core resets in steady traffic at every cycle of a tone interval, while
+  // tones are being written, completed and read in every partition
+  task automatic test_reset_busy();
+    for (int offset = 0; offset < TONE_INTERVAL; offset++) begin
+      queue_burst(100);
+      wait_quads(17);
+      wait_quad_begin();
+      wait_clk(offset);
+      #($urandom_range(clk_high_ps + clk_low_ps - 20) + 10);
+      core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
+      ingress_queue.delete();
+      queue_burst_tail($urandom_range(3), $urandom_range(1));
+    end
+    queue_burst(100);
+    final_checks(1'b0);
+  endtask
+
   // resets with the egress FIFO full
   task automatic test_reset_full();
     for (int round = 0; round < 6; round++) begin
@@ -1277,6 +1373,7 @@ module charoite_qrd_tb;
     core_rise_time = 0;
     tones_in_at_fall = 0;
     expect_burst_start = 1'b1;
+    quads_begun = 0;
     reg_request_time = 0;
     reg_ack_time = 0;
     flush_model();
@@ -1308,6 +1405,8 @@ module charoite_qrd_tb;
       "reset_reg": test_reset_reg();
       "reset_both": test_reset_both();
       "reset_full": test_reset_full();
+      "reset_busy": test_reset_busy();
+      "stall_long": test_stall_long();
       "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
