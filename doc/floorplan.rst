@@ -8,11 +8,13 @@ that holds the result merge. P0 (north-west) and P2 (north-east) stand in R0,
 P1 (south-west) and P3 (south-east) in MX. An east partition is never mirrored
 in y, because its pin bands must stay level with those of its west neighbour.
 
-The numbers below come from the first synthesis at four lanes (the RTL of
-commit 5540a3c). ``flow/floorplan.py`` derives them from the two netlists and
-writes them to ``flow/common/outline.tcl``, which the floorplan scripts of
-both levels read. ``make outline`` repeats the derivation. The outline is
-fixed when the RTL is frozen.
+The outline comes from the synthesis after timing closure (commit 0b6e25e).
+``flow/floorplan.py`` derives it from the two netlists and writes it to
+``flow/common/outline.tcl``, which the floorplan scripts of both levels read.
+``make outline`` repeats the derivation. The outline is fixed when the RTL is
+frozen. Positions and widths in the layout were measured on the floorplan and
+placed DEFs of commit 3f91c7a (run record *Placement with the divided result
+store*).
 
 .. image:: images/charoite_qrd.png
 
@@ -23,33 +25,38 @@ The core is sized so that standard cells, taps and the eight result store
 SRAMs fill 63% of it. Cell area is taken from the synthesized netlist, and
 the growth from the swap of every plain flop for its scan twin
 (``DFFHQNx1`` at 1.08 um to ``SDFHx1`` at 1.35 um) is added. Taps are
-counted from the rows that the outline gives.
+counted from the rows that the outline gives. The areas below are those of the
+derivation at commit 0b6e25e.
 
-==============================  ==============
-Item                            Area (um2)
-==============================  ==============
-Standard cells (76,072)         10,094
-Scan flop growth (14,820 flops) 1,080
-Eight ``fakeram_256x128``       11,236
-Taps and end caps (estimate)    131
-Total                           22,541
-Core at 63%                     35,780
-==============================  ==============
+================================  ==============
+Item                              Area (um2)
+================================  ==============
+Standard cells (79,719)           10,473.9
+Scan flop growth (15,373 flops)   1,120.7
+Eight ``fakeram_256x128``         11,235.8
+Taps and end caps (estimate)      137.9
+Total                             22,968.3
+Core at 63%                       36,457.6
+================================  ==============
 
 The core's aspect ratio is not free. The die must be twice as wide as it is
 high, and its width holds two partitions, the west and east strips and the
 vertical channel, while its height holds two partitions and the horizontal
 channel. With the strip widths below, that condition gives a core height of
-144.72 um (536 rows of 0.27 um) and a width of 247.27 um (4,579 sites of
+145.80 um (540 rows of 0.27 um) and a width of 250.07 um (4,631 sites of
 0.054 um), which holds 63.0%. The outline adds 19 sites (1.03 um) on each side
-and 4 rows (1.08 um) at the top and bottom.
+and 4 rows (1.08 um) at the top and bottom. The netlist of commit 3f91c7a has
+78,429 standard cells (78,437 with the SRAMs), fewer than the 79,719 that the
+outline was sized for, so it fills the core a little less.
 
 ==============================  ==============================
 Figure                          Value
 ==============================  ==============================
-Outline                         249.32 x 146.88 um
-Core                            247.27 x 144.72 um
-Utilization at the floorplan    63.0% (cells, taps and SRAMs)
+Outline                         252.13 x 147.96 um
+Core                            250.07 x 145.80 um
+Utilization at the floorplan    63.0% derived at commit 0b6e25e,
+                                62.9% at commit 3f91c7a (cells,
+                                taps and SRAMs)
 Halo around each SRAM           1.08 um on every side
 Tap spacing                     one tap every 50 um in a row,
                                 staggered by 25 um between rows
@@ -58,28 +65,32 @@ Tap spacing                     one tap every 50 um in a row,
 Inside the partition, the SRAMs stand in one row against the outer (north)
 edge in four back-to-back pairs. The west SRAM of each pair is in R0 and the
 east one in MY, so both keep their pin edges (M4, all on one side) towards
-the logic columns between the pairs. Five logic columns remain, of 22.7 um on
-average. The pairs are moved to the M5 strap grid (below), which leaves the
-columns between 20.6 and 26.0 um wide. A row piece beside a macro that is
-shorter than 14 um gets no tap, so every column must be at least 14 um plus
-the halo wide, and ``flow/floorplan.py`` refuses an outline that breaks this.
-The logic lies in the columns and in the 60 um band below the SRAM row.
+the logic columns between the pairs. Five logic columns remain, of 23.26 um
+on average. The pairs are moved to the M5 strap grid (below). At commit
+3f91c7a the pairs start at x = 25.11, 79.11, 138.51 and 192.51 um and the
+SRAM row at y = 62.88 um, which leaves columns of 24.08, 20.56, 25.96, 20.56
+and 25.15 um from west to east. A row piece beside a macro that is shorter
+than 14 um gets no tap, so a column between two pairs must be at least 14 um
+plus a halo on each side wide. ``flow/floorplan.py`` refuses an outline whose
+columns average under 16.66 um (14 um, two halos and 0.5 um). The logic lies
+in the columns and in the 61.8 um band below the SRAM row.
 
 Partition pins
 --------------
 
 The bus pins sit on M6 in two bands on each side edge, beside the SRAM row.
 Each band holds 143 slots, one on every third M6 track (0.192 um), skipping
-the tracks within 0.15 um of a supply strap.
+the tracks within 0.15 um of a supply strap. The extents below were measured
+on the placed partition of commit 3f91c7a.
 
 ==========  =============  =================  =========================
 Edge        Band           Pins               y (um, partition frame)
 ==========  =============  =================  =========================
-West        A              ``in_*``           107.9 to 140.9
+West        A              ``in_*``           108.7 to 141.6
 West        B              ``ft_in``          70.9 to 103.8
-East        A              ``ft_out``         107.9 to 140.9
+East        A              ``ft_out``         108.7 to 141.6
 East        B              ``out_*``          71.4 to 103.8
-South       middle         ``clk`` and the    118.5 to 129.8 (x)
+South       middle         ``clk`` and the    119.9 to 131.3 (x)
                            control pins
 ==========  =============  =================  =========================
 
@@ -94,29 +105,37 @@ edge on M5, with 1 um free on each side. ``rst_n``, ``out_advance``,
 Top die
 -------
 
+The die size was derived at commit 0b6e25e. The strips, channels and origins
+were measured on the placed top of commit 3f91c7a.
+
 ==============================  ==============================
 Figure                          Value
 ==============================  ==============================
-Die                             615.60 x 307.80 um (2:1)
+Die                             619.92 x 309.96 um (2:1)
 Margin to the core              2.0 um in x (37 sites), 1.89 um in y
                                 (7 rows)
-West strip                      86.1 um
-East strip                      16.5 um
-Vertical channel                10.3 um
-Horizontal channel              10.1 um
+West strip                      85.27 um
+East strip                      16.31 um
+Vertical channel                10.10 um
+Horizontal channel              10.21 um
+Partition origins               x = 87.264 um (P0, P1) and
+                                349.488 um (P2, P3), y = 160.064 um
+                                (P0, P2) and 1.896 um (P1, P3)
 ==============================  ==============================
 
-The die height is 2 x 2.0 + 2 x 146.88 + 10 um, rounded to a whole pair of rows,
-and the width is twice the height. The west strip is sized by its SRAM
-columns rather than by its logic (3,007 um2 of cells): three SRAM widths of
-16.72 um, two logic columns of at least 16.7 um (14 um of taps plus halos),
-and one halo. The east strip holds 1,456 um2 of merge logic, which would fit
-in 8 um, but it too must be at least 16.7 um wide. What the 2:1 rounding
-leaves over is shared between the two strips. The partitions are placed at
-origins that keep their M5 and M6 pins on the top's tracks (x on a 0.432 um
-grid, y on the M6 pitch, with the offset of the mirror for P1 and P3), which
-moves the channels from 10.04 um to the figures above. Both stay under the
-12 um limit.
+The die height is 2 x 2.0 + 2 x 147.96 + 10 um, rounded to a whole pair of
+rows, and the width is twice the height. The west strip is sized by its SRAM
+columns rather than by its logic (3,008 um2 of cells): three SRAM widths of
+16.72 um, two logic columns of at least 16.66 um, and one halo. The east
+strip holds 1,456 um2 of merge logic, which would fit in 8 um, but the
+derivation gives it at least 16.66 um as well. What the 2:1 rounding leaves over is shared between the two strips in proportion
+to their widths, which gives a west strip of 84.90 um, an east strip of
+16.73 um and channels of 10.04 um. The partitions are placed at origins that
+keep their M5 and M6 pins on the top's tracks (x on a 0.432 um grid, y on the
+M6 pitch, with the offset of the mirror for P1 and P3), which moves the strips
+and channels to the figures above. Both channels stay under the 12 um limit.
+The east strip ends up under 16.66 um, but it borders a partition halo on one
+side only, so its rows are 15.23 um long and still take taps.
 
 The top is floorplanned and placed against an abstract of the placed
 partition (``build/layout/qrd_partition/qrd_partition.lef``), which keeps its
@@ -126,23 +145,26 @@ model of the placed partition, written from the partition's constraints
 without their driving cells. Both views are written by ``make place-partition``
 after the partition is placed, so top figures that rest on them are estimates.
 
-West strip, from the west edge:
+West strip at commit 3f91c7a, from the west edge:
 
 ======================  =========  ====================================
 Column                  Width      Contents
 ======================  =========  ====================================
-Ingress                 17.4 um    unpacker, beside the ingress pins
+Ingress                 16.8 um    unpacker, beside the ingress pins
 SRAM column A (R0)      16.7 um    three channel buffer SRAMs, pins west
 SRAM column B (MY)      16.7 um    three SRAMs, back to back with A,
                                    pins east
-Distribution            17.5 um    read side, rotation, launch registers
+Distribution            17.1 um    read side, rotation, launch registers
 SRAM column C (R0)      16.7 um    two SRAMs at the north end, pins
                                    west, backed by the partitions
 ======================  =========  ====================================
 
-The three SRAMs of a column are stacked from the top with 2.16 um between
-them. The register block's registers are held by a region at the south end of
-the strip, below the lowest SRAMs (y under 47.4 um), where the register port
+Columns A and B stand 0.02 um apart, because each is rounded up to the site
+grid on its own, and column C ends 1.10 um short of the partitions. The SRAMs
+of a column are stacked from the top, the highest 0.24 um below the core edge,
+with 2.13 um between them once each is moved down to a whole row. The
+register block's registers are held by a region at the south end of the
+strip, below the lowest SRAMs (y under 49.59 um), where the register port
 pins are. The placer treats a region as a fence, so the block's unnamed gates
 stand just outside it.
 
@@ -174,7 +196,7 @@ with the pin it comes from. The station, FIFO entry and egress register of
 a bit then line up across the east strip. With the egress pins spread
 evenly instead, the merge logic was pulled across the die and the top missed
 by 146 ps, and by 345 ps once the merge registers were also held in the east
-strip.
+strip (run record *First placement of both levels*).
 
 Power grid
 ----------
@@ -183,7 +205,7 @@ Power grid
 Level         Layer     Shapes
 ============  ========  ==================================================
 Partition     M1, M2    rails on every row, 0.018 um
-Partition     M5        VDD and VSS straps of 0.12 um, 0.192 um apart, every
+Partition     M5        VDD and VSS straps of 0.12 um, 0.072 um apart, every
                         5.4 um
 Partition     M6        straps of 0.288 um, 0.096 um apart, every 5.4 um, to
                         the outline; these are the supply pins
@@ -199,7 +221,8 @@ Top           M5, M6    straps over each channel buffer SRAM, joined to its
 
 Each SRAM pair starts 2.2 um past an M5 strap. A strap that straddles an
 SRAM edge can't place its vias onto the SRAM's rails, which had cut off one
-SRAM's M4 to M5 connection at 109 places before this rule.
+SRAM's M4 to M5 connection at 109 places before commit 5f972ed brought in
+this rule.
 
 The static drop of 3% a rail is shared as 1.0% in a partition and 2.0% in the
 top grid. Inside a partition the grid is fed from the top over every M6 strap,
@@ -231,7 +254,8 @@ Target                          Rule
 ==============================  ==============================================
 Outline                         die equal to ``outline.tcl``; top at 2:1
 Utilization                     partition 60% to 75% of the core (cells, taps,
-                                SRAMs); top regions under 75%
+                                SRAMs); top under 75% of the core outside the
+                                partitions
 Halos                           no cell within 1.08 um of a macro, no macro
                                 overlap
 Pin sides                       every port on its edge, bands level across the
@@ -252,5 +276,6 @@ Scan                            no plain flop left, every ``SE`` of a scan
                                 inverters
 ==============================  ==============================================
 
-Taps are judged by ``signoff run --early`` on the same DEF, which passed at
-both levels.
+At commit 3f91c7a the check passed at both levels, with 64.8% in the
+partition and 44.1% at the top. Taps are judged by ``signoff run --early`` on
+the same DEF, which also passed at both levels at that commit.
