@@ -128,12 +128,13 @@ rows, and the width is twice the height. The west strip is sized by its SRAM
 columns rather than by its logic (3,008 um2 of cells): three SRAM widths of
 16.72 um, two logic columns of at least 16.66 um, and one halo. The east
 strip holds 1,456 um2 of merge logic, which would fit in 8 um, but the
-derivation gives it at least 16.66 um as well. What the 2:1 rounding leaves over is shared between the two strips in proportion
-to their widths, which gives a west strip of 84.90 um, an east strip of
-16.73 um and channels of 10.04 um. The partitions are placed at origins that
-keep their M5 and M6 pins on the top's tracks (x on a 0.432 um grid, y on the
-M6 pitch, with the offset of the mirror for P1 and P3), which moves the strips
-and channels to the figures above. Both channels stay under the 12 um limit.
+derivation gives it at least 16.66 um as well. What the 2:1 rounding leaves
+over is shared between the two strips in proportion to their widths, which
+gives a west strip of 84.90 um, an east strip of 16.73 um and channels of
+10.04 um. The partitions are placed at origins that keep their M5 and M6 pins
+on the top's tracks (x on a 0.432 um grid, y on the M6 pitch, with the offset
+of the mirror for P1 and P3), which moves the strips and channels to the
+figures above. Both channels stay under the 12 um limit.
 The east strip ends up under 16.66 um, but it borders a partition halo on one
 side only, so its rows are 15.23 um long and still take taps.
 
