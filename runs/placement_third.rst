@@ -18,7 +18,7 @@ Level               Cells         SLVT          Placed WNS    Overflow
 
 TNS is 0 at both levels. The block holds 4 x 78,437 + 24,596 = 338,344 cells
 after synthesis, against the plan's 310,000. The partition's cells and SRAMs
-fill 62.4% of the core at the floorplan, since the outline was sized for the
+fill 62.9% of the core at the floorplan (cells, taps and SRAMs, as the floorplan check counts them), since the outline was sized for the
 79,719 cells of commit 0b6e25e. ``make check-floorplan`` and the early
 sign-off runs (placement, exceptions, constrained, sdc) passed at both levels.
 
