@@ -18,7 +18,7 @@ COMMON_TCL := $(wildcard flow/common/*.tcl)
 
 .PHONY: check-floorplan picture outline
 
-# outline from the first synthesis, frozen in flow/common/outline.tcl
+# outline from the synthesized netlists, kept in flow/common/outline.tcl
 outline: $(PARTITION_NETLIST) $(TOP_NETLIST)
 	$(PYTHON) flow/floorplan.py --partition $(PARTITION_NETLIST) --top $(TOP_NETLIST) \
 	  --lef $(CELL_LEFS) --output flow/common/outline.tcl
