@@ -8,6 +8,7 @@ BENCH_TOP := charoite_qrd_tb
 bench_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
 BENCH_RTL = $(call bench_json," ".join(d["files"] + [m["model"] for m in d["macros"] if m.get("model")]))
 BENCH_FILES = $(call bench_json," ".join(d["bench"]["files"]))
+BENCH_SECONDS ?= $(call bench_json,d["bench"]["seconds"])
 BENCH_MODELS = $(filter-out $(BENCH_RTL),$(wildcard rtl/models/*.sv))
 BENCH_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -36,6 +37,7 @@ bench-sim: $(BENCH_DIR)/runs.txt
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$failed -eq 0
 
+# the Verilator runs together stay within the seconds that design.json gives the bench
 bench-verilator: $(BENCH_DIR)/runs.txt
 	@mkdir -p $(BENCH_DIR)/verilator
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps --x-initial unique --x-assign unique \
@@ -51,7 +53,9 @@ bench-verilator: $(BENCH_DIR)/runs.txt
 	  else echo "verilator $$name: FAIL ($$log)"; grep -E 'ERROR|BENCH FAIL|Error' $$log | head -5; failed=1; fi; \
 	  grep '^FIGURE' $$log || true; \
 	done < $(BENCH_DIR)/runs.txt; \
-	echo "verilator runs took $$(( $$(date +%s) - start )) s together"; \
+	took=$$(( $$(date +%s) - start )); \
+	echo "verilator runs took $$took s together, against $(BENCH_SECONDS) s"; \
+	if [ $$took -gt $(BENCH_SECONDS) ]; then echo "verilator runs: FAIL, over $(BENCH_SECONDS) s"; failed=1; fi; \
 	test $$failed -eq 0
 
 # bus path cycle counts, measured inside the design
