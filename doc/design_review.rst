@@ -171,50 +171,71 @@ Review of the plan
      - Covered by
    * - S1
      - serious
-     - Credit withheld by the partition counted stored and queued words but not
-       the tones still in the engine, so a long egress stall could leave a
-       finished tone without a result slot.
-     - The top keeps 128 credits for every partition, one for each result slot,
-       and a credit returns only when the last word of a tone has been read.
-     - ``tests/unit/tb_partition.sv`` (one long stall that uses every result
-       slot, at 8 and at 4 lanes) and ``+test=stalls``.
+     - Input credit counted stored and queued words but not the tones already
+       admitted. With ``egress_ready`` held low for thousands of cycles while
+       ingress continues, every result store fills to its last slot while
+       five or more tones are still in the engine, and unread results are
+       overwritten in all four partitions alike, so the lane check still
+       matches.
+     - A credit is a result slot. The top holds 128 credits for each
+       partition, spends one when it sends a tone and gets it back only when
+       the tone's last word has been read, so every admitted tone has a slot.
+     - ``+test=stall_long`` (``egress_ready`` low for 6,120 cycles while 1,104
+       tones are offered: ingress must stop and stay stopped, every tone is
+       checked afterwards, then a core reset with all 512 result slots full
+       and traffic through every slot), ``tests/unit/tb_partition.sv`` and
+       ``tests/unit/tb_result_store.sv`` (a stall that spends every credit).
    * - S2
      - serious
-     - Gating the port handshakes with the reset pin made ``ingress_ready``,
-       ``egress_valid`` and ``reg_ack`` change asynchronously to their clock.
-     - A port-open flop of the port's own clock closes the port one edge after
-       the synchronized reset, and the logic is reset at least one cycle later.
-     - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both``, and
-       ``tests/unit/tb_register_port.sv``, which fail when a port is still open
-       after the third edge of its reset.
+     - ``ingress_ready``, ``egress_valid`` and ``reg_ack`` were gated by their
+       asynchronous reset pins, so a reset falling just before a clock edge
+       changed a handshake output inside the setup window of a neighbour that
+       is not in reset.
+     - No reset pin reaches a port. The synchronized reset clears a port-open
+       flop of the port's own clock, and the logic behind the port is reset at
+       least one cycle later and released first.
+     - Every bench run checks that the ingress, egress and register outputs
+       change only on a rising edge of their own clock. ``+test=reset_core``,
+       ``+test=reset_reg``, ``+test=reset_both`` and ``+test=reset_busy`` check
+       that each port is closed from the third edge of its reset.
    * - S3
      - serious
-     - Realigning on ``ingress_first`` after a core reset resumed in the middle
-       of a burst, and the detector had no mark of where a burst begins or
-       ends.
-     - The unpacker drops beats up to ``ingress_start``, and egress marks the
-       first and last quad of a burst with ``egress_first`` and
-       ``egress_last``.
-     - ``+test=reset_core`` (stray beats before a new burst),
-       ``+test=bursts_short`` (bursts of one quad and more),
-       ``+test=registers`` (a new burst after an unterminated one, and a new
-       burst started in place of beat 1) and ``tests/model/check_stream.py``.
+     - After a core reset in the middle of a burst the unpacker resumed at the
+       next ``ingress_first``, and egress carried no mark of a burst start, so
+       the detector took every later tone of the burst for the wrong
+       subcarrier.
+     - ``ingress_start`` marks the first beat of a burst. After a core reset
+       the unpacker drops beats until one carries it, and ``egress_first`` and
+       ``egress_last`` mark the first and last quad of a burst.
+     - ``+test=reset_core`` and ``+test=reset_busy`` (the rest of the cut
+       burst is offered after the reset, and egress must resume at the next
+       burst with ``egress_first`` on its first beat), ``+test=registers``
+       and ``tests/model/check_stream.py``.
    * - S4
      - moderate
-     - A core reset during a register access reset the core's side of the
-       handshake, so the access was lost or the front end waited for an
-       acknowledge that never came.
-     - The core reset closes the front end and drains its handshake before the
-       register logic is reset. A waiting access is performed after the reset.
-     - ``tests/unit/tb_register_port.sv`` (``rst_n`` at its minimum length in
-       every cycle of a write, each access counted to be done once) and
-       ``+test=reset_core`` with a register access in flight.
+     - A core reset alone cleared the core's acknowledge while the register
+       front end kept running, so an access could be acknowledged while the
+       register logic was in reset (and the write lost), or repeated after a
+       short reset because the request was still high.
+     - The core reset closes the register port and drains its handshake
+       before the register logic is reset. A waiting access is performed
+       after the reset ends. The round trip is part of the minimum length of
+       ``rst_n``.
+     - ``+test=reset_core`` (a CONTROL write or TONES_IN read started from 30
+       cycles after the reset pin falls to 17 cycles before it, each checked
+       against the time of its acknowledge, and no request acknowledged during
+       the reset) and ``tests/unit/tb_register_port.sv``.
    * - S5
      - moderate
-     - The held address and data of the crossing were reset by ``reg_rst_n``,
-       so they could change while the core was still sampling a request and a
-       write could land on a wrong address.
-     - The held registers have no reset and no reset term in their clock gate
-       enable, and load only while the handshake is idle.
-     - ``tests/unit/tb_register_port.sv`` (``reg_rst_n`` at its minimum length
-       in every cycle of a read) and ``+test=reset_both``.
+     - The crossing's held address, data and write enable had a reset term in
+       their clock gate, so ``reg_rst_n`` changed them on the edge at which the
+       core still saw the request, and the core performed a write with changed
+       fields.
+     - The held registers have no reset and no reset term in their gate
+       enable. They load only while the handshake is idle and hold until the
+       core has seen the request fall and its acknowledge is low again.
+     - ``+test=reset_reg`` (a write cut by the register reset and the next
+       access raised in the first register cycle after it),
+       ``+test=reset_both`` (a request waiting through a core reset cut by the
+       register reset), the idle-field write of 0 to CONTROL in every run, and
+       ``tests/unit/tb_register_port.sv``.
