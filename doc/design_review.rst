@@ -92,8 +92,8 @@ Review of the plan
        word of a quad, and a lane alignment check in the merge.
      - The merge's lane check, read back as STATUS = 0 at the end of every
        bench run, and ``+test=reset_core`` with resets at 48 consecutive
-       cycles, more than a tone interval. No bench raises the flag, so the
-       check is not yet shown to fire.
+       cycles, more than a tone interval. ``tests/unit/tb_result_merge.sv``
+       shows the flag firing when one lane reports a wrong word index.
    * - R8
      - serious
      - The floorplan table summed to 573 um against a 570 um die, and the 63 %

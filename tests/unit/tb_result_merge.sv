@@ -75,6 +75,8 @@ module tb_result_merge;
   quad_t quads [QUADS];
   int    ready_quads = 0;
   int    errors = 0;
+  bit    skew = 1'b0;
+  int    mismatches = 0;
   int    cycle = 0;
 
   task automatic fail(string message);
@@ -112,7 +114,7 @@ module tb_result_merge;
           read_valid[p] <= 1'b1;
           read_data[p] <= quad.data[read_word[p]][128*p +: 128];
           read_tag[p] <= {quad.present[p] && quad.last, quad.present[p] && quad.start && p == 0,
-                          quad.present[p], 4'(read_quad[p]), 4'(read_word[p])};
+                          quad.present[p], 4'(read_quad[p]), 4'(read_word[p] + int'(skew && p == 3))};
           if (read_word[p] == 15) begin
             read_word[p] <= 0;
             read_quad[p] <= read_quad[p] + 1;
@@ -140,7 +142,9 @@ module tb_result_merge;
     cycle <= cycle + 1;
     if (rst_n) begin
       tones_seen += int'(tones_delivered);
-      if (lane_mismatch) begin
+      if (lane_mismatch && skew) begin
+        mismatches++;
+      end else if (lane_mismatch) begin
         fail("lane mismatch flagged");
       end
       if (stalled && (egress_valid !== 1'b1 || egress_data !== stalled_data)) begin
@@ -266,6 +270,16 @@ module tb_result_merge;
     run(2, 1'b0);
     run(1, 1'b1);
     run(2, 1'b1);
+
+    // lane 3 reports the wrong word index, which the merge must flag
+    skew = 1'b1;
+    run(0, 1'b0);
+    if (mismatches == 0) begin
+      fail("a lane with the wrong word index was not flagged");
+    end
+    $display("skewed lane flagged in %0d cycles", mismatches);
+    skew = 1'b0;
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
