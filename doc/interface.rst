@@ -122,6 +122,23 @@ A full-rate stream needs ``egress_ready`` high in every other cycle on
 average at ``LANES`` = 4, and in every cycle at 8.
 Egress data are exact to the bit against the reference model.
 
+Latency
+~~~~~~~
+
+With the block empty after a core reset (or power-on) and ``egress_ready``
+high, the first egress beat of a burst comes exactly 183 ``clk`` cycles at
+``LANES`` = 4 after the ingress beat that completes its first quad (beat 1 of
+the fourth tone, or the burst's ``ingress_last`` beat if it is shorter). The
+figure is the same after every reset, whatever the gap between the end of the
+reset and the first beat, because each partition's tone interval starts from
+the first word of its first tone. It contains the 4 cycles of the
+distribution path, the engine's 131 cycles from tone start to the last result
+word of group B, the output engine's 3 cycles and the 2 cycles of the result
+path, and the unpacker, channel-buffer close, scheduler, input buffer and
+result-store completion stages between them. The figure was measured in the
+testbench (every run checks it after each reset) and is not derived stage by
+stage.
+
 Register port
 ~~~~~~~~~~~~~
 

@@ -38,6 +38,9 @@ module charoite_qrd_tb;
   localparam int FILL_QUADS = 4;
 
   localparam int REG_TIMEOUT = 400;
+
+  // idle latency in clk cycles, interface reference (Latency)
+  localparam int IDLE_LATENCY = 183;
   localparam int REG_DRIVE_PS = 200;
 
   // tones held behind a stalled egress once ingress stops: every result slot,
@@ -200,6 +203,16 @@ module charoite_qrd_tb;
 
   time reg_request_time;
   time reg_ack_time;
+
+  // idle latency: from the beat that completes the first quad after a core
+  // reset (beat 1 of its fourth tone, or the burst's last beat) to the first
+  // egress beat, with egress_ready high throughout
+  bit latency_open;
+  bit latency_in_burst;
+  bit latency_held;
+  int latency_beats;
+  longint latency_mark;
+  int latency_count;
 
   // error reporting
   function automatic void fail(string message);
@@ -525,6 +538,38 @@ module charoite_qrd_tb;
     end
   end
 
+  always @(posedge clk) begin
+    if (started && rst_n) begin
+      if (latency_open && ingress_valid && ingress_ready) begin
+        if (ingress_current.start) begin
+          latency_in_burst = 1'b1;
+          latency_beats = 0;
+        end
+        if (latency_in_burst) begin
+          latency_beats++;
+          if (latency_beats == 8 || ingress_current.last) begin
+            latency_mark = cycle;
+            latency_held = 1'b1;
+            latency_open = 1'b0;
+          end
+        end
+      end
+      if (latency_mark >= 0 && egress_ready !== 1'b1) begin
+        latency_held = 1'b0;
+      end
+      if (latency_mark >= 0 && egress_valid === 1'b1) begin
+        if (latency_held && cycle - latency_mark != IDLE_LATENCY) begin
+          fail($sformatf("first egress beat %0d cycles after the first quad was complete at ingress, expected %0d",
+                         cycle - latency_mark, IDLE_LATENCY));
+        end
+        if (latency_held) begin
+          latency_count++;
+        end
+        latency_mark = -1;
+      end
+    end
+  end
+
   // an output may change only on a rising edge of its own clock, so its value
   // just before an edge must equal its value just after the edge before
   always @(posedge clk) begin
@@ -793,6 +838,9 @@ module charoite_qrd_tb;
     core_rise_time = $time;
     flush_model();
     expect_burst_start = 1'b1;
+    latency_open = 1'b1;
+    latency_in_burst = 1'b0;
+    latency_mark = -1;
   endtask
 
   task automatic reg_reset(int clk_cycles, int reg_cycles);
@@ -1392,6 +1440,9 @@ module charoite_qrd_tb;
         reg_rst_n = 1'b1;
       end
     join
+    latency_open = 1'b1;
+    latency_in_burst = 1'b0;
+    latency_mark = -1;
     @(posedge clk);
     started = 1'b1;
 
@@ -1411,7 +1462,7 @@ module charoite_qrd_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("%0d cycles, %0d beats in, %0d tones checked at egress, %0d register acknowledges", cycle, ingress_accepted, tones_checked, reg_acks);
+    $display("%0d cycles, %0d beats in, %0d tones checked at egress, %0d register acknowledges, %0d idle latencies checked", cycle, ingress_accepted, tones_checked, reg_acks, latency_count);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
