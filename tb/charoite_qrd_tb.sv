@@ -984,6 +984,13 @@ module charoite_qrd_tb;
       queue_burst(length);
       wait_clk($urandom_range(200));
     end
+
+    // short bursts back to back over more than every result slot, so that
+    // burst boundaries fall on each slot's tag
+    ingress_gap_percent = 0;
+    for (int b = 0; b < 100; b++) begin
+      queue_burst($urandom_range(9, 1));
+    end
     final_checks(1'b0);
   endtask
 
