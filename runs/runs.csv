@@ -21,3 +21,5 @@ place-3,qrd_partition,placement,52.5,0,,0.0999,,23767,placement_second.rst
 place-3,charoite_qrd,placement,104.4,0,,0.0951,,163873,placement_second.rst
 place-4,qrd_partition,placement,63.6,0,,0.0987,,23619,placement_third.rst
 place-4,charoite_qrd,placement,62.0,0,,0.0804,,166520,placement_third.rst
+ci-2,qrd_partition,placement,63.6,0,,,,23619,ci_second.rst
+ci-2,charoite_qrd,placement,62.0,0,,,,166520,ci_second.rst
