@@ -58,7 +58,7 @@ Closed:
 - full RTL of both levels (`rtl/`) and the self-checking testbench (`tb/`), with unit benches under `tests/unit/`;
 - constraints by level and mode (`constraints/`) and port budgets (`doc/budgets.rst`);
 - synthesis of both levels, floorplan, pins, power grid, scan-flop swap and placement (`flow/`, `mk/`);
-- CI: `signoff run --only lock,design,bench` and mutants on both levels, the early sign-off run on both placed layouts, the flow through placement, the floorplan and slack checks, and every unit test.
+- CI: `signoff run --only lock,design,bench` and mutants on both levels, the early sign-off run on both placed layouts, the flow through placement, the floorplan and slack checks, and every unit test (18 steps, about 41 minutes on a clean clone of commit dc24f17, `runs/ci_second.rst`).
 
 Open (each with its figure in `signoff/pending`):
 - throughput 8.0 cycles a tone against the locked goal of 4.0, from the choice of four lanes;
