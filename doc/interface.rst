@@ -125,19 +125,35 @@ Egress data are exact to the bit against the reference model.
 Latency
 ~~~~~~~
 
-With the block empty after a core reset (or power-on) and ``egress_ready``
-high, the first egress beat of a burst comes exactly 183 ``clk`` cycles at
-``LANES`` = 4 after the ingress beat that completes its first quad (beat 1 of
-the fourth tone, or the burst's ``ingress_last`` beat if it is shorter). The
-figure is the same after every reset, whatever the gap between the end of the
-reset and the first beat, because each partition's tone interval starts from
-the first word of its first tone. It contains the 4 cycles of the
-distribution path, the engine's 131 cycles from tone start to the last result
-word of group B, the output engine's 3 cycles and the 2 cycles of the result
-path, and the unpacker, channel-buffer close, scheduler, input buffer and
-result-store completion stages between them. The figure was measured in the
-testbench (every run checks it after each reset) and is not derived stage by
-stage.
+The idle latency is counted from the ``clk`` edge that accepts beat 0 of the
+first tone after a core reset (or power-on) to the edge that transfers the
+first egress beat. It is 190 cycles at ``LANES`` = 4 when the block is empty,
+``egress_ready`` is high and the eight beats of the first quad are accepted on
+consecutive edges. It is the same after every reset, whatever the gap between
+the end of the reset and the first beat, because the tone-interval counter of
+every partition stays at 0 until the first word of the first tone arrives.
+
+===============================================================  ======
+Stage                                                            Cycles
+===============================================================  ======
+Beats 1 to 7 of the first quad, one a cycle                      7
+Two-beat buffer, bank close, quad start and channel-buffer read  5
+Distribution to the partition input register                     4
+Interval counter from word 0 to the tone start                   32
+Group A slot, before group B starts                              16
+Group B from its start to its last result word                   115
+Write queue and SRAM write                                       2
+Word mask, tone-ready flag and the output engine's first read    5
+Output register, station and egress register                     3
+Transfer with ``egress_ready`` high                              1
+Total                                                            190
+===============================================================  ======
+
+The first quad is read only after its bank has closed, so the first egress
+beat comes 183 cycles after the beat that completes the first quad (beat 1 of
+the fourth tone, or the beat with ``ingress_last`` of a shorter burst). A pause
+in the first quad delays it by the length of the pause, and a first burst of
+one, two or three tones at one beat a cycle gives 184, 186 or 188 cycles.
 
 Register port
 ~~~~~~~~~~~~~
