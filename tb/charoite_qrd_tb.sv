@@ -38,10 +38,18 @@ module charoite_qrd_tb;
   localparam int FILL_QUADS = 4;
 
   localparam int REG_TIMEOUT = 400;
-
-  // idle latency in clk cycles, interface reference (Latency)
-  localparam int IDLE_LATENCY = 183;
   localparam int REG_DRIVE_PS = 200;
+
+  // idle latency after a core reset, from beat 0 of the first tone to the first
+  // egress beat when the eight beats of the first quad come on consecutive edges.
+  // A later last beat of the first quad moves the egress beat with it.
+  localparam int IDLE_LATENCY = 190;
+  localparam int QUAD_BEATS = 8;
+
+  // gaps from the opening of the ingress port to the first tone that the
+  // reset runs cover
+  localparam int LATENCY_GAPS = 2 * TONE_INTERVAL + 1;
+  localparam int PORT_OPEN_TIMEOUT = 2000;
 
   // tones held behind a stalled egress once ingress stops: every result slot,
   // one full bank, and a closed bank of one quad or more that has no credit left
@@ -204,15 +212,17 @@ module charoite_qrd_tb;
   time reg_request_time;
   time reg_ack_time;
 
-  // idle latency: from the beat that completes the first quad after a core
-  // reset (beat 1 of its fourth tone, or the burst's last beat) to the first
-  // egress beat, with egress_ready high throughout
+  // idle latency
   bit latency_open;
   bit latency_in_burst;
   bit latency_held;
   int latency_beats;
+  longint latency_port_open;
+  longint latency_first;
   longint latency_mark;
   int latency_count;
+  int latency_target;
+  bit latency_gap_seen [LATENCY_GAPS];
 
   // error reporting
   function automatic void fail(string message);
@@ -538,16 +548,24 @@ module charoite_qrd_tb;
     end
   end
 
+  // idle latency after power-on and every core reset, where egress_ready is
+  // high from the last beat of the first quad to the first egress beat
   always @(posedge clk) begin
+    longint expected;
+    longint gap;
     if (started && rst_n) begin
+      if (latency_open && latency_port_open < 0 && ingress_ready === 1'b1) begin
+        latency_port_open = cycle;
+      end
       if (latency_open && ingress_valid && ingress_ready) begin
-        if (ingress_current.start) begin
+        if (ingress_current.start && ingress_current.first && !latency_in_burst) begin
           latency_in_burst = 1'b1;
           latency_beats = 0;
+          latency_first = cycle;
         end
         if (latency_in_burst) begin
           latency_beats++;
-          if (latency_beats == 8 || ingress_current.last) begin
+          if (latency_beats == QUAD_BEATS || ingress_current.last) begin
             latency_mark = cycle;
             latency_held = 1'b1;
             latency_open = 1'b0;
@@ -558,14 +576,24 @@ module charoite_qrd_tb;
         latency_held = 1'b0;
       end
       if (latency_mark >= 0 && egress_valid === 1'b1) begin
-        if (latency_held && cycle - latency_mark != IDLE_LATENCY) begin
-          fail($sformatf("first egress beat %0d cycles after the first quad was complete at ingress, expected %0d",
-                         cycle - latency_mark, IDLE_LATENCY));
-        end
+        expected = IDLE_LATENCY - (QUAD_BEATS - 1) + (latency_mark - latency_first);
+        gap = latency_first - latency_port_open;
         if (latency_held) begin
+          if (cycle - latency_first != expected) begin
+            fail($sformatf("first egress beat %0d cycles after the first tone, which came %0d cycles after the ingress port opened, expected %0d",
+                           cycle - latency_first, gap, expected));
+          end
           latency_count++;
+          if (gap < LATENCY_GAPS) begin
+            latency_gap_seen[gap] = 1'b1;
+          end
+        end
+        if (latency_target >= 0 && (!latency_held || gap != latency_target)) begin
+          fail($sformatf("latency check aimed at a first tone %0d cycles after the port opened ran at %0d cycles, egress_ready held %b",
+                         latency_target, gap, latency_held));
         end
         latency_mark = -1;
+        latency_target = -1;
       end
     end
   end
@@ -827,6 +855,54 @@ module charoite_qrd_tb;
     end
   endtask
 
+  // idle latency
+  function automatic void arm_latency();
+    latency_open = 1'b1;
+    latency_in_burst = 1'b0;
+    latency_port_open = -1;
+    latency_first = -1;
+    latency_mark = -1;
+    latency_target = -1;
+  endfunction
+
+  // the first burst after a core reset, with beat 0 of its first tone taken
+  // gap cycles after the ingress port opens. Stray beats, dropped as the rest
+  // of a cut burst would be, lead it. Call it before the port opens.
+  task automatic queue_after_reset(int gap, int tones);
+    int stray;
+    int waited;
+    latency_target = gap;
+    if (gap < QUAD_BEATS) begin
+      stray = gap;
+    end
+    else begin
+      stray = $urandom_range(QUAD_BEATS - 1);
+      waited = 0;
+      while (ingress_ready !== 1'b1) begin
+        @(posedge clk);
+        waited++;
+        if (waited > PORT_OPEN_TIMEOUT) begin
+          fail("ingress port still closed after a core reset");
+          return;
+        end
+      end
+
+      // queue off the edge, so that the driver presents the first beat on the next one
+      wait_clk(gap - stray - 2);
+      #1;
+    end
+    queue_burst_tail(stray / 2, stray % 2 == 1);
+    queue_burst(tones);
+  endtask
+
+  task automatic check_latency_gaps(int first_gap, int last_gap, int step);
+    for (int gap = first_gap; gap <= last_gap; gap += step) begin
+      if (!latency_gap_seen[gap]) begin
+        fail($sformatf("no idle latency checked with the first tone %0d cycles after the ingress port opened", gap));
+      end
+    end
+  endtask
+
   // resets
   task automatic core_reset(int clk_cycles, int reg_cycles);
     rst_n = 1'b0;
@@ -838,9 +914,10 @@ module charoite_qrd_tb;
     core_rise_time = $time;
     flush_model();
     expect_burst_start = 1'b1;
-    latency_open = 1'b1;
-    latency_in_burst = 1'b0;
-    latency_mark = -1;
+    if (latency_target >= 0) begin
+      fail($sformatf("latency check aimed at a first tone %0d cycles after the port opened did not run before the next reset", latency_target));
+    end
+    arm_latency();
   endtask
 
   task automatic reg_reset(int clk_cycles, int reg_cycles);
@@ -850,9 +927,15 @@ module charoite_qrd_tb;
     reg_rst_n = 1'b1;
   endtask
 
-  task automatic both_reset(int offset_ps);
+  task automatic both_reset(int offset_ps, int gap = -1);
     fork
-      core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
+      begin
+        core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
+        if (gap >= 0) begin
+          ingress_queue.delete();
+          queue_after_reset(gap, 1 + $urandom_range(8));
+        end
+      end
       begin
         #(offset_ps);
         reg_reset(REG_RST_MIN_CLK, REG_RST_MIN_REG_CLK);
@@ -997,7 +1080,7 @@ module charoite_qrd_tb;
   // a register access that starts lead cycles before a core reset, or -lead
   // cycles after the pin falls. An access acknowledged before the pin rises was
   // performed before the reset, and one acknowledged later after it.
-  task automatic core_reset_access(int lead, bit write);
+  task automatic core_reset_access(int lead, bit write, int gap = -1);
     logic [31:0] value;
     bit ok;
     longint low;
@@ -1025,6 +1108,10 @@ module charoite_qrd_tb;
         end
         #($urandom_range(clk_high_ps + clk_low_ps - 20) + 10);
         core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
+        if (gap >= 0) begin
+          ingress_queue.delete();
+          queue_after_reset(gap, 1 + $urandom_range(8));
+        end
       end
     join
     if (!ok) begin
@@ -1099,8 +1186,9 @@ module charoite_qrd_tb;
       while (ingress_accepted < reference) begin
         @(posedge clk);
       end
+      // reads leave ingress on, so those resets take a first burst at a set gap
       if (kind == 0) begin
-        core_reset_access(offset - CORE_ACCESS_LEAD, offset % 2 == 0);
+        core_reset_access(offset - CORE_ACCESS_LEAD, offset % 2 == 0, (offset % 2 == 1) ? offset : -1);
       end
       else if (kind == 1) begin
         register_reset_access(offset);
@@ -1120,7 +1208,7 @@ module charoite_qrd_tb;
           begin
             @(posedge reg_req);
             #((offset % 8) * 2000 + $urandom_range(2000));
-            both_reset((offset / 8) * 4000 + $urandom_range(4000));
+            both_reset((offset / 8) * 4000 + $urandom_range(4000), offset);
           end
         join
 
@@ -1128,7 +1216,7 @@ module charoite_qrd_tb;
         // core reset, but only as the read that it was
         expect_control(32'h1, "both resets during a read");
       end
-      if (kind != 1) begin
+      if (kind == 0 && offset % 2 == 0) begin
         ingress_queue.delete();
         queue_burst_tail($urandom_range(3), $urandom_range(1));
         queue_burst(1 + $urandom_range(8));
@@ -1143,6 +1231,7 @@ module charoite_qrd_tb;
   task automatic test_reset_core();
     reset_sweep(0, 48, 1);
     final_checks(1'b0);
+    check_latency_gaps(1, 47, 2);
   endtask
 
   task automatic test_reset_reg();
@@ -1161,6 +1250,7 @@ module charoite_qrd_tb;
   task automatic test_reset_both();
     reset_sweep(2, 48, 1);
     final_checks(1'b0);
+    check_latency_gaps(0, 47, 1);
   endtask
 
   // egress stalled for longer than every result slot takes to fill, with
@@ -1201,20 +1291,21 @@ module charoite_qrd_tb;
   endtask
 
   // core resets in steady traffic at every cycle of a tone interval, while
-  // tones are being written, completed and read in every partition
+  // tones are being written, completed and read in every partition. The first
+  // burst after each reset starts at a gap of its own after the port opens.
   task automatic test_reset_busy();
+    queue_burst(100);
     for (int offset = 0; offset < TONE_INTERVAL; offset++) begin
-      queue_burst(100);
       wait_quads(17);
       wait_quad_begin();
       wait_clk(offset);
       #($urandom_range(clk_high_ps + clk_low_ps - 20) + 10);
       core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
       ingress_queue.delete();
-      queue_burst_tail($urandom_range(3), $urandom_range(1));
+      queue_after_reset(2 * TONE_INTERVAL - offset, 100);
     end
-    queue_burst(100);
     final_checks(1'b0);
+    check_latency_gaps(TONE_INTERVAL + 1, 2 * TONE_INTERVAL, 1);
   endtask
 
   // resets with the egress FIFO full
@@ -1447,9 +1538,7 @@ module charoite_qrd_tb;
         reg_rst_n = 1'b1;
       end
     join
-    latency_open = 1'b1;
-    latency_in_burst = 1'b0;
-    latency_mark = -1;
+    arm_latency();
     @(posedge clk);
     started = 1'b1;
 
