@@ -87,6 +87,10 @@ planned at 8, but the first synthesis gave 145,074 cells a partition at 8
 lanes and 75,117 at 4, and 4 comes nearest the planned 70,000 (run record
 *First synthesis of both levels*). The RTL also supports 8, which doubles the
 throughput. Values 5 to 7 would leave lanes idle and are not supported.
+The corrected planned size is 78,000 cells a partition and 25,000 at the top,
+about 338,000 in the block (synthesis of commit 3f91c7a, run record
+*Placement with the divided result store*), against the plan's 70,000, 30,000
+and 310,000.
 ``LANES`` is set in ``qrd_pkg`` and the partition is instantiated without a
 parameter override. Two constants are derived from it.
 
