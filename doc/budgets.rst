@@ -10,7 +10,10 @@ it between the partition and what lies outside it.
 
 The budgets are port delays against the mean clock arrival at the partition's
 registers (``at_mean_arrival clk``), so they hold however deep the partition's
-own tree is. The figures are in ``constraints/qrd_partition.func.sdc``.
+own tree is. The same figures stand in the constraints of both modes
+(``constraints/qrd_partition.func.sdc`` and
+``constraints/qrd_partition.scan_shift.sdc``) and in the port entries of
+``signoff/qrd_partition.toml``, against which sign-off checks the constraints.
 
 Functional mode
 ---------------
@@ -75,9 +78,16 @@ is held at 0 in functional mode, where those pins are not selected.
 stitched. In functional mode it carries no data and is timed as a plain output
 with the budget of ``ft_out``.
 
-In ``scan_shift`` the clock is 10 ns. ``scan_in`` and ``scan_out`` take 3000 ps
-outside and the rest inside, and the functional ports keep their functional
-figures in picoseconds, which the longer period makes easy.
+In ``scan_shift`` the clock is 10 ns. The chain ports take 3000 ps outside,
+and every functional port keeps its functional figures in picoseconds, which
+the longer period makes easy.
+
+==================  =====  ===========  ==========  ===========
+Ports               Dir    Outside max  Inside max  Outside min
+==================  =====  ===========  ==========  ===========
+``scan_in``         in     3000 ps      6975 ps     0 ps
+``scan_out``        out    3000 ps      6975 ps     0 ps
+==================  =====  ===========  ==========  ===========
 
 Top ports
 ---------
