@@ -59,7 +59,8 @@ def main():
         failed |= not share_line(name, cells, arguments.most_slvt)
         left_out = ", ".join(f"{master} {number}" for master, number in sorted(physical.items())) or "none"
         print(f"vt mix: {name}: not counted: {left_out}")
-        levels[modules[-1] if modules else name] = (cells, instances)
+        roots = [module for module in modules if not instances[module]]
+        levels[roots[-1] if roots else name] = (cells, instances)
 
     # whole block: a level that instantiates another counts its cells once an instance
     for top, (cells, instances) in levels.items():
