@@ -76,6 +76,11 @@ lef = "build/layout/qrd_partition/qrd_partition.lef"
 gds = "build/layout/qrd_partition/final.gds"
 lib = { slow = "$partition_slow", typical = "$partition_typical", fast = "$partition_fast" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the end of each scan chain segment, transparent while their clock is low, hold the last bit through the high phase for the next segment"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -52,6 +52,11 @@ driver = "BUFx4f_ASAP7_75t_L"
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the end of each scan chain segment, transparent while their clock is low, hold the last bit through the high phase for the next segment"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

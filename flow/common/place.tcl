@@ -15,6 +15,7 @@ if {[info exists ::env(PLACE_SETTINGS)]} {
 # global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
 # repair and legalization
 estimate_parasitics -placement
