@@ -20,6 +20,10 @@ module charoite_qrd_tb;
   localparam int CORE_REOPEN_EDGES = 6;
   localparam int REG_REOPEN_EDGES = 5;
 
+  // test mode takes each pin straight past its two synchronizer stages, so
+  // every step of both sequences comes two edges earlier
+  localparam int BYPASS_EDGES = 2;
+
   // minimum reset lengths, 8 T_clk + 4 T_reg and 4 T_clk + 2 T_reg
   localparam int RST_MIN_CLK = 8;
   localparam int RST_MIN_REG_CLK = 4;
@@ -616,17 +620,28 @@ module charoite_qrd_tb;
     reg_outputs_after_edge = {reg_ack, reg_rdata};
   end
 
+  // scan_mode changes only while both resets have long been released
+  int core_open_edges;
+  int core_reopen_edges;
+  int reg_open_edges;
+  int reg_reopen_edges;
+
+  assign core_open_edges = scan_mode ? CORE_OPEN_EDGES - BYPASS_EDGES : CORE_OPEN_EDGES;
+  assign core_reopen_edges = scan_mode ? CORE_REOPEN_EDGES - BYPASS_EDGES : CORE_REOPEN_EDGES;
+  assign reg_open_edges = scan_mode ? REG_OPEN_EDGES - BYPASS_EDGES : REG_OPEN_EDGES;
+  assign reg_reopen_edges = scan_mode ? REG_REOPEN_EDGES - BYPASS_EDGES : REG_REOPEN_EDGES;
+
   // port closure around core reset
   always @(posedge clk) begin
     if (!rst_n) begin
       core_assert_edges <= core_assert_edges + 1;
       core_release_edges <= 0;
-      if (core_assert_edges >= CORE_OPEN_EDGES) begin
+      if (core_assert_edges >= core_open_edges) begin
         if (ingress_ready !== 1'b0) begin
-          fail($sformatf("ingress_ready high %0d edges into core reset", core_assert_edges + 1));
+          fail($sformatf("ingress_ready high %0d edges into core reset, scan_mode %b", core_assert_edges + 1, scan_mode));
         end
         if (egress_valid !== 1'b0) begin
-          fail($sformatf("egress_valid high %0d edges into core reset", core_assert_edges + 1));
+          fail($sformatf("egress_valid high %0d edges into core reset, scan_mode %b", core_assert_edges + 1, scan_mode));
         end
       end
     end
@@ -635,12 +650,12 @@ module charoite_qrd_tb;
       if (core_release_edges < 1000) begin
         core_release_edges <= core_release_edges + 1;
       end
-      if (core_reset_window && core_release_edges < CORE_REOPEN_EDGES) begin
+      if (core_reset_window && core_release_edges < core_reopen_edges) begin
         if (ingress_ready !== 1'b0 || egress_valid !== 1'b0) begin
-          fail($sformatf("core port open %0d edges after reset release", core_release_edges + 1));
+          fail($sformatf("core port open %0d edges after reset release, scan_mode %b", core_release_edges + 1, scan_mode));
         end
       end
-      if (core_reset_window && core_release_edges == CORE_REOPEN_EDGES - 1) begin
+      if (core_reset_window && core_release_edges == core_reopen_edges - 1) begin
         core_reset_window <= 1'b0;
       end
     end
@@ -668,8 +683,8 @@ module charoite_qrd_tb;
     if (!reg_rst_n) begin
       reg_assert_edges <= reg_assert_edges + 1;
       reg_release_edges <= 0;
-      if (reg_assert_edges >= REG_OPEN_EDGES && reg_ack !== 1'b0) begin
-        fail($sformatf("reg_ack high %0d edges into register reset", reg_assert_edges + 1));
+      if (reg_assert_edges >= reg_open_edges && reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack high %0d edges into register reset, scan_mode %b", reg_assert_edges + 1, scan_mode));
       end
     end
     else begin
@@ -677,10 +692,10 @@ module charoite_qrd_tb;
       if (reg_release_edges < 1000) begin
         reg_release_edges <= reg_release_edges + 1;
       end
-      if (reg_reset_window && reg_release_edges < REG_REOPEN_EDGES && reg_ack !== 1'b0) begin
-        fail($sformatf("reg_ack high %0d edges after register reset release", reg_release_edges + 1));
+      if (reg_reset_window && reg_release_edges < reg_reopen_edges && reg_ack !== 1'b0) begin
+        fail($sformatf("reg_ack high %0d edges after register reset release, scan_mode %b", reg_release_edges + 1, scan_mode));
       end
-      if (reg_reset_window && reg_release_edges == REG_REOPEN_EDGES - 1) begin
+      if (reg_reset_window && reg_release_edges == reg_reopen_edges - 1) begin
         reg_reset_window <= 1'b0;
       end
     end
@@ -1308,9 +1323,50 @@ module charoite_qrd_tb;
     check_latency_gaps(TONE_INTERVAL + 1, 2 * TONE_INTERVAL, 1);
   endtask
 
-  // resets with the egress FIFO full
+  // delay from now to a point at least 300 ps clear of every rising reg_clk
+  // edge, because in test mode reg_rst_n goes straight into reg_clk flops
+  function automatic int clear_of_reg_edges(int delay);
+    int phase;
+    phase = int'((longint'($time) + delay - 1111) % 3333);
+    if (phase < 300) begin
+      return delay + 300 - phase;
+    end
+    if (phase > 3033) begin
+      return delay + 3633 - phase;
+    end
+    return delay;
+  endfunction
+
+  // register resets at every point of a read in test mode. A cut read may be
+  // performed, but only as the read that it was.
+  task automatic test_mode_register_resets();
+    logic [31:0] value;
+    bit ok;
+    for (int offset = 0; offset < 32; offset++) begin
+      fork
+        begin
+          reg_access(1'b0, ADDR_ID, '0, value, ok);
+          if (ok && value !== ID_VALUE) begin
+            fail($sformatf("ID read 0x%08h around a register reset in test mode", value));
+          end
+        end
+        begin
+          @(posedge reg_req);
+          wait_clk(offset);
+          #(clear_of_reg_edges($urandom_range(800)));
+          reg_reset(REG_RST_MIN_CLK, REG_RST_MIN_REG_CLK);
+        end
+      join
+      reg_expect(ADDR_ID, ID_VALUE, "first access after a register reset in test mode");
+      expect_control(32'h1, "register reset in test mode during a read");
+    end
+  endtask
+
+  // resets with the egress FIFO full, the last three rounds and a register
+  // reset sweep in test mode
   task automatic test_reset_full();
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 9; round++) begin
+      scan_mode = (round >= 6);
       queue_burst(64);
       ready_mode = 3;
       wait_clk(400 + $urandom_range(100));
@@ -1319,6 +1375,9 @@ module charoite_qrd_tb;
         core_reset(RST_MIN_CLK, RST_MIN_REG_CLK);
       end
       else if (round % 3 == 1) begin
+        if (scan_mode) begin
+          #(clear_of_reg_edges(0));
+        end
         fork
           reg_reset(REG_RST_MIN_CLK, REG_RST_MIN_REG_CLK);
           reg_expect(ADDR_ID, ID_VALUE, "read during a register reset");
@@ -1328,7 +1387,7 @@ module charoite_qrd_tb;
         continue;
       end
       else begin
-        both_reset($urandom_range(3333));
+        both_reset(scan_mode ? clear_of_reg_edges($urandom_range(3333)) : $urandom_range(3333));
       end
       ingress_queue.delete();
       ready_mode = 2;
@@ -1338,6 +1397,8 @@ module charoite_qrd_tb;
       wait_drained(20000);
       ready_mode = 0;
     end
+    test_mode_register_resets();
+    scan_mode = 1'b0;
     final_checks(1'b0);
   endtask
 
