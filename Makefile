@@ -93,18 +93,11 @@ signoff-design:
 
 PARTITION_EARLY ?= $(PARTITION_PLACED)
 TOP_EARLY ?= $(TOP_PLACED)
-# The top's early run times the partitions by the placed partition's views once all three corners exist,
-# and by their ports alone before that.
-PARTITION_EARLY_VIEWS = $(foreach corner,slow typical fast,$(PARTITION_PLACED_LIB:_slow.lib=_$(corner).lib))
-early_views = $(if $(filter 3,$(words $(wildcard $(PARTITION_EARLY_VIEWS)))),\
-  -D partition_slow=$(word 1,$(PARTITION_EARLY_VIEWS)) -D partition_typical=$(word 2,$(PARTITION_EARLY_VIEWS)) \
-  -D partition_fast=$(word 3,$(PARTITION_EARLY_VIEWS)))
-
-signoff-early: $(PARTITION_EARLY) $(TOP_EARLY)
+signoff-early: $(PARTITION_EARLY) $(TOP_EARLY) $(PARTITION_LIBS)
 	status=0; \
 	$(SIGNOFF) run signoff/$(PARTITION).toml --early $(PARTITION_EARLY) --out $(SIGNOFF_OUT)/$(PARTITION).early -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/$(TOP).toml --early $(TOP_EARLY) \
-	  $(early_views) --out $(SIGNOFF_OUT)/$(TOP).early -j $(THREADS) || status=1; \
+	  --out $(SIGNOFF_OUT)/$(TOP).early -j $(THREADS) || status=1; \
 	exit $$status
 
 # negative placed slack fails unless signoff/pending lists it

@@ -50,8 +50,9 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 1600 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# scan_out carries no functional data, and is timed as a plain clk output
-set_output_delay {*}$core -max 300 [get_ports {scan_out[*]}]
+# scan_out carries no functional data. Each chain ends on a lockup latch that
+# opens on the falling edge, so only a short budget outside is left to time it by.
+set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # clock crossings

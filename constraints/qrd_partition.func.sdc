@@ -47,6 +47,7 @@ set_output_delay {*}$core -min 0 [get_ports credit_return]
 set_input_delay {*}$core -max 417 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# scan_out carries no functional data, and is timed as a plain clk output
-set_output_delay {*}$core -max 417 [get_ports {scan_out[*]}]
+# scan_out carries no functional data. Each chain ends on a lockup latch that
+# opens on the falling edge, so only a short budget outside is left to time it by.
+set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -2,6 +2,7 @@
 
 LAYOUT_DIR := $(BUILD)/layout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 PLACE_THREADS ?= 8
 PARTITION_LAYOUT := $(LAYOUT_DIR)/$(PARTITION)
 TOP_LAYOUT := $(LAYOUT_DIR)/$(TOP)
@@ -10,7 +11,6 @@ TOP_LAYERS := M2-M7
 PARTITION_DENSITY ?= 0.60
 TOP_DENSITY ?= 0.60
 PARTITION_LEF := $(PARTITION_LAYOUT)/$(PARTITION).lef
-PARTITION_PLACED_LIB := $(PARTITION_LAYOUT)/$(PARTITION)_placed_slow.lib
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 LAYOUT_ENV := FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR)
@@ -38,18 +38,75 @@ $(PARTITION_PLACED): $(PARTITION_LAYOUT)/floorplan.odb constraints/$(PARTITION).
 	  || { tail -20 $(@D)/place.log; exit 1; }
 	grep -E '^(worst slack|tns|Design area)' $(@D)/placed_timing.rpt
 
-# The top is placed against the abstract and slow view of the placed partition.
-$(PARTITION_LEF) $(PARTITION_PLACED_LIB) &: $(PARTITION_PLACED)
-	grep -v '^set_driving_cell' constraints/$(PARTITION).func.sdc > $(PARTITION_LAYOUT)/views.sdc
-	$(LAYOUT_ENV) OUT_DIR=$(PARTITION_LAYOUT) VIEW_SDC=$(PARTITION_LAYOUT)/views.sdc \
-	  LEF_FILE=$(PARTITION_LEF) LIB_FILE=$(PARTITION_PLACED_LIB) \
+# The flow times shift paths for hold too, so its constraints leave scan_en and
+# scan_in free; sign-off holds them by mode.
+$(LAYOUT_DIR)/%.flow.sdc: constraints/%.func.sdc
+	@mkdir -p $(@D)
+	grep -v -E '^set_case_analysis 0 \[get_ports (scan_en|\{scan_in\[\*\]\})\]' $< > $@
+
+PARTITION_FLOW_SDC := $(LAYOUT_DIR)/$(PARTITION).flow.sdc
+TOP_FLOW_SDC := $(LAYOUT_DIR)/$(TOP).flow.sdc
+CLOCK_MAX_SKEW ?= 40
+HOLD_MARGIN ?= 10
+CLOCK_ENV := CORNERS="slow fast" CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN)
+ROUTE_THREADS ?= 8
+PARTITION_FINAL := $(PARTITION_LAYOUT)/final.def
+TOP_FINAL := $(TOP_LAYOUT)/final.def
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: route-partition route-top gds-partition gds-top views-partition
+
+# partition clock tree, routing and GDS
+$(PARTITION_LAYOUT)/clock_tree.odb: $(PARTITION_PLACED) $(PARTITION_FLOW_SDC) flow/common/clock_tree.tcl
+	$(LAYOUT_ENV) $(CLOCK_ENV) OUT_DIR=$(@D) SDC=$(PARTITION_FLOW_SDC) THREADS=$(ROUTE_THREADS) \
+	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
+	  $(call pnr_run,$(ROUTE_THREADS),flow/common/clock_tree.tcl) > $(@D)/clock_tree.log 2>&1 \
+	  || { tail -20 $(@D)/clock_tree.log; exit 1; }
+	head -4 $(@D)/clock_tree_timing.rpt
+
+$(PARTITION_FINAL): $(PARTITION_LAYOUT)/clock_tree.odb flow/common/route.tcl
+	$(LAYOUT_ENV) $(CLOCK_ENV) OUT_DIR=$(@D) SDC=$(PARTITION_FLOW_SDC) THREADS=$(ROUTE_THREADS) \
+	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
+	  $(call pnr_run,$(ROUTE_THREADS),flow/common/route.tcl) > $(@D)/route.log 2>&1 \
+	  || { tail -20 $(@D)/route.log; exit 1; }
+	head -4 $(@D)/final_timing.rpt
+
+route-partition: $(PARTITION_FINAL)
+
+$(PARTITION_LAYOUT)/final.gds: $(PARTITION_FINAL) scripts/gds.py
+	$(PYTHON_KLAYOUT) scripts/gds.py --def $< --technology $(KLAYOUT_TECH) \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) --gds $(CELL_GDS) \
+	  --allow-empty fakeram --output $@
+
+gds-partition: $(PARTITION_LAYOUT)/final.gds
+
+# The partition's views, each corner in a session of its own so that no corner
+# takes another's delays, from constraints without the slow driving cell.
+PARTITION_VIEW_SDC := $(PARTITION_LAYOUT)/views.sdc
+PARTITION_LIBS := $(foreach corner,slow typical fast,$(PARTITION_LAYOUT)/$(PARTITION)_$(corner).lib)
+
+$(PARTITION_VIEW_SDC): constraints/$(PARTITION).func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PARTITION_LAYOUT)/$(PARTITION)_%.lib: $(PARTITION_FINAL) $(PARTITION_VIEW_SDC) flow/partition/views.tcl
+	$(LAYOUT_ENV) CORNERS=$* OUT_DIR=$(PARTITION_LAYOUT) VIEW_SDC=$(PARTITION_VIEW_SDC) LIB_FILE=$@ \
+	  $(call pnr_run,$(THREADS),flow/partition/views.tcl) > $(PARTITION_LAYOUT)/views_$*.log 2>&1 \
+	  || { tail -20 $(PARTITION_LAYOUT)/views_$*.log; exit 1; }
+
+$(PARTITION_LEF): $(PARTITION_FINAL) flow/partition/abstract.tcl
+	$(LAYOUT_ENV) OUT_DIR=$(PARTITION_LAYOUT) LEF_FILE=$@ \
 	  $(call pnr_run,$(THREADS),flow/partition/abstract.tcl) > $(PARTITION_LAYOUT)/abstract.log 2>&1 \
 	  || { tail -20 $(PARTITION_LAYOUT)/abstract.log; exit 1; }
 
-# top
-TOP_ENV := $(LAYOUT_ENV) EXTRA_LEF=$(PARTITION_LEF) EXTRA_LIB=$(PARTITION_PLACED_LIB)
+views-partition: $(PARTITION_LEF) $(PARTITION_LIBS)
 
-$(TOP_LAYOUT)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_PLACED_LIB) $(COMMON_TCL) \
+# top, against the routed partition's abstract and views
+TOP_ENV := $(LAYOUT_ENV) EXTRA_LEF=$(PARTITION_LEF) EXTRA_LIB=$(PARTITION_LAYOUT)/$(PARTITION)_slow.lib \
+  EXTRA_LIB_slow=$(PARTITION_LAYOUT)/$(PARTITION)_slow.lib EXTRA_LIB_fast=$(PARTITION_LAYOUT)/$(PARTITION)_fast.lib
+
+$(TOP_LAYOUT)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_LIBS) $(COMMON_TCL) \
   $(wildcard flow/top/*.tcl)
 	@mkdir -p $(@D)
 	$(TOP_ENV) NETLIST=$< OUT_DIR=$(@D) \
@@ -63,6 +120,30 @@ $(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb constraints/$(TOP).func.sdc $(PNR_PLA
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }
 	grep -E '^(worst slack|tns|Design area)' $(@D)/placed_timing.rpt
+
+$(TOP_LAYOUT)/clock_tree.odb: $(TOP_PLACED) $(TOP_FLOW_SDC) flow/common/clock_tree.tcl flow/top/clock_trunk.tcl
+	$(TOP_ENV) $(CLOCK_ENV) CLOCK_TRUNK=flow/top/clock_trunk.tcl OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) \
+	  THREADS=$(ROUTE_THREADS) ROUTING_LAYERS=$(TOP_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
+	  $(call pnr_run,$(ROUTE_THREADS),flow/common/clock_tree.tcl) > $(@D)/clock_tree.log 2>&1 \
+	  || { tail -20 $(@D)/clock_tree.log; exit 1; }
+	grep '^clock trunk' $(@D)/clock_tree.log
+	head -4 $(@D)/clock_tree_timing.rpt
+
+$(TOP_FINAL): $(TOP_LAYOUT)/clock_tree.odb flow/common/route.tcl
+	$(TOP_ENV) $(CLOCK_ENV) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) THREADS=$(ROUTE_THREADS) \
+	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
+	  $(call pnr_run,$(ROUTE_THREADS),flow/common/route.tcl) > $(@D)/route.log 2>&1 \
+	  || { tail -20 $(@D)/route.log; exit 1; }
+	head -4 $(@D)/final_timing.rpt
+
+route-top: $(TOP_FINAL)
+
+$(TOP_LAYOUT)/final.gds: $(TOP_FINAL) $(PARTITION_LAYOUT)/final.gds $(PARTITION_LEF) scripts/gds.py
+	$(PYTHON_KLAYOUT) scripts/gds.py --def $< --technology $(KLAYOUT_TECH) \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PARTITION_LEF) \
+	  --gds $(CELL_GDS) $(PARTITION_LAYOUT)/final.gds --allow-empty fakeram --output $@
+
+gds-top: $(TOP_LAYOUT)/final.gds
 
 # floorplan and scan targets on the placed layouts
 check-floorplan: $(PARTITION_PLACED) $(TOP_PLACED)

@@ -12,17 +12,41 @@ if {[info exists ::env(EXTRA_LEF)]} {
   }
 }
 
-# slow corner, cells before the sram so that the time unit stays ps
-foreach vt $vt_tags {
-  foreach group {AO INVBUF OA SIMPLE} {
-    set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${stamp}.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+# corners: the slow one alone unless CORNERS names more; the first corner
+# times setup and the last hold
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-if {[info exists ::env(EXTRA_LIB)]} {
-  foreach lib $::env(EXTRA_LIB) {
-    read_liberty $lib
+set corner_tags {slow SS typical TT fast FF}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+
+# cells before the sram, so that the time unit stays ps
+foreach corner $corners {
+  set tag [dict get $corner_tags $corner]
+  set scope {}
+  if {[llength $corners] > 1} {
+    set scope [list -corner $corner]
+  }
+  foreach vt $vt_tags {
+    foreach group {AO INVBUF OA SIMPLE} {
+      set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+      read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_${stamp}.lib.gz
+    }
+    read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  read_liberty {*}$scope $platform/lib/NLDM/fakeram_256x128.lib
+
+  # a hardened block's view of this corner, or the slow one when only that is given
+  set block_lib {}
+  if {[info exists ::env(EXTRA_LIB_$corner)]} {
+    set block_lib $::env(EXTRA_LIB_$corner)
+  } elseif {[info exists ::env(EXTRA_LIB)] && [llength $corners] == 1} {
+    set block_lib $::env(EXTRA_LIB)
+  }
+  foreach lib $block_lib {
+    read_liberty {*}$scope $lib
   }
 }

@@ -33,7 +33,9 @@ if {[llength $rams] != 8} {
 }
 
 # four back-to-back pairs against the outer (north) edge; the east ram of a pair
-# is mirrored to turn its pins towards the next logic column
+# is mirrored to turn its pins towards the next logic column. place_macro moves
+# each by a few nm so that its M4 pins meet the tracks, or the router finds no
+# access to them
 set ram_width 16.72
 set ram_height 84.0
 set site_width 0.054
@@ -51,9 +53,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {$strap_start + round(($x - $strap_start) / $strap_pitch) * $strap_pitch}]
   set x [expr {round($x / $site_width) * $site_width}]
   place_macro -macro_name [lindex $rams [expr {2 * $pair}]] \
-    -location [list $x $ram_y] -orientation R0 -exact
+    -location [list $x $ram_y] -orientation R0
   place_macro -macro_name [lindex $rams [expr {2 * $pair + 1}]] \
-    -location [list [expr {$x + $ram_width}] $ram_y] -orientation MY -exact
+    -location [list [expr {$x + $ram_width}] $ram_y] -orientation MY
 }
 foreach name $rams {
   [$block findInst $name] setPlacementStatus FIRM

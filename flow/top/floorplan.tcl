@@ -94,7 +94,7 @@ foreach name $rams column $columns {
   set x [snap_up $x $site_width]
   set y [expr {$core_top - ($level % 3 + 1) * $ram_height - ($level % 3) * $ram_gap}]
   set y [snap_down $y $row_height $core_bottom]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM
   incr level
 }

@@ -1,0 +1,52 @@
+source $::env(FLOW_DIR)/common/libraries.tcl
+read_db $::env(OUT_DIR)/placed.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_thread_count $::env(THREADS)
+
+# the tree runs on M5, whose resistance is well under the platform's clock wire figure
+set_wire_rc -clock -layer M5
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+if {[info exists ::env(PLACE_SETTINGS)]} {
+  source $::env(PLACE_SETTINGS)
+}
+
+# a level with a trunk of its own gets the tree below the trunk's end
+set tree_nets {}
+if {[info exists ::env(CLOCK_TRUNK)]} {
+  source $::env(CLOCK_TRUNK)
+  set tree_nets [list -clk_nets $trunk_end]
+  set_dont_touch [get_cells clock_trunk_*]
+}
+
+# tree
+clock_tree_synthesis {*}$tree_nets -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -max_skew $::env(CLOCK_MAX_SKEW)
+set_propagated_clock [all_clocks]
+
+# port budgets count from the tree's mean arrival once it exists
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# setup, then hold at the fast corner with a margin for flat timing
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set report $::env(OUT_DIR)/clock_tree_timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_tns -max -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -min -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 1 >> $report
+report_design_area >> $report
+write_db $::env(OUT_DIR)/clock_tree.odb
