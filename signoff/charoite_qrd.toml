@@ -45,7 +45,7 @@ output_ns = [0.0, 1.6]
 driver = "BUFx4f_ASAP7_75t_L"
 load_ff = 8
 
-# scan ports take 30% of the shift period outside, and scan_out is a plain clk output in functional mode
+# scan ports take 30% of the shift period outside; in functional mode scan_out, behind its lockup latch, keeps a short budget
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["scan_shift"]
@@ -57,7 +57,7 @@ load_ff = 4
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.3]
+output_ns = [0.0, 0.1]
 driver = "BUFx4f_ASAP7_75t_L"
 load_ff = 4
 

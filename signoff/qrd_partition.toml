@@ -40,7 +40,7 @@ load_ff = 4
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.417]
+output_ns = [0.0, 0.1]
 driver = "BUFx4f_ASAP7_75t_L"
 load_ff = 4
 
