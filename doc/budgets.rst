@@ -28,7 +28,7 @@ Ports                                     Dir    Outside max  Inside max  Outsid
 ``out_advance``                           in     583 ps       225 ps      0 ps
 ``credit_return``                         out    417 ps       391 ps      0 ps
 ``rst_n``                                 in     417 ps       391 ps      0 ps
-``scan_out``                              out    417 ps       391 ps      0 ps
+``scan_out``                              out    100 ps       708 ps      0 ps
 ========================================  =====  ===========  ==========  ===========
 
 The inside figure is 833 ps less the outside figure and the uncertainty.
@@ -74,9 +74,10 @@ Test ports
 ``scan_en`` is held at 0 in functional mode and at 1 in ``scan_shift``.
 ``scan_in`` reaches only scan-in pins of the first flops of the chains, so it
 is held at 0 in functional mode, where those pins are not selected.
-``scan_out`` is driven by the last flop of a chain once the chains are
-stitched. In functional mode it carries no data and is timed as a plain output
-with the budget of ``ft_out``.
+Each chain ends on a lockup latch that opens on the falling edge of ``clk``
+and drives ``scan_out``. In functional mode the port carries no data. The
+latch passes its data from the falling edge, so half the period is gone before
+the data leaves it, and the outside gets a short budget of 100 ps.
 
 In ``scan_shift`` the clock is 10 ns. The chain ports take 3000 ps outside,
 and every functional port keeps its functional figures in picoseconds, which
@@ -94,8 +95,9 @@ Top ports
 
 The top's port budgets are those of the specification's limits (ingress
 300 ps, egress 420 ps, register port 1600 ps against ``reg_clk``), with the
-same driver and the specification's loads. ``scan_out`` has 300 ps outside in
-functional mode and 3000 ps in ``scan_shift``, as ``scan_in`` has in shift.
+same driver and the specification's loads. ``scan_out`` has 100 ps outside in
+functional mode, for the lockup latch at the end of each chain, and 3000 ps in
+``scan_shift``, as ``scan_in`` has in shift.
 ``rst_n`` and ``reg_rst_n`` have
 no port delay. Each feeds only its synchronizer, and its wire is bounded by
 one period of its domain. Paths between ``clk`` and ``reg_clk`` belong to the
