@@ -17,7 +17,7 @@ include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-partition synth-top synth-units check-lists check-vt place-partition place-top
+.PHONY: FORCE synth-partition synth-top synth-units check-lists place-partition place-top
 .PHONY: signoff-design signoff-early signoff-mutants check-slack test ci
 
 json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -55,9 +55,6 @@ $(TOP_NETLIST): $(SYNTH_DIR)/$(TOP)/inputs.sha256
 	  constraints/$(TOP).func.sdc $(@D) $(PARTITION) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack)' $(@D)/synth.log
 	$(PYTHON) scripts/check_vt_mix.py $@
-
-check-vt: $(PARTITION_NETLIST) $(TOP_NETLIST)
-	$(PYTHON) scripts/check_vt_mix.py $^
 
 # arithmetic units alone, to settle their pipelining
 UNITS := $(filter $(patsubst rtl/%.sv,%,$(wildcard rtl/*.sv)),qrd_sumsq qrd_root qrd_phase qrd_vector qrd_lane qrd_dot_tree)
