@@ -165,16 +165,21 @@ dict for {clock cells} $flops {
   puts "scan stitch: $level $clock [llength $cells] flops"
 }
 
-# runs of one clock, in equal bands of x, one band a chain
-proc band_runs {cells} {
+# runs of one clock in bands of x, one band a chain; a band holds the
+# chain's share of the flops less what it already has
+proc band_runs {cells total {taken {}}} {
   global chain_count
   set cells [lsort -real -index 1 $cells]
   set runs {}
-  set total [llength $cells]
+  set first 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set share [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
+    if {[llength $taken]} {
+      set share [expr {$share - [llength [lindex $taken $chain]]}]
+    }
+    set last [expr {$first + $share - 1}]
     lappend runs [keep_sync_inside [serpentine [lrange $cells $first $last]]]
+    set first [expr {$last + 1}]
   }
   return $runs
 }
@@ -232,7 +237,7 @@ if {$level eq "qrd_partition"} {
   if {[dict keys $flops] ne "clk"} {
     error "partition flops on clocks [dict keys $flops]"
   }
-  set runs [band_runs [dict get $flops clk]]
+  set runs [band_runs [dict get $flops clk] $flop_total]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set run [lindex $runs $chain]
     set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -252,8 +257,8 @@ if {$level eq "qrd_partition"} {
   if {[lsort [dict keys $flops]] ne {clk reg_clk}} {
     error "top flops on clocks [dict keys $flops]"
   }
-  set register_runs [band_runs [dict get $flops reg_clk]]
-  set core_runs [band_runs [dict get $flops clk]]
+  set register_runs [band_runs [dict get $flops reg_clk] [llength [dict get $flops reg_clk]]]
+  set core_runs [band_runs [dict get $flops clk] $flop_total $register_runs]
   set first_partition [$block findInst u_partition_0]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -292,7 +297,7 @@ close $chain_file
 # supplies of the new latches
 global_connect
 
-# every scan flop on a chain, chains within two flops of each other
+# every scan flop on a chain, chains within a flop of each other
 set stitched 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -312,6 +317,6 @@ puts [format "scan stitch: %s %.0f um between neighbouring flops" $level [expr {
 if {$stitched != $flop_total || [expr [join $chain_flops +]] != $flop_total} {
   error "scan stitch: flops left off the chains"
 }
-if {$longest - $shortest > 2} {
+if {$longest - $shortest > 1} {
   error "scan stitch: chain lengths differ by [expr {$longest - $shortest}]"
 }
