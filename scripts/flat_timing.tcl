@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] flat_load.tcl]
 set report [open $::env(REPORT) w]
 puts $report "flat timing of charoite_qrd, mode $::env(MODE), corner $corner"
 
-# Drivers without parasitics count only where they are timed, because a constant net or a port
-# that drives nothing has no wire worth extracting.
+# Drivers without parasitics count only where they drive a load and are not constant, because an
+# open output or a tied net may have no wire to extract.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set missing {unannotated 0 partial 0}
 set kind unannotated
@@ -15,9 +15,15 @@ foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} continue
   set driver [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
-  set slack [get_property $driver slack_max]
-  set constant [expr {[get_property $driver is_port] ? 0 : [sta::pin_sim_logic_value $driver] in {0 1}}]
-  if {!$constant && [string is double -strict $slack] && abs($slack) < 1e6} {
+  set owner [expr {[get_property $driver is_port] ? "" : [get_full_name [get_cells -of_objects $driver]]}]
+  set loads 0
+  foreach pin [get_fanout -from $driver -pin_levels 1] {
+    if {![get_property $pin is_port] && [get_full_name [get_cells -of_objects $pin]] ne $owner} {
+      incr loads
+    }
+  }
+  set constant [expr {$owner ne "" && [sta::pin_sim_logic_value $driver] in {0 1}}]
+  if {$loads > 0 && !$constant} {
     dict incr missing $kind
     puts $report "no parasitics: $kind $name"
   }
