@@ -14,7 +14,8 @@ PARTITION_LEF := $(PARTITION_LAYOUT)/$(PARTITION).lef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 LAYOUT_ENV := FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR)
-COMMON_TCL := $(wildcard flow/common/*.tcl)
+FLOORPLAN_TCL := $(addprefix flow/common/,libraries.tcl outline.tcl scan_swap.tcl)
+PLACE_TCL := $(addprefix flow/common/,libraries.tcl place.tcl scan_stitch.tcl)
 
 .PHONY: check-floorplan picture outline
 
@@ -24,14 +25,15 @@ outline: $(PARTITION_NETLIST) $(TOP_NETLIST)
 	  --lef $(CELL_LEFS) --output flow/common/outline.tcl
 
 # partition
-$(PARTITION_LAYOUT)/floorplan.odb: $(PARTITION_NETLIST) $(COMMON_TCL) $(wildcard flow/partition/*.tcl)
+$(PARTITION_LAYOUT)/floorplan.odb: $(PARTITION_NETLIST) $(FLOORPLAN_TCL) \
+  $(addprefix flow/partition/,floorplan.tcl power_grid.tcl pins.tcl)
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) NETLIST=$< OUT_DIR=$(@D) \
 	  $(call pnr_run,$(THREADS),flow/partition/floorplan.tcl) > $(@D)/floorplan.log 2>&1 \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 	grep '^scan swap' $(@D)/floorplan.log
 
-$(PARTITION_PLACED): $(PARTITION_LAYOUT)/floorplan.odb constraints/$(PARTITION).func.sdc $(PNR_PLACE_SETTINGS)
+$(PARTITION_PLACED): $(PARTITION_LAYOUT)/floorplan.odb constraints/$(PARTITION).func.sdc $(PNR_PLACE_SETTINGS) $(PLACE_TCL)
 	$(LAYOUT_ENV) OUT_DIR=$(@D) SDC=constraints/$(PARTITION).func.sdc THREADS=$(PLACE_THREADS) \
 	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_DENSITY=$(PARTITION_DENSITY) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
@@ -58,7 +60,7 @@ CELL_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 .PHONY: route-partition route-top gds-partition gds-top views-partition
 
 # partition clock tree, routing and GDS
-$(PARTITION_LAYOUT)/clock_tree.odb: $(PARTITION_PLACED) $(PARTITION_FLOW_SDC) flow/common/clock_tree.tcl
+$(PARTITION_LAYOUT)/clock_tree.odb: $(PARTITION_PLACED) $(PARTITION_FLOW_SDC) flow/common/clock_tree.tcl flow/common/libraries.tcl
 	$(LAYOUT_ENV) $(CLOCK_ENV) OUT_DIR=$(@D) SDC=$(PARTITION_FLOW_SDC) THREADS=$(ROUTE_THREADS) \
 	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/common/clock_tree.tcl) > $(@D)/clock_tree.log 2>&1 \
@@ -106,15 +108,15 @@ views-partition: $(PARTITION_LEF) $(PARTITION_LIBS)
 TOP_ENV := $(LAYOUT_ENV) EXTRA_LEF=$(PARTITION_LEF) EXTRA_LIB=$(PARTITION_LAYOUT)/$(PARTITION)_slow.lib \
   EXTRA_LIB_slow=$(PARTITION_LAYOUT)/$(PARTITION)_slow.lib EXTRA_LIB_fast=$(PARTITION_LAYOUT)/$(PARTITION)_fast.lib
 
-$(TOP_LAYOUT)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_LIBS) $(COMMON_TCL) \
-  $(wildcard flow/top/*.tcl)
+$(TOP_LAYOUT)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_LIBS) $(FLOORPLAN_TCL) \
+  $(addprefix flow/top/,floorplan.tcl power_grid.tcl pins.tcl)
 	@mkdir -p $(@D)
 	$(TOP_ENV) NETLIST=$< OUT_DIR=$(@D) \
 	  $(call pnr_run,$(THREADS),flow/top/floorplan.tcl) > $(@D)/floorplan.log 2>&1 \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 	grep '^scan swap' $(@D)/floorplan.log
 
-$(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb constraints/$(TOP).func.sdc $(PNR_PLACE_SETTINGS)
+$(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb constraints/$(TOP).func.sdc $(PNR_PLACE_SETTINGS) $(PLACE_TCL)
 	$(TOP_ENV) OUT_DIR=$(@D) SDC=constraints/$(TOP).func.sdc THREADS=$(PLACE_THREADS) \
 	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_DENSITY=$(TOP_DENSITY) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
@@ -144,6 +146,29 @@ $(TOP_LAYOUT)/final.gds: $(TOP_FINAL) $(PARTITION_LAYOUT)/final.gds $(PARTITION_
 	  --gds $(CELL_GDS) $(PARTITION_LAYOUT)/final.gds --allow-empty fakeram --output $@
 
 gds-top: $(TOP_LAYOUT)/final.gds
+
+# faults of the routed layouts, in each mode's sign-off constraints
+.PHONY: check-route
+ROUTE_CHECKS := $(foreach level,$(PARTITION) $(TOP),$(foreach mode,func scan_shift,$(LAYOUT_DIR)/$(level)/final_checks_$(mode).rpt))
+
+$(PARTITION_LAYOUT)/final_checks_%.rpt: $(PARTITION_FINAL) constraints/$(PARTITION).%.sdc flow/common/final_checks.tcl
+	$(LAYOUT_ENV) CORNERS="slow fast" OUT_DIR=$(@D) CHECK_SDC=constraints/$(PARTITION).$*.sdc CHECK_REPORT=$@ \
+	  $(call pnr_run,$(THREADS),flow/common/final_checks.tcl) > $(@D)/final_checks_$*.log 2>&1 \
+	  || { tail -20 $(@D)/final_checks_$*.log; exit 1; }
+
+$(TOP_LAYOUT)/final_checks_%.rpt: $(TOP_FINAL) constraints/$(TOP).%.sdc flow/common/final_checks.tcl
+	$(TOP_ENV) CORNERS="slow fast" OUT_DIR=$(@D) CHECK_SDC=constraints/$(TOP).$*.sdc CHECK_REPORT=$@ \
+	  $(call pnr_run,$(THREADS),flow/common/final_checks.tcl) > $(@D)/final_checks_$*.log 2>&1 \
+	  || { tail -20 $(@D)/final_checks_$*.log; exit 1; }
+
+check-route: $(ROUTE_CHECKS)
+	status=0; \
+	for report in $(ROUTE_CHECKS); do \
+	  level=$$(basename $$(dirname $$report)); mode=$$(basename $$report .rpt); mode=$${mode#final_checks_}; \
+	  $(PYTHON) scripts/check_route.py --level $$level --mode $$mode --report $$report \
+	    --log $${report%.rpt}.log || status=1; \
+	done; \
+	exit $$status
 
 # floorplan and scan targets on the placed layouts
 check-floorplan: $(PARTITION_PLACED) $(TOP_PLACED)

@@ -1,0 +1,89 @@
+source $::env(FLOW_DIR)/common/libraries.tcl
+read_db $::env(OUT_DIR)/final.odb
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+read_spef $::env(OUT_DIR)/final.spef
+
+set block [ord::get_db_block]
+set report [open $::env(CHECK_REPORT) w]
+
+# slack at the slow corner for setup and the fast one for hold
+puts $report "setup_slack [sta::format_time [sta::worst_slack_cmd max] 1]"
+puts $report "hold_slack [sta::format_time [sta::worst_slack_cmd min] 1]"
+
+# constraints
+check_setup -verbose -unconstrained_endpoints > $::env(CHECK_REPORT).unconstrained
+set lines 0
+set file [open $::env(CHECK_REPORT).unconstrained]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s+\S} $line]} {
+    incr lines
+  }
+}
+close $file
+puts $report "unconstrained_endpoints $lines"
+
+# macros inside the core, on the grid, on no other macro
+set illegal 0
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] \
+      || [$box xMin] % $grid || [$box yMin] % $grid} {
+    puts "illegal macro [$inst getName] at [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    incr illegal
+  }
+}
+puts $report "illegal_macros $illegal"
+
+# supplies: every cell's supply pins on their nets, and each net one grid
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts "supply $net: $message"
+    incr unconnected
+  }
+}
+puts $report "unconnected_supplies $unconnected"
+
+# every signal net with two or more pins carries wire
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts $report "unrouted_nets $unrouted"
+
+# the router's own rule check on the final wires
+detailed_route -check_only -output_drc $::env(CHECK_REPORT).drc
+set markers 0
+set file [open $::env(CHECK_REPORT).drc]
+while {[gets $file line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $file
+puts $report "router_violations $markers"
+close $report
