@@ -96,6 +96,17 @@ proc net_of {iterm} {
   return $net
 }
 
+# a port's place, pulled inside the core
+proc port_place {name} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $name] getBBox]
+  set core [$block getCoreArea]
+  set margin [$block getDbUnitsPerMicron]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $margin)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $margin)}]
+  return [list $x $y]
+}
+
 proc flop_output {inst} {
   set pin [$inst findITerm QN]
   if {$pin eq "NULL"} {
@@ -106,15 +117,17 @@ proc flop_output {inst} {
 
 # The lockup takes the clock net of the flop before it, gated or not. In
 # shift every gate is open, so both see one edge, and the latch holds the
-# segment's last bit through the high phase for the next segment.
+# segment's last bit through the high phase for the next segment. It is put
+# where its output goes, because it launches on the falling edge and has half
+# a cycle less for that wire than for the one into it.
 set lockups 0
-proc add_lockup {flop} {
+proc add_lockup {flop place} {
   global lockup_master lockups
   set block [ord::get_db_block]
   set name "scan_lockup_$lockups"
   incr lockups
   set latch [odb::dbInst_create $block $lockup_master $name]
-  lassign [$flop getLocation] x y
+  lassign $place x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
@@ -242,7 +255,7 @@ if {$level eq "qrd_partition"} {
     set run [lindex $runs $chain]
     set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set last [stitch_run $scan_in $run]
-    set latch [add_lockup $last]
+    set latch [add_lockup $last [port_place "scan_out\[$chain\]"]]
     set scan_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
     free_output $scan_out
     [$latch findITerm Q] connect $scan_out
@@ -251,43 +264,83 @@ if {$level eq "qrd_partition"} {
     puts $chain_file "$chain [llength $run] 1 [[lindex $run 0] getName] [$latch getName]"
   }
 } elseif {$level eq "charoite_qrd"} {
-  # The top's segment comes first: scan_in sits on the south edge under the
-  # register block, the register flops next to it, and the chain then runs
-  # through the west strip towards the first partition.
+  # The top's segment comes last. The chain leaves the last partition at the
+  # horizontal channel, takes the core clock flops, then the register clock
+  # flops beside the register block, and ends on a lockup next to the
+  # scan_out pins under the west strip, so the lockup's output wire is short.
   if {[lsort [dict keys $flops]] ne {clk reg_clk}} {
     error "top flops on clocks [dict keys $flops]"
   }
   set register_runs [band_runs [dict get $flops reg_clk] [llength [dict get $flops reg_clk]]]
-  set core_runs [band_runs [dict get $flops clk] $flop_total $register_runs]
-  set first_partition [$block findInst u_partition_0]
+  set last_partition [$block findInst u_partition_3]
+
+  # Each chain enters the top at the free core clock flop nearest its pin on
+  # the last partition. The partition's lockup launches on the falling edge,
+  # so only a short wire fits in the half cycle that is left.
+  set core_cells [dict get $flops clk]
+  set entries {}
+  set taken {}
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set partition_in [$first_partition findITerm "scan_in\[$chain\]"]
-    if {[$partition_in getNet] ne $scan_in} {
-      error "scan_in\[$chain\] does not reach u_partition_0"
+    set box [[$last_partition findITerm "scan_out\[$chain\]"] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set nearest 0
+    set best Inf
+    set index 0
+    foreach cell $core_cells {
+      set distance [expr {abs([lindex $cell 1] - $pin_x) + abs([lindex $cell 2] - $pin_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+      incr index
     }
-    $partition_in disconnect
-    set net $scan_in
-    set latches 0
+    lappend entries [lindex $core_cells $nearest 0]
+    set core_cells [lreplace $core_cells $nearest $nearest]
+    lappend taken [concat [lindex $register_runs $chain] [list [lindex $entries end]]]
+  }
+  set core_runs {}
+  foreach run [band_runs $core_cells $flop_total $taken] entry $entries {
+    lappend core_runs [linsert $run 0 $entry]
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    # placement may have buffered the port, and the lockup then drives the buffers
+    set scan_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    while {[set driver [net_driver $scan_out]] ne "NULL" && [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      set scan_out [[$driver findITerm A] getNet]
+    }
+    set partition_out [$last_partition findITerm "scan_out\[$chain\]"]
+    if {[$partition_out getNet] ne $scan_out} {
+      error "scan_out\[$chain\] is not driven by u_partition_3"
+    }
+    $partition_out disconnect
+    set net [odb::dbNet_create $block "scan_chain_${chain}_partition"]
+    $partition_out connect $net
+    set runs {}
+    foreach run [list [lindex $core_runs $chain] [lindex $register_runs $chain]] {
+      if {[llength $run]} {
+        lappend runs $run
+      }
+    }
     set flop_count 0
-    set first ""
-    foreach run [list [lindex $register_runs $chain] [lindex $core_runs $chain]] {
-      if {[llength $run] == 0} {
-        continue
+    foreach run $runs next [lrange $runs 1 end] {
+      if {$next eq ""} {
+        set place [port_place "scan_out\[$chain\]"]
+      } else {
+        set place [[lindex $next 0] getLocation]
       }
-      if {$first eq ""} {
-        set first [[lindex $run 0] getName]
+      set latch [add_lockup [stitch_run $net $run] $place]
+      if {$next eq ""} {
+        [$latch findITerm Q] connect $scan_out
+      } else {
+        set net [odb::dbNet_create $block "scan_chain_${chain}_[$latch getName]"]
+        [$latch findITerm Q] connect $net
       }
-      set latch [add_lockup [stitch_run $net $run]]
-      set net [odb::dbNet_create $block "scan_chain_${chain}_[$latch getName]"]
-      [$latch findITerm Q] connect $net
-      incr latches
       incr flop_count [llength $run]
     }
-    $partition_in connect $net
     lappend chain_flops $flop_count
-    lappend chain_latches $latches
-    puts $chain_file "$chain $flop_count $latches $first [$latch getName]"
+    lappend chain_latches [llength $runs]
+    puts $chain_file "$chain $flop_count [llength $runs] [[lindex $runs 0 0] getName] [$latch getName]"
   }
 } else {
   error "no scan plan for $level"
