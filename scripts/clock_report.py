@@ -41,8 +41,11 @@ def read_locations(path):
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
     locations = {}
-    for match in re.finditer(r"-\s+(\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", section):
-        locations[match.group(1).replace("\\", "")] = int(match.group(2)) / scale
+    for component in section.split(";"):
+        name = re.match(r"\s*-\s+(\S+)", component)
+        place = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", component)
+        if name and place:
+            locations[name.group(1).replace("\\", "")] = int(place.group(1)) / scale
     return locations
 
 

@@ -16,7 +16,7 @@ def main():
     args = parser.parse_args()
 
     lines = ["slew at every pin of the clock trees, flat block (ps)", ""]
-    lines.append(f"{'corner':<8}{'pins':>8}{'max':>8}  {'limit':<8}{'over':>6}  worst pin")
+    lines.append(f"{'corner':<8}{'pins':>8}{'max':>8}{'at sinks':>10}  {'limit':<8}{'over':>6}  worst pin")
     failed = False
     over_limit = 0
     for item in args.table:
@@ -28,8 +28,11 @@ def main():
             failed = True
             continue
         slews = {}
-        for _, pin, _, _, slew in rows:
+        sinks = 0.0
+        for role, pin, _, _, slew in rows:
             slews[pin] = max(slew, slews.get(pin, 0.0))
+            if role == "sink":
+                sinks = max(sinks, slew)
         if not slews:
             lines.append(f"{corner:<8}no clock pins in {path}")
             failed = True
@@ -39,7 +42,7 @@ def main():
         over = sum(slew > args.limit for slew in slews.values()) if limited else 0
         over_limit += over
         limit = f"{args.limit:.0f}" if limited else "-"
-        lines.append(f"{corner:<8}{len(slews):>8}{slews[worst]:>8.1f}  {limit:<8}{over:>6}  {worst}")
+        lines.append(f"{corner:<8}{len(slews):>8}{slews[worst]:>8.1f}{sinks:>10.1f}  {limit:<8}{over:>6}  {worst}")
         if limited:
             for pin in sorted(slews, key=slews.get, reverse=True)[:min(over, 20)]:
                 lines.append(f"    {slews[pin]:7.1f}  {pin}")
