@@ -18,7 +18,7 @@ include $(sort $(wildcard mk/*.mk))
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-partition synth-top synth-units check-lists place-partition place-top
-.PHONY: signoff-design signoff-early signoff-mutants check-slack test ci
+.PHONY: signoff-design signoff-early signoff-mutants check-slack test ci signoff
 
 json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 PARTITION_RTL := $(call json_files,designs/$(PARTITION).json)
@@ -116,10 +116,25 @@ signoff-mutants:
 # tests
 test: $(TEST_TARGETS)
 
+# sign-off: every level to GDS, the command at each level, then the project's own checks
+SIGNOFF_THREADS ?= 4
+SIGNOFF_SCRIPTS := check-route test-scan flat-timing clock-report clock-slew check-targets
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory gds-partition views-partition gds-top || status=1; \
+	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_THREADS) || status=1; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
 # continuous integration: every step runs, and the summary line counts them
 FLOORPLAN_CHECK ?= check-floorplan
-CI_STEPS := check-lists signoff-design synth-partition synth-top place-partition place-top check-slack signoff-early \
-  $(FLOORPLAN_CHECK) $(TEST_TARGETS) signoff-mutants
+CI_LAYOUT := place-partition route-partition views-partition place-top route-top check-slack check-route
+CI_STEPS := check-lists signoff-design synth-partition synth-top $(CI_LAYOUT) signoff-early \
+  $(FLOORPLAN_CHECK) $(TEST_TARGETS) test-scan signoff-mutants
 
 ci:
 	@passed=0; failed=0; \

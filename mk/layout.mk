@@ -123,12 +123,11 @@ $(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb constraints/$(TOP).func.sdc $(PNR_PLA
 	  || { tail -20 $(@D)/place.log; exit 1; }
 	grep -E '^(worst slack|tns|Design area)' $(@D)/placed_timing.rpt
 
-$(TOP_LAYOUT)/clock_tree.odb: $(TOP_PLACED) $(TOP_FLOW_SDC) flow/common/clock_tree.tcl flow/top/clock_trunk.tcl
-	$(TOP_ENV) $(CLOCK_ENV) CLOCK_TRUNK=flow/top/clock_trunk.tcl OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) \
+$(TOP_LAYOUT)/clock_tree.odb: $(TOP_PLACED) $(TOP_FLOW_SDC) flow/common/clock_tree.tcl flow/common/libraries.tcl
+	$(TOP_ENV) $(CLOCK_ENV) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) \
 	  THREADS=$(ROUTE_THREADS) ROUTING_LAYERS=$(TOP_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/common/clock_tree.tcl) > $(@D)/clock_tree.log 2>&1 \
 	  || { tail -20 $(@D)/clock_tree.log; exit 1; }
-	grep '^clock trunk' $(@D)/clock_tree.log
 	head -4 $(@D)/clock_tree_timing.rpt
 
 $(TOP_FINAL): $(TOP_LAYOUT)/clock_tree.odb flow/common/route.tcl

@@ -13,16 +13,8 @@ if {[info exists ::env(PLACE_SETTINGS)]} {
   source $::env(PLACE_SETTINGS)
 }
 
-# a level with a trunk of its own gets the tree below the trunk's end
-set tree_nets {}
-if {[info exists ::env(CLOCK_TRUNK)]} {
-  source $::env(CLOCK_TRUNK)
-  set tree_nets [list -clk_nets $trunk_end]
-  set_dont_touch [get_cells clock_trunk_*]
-}
-
 # tree
-clock_tree_synthesis {*}$tree_nets -root_buf BUFx12f_ASAP7_75t_L \
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew $::env(CLOCK_MAX_SKEW)
 set_propagated_clock [all_clocks]
