@@ -2,6 +2,7 @@
 SIM       ?= poppy sim
 SIM_SEED  ?= 1
 SIM_FLAGS ?= --seed $(SIM_SEED) -Wno-fatal
+SIM_GATE_FLAGS ?= -nospecify
 
 # synthesis
 SYNTH         ?= gatesyn
@@ -19,3 +20,4 @@ sim_top       = --top $(1)
 sim_list      = -f $(1)
 sim_library   = $(if $(1),-v $(1))
 sim_parameter = -G $(1)
+sim_threads   = --threads $(1) --build-threads $(1)
