@@ -27,9 +27,9 @@ $(SCAN_DIR)/cells.sv: tests/scan/liberty_models.py
 	  --empty $$(awk '/^MACRO (TAPCELL|FILLER|DECAP)/ {print $$2}' $(SCAN_CELL_LEFS)) --output $@
 
 # netlists of placed layouts, for use before routing
-$(SCAN_DIR)/%.placed.v: $(LAYOUT_DIR)/%/placed.odb tests/scan/write_netlist.tcl
+$(SCAN_DIR)/%.placed.v: $(LAYOUT_DIR)/%/placed.def tests/scan/write_netlist.tcl
 	@mkdir -p $(@D)
-	DB=$< NETLIST=$@ $(call pnr_run,1,tests/scan/write_netlist.tcl) > $(SCAN_DIR)/$*.placed.log 2>&1 \
+	DB=$(<D)/placed.odb NETLIST=$@ $(call pnr_run,1,tests/scan/write_netlist.tcl) > $(SCAN_DIR)/$*.placed.log 2>&1 \
 	  || { tail -20 $(SCAN_DIR)/$*.placed.log; exit 1; }
 
 # chain lengths are traced in the netlists as given, before any bypass
