@@ -6,6 +6,8 @@ import re
 import sys
 import tomllib
 
+from floorplan_chains import check_chains
+
 RAM = "fakeram_256x128"
 PARTITION = "qrd_partition"
 SUPPLY_NETS = ("VDD", "VSS")
@@ -387,10 +389,14 @@ def main():
     intruders = check_halos(design, sizes, classes, failures, outline["ram_halo"] - 0.001)
     utilization = check_utilization(design, sizes, failures, core, *UTILIZATION[args.level])
     scan = check_scan(design, failures)
+    lengths, lockups = check_chains(design, args.level, failures)
     check_layers(design, failures, limits, args.routing_layers)
 
     print("%s: utilization %.3f, %d scan flops, %d cells in halos, %d pins" % (
         args.level, utilization, scan, intruders, len(design["pins"])))
+    if lengths:
+        print("%s: %d chains traced, %d to %d flops a chain, %d lockups" % (
+            args.level, len(lengths), min(lengths), max(lengths), lockups))
     for item in failures.items:
         print("FAIL: " + item)
     if failures.items:
