@@ -105,3 +105,57 @@ machine that was fully loaded, hence the longer time.
 
 Not run: hold in ``scan_shift``, which needs the clock tree, and the shift
 simulation of the routed netlists.
+
+Chain check on the placed layouts
+---------------------------------
+
+``make check-floorplan`` now also traces the chains in each placed DEF, with
+the tracer of ``tests/scan/scan_chains.py`` reading the DEF's connectivity
+(``scripts/floorplan_chains.py``). At the top each partition counts as one
+segment, and a chain must pass ``u_partition_0`` to ``u_partition_3`` on its
+own index before the top's flops. A lockup must be clocked from the same net
+as the flop before it, behind any tree buffers, and the clock of a flop is
+followed back through clock gates to its port to find the core and register
+clock change. The run used the placed DEFs of the last stitch above, through
+``make check-floorplan BUILD=...`` with both DEFs marked old so that nothing
+was rebuilt.
+
+=================  ===========================  =========  ==========
+Level              Flops a chain                Lockups    Result
+=================  ===========================  =========  ==========
+``qrd_partition``  1,921 to 1,922               8          PASS
+``charoite_qrd``   1,465 to 1,466 (own flops)   16         PASS
+=================  ===========================  =========  ==========
+
+Both levels take 6.9 s together, the whole floorplan check included. The
+routed partition DEF (``final.def``) also passes the chain rules, in 18 s.
+
+Copies of these DEFs with one connection removed or moved were each seen to
+fail, on the rule that the change breaks:
+
+==========================================  ==================================================
+Copy                                        Failure
+==========================================  ==================================================
+Partition, ``SI`` of chain 3's 1,001st      chain 3 ends at an open ``SI``, 1,923 flops and the
+flop removed                                lockup on no chain
+Partition, ``scan_lockup_5`` clock moved    lockup clocked by ``_016571_``, not ``_016595_``
+to another clock gate's net
+Partition, a flop of chain 2 fed from a     loop reported at ``_012213_``, the rest of the
+later flop of its chain                     chain on no chain
+Partition, two flops of chain 0 bypassed    chain lengths differ by 3 flops (1919 to 1922)
+Top, register clock flop fed from the       no lockup between ``rdata[3]`` on ``clk`` and
+core run's last flop, not its lockup        ``held_address[4]`` on ``reg_clk``
+Top, ``scan_lockup_15`` fed from            synchronizer first stage followed by
+``u_reg_sync.stage1``                       ``scan_lockup_15``
+==========================================  ==================================================
+
+For example::
+
+    FAIL: chain 0: no lockup between u_register_block.rdata\[3\]$_DFFE_PP_ on clk and u_register_front_end.held_address\[4\]$_DFF_P_ on reg_clk
+    FAIL: scan_lockup_0 is on no chain
+
+The check does not look inside the partition instances at the top, which the
+partition's own run covers, and leaves the chain's inversion count to the
+shift test. The top DEF of this record was placed against the abstract of
+the placed partition, and the top that CI places against the routed one has
+not been checked yet.
