@@ -136,7 +136,7 @@ fail, on the rule that the change breaks:
 ==========================================  ==================================================
 Copy                                        Failure
 ==========================================  ==================================================
-Partition, ``SI`` of chain 3's 1,001st      chain 3 ends at an open ``SI``, 1,923 flops and the
+Partition, ``SI`` of chain 3's 1,001st      chain 3 ends at an open ``SI``, 1,922 flops and the
 flop removed                                lockup on no chain
 Partition, ``scan_lockup_5`` clock moved    lockup clocked by ``_016571_``, not ``_016595_``
 to another clock gate's net
