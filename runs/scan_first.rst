@@ -133,21 +133,19 @@ routed partition DEF (``final.def``) also passes the chain rules, in 18 s.
 Copies of these DEFs with one connection removed or moved were each seen to
 fail, on the rule that the change breaks:
 
-==========================================  ==================================================
-Copy                                        Failure
-==========================================  ==================================================
-Partition, ``SI`` of chain 3's 1,001st      chain 3 ends at an open ``SI``, 1,922 flops and the
-flop removed                                lockup on no chain
-Partition, ``scan_lockup_5`` clock moved    lockup clocked by ``_016571_``, not ``_016595_``
-to another clock gate's net
-Partition, a flop of chain 2 fed from a     loop reported at ``_012213_``, the rest of the
-later flop of its chain                     chain on no chain
-Partition, two flops of chain 0 bypassed    chain lengths differ by 3 flops (1919 to 1922)
-Top, register clock flop fed from the       no lockup between ``rdata[3]`` on ``clk`` and
-core run's last flop, not its lockup        ``held_address[4]`` on ``reg_clk``
-Top, ``scan_lockup_15`` fed from            synchronizer first stage followed by
-``u_reg_sync.stage1``                       ``scan_lockup_15``
-==========================================  ==================================================
+==============================================================  ========================================================
+Copy                                                            Failure
+==============================================================  ========================================================
+Partition, ``SI`` of chain 3's 1,001st flop removed             chain 3 ends at an open ``SI``, and its 1,922 flops and
+                                                                lockup are on no chain
+Partition, ``scan_lockup_5`` clock on another clock gate's net  lockup clocked by ``_016571_``, not ``_016595_``
+Partition, a flop of chain 2 fed from a later flop of chain 2   loop reported at ``_012213_``, the rest of the chain on
+                                                                no chain
+Partition, two flops of chain 0 bypassed                        chain lengths differ by 3 flops (1919 to 1922)
+Top, register clock flop fed from the core run's last flop      no lockup between ``rdata[3]`` on ``clk`` and
+                                                                ``held_address[4]`` on ``reg_clk``
+Top, ``scan_lockup_15`` fed from ``u_reg_sync.stage1``          synchronizer first stage followed by ``scan_lockup_15``
+==============================================================  ========================================================
 
 For example::
 
