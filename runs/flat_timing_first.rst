@@ -54,13 +54,13 @@ Figures are in ps. In run A the rough top tree clocked the top's own flops
 1.6 to 1.9 ns after the clock pin, so every miss of run A comes from that tree.
 Run B's failing setup endpoints at SS by region::
 
-    failing endpoints by start and end region
-      top              top                  27
-      u_partition_0    u_partition_0         1
-      u_partition_1    u_partition_2         5
-      u_partition_2    top                  31
-      u_partition_3    top                   1
-      u_partition_3    u_partition_3         2
+    failing endpoints by start and end region, scan inputs apart
+      top              top              data      27
+      u_partition_0    u_partition_0    data       1
+      u_partition_1    u_partition_2    scan       5
+      u_partition_2    top              data      31
+      u_partition_3    top              data       1
+      u_partition_3    u_partition_3    data       2
 
 The worst of them (-49.5 ps) is the scan path from the lockup latch that ends
 a chain in P1 (``scan_lockup_7``) to the first scan flop of P2, which the functional mode times

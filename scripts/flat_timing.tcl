@@ -59,8 +59,10 @@ foreach check $::env(CHECKS) {
   foreach end $failing {
     set tns [expr {$tns + [get_property $end slack]}]
     set from [region [get_property $end startpoint]]
-    set to [region [get_property $end endpoint]]
-    dict incr crossings "$from $to"
+    set endpoint [get_property $end endpoint]
+    set to [region $endpoint]
+    set kind [expr {![get_property $endpoint is_port] && [get_name $endpoint] eq "SI" ? "scan" : "data"}]
+    dict incr crossings "$from $to $kind"
   }
   set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count 1 -endpoint_path_count 1]
   set crossing_wns [tcl::mathfunc::min {*}[lmap end $crossing { get_property $end slack }]]
@@ -70,9 +72,9 @@ foreach check $::env(CHECKS) {
   puts $report [format "figure %s crossing_worst_slack %.1f" $check $crossing_wns]
 
   # failing endpoints by the regions that a path joins
-  puts $report "\nfailing endpoints by start and end region"
+  puts $report "\nfailing endpoints by start and end region, scan inputs apart"
   foreach key [lsort [dict keys $crossings]] {
-    puts $report [format "  %-16s %-16s %6d" {*}$key [dict get $crossings $key]]
+    puts $report [format "  %-16s %-16s %-5s %6d" {*}$key [dict get $crossings $key]]
   }
   close $report
 
