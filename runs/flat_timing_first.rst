@@ -10,7 +10,12 @@ a session of its own with one corner's cell libraries: SS for setup, FF for
 hold and TT for both. ``make flat-timing`` writes ``build/flat/MODE_CORNER.rpt``
 and the table in ``build/flat/summary.txt``. ``make clock-report`` and
 ``make clock-slew`` read a table of every clock pin, written at SS, TT and FF
-in the functional mode (``build/flat/clock_CORNER.tsv``).
+in the functional mode (``build/flat/clock_CORNER.tsv``). Each summary fails
+on a miss unless ``signoff/pending`` lists its key: ``flat_setup_MODE``,
+``flat_hold_MODE`` and ``flat_parasitics`` for flat timing, and
+``clock_insertion``, ``clock_skew`` and ``clock_slew`` for the clock reports.
+A temporary pending file with these keys turned each miss of run B into an
+open item and each summary into a pass.
 
 Inputs
 ------
