@@ -134,6 +134,29 @@ keep_in_region tone_count {^u_result_merge[./]tones_delivered} \
   [list [expr {$crossing_x - 4.0}] [expr {$crossing_y - 2.0}] \
     [expr {$crossing_x + 4.0}] [expr {$crossing_y + 2.0}]]
 
+# channels
+# the placer fills the channels with strip logic (the exponent store's flops
+# went there), and their wires then crowd the channel beside the west strip;
+# a density cap keeps room for repeaters and stations only, and the crossing
+# stays open for the tone count
+set channel_density 15
+set crossing_half 10.0
+set channel_south [expr {$partition_south + $partition_height}]
+set channel_north $partition_north
+set channel_west [expr {$partition_west + $partition_width}]
+set channel_east $partition_east
+set channel_boxes [list \
+  [list $partition_west $channel_south [expr {$crossing_x - $crossing_half}] $channel_north] \
+  [list [expr {$crossing_x + $crossing_half}] $channel_south [expr {$partition_east + $partition_width}] $channel_north] \
+  [list $channel_west $core_bottom $channel_east [expr {$crossing_y - $crossing_half}]] \
+  [list $channel_west [expr {$crossing_y + $crossing_half}] $channel_east $core_top]]
+foreach box $channel_boxes {
+  lassign $box left bottom right top
+  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setMaxDensity $channel_density
+}
+
 # halos and taps
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
