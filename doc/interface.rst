@@ -54,7 +54,7 @@ Port                   Dir  Width  Clock    Edge  Description
 ``scan_en``            in   1               S     scan shift enable and clock gate test enable
 ``scan_mode``          in   1               S     test mode, reset synchronizers bypassed
 ``scan_in``            in   8               S     scan chain inputs
-``scan_out``           out  8               S     scan chain outputs, low in the RTL
+``scan_out``           out  8               S     scan chain outputs, unspecified outside shift
 =====================  ===  =====  =======  ====  ==============================================
 
 Ingress
@@ -247,7 +247,7 @@ Port               Dir  Width  Description
 ``credit_return``  out  1      one pulse for every result slot freed
 ``scan_en``        in   1      clock gate test enable
 ``scan_in``        in   8      scan chain inputs
-``scan_out``       out  8      scan chain outputs, low in the RTL
+``scan_out``       out  8      scan chain outputs, unspecified outside shift
 =================  ===  =====  ==================================================
 
 =======  ========  ==========================================================

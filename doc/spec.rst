@@ -809,4 +809,6 @@ and ``reg_clk`` flops. No chain ends on the first stage of a synchronizer.
 The chains are stitched after placement. In the RTL, top ``scan_in`` feeds
 ``u_partition_0``, every partition's ``scan_out`` feeds the next partition's
 ``scan_in``, ``u_partition_3`` feeds the top ``scan_out``, and every
-``scan_out`` is tied low.
+``scan_out`` is tied low. In the netlist each ``scan_out`` carries the last
+bit of its chain, so its value outside shift is unspecified and no test
+checks it.

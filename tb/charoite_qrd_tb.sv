@@ -530,9 +530,6 @@ module charoite_qrd_tb;
       if ($isunknown({egress_lane_valid, egress_first, egress_last})) begin
         fail("egress flags unknown");
       end
-      if (scan_out !== '0) begin
-        fail($sformatf("scan_out %b, expected low", scan_out));
-      end
       if (last_egress_stall && !core_reset_window && rst_n) begin
         if (egress_valid !== 1'b1) begin
           fail("egress_valid dropped before the beat was taken");
