@@ -14,6 +14,8 @@ PARTITION_LEF := $(PARTITION_LAYOUT)/$(PARTITION).lef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 LAYOUT_ENV := FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR)
+PARTITION_FLOW_SDC := $(LAYOUT_DIR)/$(PARTITION).flow.sdc
+TOP_FLOW_SDC := $(LAYOUT_DIR)/$(TOP).flow.sdc
 FLOORPLAN_TCL := $(addprefix flow/common/,libraries.tcl outline.tcl scan_swap.tcl)
 PLACE_TCL := $(addprefix flow/common/,libraries.tcl place.tcl scan_stitch.tcl)
 
@@ -33,21 +35,21 @@ $(PARTITION_LAYOUT)/floorplan.odb: $(PARTITION_NETLIST) $(FLOORPLAN_TCL) \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 	grep '^scan swap' $(@D)/floorplan.log
 
-$(PARTITION_PLACED): $(PARTITION_LAYOUT)/floorplan.odb constraints/$(PARTITION).func.sdc $(PNR_PLACE_SETTINGS) $(PLACE_TCL)
-	$(LAYOUT_ENV) OUT_DIR=$(@D) SDC=constraints/$(PARTITION).func.sdc THREADS=$(PLACE_THREADS) \
+$(PARTITION_PLACED): $(PARTITION_LAYOUT)/floorplan.odb $(PARTITION_FLOW_SDC) $(PNR_PLACE_SETTINGS) $(PLACE_TCL)
+	$(LAYOUT_ENV) OUT_DIR=$(@D) SDC=$(PARTITION_FLOW_SDC) THREADS=$(PLACE_THREADS) \
 	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_DENSITY=$(PARTITION_DENSITY) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }
 	grep -E '^(worst slack|tns|Design area)' $(@D)/placed_timing.rpt
 
-# The flow times shift paths for hold too, so its constraints leave scan_en and
-# scan_in free; sign-off holds them by mode.
+# The flow times shift paths for hold too, so its constraints leave scan_en
+# free and time scan_in from the shift mode's edge; sign-off holds them by mode.
 $(LAYOUT_DIR)/%.flow.sdc: constraints/%.func.sdc
 	@mkdir -p $(@D)
 	grep -v -E '^set_case_analysis 0 \[get_ports (scan_en|\{scan_in\[\*\]\})\]' $< > $@
+	echo 'set_input_delay {*}$$core -max 0 [get_ports {scan_in[*]}]' >> $@
+	echo 'set_input_delay {*}$$core -min 0 [get_ports {scan_in[*]}]' >> $@
 
-PARTITION_FLOW_SDC := $(LAYOUT_DIR)/$(PARTITION).flow.sdc
-TOP_FLOW_SDC := $(LAYOUT_DIR)/$(TOP).flow.sdc
 CLOCK_MAX_SKEW ?= 40
 HOLD_MARGIN ?= 10
 CLOCK_ENV := CORNERS="slow fast" CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN)
@@ -116,8 +118,8 @@ $(TOP_LAYOUT)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_LIBS) $
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 	grep '^scan swap' $(@D)/floorplan.log
 
-$(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb constraints/$(TOP).func.sdc $(PNR_PLACE_SETTINGS) $(PLACE_TCL)
-	$(TOP_ENV) OUT_DIR=$(@D) SDC=constraints/$(TOP).func.sdc THREADS=$(PLACE_THREADS) \
+$(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb $(TOP_FLOW_SDC) $(PNR_PLACE_SETTINGS) $(PLACE_TCL)
+	$(TOP_ENV) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) THREADS=$(PLACE_THREADS) \
 	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_DENSITY=$(TOP_DENSITY) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }

@@ -17,6 +17,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
+# a buffer at every port, which sign-off asks for and repair leaves in place
+buffer_ports -inputs -outputs
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design
