@@ -8,12 +8,12 @@ levels, and the cycle counts of the bus paths. ``make check-targets`` runs all
 four, and each fails when its input is missing. Every check was first run on
 an input made to fail, then on the design.
 
-The final layouts (``final.def``, ``final.v``) and the whole sign-off reports
-did not exist yet when the checks were written. The passing runs below are on
-the placed DEFs in the build area, which predate the current outline (die
-615.6 x 307.8 um, partition 249.3 x 146.9 um), and on netlists written from
-those DEFs into ``build/checks/``. They show that the scripts read real
-layouts, not that the final layouts meet the targets.
+The checks were written before the final layouts existed, against the placed
+DEFs in the build area, which predate the current outline (die 615.6 x
+307.8 um, partition 249.3 x 146.9 um), and against netlists written from those
+DEFs into ``build/checks/``. The routed partition came later
+and was checked as well. The top was not routed, and no whole sign-off report
+existed, by the end of these runs.
 
 What each check counts
 ----------------------
@@ -96,9 +96,11 @@ Runs on the design
 ======================  ==================  ==========================  ========
 Check                   Input               Figure                      Verdict
 ======================  ==================  ==========================  ========
+SLVT, partition         final netlist       16.2% of 100,070 cells      pass
 SLVT, partition         placed netlist      11.6% of 87,111 cells       pass
 SLVT, top               placed netlist      2.1% of 29,026 cells        pass
 SLVT, block             both                10.9% of 377,470 cells      pass
+Partition core          final DEF           68.5% of 36,460.8 um2       pass
 Partition core          placed DEF          66.5%                       pass
 West strip              placed DEF          22.9% of 13,621.5 um2       pass
 East strip              placed DEF          49.2% of 4,703.4 um2        pass
@@ -117,16 +119,18 @@ The bus cycle check ran as ``make check-bus-cycles``::
     3          results           2         2       256      4     ok
     PASS
 
-The partition's SLVT share grew from 3.1% after synthesis to 11.6% after
-placement, where timing repair may choose SLVT cells. The repairs after the
-clock tree and routing will move it again, so only the figure on the final
-netlist counts.
+On the final partition the check left out 374,655 fill cells and 4,738 taps
+and found no decap cells. The partition's SLVT share grows through the flow,
+from 3.1% after synthesis to 11.6% after placement and 16.2% after the clock
+tree and routing, as timing repair chooses SLVT cells. A second routed
+partition from the same flow in another build area had 5.1% of 99,869 cells
+and 69.0% of its core, so the share depends on how hard repair had to work and
+only the final netlist's figure counts. Both stay well under 35%.
 
 Not run
 -------
 
 The IR check has no report to read until the whole sign-off run of each level
-has run, and ``make check-targets`` fails on it until then. Utilization and
-the SLVT share were not run on final layouts. ``make check-vt`` still runs the
-older rule of the top Makefile on the synthesized netlists, since that rule is
-read after ``mk/checks.mk`` and takes its place.
+has run, and ``make check-targets`` fails on it until then. The top's SLVT
+share and region utilization were not run on a final layout, and the block's
+share on final netlists waits for the top.
