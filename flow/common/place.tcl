@@ -17,6 +17,14 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 
+# density caps steer global placement only; the taps under them are fixed
+# cells, which legalization and check_placement refuse under a blockage
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # a buffer at every port, which sign-off asks for and repair leaves in place
 buffer_ports -inputs -outputs
 
