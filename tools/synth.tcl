@@ -41,11 +41,12 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L
 set leak_price [expr {[info exists ::env(SYNTH_LEAK_PRICE)] ? $::env(SYNTH_LEAK_PRICE) : 0.4}]
 set_layout_estimate -figures [list leak_price $leak_price]
 set goal [expr {[info exists ::env(SYNTH_GOAL)] ? $::env(SYNTH_GOAL) : "balanced"}]
-synthesize -goal $goal
+synthesize -goal $goal -stages $out/stages
 
 file mkdir $out
 write_netlist $out/synth.v
 write_register_record $out/registers.tsv
+write_hints $out/stages
 report_results
 report_cell_usage
 report_wns

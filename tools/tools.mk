@@ -21,3 +21,4 @@ sim_list      = -f $(1)
 sim_library   = $(if $(1),-v $(1))
 sim_parameter = -G $(1)
 sim_threads   = --threads $(1) --build-threads $(1)
+include tools/eqcheck.mk
