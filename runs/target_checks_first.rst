@@ -96,11 +96,13 @@ Runs on the design
 ======================  ==================  ==========================  ========
 Check                   Input               Figure                      Verdict
 ======================  ==================  ==========================  ========
-SLVT, partition         final netlist       16.2% of 100,070 cells      pass
+SLVT, partition         final netlist       5.1% of 99,869 cells        pass
+SLVT, partition         earlier final       16.2% of 100,070 cells      pass
 SLVT, partition         placed netlist      11.6% of 87,111 cells       pass
 SLVT, top               placed netlist      2.1% of 29,026 cells        pass
 SLVT, block             both                10.9% of 377,470 cells      pass
-Partition core          final DEF           68.5% of 36,460.8 um2       pass
+Partition core          final DEF           69.0% of 36,460.8 um2       pass
+Partition core          earlier final       68.5%                       pass
 Partition core          placed DEF          66.5%                       pass
 West strip              placed DEF          22.9% of 13,621.5 um2       pass
 East strip              placed DEF          49.2% of 4,703.4 um2        pass
@@ -119,13 +121,12 @@ The bus cycle check ran as ``make check-bus-cycles``::
     3          results           2         2       256      4     ok
     PASS
 
-On the final partition the check left out 374,655 fill cells and 4,738 taps
-and found no decap cells. The partition's SLVT share grows through the flow,
-from 3.1% after synthesis to 11.6% after placement and 16.2% after the clock
-tree and routing, as timing repair chooses SLVT cells. A second routed
-partition from the same flow in another build area had 5.1% of 99,869 cells
-and 69.0% of its core, so the share depends on how hard repair had to work and
-only the final netlist's figure counts. Both stay well under 35%.
+The partition was routed twice while the checks ran, and both routings were
+checked. On the later one the SLVT check left out 368,231 fill cells and 4,738
+taps and found no decap cells. The SLVT share was 3.1% after synthesis and
+11.6% after placement, then 16.2% after the first routing and 5.1% after the
+second, so it follows how hard timing repair had to work, and only the final
+netlist's figure counts. Both routings stay well under 35%.
 
 Not run
 -------
