@@ -73,17 +73,20 @@ Bad input                                                         Outcome
 ``RESET_X_CORE_NS=16``                                            RTL fails at 3 of 4 phase pairs, netlists at 2
                                                                   of 2 (``ingress_ready`` x from 20.8 ns)
 Copy of ``qrd_result_merge.sv`` without the reset of              RTL fails at 4 of 4 (``egress_valid`` x from
-``egress_full``                                                   about 25.4 ns)
+``egress_full``                                                   about 25.0 ns)
 Copy of ``qrd_result_merge.sv`` whose egress clock gate lacks     passes
 its ``!rst_n`` enable term
 ================================================================  =============================================
 
 The last copy passes because the gate's other enable term, ``load``, is high
 throughout reset while the egress register is empty, so the register is
-cleared anyway. The copies were made under ``build/reset_x/`` and passed in
-through ``RESET_X_RTL``::
+cleared anyway. The copies were made under ``build/reset_x/`` from an export
+of the committed RTL and passed in through ``RESET_X_RTL``. The copy without the ``egress_full`` reset ended as
+follows, each failing run with ``egress_valid is x`` as its first message::
 
-    ERROR: tests/reset_x/reset_x_tb.sv:115: 25406 ps: egress_valid is x (clk fall)
+    rtl 416:1666: FAIL (build/reset_x/rtl/416_1666.log)
+    rtl 600:3300: FAIL (build/reset_x/rtl/600_3300.log)
+    rtl 0:2800: FAIL (build/reset_x/rtl/0_2800.log)
     rtl 800:700: FAIL (build/reset_x/rtl/800_700.log)
 
 Not checked
