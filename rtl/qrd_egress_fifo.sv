@@ -5,6 +5,7 @@ module qrd_egress_fifo #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             arrive,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -43,9 +44,11 @@ module qrd_egress_fifo #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic entry_clk;
 
+    // the entry under the write pointer is free, so it takes every arriving
+    // beat; push only moves the pointer, and egress_ready stays off the gate
     qrd_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((push && write_select[i]) || !rst_n),
+      .enable      ((arrive && write_select[i]) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

@@ -140,6 +140,7 @@ module qrd_result_merge
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .arrive    (beat_valid),
     .push      (beat_valid && !(fifo_empty && load)),
     .push_data (beat),
     .pop       (!fifo_empty && load),
