@@ -18,9 +18,28 @@ check_setup -verbose -unconstrained_endpoints > $::env(CHECK_REPORT).unconstrain
 set lines 0
 set file [open $::env(CHECK_REPORT).unconstrained]
 while {[gets $file line] >= 0} {
-  if {[regexp {^\s+\S} $line]} {
-    incr lines
+  if {![regexp {^\s+(\S+)} $line -> name]} {
+    continue
   }
+  # an input port that drives nothing (an unused address or data bit) is listed
+  # too, though no path ends there
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getIoType] eq "INPUT"} {
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+  }
+  # the router's timer lists the reset synchronizers' first stages, whose only
+  # bound is a set_max_delay from the reset pins; a pin that some check reaches
+  # is constrained
+  if {$port eq "NULL" && [string first "/" $name] > 0} {
+    set paths [with_output_to_variable text {report_checks -to [get_pins $name] -path_delay max -format end}]
+    if {[regexp {\-?[0-9.]+\s+\-?[0-9.]+\s+\-?[0-9.]+\s+\(?(MET|VIOLATED)} $text]} {
+      continue
+    }
+  }
+  incr lines
 }
 close $file
 puts $report "unconstrained_endpoints $lines"

@@ -71,7 +71,8 @@ foreach name $partitions place $places {
 
 # channel buffer rams in the west strip
 # columns a and b stand back to back, a facing the ingress column at the west
-# edge and b the distribution column; c faces the distribution column too, backs
+# edge and b the distribution column, with a gap because the placer moves each
+# onto its own tracks and abutting M4 shapes then stand too close; c faces the distribution column too, backs
 # onto the partitions and leaves the south end to the register block
 set rams [instances_of fakeram_256x128]
 if {[llength $rams] != 8} {
@@ -80,9 +81,9 @@ if {[llength $rams] != 8} {
 set ram_width 16.72
 set ram_height 84.0
 set ram_gap [expr {2 * $ram_halo}]
-set logic_width [expr {($west_width - 3 * $ram_width - $ram_halo) / 2.0}]
+set logic_width [expr {($west_width - 3 * $ram_width - $ram_halo - $ram_gap) / 2.0}]
 set column_a [expr {$core_left + $logic_width}]
-set column_b [expr {$column_a + $ram_width}]
+set column_b [expr {$column_a + $ram_width + $ram_gap}]
 set column_c [snap_down [expr {$partition_west - $ram_halo - $ram_width}] $site_width]
 set columns [list \
   [list $column_a R0] [list $column_a R0] [list $column_a R0] \
