@@ -125,11 +125,17 @@ $(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb $(TOP_FLOW_SDC) $(PNR_PLACE_SETTINGS)
 	  || { tail -20 $(@D)/place.log; exit 1; }
 	grep -E '^(worst slack|tns|Design area)' $(@D)/placed_timing.rpt
 
-$(TOP_LAYOUT)/clock_tree.odb: $(TOP_PLACED) $(TOP_FLOW_SDC) flow/common/clock_tree.tcl flow/common/libraries.tcl
-	$(TOP_ENV) $(CLOCK_ENV) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) \
+# reg_clk's tree follows clk's at the register block, where the two meet in shift
+TOP_BALANCE := BALANCE_CLOCK=reg_clk BALANCE_CLOCK_CELLS='u_register_front_end.*' \
+  BALANCE_TO=clk BALANCE_TO_CELLS='u_register_block.*'
+
+$(TOP_LAYOUT)/clock_tree.odb: $(TOP_PLACED) $(TOP_FLOW_SDC) flow/common/clock_tree.tcl flow/common/libraries.tcl \
+  flow/top/clock_balance.tcl
+	$(TOP_ENV) $(CLOCK_ENV) $(TOP_BALANCE) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) \
 	  THREADS=$(ROUTE_THREADS) ROUTING_LAYERS=$(TOP_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/common/clock_tree.tcl) > $(@D)/clock_tree.log 2>&1 \
 	  || { tail -20 $(@D)/clock_tree.log; exit 1; }
+	grep '^clock balance' $(@D)/clock_tree.log
 	head -4 $(@D)/clock_tree_timing.rpt
 
 $(TOP_FINAL): $(TOP_LAYOUT)/clock_tree.odb flow/common/route.tcl

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Stream a routed DEF to GDS and merge the cells' own layouts into it."""
 import argparse
+import os
 import sys
 import xml.etree.ElementTree as ElementTree
 
@@ -28,7 +29,8 @@ def reader_options(technology, lefs):
     config.routing_datatype = 0
     config.produce_obstructions = False
     config.produce_blockages = False
-    config.lef_files = lefs
+    # the reader counts relative LEF paths from the DEF's folder
+    config.lef_files = [os.path.abspath(lef) for lef in lefs]
     config.dbu = 0.00025
     return options
 

@@ -24,6 +24,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# a second clock that a test mode times with the first follows its tree
+if {[info exists ::env(BALANCE_CLOCK)]} {
+  source $::env(FLOW_DIR)/top/clock_balance.tcl
+}
+
 # setup, then hold at the fast corner with a margin for flat timing
 estimate_parasitics -placement
 repair_timing -setup
