@@ -40,7 +40,7 @@ def main():
     try:
         values = read_report(args.report)
         with open(args.log) as log:
-            unmatched = [line.strip() for line in log if re.search(r"\[WARNING STA-\d+\].*(not found|matches nothing|no objects)", line)]
+            unmatched = [line.strip() for line in log if re.search(r"\[WARNING STA-\d+\].*(not found|matches nothing|no objects|does nothing)", line)]
     except (OSError, ValueError) as error:
         print(f"{args.level} {args.mode}: {error}")
         return 1
