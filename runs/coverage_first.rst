@@ -83,7 +83,9 @@ level's configuration whose only run names an unknown test::
 The mutants were run once more at each level after the change, with four
 threads. The top caught 27 of 30 and 18 of 20 (863 s), the partition 26 of
 30 and 16 of 20 (609 s), the same counts as before, and the survivors are
-those that ``signoff/pending`` already lists.
+those that ``signoff/pending`` already lists. A second run at commit 5a9fb61,
+after the bench stopped checking ``scan_out``, gave the same counts and
+survivors.
 
 Remaining miss
 --------------
