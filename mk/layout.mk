@@ -62,12 +62,18 @@ CELL_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 .PHONY: route-partition route-top gds-partition gds-top views-partition
 
 # partition clock tree, routing and GDS
-$(PARTITION_LAYOUT)/clock_tree.odb: $(PARTITION_PLACED) $(PARTITION_FLOW_SDC) flow/common/clock_tree.tcl flow/common/libraries.tcl
+$(PARTITION_LAYOUT)/clock_tree.odb: $(PARTITION_PLACED) $(PARTITION_FLOW_SDC) flow/common/clock_tree.tcl flow/common/libraries.tcl \
+  flow/common/shift_hold.tcl constraints/$(PARTITION).scan_shift.sdc
 	$(LAYOUT_ENV) $(CLOCK_ENV) OUT_DIR=$(@D) SDC=$(PARTITION_FLOW_SDC) THREADS=$(ROUTE_THREADS) \
 	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/common/clock_tree.tcl) > $(@D)/clock_tree.log 2>&1 \
 	  || { tail -20 $(@D)/clock_tree.log; exit 1; }
 	head -4 $(@D)/clock_tree_timing.rpt
+	$(LAYOUT_ENV) $(CLOCK_ENV) OUT_DIR=$(@D) SHIFT_SDC=constraints/$(PARTITION).scan_shift.sdc THREADS=$(ROUTE_THREADS) \
+	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
+	  $(call pnr_run,$(ROUTE_THREADS),flow/common/shift_hold.tcl) > $(@D)/shift_hold.log 2>&1 \
+	  || { tail -20 $(@D)/shift_hold.log; exit 1; }
+	head -2 $(@D)/shift_hold_timing.rpt
 
 $(PARTITION_FINAL): $(PARTITION_LAYOUT)/clock_tree.odb flow/common/route.tcl
 	$(LAYOUT_ENV) $(CLOCK_ENV) OUT_DIR=$(@D) SDC=$(PARTITION_FLOW_SDC) THREADS=$(ROUTE_THREADS) \
@@ -130,13 +136,18 @@ TOP_BALANCE := BALANCE_CLOCK=reg_clk BALANCE_CLOCK_CELLS='u_register_front_end.*
   BALANCE_TO=clk BALANCE_TO_CELLS='u_register_block.*'
 
 $(TOP_LAYOUT)/clock_tree.odb: $(TOP_PLACED) $(TOP_FLOW_SDC) flow/common/clock_tree.tcl flow/common/libraries.tcl \
-  flow/top/clock_balance.tcl
+  flow/top/clock_balance.tcl flow/common/shift_hold.tcl constraints/$(TOP).scan_shift.sdc
 	$(TOP_ENV) $(CLOCK_ENV) $(TOP_BALANCE) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) \
 	  THREADS=$(ROUTE_THREADS) ROUTING_LAYERS=$(TOP_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/common/clock_tree.tcl) > $(@D)/clock_tree.log 2>&1 \
 	  || { tail -20 $(@D)/clock_tree.log; exit 1; }
 	grep '^clock balance' $(@D)/clock_tree.log
 	head -4 $(@D)/clock_tree_timing.rpt
+	$(TOP_ENV) $(CLOCK_ENV) OUT_DIR=$(@D) SHIFT_SDC=constraints/$(TOP).scan_shift.sdc THREADS=$(ROUTE_THREADS) \
+	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
+	  $(call pnr_run,$(ROUTE_THREADS),flow/common/shift_hold.tcl) > $(@D)/shift_hold.log 2>&1 \
+	  || { tail -20 $(@D)/shift_hold.log; exit 1; }
+	head -2 $(@D)/shift_hold_timing.rpt
 
 $(TOP_FINAL): $(TOP_LAYOUT)/clock_tree.odb flow/common/route.tcl
 	$(TOP_ENV) $(CLOCK_ENV) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) THREADS=$(ROUTE_THREADS) \
