@@ -118,7 +118,7 @@ test: $(TEST_TARGETS)
 
 # sign-off: every level to GDS, the command at each level, then the project's own checks
 SIGNOFF_THREADS ?= 4
-SIGNOFF_SCRIPTS := check-route test-scan flat-timing clock-report clock-slew check-targets
+SIGNOFF_SCRIPTS := check-route test-scan test-reset-x flat-timing clock-report clock-slew check-targets
 
 signoff:
 	status=0; \
@@ -133,8 +133,9 @@ signoff:
 # continuous integration: every step runs, and the summary line counts them
 FLOORPLAN_CHECK ?= check-floorplan
 CI_LAYOUT := place-partition route-partition views-partition place-top route-top check-slack check-route
+CI_ROUTED := check-vt check-utilization eqcheck-partition eqcheck-top test-scan
 CI_STEPS := check-lists signoff-design synth-partition synth-top $(CI_LAYOUT) signoff-early \
-  $(FLOORPLAN_CHECK) $(TEST_TARGETS) test-scan signoff-mutants
+  $(FLOORPLAN_CHECK) $(TEST_TARGETS) test-reset-x $(CI_ROUTED) coverage signoff-mutants
 
 ci:
 	@passed=0; failed=0; \
