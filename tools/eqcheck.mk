@@ -30,12 +30,15 @@ define eqcheck_run
 	  -e 's#@CLOCKS@#$(4)#' -e 's#@CONSTANTS@#$(5)#' -e 's#@CONTROL_RULE@#$(6)#' \
 	  -e "s#@HINTS@#$$(realpath $(3))#" -e 's#@THREADS@#$(THREADS)#' -e 's#@BUDGET@#$(EQCHECK_BUDGET_S)#' \
 	  $(EQCHECK_JOB) > $(EQCHECK_DIR)/$(1)/job.yaml
-	cd $$(realpath $(EQCHECK_DIR)/$(1)) && start=$$(date +%s); \
+	@cd $$(realpath $(EQCHECK_DIR)/$(1)) && start=$$(date +%s); \
 	  $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' run.log | sed 's/.*\] //'; \
 	  echo "$(1): exit $$status after $$(( $$(date +%s) - start )) s ($(2))"; \
 	  test $$status -eq 0
 endef
+
+# the router writes final.v beside final.def
+$(BUILD)/layout/%/final.v: $(BUILD)/layout/%/final.def ;
 
 eqcheck_comma := ,
 eqcheck_space := $() $()
