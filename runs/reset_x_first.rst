@@ -40,7 +40,9 @@ Synthesized netlists        600, 3300 ps              pass             2 s
 ==========================  ========================  ===============  =========
 
 In every run the ingress port opened 7 ``clk`` cycles after the ``rst_n``
-release, and all 32 beats and both acknowledges arrived. No control output was
+release, and all 32 beats and both acknowledges arrived. The same six runs
+passed again on the RTL of commit f57dfc5, whose egress FIFO gates its entries
+differently, with the top synthesized from it. No control output was
 unknown after reset, so review row R11 holds for these runs.
 
 Margins
