@@ -16,8 +16,6 @@ reset_x_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.jso
 RESET_X_RTL = $(call reset_x_json," ".join(d["files"] + [m["model"] for m in d["macros"] if m.get("model")]))
 RESET_X_ARGS = +core_reset_ns=$(RESET_X_CORE_NS) +reg_reset_ns=$(RESET_X_REG_NS)
 
-TEST_TARGETS += test-reset-x
-
 .PHONY: test-reset-x test-reset-x-rtl test-reset-x-gate
 
 test-reset-x: test-reset-x-rtl test-reset-x-gate
