@@ -69,10 +69,10 @@ make rule existed. Both routed copies ended with no answer: the checker found
 registers that differ (the write enable of result SRAM 0 among them) but no
 trace to a port within its search, and gave up after 794 s. ``make`` fails on
 that outcome as on a difference, but a real fault in a routed partition takes
-that long and gives no counterexample. A run by hand of the second copy with
-``rst_n`` named as the reset (held 4 cycles) proved the good routed partition
-in 38 s and found the difference in the bad copy after 1,229 s (at a write
-data pin of result SRAM 0), so a counterexample can be had at that cost.
+that long and gives no counterexample. Runs by hand with ``rst_n`` named as
+the reset (held 4 cycles) proved the good routed partition in 38 s and found
+the difference in the second copy after 1,229 s (at a write data pin of result
+SRAM 0), so a counterexample can be had at that cost.
 
 Commit f57dfc5 changed the egress FIFO's clock gating during these runs. The
 stitched top placed from the earlier RTL then had no answer against the new
