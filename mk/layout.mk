@@ -52,6 +52,9 @@ $(LAYOUT_DIR)/%.flow.sdc: constraints/%.func.sdc
 
 CLOCK_MAX_SKEW ?= 40
 HOLD_MARGIN ?= 10
+# routing took 3.4 ps of the top's shift hold, and the route stage repairs
+# the functional mode only; the partition kept its 10 ps
+SHIFT_HOLD_MARGIN ?= 20
 CLOCK_ENV := CORNERS="slow fast" CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN)
 ROUTE_THREADS ?= 8
 PARTITION_FINAL := $(PARTITION_LAYOUT)/final.def
@@ -69,7 +72,7 @@ $(PARTITION_LAYOUT)/clock_tree.odb: $(PARTITION_PLACED) $(PARTITION_FLOW_SDC) fl
 	  $(call pnr_run,$(ROUTE_THREADS),flow/common/clock_tree.tcl) > $(@D)/clock_tree.log 2>&1 \
 	  || { tail -20 $(@D)/clock_tree.log; exit 1; }
 	head -4 $(@D)/clock_tree_timing.rpt
-	$(LAYOUT_ENV) $(CLOCK_ENV) OUT_DIR=$(@D) SHIFT_SDC=constraints/$(PARTITION).scan_shift.sdc THREADS=$(ROUTE_THREADS) \
+	$(LAYOUT_ENV) $(CLOCK_ENV) SHIFT_HOLD_MARGIN=$(HOLD_MARGIN) OUT_DIR=$(@D) SHIFT_SDC=constraints/$(PARTITION).scan_shift.sdc THREADS=$(ROUTE_THREADS) \
 	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/common/shift_hold.tcl) > $(@D)/shift_hold.log 2>&1 \
 	  || { tail -20 $(@D)/shift_hold.log; exit 1; }
@@ -143,7 +146,7 @@ $(TOP_LAYOUT)/clock_tree.odb: $(TOP_PLACED) $(TOP_FLOW_SDC) flow/common/clock_tr
 	  || { tail -20 $(@D)/clock_tree.log; exit 1; }
 	grep '^clock balance' $(@D)/clock_tree.log
 	head -4 $(@D)/clock_tree_timing.rpt
-	$(TOP_ENV) $(CLOCK_ENV) OUT_DIR=$(@D) SHIFT_SDC=constraints/$(TOP).scan_shift.sdc THREADS=$(ROUTE_THREADS) \
+	$(TOP_ENV) $(CLOCK_ENV) SHIFT_HOLD_MARGIN=$(SHIFT_HOLD_MARGIN) OUT_DIR=$(@D) SHIFT_SDC=constraints/$(TOP).scan_shift.sdc THREADS=$(ROUTE_THREADS) \
 	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/common/shift_hold.tcl) > $(@D)/shift_hold.log 2>&1 \
 	  || { tail -20 $(@D)/shift_hold.log; exit 1; }

@@ -16,7 +16,7 @@ if {[info exists ::env(PLACE_SETTINGS)]} {
 # hold in shift, where both clocks run on one waveform; the functional
 # constraints bound the crossings with set_max_delay and check no hold there
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
