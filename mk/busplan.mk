@@ -1,0 +1,31 @@
+# bus plan of the routed layouts
+
+BUS_PLAN_DIR := $(BUILD)/busplan
+BUS_PLAN_TOP_DEF ?= $(BUILD)/layout/$(TOP)/final.def
+BUS_PLAN_PARTITION_DEF ?= $(BUILD)/layout/$(PARTITION)/final.def
+BUS_PLAN_PARTITION_LEF ?= $(BUILD)/layout/$(PARTITION)/$(PARTITION).lef
+BUS_PLAN_TABLE ?= $(BUS_PLAN_DIR)/bus_plan.csv
+bus_plan = $(PYTHON) scripts/bus_plan.py --top-def $(1) --partition-def $(2) \
+  --lef $(CELL_LEFS) $(BUS_PLAN_PARTITION_LEF) --output $(3)
+
+.PHONY: bus-plan bus-plan-bad
+
+bus-plan:
+	@mkdir -p $(BUS_PLAN_DIR)
+	$(call bus_plan,$(BUS_PLAN_TOP_DEF),$(BUS_PLAN_PARTITION_DEF),$(BUS_PLAN_TABLE))
+
+# The script must fail on a top whose net from the west-strip station to P0
+# in_data[5] is cut out, and on a partition DEF that does not exist.
+BUS_PLAN_BAD := $(BUS_PLAN_DIR)/bad
+
+bus-plan-bad:
+	@mkdir -p $(BUS_PLAN_BAD)
+	awk 'BEGIN { RS = ";\n"; ORS = ";\n" } !/^[ \t]*- [^\n]*\( u_partition_0 in_data\[5\] \)/' \
+	  $(BUS_PLAN_TOP_DEF) > $(BUS_PLAN_BAD)/$(TOP).def
+	! $(call bus_plan,$(BUS_PLAN_BAD)/$(TOP).def,$(BUS_PLAN_PARTITION_DEF),$(BUS_PLAN_BAD)/cut.csv) \
+	  > $(BUS_PLAN_BAD)/cut.log 2>&1
+	grep -F 'no net on u_partition_0 in_data[5]' $(BUS_PLAN_BAD)/cut.log
+	! $(call bus_plan,$(BUS_PLAN_TOP_DEF),$(BUS_PLAN_BAD)/missing.def,$(BUS_PLAN_BAD)/missing.csv) \
+	  > $(BUS_PLAN_BAD)/missing.log 2>&1
+	grep -F 'missing.def does not exist' $(BUS_PLAN_BAD)/missing.log
+	rm -f $(BUS_PLAN_BAD)/$(TOP).def
