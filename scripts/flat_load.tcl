@@ -38,5 +38,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# each partition's own functional constraints hold its scan_in at 0, since the
+# scan inputs reach only SI pins, which the flops ignore while scan_en is low;
+# flat, the same holds at the partitions' pins
+if {$::env(MODE) eq "func"} {
+  foreach instance $partitions {
+    set_case_analysis 0 [get_pins [get_full_name $instance]/scan_in*]
+  }
+}
+
 # the sdc's port loads reach the top's port nets only once their parasitics are read again
 read_spef $::env(TOP_SPEF)
