@@ -21,9 +21,10 @@ BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 NOT_DATA_PINS = {"CLK", "SE", "SI"}
 
-# registers that the floorplan puts in a strip
+# registers whose place the floorplan fixes
 HOMES = [(re.compile(r"^u_(distribution|quad_scheduler)\."), "west strip"),
-         (re.compile(r"^u_result_merge\.(station|egress_entry)"), "east strip")]
+         (re.compile(r"^u_result_merge\.(station|egress_entry)"), "east strip"),
+         (re.compile(r"^u_result_merge\.out_advance"), "horizontal channel")]
 
 # burst_start is read from lane 0 only, so the merge leaves it without a load
 # on lanes 1 to 3
@@ -705,9 +706,15 @@ def main():
         hops.append(hop)
 
         # control against the flow
-        hop = Hop(top, partition, floor, "out_advance", index, "merge register", "partition advance register")
-        hop.bands.append(band("out_advance", ["out_advance"], instance))
+        hop = Hop(top, partition, floor, "out_advance", index, "advance register", "station")
         record = top.backward((instance, "out_advance"), named(r"^u_result_merge\.out_advance"))
+        if record:
+            feed = top.backward((record["source"][0], "D"), named(r"^u_result_merge\.advance"))
+            hop.add(0, feed and traced(feed, top, floor), source=feed and feed["source"], end=feed and feed["end"])
+        hops.append(hop)
+
+        hop = Hop(top, partition, floor, "out_advance", index, "station", "partition advance register")
+        hop.bands.append(band("out_advance", ["out_advance"], instance))
         hop.add(0, traced(record, top, floor), source=record and record["source"])
         hop.add(0, figures[("advance", 0)], end=inner_end(("advance", 0)), owner=instance, level="partition")
         hops.append(hop)
