@@ -138,13 +138,21 @@ figures above. Both channels stay under the 12 um limit.
 The east strip ends up under 16.66 um, but it borders a partition halo on one
 side only, so its rows are 15.23 um long and still take taps.
 
-The top is floorplanned and placed against an abstract of the placed
+The top is floorplanned, placed and routed against an abstract of the routed
 partition (``build/layout/qrd_partition/qrd_partition.lef``), which keeps its
 outline, its pins and its M6 supply straps and blocks M1 to M6 over the whole
-outline. Paths into and out of the partitions are timed with a slow timing
-model of the placed partition, written from the partition's constraints
-without their driving cells. Both views are written by ``make place-partition``
-after the partition is placed, so top figures that rest on them are estimates.
+outline. Paths into and out of the partitions are timed with the routed
+partition's timing models, one for each corner, each written in a session
+with only that corner loaded and from the partition's constraints without
+their driving cells.
+
+Both channels carry a placement density cap of 15% during global placement,
+outside a 20 um square at their crossing. Without it the placer put 1,803 of
+the exponent store's flops and about 900 of its read gates into the
+horizontal channel beside the west strip, and the router stalled near 5,000
+markers there (run record *First clock trees, routes and sign-off*). The caps
+leave room for repeaters and stations and are removed once the cells are
+placed, because legalization refuses the fixed taps under a blockage.
 
 West strip at commit 3f91c7a, from the west edge:
 
@@ -160,8 +168,10 @@ SRAM column C (R0)      16.7 um    two SRAMs at the north end, pins
                                    west, backed by the partitions
 ======================  =========  ====================================
 
-Columns A and B stand 0.02 um apart, because each is rounded up to the site
-grid on its own, and column C ends 1.10 um short of the partitions. The SRAMs
+Columns A and B stand 2.16 um apart. Each SRAM is moved by a few nm onto the
+M4 tracks, which its pins need, and two columns that abut then leave their M4
+shapes too close (three spacing markers along the shared edge). Column C ends
+1.10 um short of the partitions. The SRAMs
 of a column are stacked from the top, the highest 0.24 um below the core edge,
 with 2.13 um between them once each is moved down to a whole row. The
 register block's registers are held by a region at the south end of the
@@ -235,6 +245,36 @@ drop is not yet measured. Vias between M6 and M7 use a cut pitch of 0.078 um
 and between M8 and M9 one of 0.114 um, because the default arrays break the
 spacing rules of the DRC deck and of the GDS.
 
+Clock trees
+-----------
+
+The tree builder builds each level's tree from its clock pin with BUFx4f to
+BUFx12f cells, a 40 ps skew limit, and clock wires priced on M5, whose
+resistance is well under the platform's clock wire figure. Hold is repaired
+at the fast corner with a 10 ps margin in the functional constraints, and in
+a second session in the ``scan_shift`` constraints (20 ps at the top, where
+routing took 3.4 ps of it). The top's ``reg_clk`` tree follows the ``clk``
+tree at the register block through a chain of buffers at its root, because
+``scan_shift`` times both clocks together. The clock section of the
+specification gives the budgets and why the top has no trunk of its own.
+
+Figures of the routed layouts of commit 204090d at the slow corner, from
+``make clock-report`` (flat, both levels' parasitics):
+
+==================  ======  ===========  ===========  ===========
+Sinks               Count   Min (ps)     Mean (ps)    Max (ps)
+==================  ======  ===========  ===========  ===========
+each partition      15,388  468.2        499.7        539.0
+west strip           6,695  486.5        515.1        524.9
+east strip           4,978  492.9        519.9        544.5
+channels                13  511.6        518.7        527.5
+==================  ======  ===========  ===========  ===========
+
+Every flop and SRAM is reached within 545 ps against the 650 ps cap, and the
+skew over all 73,238 sinks is 76.3 ps against 120 ps. The top's share to the
+partitions' clock pins is 246 to 251 ps, over its 200 ps budget, and the
+partitions' own share is 288 ps against 375 ps.
+
 Scan flops
 ----------
 
@@ -242,7 +282,12 @@ After the floorplan, every ``DFFHQNxN`` is rebuilt as ``SDFHxN`` under its own
 name, with ``SE`` on ``scan_en``. ASAP7 has no scan twin for other flops,
 which synthesis does not use. The clock gates that synthesis inferred come
 with ``SE`` tied low, and they are joined to ``scan_en`` at the same step.
-Scan inputs stay open until the chains are stitched after placement.
+Right after global placement, ``flow/common/scan_stitch.tcl`` stitches eight
+chains at each level by location (run record *Scan chains, first stitch and
+shift*). A partition's chain ends on a lockup latch beside its ``scan_out``
+pin. At the top each chain runs from ``scan_in`` through the four partitions
+and then the top's own ``clk`` flops, a lockup, its share of the ``reg_clk``
+flops and a lockup beside the ``scan_out`` pins.
 
 Checks
 ------

@@ -668,6 +668,24 @@ Skew across the block                    120 ps, of which about
                                          paths
 =======================================  ==================
 
+The layout departs from the trunk. A trunk of placed buffers to the center,
+with the tree builder asked for the tree below its end, left the nets behind
+the clock gates either without a tree or with trees that it does not balance
+against the rest, so the top's tree is built from the clock pin by the tree
+builder, which balances the strips against the partitions' internal latency
+(run records *First clock trees, routes and sign-off* and *Routed layouts of
+both levels*). On the routed layouts at the slow corner, the partitions' pins
+are reached in 246 to 251 ps, over the 200 ps share, and their flops in 288 ps
+more, within the 375 ps share. Every flop and SRAM is reached within 545 ps,
+and the skew across the block is 76 ps.
+
+``scan_shift`` times ``reg_clk`` with ``clk``, so the ``reg_clk`` tree must
+reach the register front end when the ``clk`` tree reaches the register block.
+A chain of buffers at the ``reg_clk`` root delays that whole tree to the mean
+arrival of ``clk`` there (about 540 ps). In functional mode the crossings are
+bounded by ``set_max_delay`` and the port budgets count from the mean
+arrival, so the delay costs nothing there.
+
 Clock gates sit behind the wrapper ``qrd_clock_gate`` with a test enable, and
 are inferred at every register bank with an enable. Every clock gate enable
 includes the reset, so a gated bank is clocked during reset.
