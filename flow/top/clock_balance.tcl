@@ -39,7 +39,7 @@ while {$arrival < $target - 15.0 && $stages < 40} {
   set net [$port getNet]
   set loads [$net getITerms]
   set inst [odb::dbInst_create $block $master clock_balance_$stages]
-  set out [odb::dbNet_create $block clock_balance_$stages]
+  set out [odb::dbNet_create $block $::env(BALANCE_CLOCK)_delayed_$stages]
   $out setSigType CLOCK
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
