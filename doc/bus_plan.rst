@@ -147,8 +147,8 @@ Control
 
 ``out_advance`` leaves the advance register in the east strip (x 608.9 um,
 y 160.0 um) and runs west along the horizontal channel on M4 to one station a
-partition, placed in the channel at that partition's pin. The station then drives the pin
-and the partition's advance register. The credits run from the credit
+partition, placed in the channel at that partition's pin. The station then
+drives the pin and the partition's advance register. The credits run from the credit
 register of each partition along the same channel to the scheduler in the
 west strip, in one hop.
 
