@@ -11,28 +11,29 @@ if {[info exists ::env(EXTRA_LEF)]} {
 }
 read_def $::env(DEF)
 
-# placement density on a 1 um grid, macros and pins, without wires
+# routed wires on the upper layers, macros and cells, without fill
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
-gui::set_heatmap Placement GridX 1
-gui::set_heatmap Placement GridY 1
-gui::set_heatmap Placement ShowLegend 0
-gui::set_heatmap Placement rebuild
 foreach {control visible} {
-  "Layers/*" true
-  "Shape Types/Routing/*" false
+  "Layers/*" false
+  "Layers/M4" true
+  "Layers/M5" true
+  "Layers/M6" true
+  "Layers/M7" true
+  "Shape Types/Routing/*" true
   "Shape Types/Pins" false
-  "Nets/*" false
+  "Nets/*" true
+  "Nets/Power" false
+  "Nets/Ground" false
   "Instances/*" true
   "Instances/Physical/*" false
   "Misc/Instances/Names" false
   "Misc/Instances/Pins" false
   "Misc/Scale bar" true
   "Tracks/*" false
-  "Heat Maps/Placement Density" true
 } {
   gui::set_display_controls $control visible $visible
 }
