@@ -164,7 +164,7 @@ route-top: $(TOP_FINAL)
 $(TOP_LAYOUT)/final.gds: $(TOP_FINAL) $(PARTITION_LAYOUT)/final.gds $(PARTITION_LEF) scripts/gds.py
 	$(PYTHON_KLAYOUT) scripts/gds.py --def $< --technology $(KLAYOUT_TECH) \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PARTITION_LEF) \
-	  --gds $(CELL_GDS) $(PARTITION_LAYOUT)/final.gds --allow-empty fakeram --output $@
+	  --gds $(CELL_GDS) --block $(PARTITION_LAYOUT)/final.gds --allow-empty fakeram --output $@
 
 gds-top: $(TOP_LAYOUT)/final.gds
 

@@ -23,3 +23,10 @@ place-4,qrd_partition,placement,63.6,0,,0.0987,,23619,placement_third.rst
 place-4,charoite_qrd,placement,62.0,0,,0.0804,,166520,placement_third.rst
 ci-2,qrd_partition,placement,63.6,0,,,,23619,ci_second.rst
 ci-2,charoite_qrd,placement,62.0,0,,,,166520,ci_second.rst
+route-1,qrd_partition,routed,16.5,0,10.1,,0,,route_first.rst
+route-1,charoite_qrd,detailed route stopped,,,,59,5026,,route_first.rst
+route-2,charoite_qrd,routed,-170.9,-318.6,10.4,0,3,,route_second.rst
+route-3,charoite_qrd,routed,0.0,0,-72.1,0,0,,route_second.rst
+route-4,qrd_partition,routed,20.6,0,9.3,0,0,25282,route_second.rst
+route-4,charoite_qrd,routed,0.0,0,1.7,0,0,169199,route_second.rst
+flat-1,charoite_qrd,flat timing,0.0,0,6.7,,,,route_second.rst

@@ -40,7 +40,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--technology", required=True, help="the platform's KLayout technology file")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
-    parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and blocks")
+    parser.add_argument("--gds", nargs="+", required=True, help="layouts of the library cells")
+    parser.add_argument("--block", nargs="*", default=[], help="layouts of hardened blocks")
     parser.add_argument("--allow-empty", nargs="*", default=[], help="cells that have no layout of their own")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -59,6 +60,20 @@ def main():
         source.read(gds)
         found |= {cell.name for cell in source.each_cell()} & used
         layout.read(gds, merge)
+
+    # A block's layout comes in as a copy of its own tree, because its via and
+    # cell names can repeat the top's with other shapes, and a merge by name
+    # would swap the top's vias for the block's.
+    for gds in arguments.block:
+        source = db.Layout()
+        source.read(gds)
+        block = source.top_cell()
+        if block.name not in used:
+            sys.exit(f"gds: block {block.name} of {gds} is not placed in {top.name}")
+        target = layout.cell(block.name)
+        target.clear()
+        target.copy_tree(block)
+        found.add(block.name)
 
     missing = sorted(name for name in used - found if not any(name.startswith(prefix) for prefix in arguments.allow_empty))
     # via cells come from the DEF itself

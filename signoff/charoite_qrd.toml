@@ -93,12 +93,6 @@ stage = "layout"
 reason = "scan flops, lockup latches and chains are put in after placement, and the RTL ties scan_out low"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["scan_shift"]
-reason = "scan_mode bypasses both reset synchronizers in test, so each pin drives its reset pipeline straight; the tester holds both inactive while shifting"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
@@ -108,6 +102,7 @@ reason = "asynchronous reset pins, each into the two-flop synchronizer of its ow
 scheme = "synchroniser"
 from = ["u_register_front_end.request", "u_register_block.ack"]
 modes = ["func"]
+gated_by = ["u_reset_control.register_rst_n", "u_reset_control.front_end_rst_n"]
 reason = "request and acknowledge of the register handshake, each a level held until the other side answers"
 
 [[crossing]]
