@@ -26,7 +26,7 @@ test-reset-x-rtl:
 	@failed=0; \
 	for phases in $(RESET_X_PHASES); do \
 	  log=$(RESET_X_DIR)/rtl/$${phases/:/_}.log; \
-	  $(SIM) $(SIM_FLAGS) $(call sim_threads,$(THREADS)) $(RESET_X_RTL) rtl/models/ICGx1_ASAP7_75t_L.sv tests/reset_x/reset_x_tb.sv \
+	  $(SIM) $(SIM_FLAGS) $(call sim_threads,$(THREADS)) $(RESET_X_RTL) rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/AND2x2_ASAP7_75t_L.sv tests/reset_x/reset_x_tb.sv \
 	    $(call sim_top,reset_x_tb) $(RESET_X_ARGS) +clk_phase_ps=$${phases%:*} +reg_clk_phase_ps=$${phases#*:} > $$log 2>&1; \
 	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "rtl $$phases: pass"; \
 	  else echo "rtl $$phases: FAIL ($$log)"; grep -E '^(ERROR|BENCH)' $$log | head -5; failed=1; fi; \

@@ -36,7 +36,9 @@ module qrd_register_block
   logic [31:0] dropped_beats;
   logic [31:0] read_value;
 
-  qrd_sync u_request_sync (
+  qrd_sync #(
+    .TEST_BYPASS (1'b0)
+  ) u_request_sync (
     .clk    (clk),
     .rst_n  (rst_n),
     .bypass (1'b0),

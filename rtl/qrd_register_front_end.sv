@@ -23,7 +23,9 @@ module qrd_register_front_end (
   logic start;
   logic finish;
 
-  qrd_sync u_ack_sync (
+  qrd_sync #(
+    .TEST_BYPASS (1'b0)
+  ) u_ack_sync (
     .clk    (reg_clk),
     .rst_n  (rst_n),
     .bypass (1'b0),

@@ -1,6 +1,7 @@
 module qrd_sync #(
   parameter int WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit TEST_BYPASS = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -23,7 +24,28 @@ module qrd_sync #(
     end
   end
 
-  // test mode takes the input straight through
-  assign q = bypass ? d : stage2;
+  // Test mode takes the input straight through. The input passes a gate of its
+  // own that synthesis keeps, so that with bypass held low no path from the
+  // raw input reaches past the synchronizer, as a mux merged into the logic
+  // behind it would leave.
+  if (TEST_BYPASS) begin : g_bypass
+    logic [WIDTH-1:0] passed;
+
+    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+      (* keep *)
+      AND2x2_ASAP7_75t_L u_bypass_gate (
+        .A (d[i]),
+        .B (bypass),
+        .Y (passed[i])
+      );
+    end
+
+    assign q = passed | (stage2 & {WIDTH{!bypass}});
+  end else begin : g_plain
+    logic unused_bypass;
+
+    assign unused_bypass = bypass;
+    assign q = stage2;
+  end
 
 endmodule

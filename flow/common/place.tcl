@@ -28,6 +28,13 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # a buffer at every port, which sign-off asks for and repair leaves in place
 buffer_ports -inputs -outputs
 
+# the synchronizers' bypass gates keep their shape, so that a held scan_mode
+# still cuts the raw reset at them
+set bypass_gates [get_cells -quiet *u_bypass_gate]
+if {[llength $bypass_gates] > 0} {
+  set_dont_touch $bypass_gates
+}
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design
