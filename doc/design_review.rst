@@ -131,8 +131,9 @@ Review of the plan
        0.35 ns of shift hold to fix at each crossing.
      - A lockup latch at every domain boundary in a chain, and both clocks on
        one waveform in ``scan_shift``.
-     - Scan shift simulation through every chain, and ``scan_shift`` hold in
-       sign-off. Not yet run, because the chains are stitched after placement.
+     - ``make test-scan`` (a shift through every chain of the partition and of
+       the whole block in the routed netlists) and ``scan_shift`` hold in
+       sign-off, which passes at both levels.
    * - R13
      - moderate
      - A ``reg_rst_n`` of minimum length can end before the core drops its
@@ -154,16 +155,19 @@ Review of the plan
      - Strip branches taken from the clock root leave about 570 ps unshared, so
        the 5 % derate alone costs about 57 ps of the 120 ps skew.
      - Strip branches leave the trunk at the center, and about 30 ps of the
-       skew is held for the derate.
-     - A report of insertion delay and skew per partition and per strip against
-       the cap on the routed layout. Not yet run.
+       skew is held for the derate. The layout has no trunk of its own (see
+       the clock section of the specification); the tree builder balances the
+       strips against the partitions from the pin.
+     - ``make clock-report`` on the routed layouts of both levels: 76.3 ps of
+       skew over every flop and SRAM, derates included.
    * - R16
      - moderate
      - 200 + 400 ps nominal, derated by 5 % and with the 25 ps clock driver,
        gives 655 ps against the 650 ps cap.
      - Budgets stated as derated slow-corner figures with the driver, 200 ps
        for the top and 375 ps for a partition.
-     - The same report on the routed layouts. Not yet run.
+     - The same report: every sink within 545 ps. The top's share is 246 to
+       251 ps, over its 200 ps, and a partition's 288 ps.
    * - Id
      - Severity
      - Failing case

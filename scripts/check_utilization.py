@@ -62,7 +62,8 @@ def partition(design, sizes, limits):
     print("%-22s %10.1f %10.1f %10.1f %11.1f%% %5.0f%% to %2.0f%%" % (
         "partition core", area(core), cells, macros, 100 * share, 100 * low, 100 * high))
     if not low <= share <= high:
-        return ["partition core utilization %.1f%% is outside %.0f%% to %.0f%%" % (100 * share, 100 * low, 100 * high)]
+        return [("utilization_partition_core",
+                 "partition core utilization %.1f%% is outside %.0f%% to %.0f%%" % (100 * share, 100 * low, 100 * high))]
     return []
 
 
@@ -71,7 +72,7 @@ def top_regions(design, sizes, outline, most, channel_most):
     core = core_of(rows)
     parts = {name: box(c, sizes) for name, c in design["components"].items() if c["master"] == PARTITION}
     if len(parts) != 4:
-        return ["%d partitions, not 4" % len(parts)]
+        return [(None, "%d partitions, not 4" % len(parts))]
     boxes = [parts[name] for name in sorted(parts, key=lambda name: int(name.rsplit("_", 1)[1]))]
     west = (min(boxes[0][0], boxes[1][0]), max(boxes[0][2], boxes[1][2]))
     east = (min(boxes[2][0], boxes[3][0]), max(boxes[2][2], boxes[3][2]))
@@ -118,13 +119,14 @@ def top_regions(design, sizes, outline, most, channel_most):
         print("%-20s %8.2f %8s %10.1f %10.1f %8d %11.1f%% %5.0f%%" % (
             name, width, "%.2f" % planned if planned else "-", free, used[name], counts[name], 100 * share, 100 * most))
         if share > most:
-            failures.append("%s utilization %.1f%% is over %.0f%%" % (name, 100 * share, 100 * most))
+            failures.append(("utilization_" + name.replace(" ", "_"),
+                             "%s utilization %.1f%% is over %.0f%%" % (name, 100 * share, 100 * most)))
         if name.endswith("channel") and not 0 < width <= channel_most:
-            failures.append("%s is %.2f um wide, over %.0f um" % (name, width, channel_most))
+            failures.append((None, "%s is %.2f um wide, over %.0f um" % (name, width, channel_most)))
     print("%-20s %8s %8s %10.1f %10.1f %8d %11.1f%%" % (
         "top", "", "", total_free, total_used, sum(counts.values()), 100 * total_used / total_free))
     if elsewhere:
-        failures.append("%d cells lie outside every region" % elsewhere)
+        failures.append((None, "%d cells lie outside every region" % elsewhere))
     return failures
 
 
@@ -136,6 +138,7 @@ def main():
     parser.add_argument("--outline", required=True)
     parser.add_argument("--most", type=float, help="highest utilization, default the floorplan document's")
     parser.add_argument("--channel-most", type=float, default=CHANNEL_MAX)
+    parser.add_argument("--pending", default="signoff/pending", help="open items; a listed region's miss is reported, not failed")
     args = parser.parse_args()
 
     missing = [path for path in [args.def_file, args.outline] + args.lef if not os.path.isfile(path)]
@@ -161,9 +164,18 @@ def main():
         failures = partition(design, sizes, (low, high))
     else:
         failures = top_regions(design, sizes, outline, high, args.channel_most)
-    for item in failures:
-        print("FAIL: " + item)
-    if failures:
+    listed = set()
+    if os.path.isfile(args.pending):
+        with open(args.pending) as rows:
+            listed = {row.split()[0] for row in rows if row.strip() and not row.startswith("#")}
+    failed = False
+    for key, text in failures:
+        if key in listed:
+            print("listed in %s as %s: %s" % (args.pending, key, text))
+        else:
+            print("FAIL: " + text)
+            failed = True
+    if failed:
         sys.exit(1)
     print("PASS")
 

@@ -1,0 +1,14 @@
+name,figure,value
+qrd_partition,bench_cycles_per_tone,8
+qrd_partition,cell_area_um2,13907.7
+qrd_partition,core_area_um2,36460.8
+qrd_partition,die_area_um2,37304.6
+qrd_partition,excepted_endpoints,0
+qrd_partition,exceptions,3
+qrd_partition,hold_slack_ns,0.008382
+qrd_partition,period_ns,0.833
+qrd_partition,power_mw,82.1642
+qrd_partition,setup_slack_ns,0.013873
+qrd_partition,synth_cells,78429
+qrd_partition,timed_endpoints,64704
+qrd_partition,wire_length_um,723232
