@@ -30,3 +30,6 @@ route-3,charoite_qrd,routed,0.0,0,-72.1,0,0,,route_second.rst
 route-4,qrd_partition,routed,20.6,0,9.3,0,0,25282,route_second.rst
 route-4,charoite_qrd,routed,0.0,0,1.7,0,0,169199,route_second.rst
 flat-1,charoite_qrd,flat timing,0.0,0,6.7,,,,route_second.rst
+signoff-1,qrd_partition,sign-off,13.9,0,8.4,0,0,37305,signoff_whole.rst
+signoff-2,charoite_qrd,sign-off,0.0,0,-1.0,0,0,192150,signoff_whole.rst
+ci-3,charoite_qrd,routed,0.0,0,6.0,0,0,,ci_third.rst
