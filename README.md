@@ -38,7 +38,7 @@ uncertainty of the specification, on extracted parasitics.
 | Partition start utilization | 63% | 63.0% at the floorplan, 69.3% routed | `doc/floorplan.rst`, sign-off |
 | Top channels | at most 12 um | 10.10 um vertical, 10.21 um horizontal | `doc/floorplan.rst` |
 | Layers | partitions M1-M6, top to M7, M8-M9 power | as specified; routing checks pass | sign-off |
-| Clock insertion and skew | at most 650 ps and 120 ps | every flop and SRAM within 544.5 ps, skew 76.3 ps (flat) | `make clock-report` |
+| Clock insertion and skew | at most 650 ps and 120 ps | every flop and SRAM within 532.6 ps, skew 83.5 ps (flat) | `make clock-report` |
 | Static IR drop | 3% a rail (2% top, 1% partition) | partition 0.32%; top 2.33% on VDD and 3.19% on VSS in the west strip (open) | sign-off, `make check-ir` |
 | SLVT share | at most 35% of cells | partition 15.2%, top 2.8%, whole block 13.6% | `make check-vt` |
 | Bus latency | at most 4 cycles each way | 4 cycles distribution, 2 cycles results, as the bus plan | `make check-bus-cycles` |
@@ -69,7 +69,7 @@ Open (each with its figure in `signoff/pending`):
 - flat timing: 98 ingress paths 8.6 ps short of hold at FF, where the flat run's mean clock arrival counts the partitions' flops;
 - the east strip's utilization of 82.4%, over the 75% that the floorplan document gives each region;
 - 20 buffer inputs inside the partition's clock tree at up to 81.8 ps of slew at TT, against the 60 ps that sign-off holds clock pins to;
-- the top's clock share to the partition pins is 246 to 251 ps against the plan's 200 ps; the sum stays within the 650 ps cap;
+- the top's clock share to the partition pins is 227 to 245 ps against the plan's 200 ps; the sum stays within the 650 ps cap;
 - bench and mutant items that no port can show, listed under their own keys.
 
 ## Building and testing
