@@ -1,20 +1,20 @@
 # equivalence of each level's last netlist with its RTL
 
 EQCHECK ?= eqcheck
-EQCHECK_DIR := $(BUILD)/eqcheck
+EQCHECK_DIR := $(BUILD)/equiv
 EQCHECK_JOB := tools/eqcheck.job
-EQCHECK_BUDGET_S ?= 1800
-EQCHECK_PARTITION_NETLIST ?= $(BUILD)/layout/$(PARTITION)/final.v
-EQCHECK_TOP_NETLIST ?= $(BUILD)/layout/$(TOP)/final.v
+EQUIV_BUDGET_S ?= 1800
+EQUIV_PARTITION_NETLIST ?= $(BUILD)/layout/$(PARTITION)/final.v
+EQUIV_TOP_NETLIST ?= $(BUILD)/layout/$(TOP)/final.v
 EQCHECK_PARTITION_STAGES ?= $(SYNTH_DIR)/$(PARTITION)/stages
 EQCHECK_TOP_STAGES ?= $(SYNTH_DIR)/$(TOP)/stages
 EQCHECK_LIBERTY = $(foreach group,INVBUF SIMPLE AO OA SEQ,$(foreach flavour,LVT SLVT,\
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: eqcheck eqcheck-partition eqcheck-top
+.PHONY: equiv equiv-partition equiv-top
 
-eqcheck: eqcheck-partition eqcheck-top
+equiv: equiv-partition equiv-top
 
 # $(call eqcheck_run,LEVEL,NETLIST,STAGES,CLOCKS,CONSTANTS,CONTROL RULE,RTL,REFERENCE OPTIONS)
 # The checker refuses linked paths and inputs in its own folder, so it runs in the
@@ -28,7 +28,7 @@ define eqcheck_run
 	$(PYTHON) scripts/drop_output_port.py --top $(1) --port scan_out $(2) $(EQCHECK_DIR)/$(1)/in/net.v
 	sed -e 's#@TOP@#$(1)#g' -e 's#@LIBERTY@#$(subst $(eqcheck_space),$(eqcheck_comma) ,$(strip $(EQCHECK_LIBERTY)))#' \
 	  -e 's#@CLOCKS@#$(4)#' -e 's#@CONSTANTS@#$(5)#' -e 's#@CONTROL_RULE@#$(6)#' \
-	  -e "s#@HINTS@#$$(realpath $(3))#" -e 's#@THREADS@#$(THREADS)#' -e 's#@BUDGET@#$(EQCHECK_BUDGET_S)#' \
+	  -e "s#@HINTS@#$$(realpath $(3))#" -e 's#@THREADS@#$(THREADS)#' -e 's#@BUDGET@#$(EQUIV_BUDGET_S)#' \
 	  $(EQCHECK_JOB) > $(EQCHECK_DIR)/$(1)/job.yaml
 	@cd $$(realpath $(EQCHECK_DIR)/$(1)) && start=$$(date +%s); \
 	  $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
@@ -43,9 +43,9 @@ $(BUILD)/layout/%/final.v: $(BUILD)/layout/%/final.def ;
 eqcheck_comma := ,
 eqcheck_space := $() $()
 
-eqcheck-partition: $(EQCHECK_PARTITION_NETLIST) $(dir $(EQCHECK_PARTITION_STAGES))synth.v
-	$(call eqcheck_run,$(PARTITION),$(EQCHECK_PARTITION_NETLIST),$(EQCHECK_PARTITION_STAGES),clk,scan_en: 0,on,$(PARTITION_RTL))
+equiv-partition: $(EQUIV_PARTITION_NETLIST) $(dir $(EQCHECK_PARTITION_STAGES))synth.v
+	$(call eqcheck_run,$(PARTITION),$(EQUIV_PARTITION_NETLIST),$(EQCHECK_PARTITION_STAGES),clk,scan_en: 0,on,$(PARTITION_RTL))
 
 # the partitions are black boxes on both sides, compared at their pins
-eqcheck-top: $(EQCHECK_TOP_NETLIST) $(dir $(EQCHECK_TOP_STAGES))synth.v
-	$(call eqcheck_run,$(TOP),$(EQCHECK_TOP_NETLIST),$(EQCHECK_TOP_STAGES),clk$(eqcheck_comma) reg_clk,scan_en: 0$(eqcheck_comma) scan_mode: 0,off,$(TOP_RTL),--blackbox $(PARTITION))
+equiv-top: $(EQUIV_TOP_NETLIST) $(dir $(EQCHECK_TOP_STAGES))synth.v
+	$(call eqcheck_run,$(TOP),$(EQUIV_TOP_NETLIST),$(EQCHECK_TOP_STAGES),clk$(eqcheck_comma) reg_clk,scan_en: 0$(eqcheck_comma) scan_mode: 0,off,$(TOP_RTL),--blackbox $(PARTITION))
