@@ -133,7 +133,7 @@ signoff:
 # continuous integration: every step runs, and the summary line counts them
 FLOORPLAN_CHECK ?= check-floorplan
 CI_LAYOUT := place-partition route-partition views-partition place-top route-top check-slack check-route
-CI_ROUTED := check-vt check-utilization eqcheck-partition eqcheck-top test-scan
+CI_ROUTED := check-vt check-utilization equiv-partition equiv-top test-scan
 CI_STEPS := check-lists signoff-design synth-partition synth-top $(CI_LAYOUT) signoff-early \
   $(FLOORPLAN_CHECK) $(TEST_TARGETS) test-reset-x $(CI_ROUTED) coverage signoff-mutants
 

@@ -20,7 +20,7 @@ unit tests, bench      every target passes
 test-reset-x           RTL at four clock phases and both netlists pass
 check-vt               passes
 check-utilization      FAILED: east strip 88.5% against 75%
-eqcheck                both routed netlists proved equal to the RTL
+equiv                  both routed netlists proved equal to the RTL
 test-scan              every chain of the partition and of the block shifts right
 coverage               passes at both levels
 signoff-mutants        both levels within their bars

@@ -1,10 +1,10 @@
 Equivalence of the netlists with the RTL
 ========================================
 
-``make eqcheck-partition`` and ``make eqcheck-top`` prove a level's netlist
+``make equiv-partition`` and ``make equiv-top`` prove a level's netlist
 equal to its RTL with the equivalence checker. The netlist is the router's
-``final.v`` by default and any other through ``EQCHECK_PARTITION_NETLIST`` or
-``EQCHECK_TOP_NETLIST``. The reference is the RTL as synthesis reads it, and
+``final.v`` by default and any other through ``EQUIV_PARTITION_NETLIST`` or
+``EQUIV_TOP_NETLIST``. The reference is the RTL as synthesis reads it, and
 both sides lose ``scan_out``, which the stitched chains drive. ``scan_en``
 (and ``scan_mode`` at the top) are held at 0, so the proof covers functional
 mode only. Registers may be merged or moved (they are not paired one to one),
@@ -23,10 +23,10 @@ top.
 Results
 -------
 
-The netlists below were copied into ``build/eqcheck/``. The synthesized ones
+The netlists below were copied into ``build/equiv/``. The synthesized ones
 come from the RTL of commit 61e2a18, the layout ones from the flow's builds
 that were current at the time of the runs. The tool's own lines are in
-``tools/logs/eqcheck_first.txt``.
+``tools/logs/equivalence_first.txt``.
 
 ====================================================  ===============  ==========
 Netlist                                               Outcome          Time

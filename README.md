@@ -100,7 +100,7 @@ never committed.
 | `make signoff` | every level to GDS, the sign-off command at both levels, and the project's own checks |
 | `make flat-timing clock-report clock-slew` | flat timing and clock reports of both routed levels |
 | `make check-targets test-scan test-reset-x` | the targets that sign-off does not measure |
-| `make eqcheck-partition eqcheck-top` | equivalence of the routed netlists with the RTL |
+| `make equiv-partition equiv-top` | equivalence of the routed netlists with the RTL |
 | `make coverage signoff-mutants` | coverage and mutants at both levels |
 | `make bus-plan picture` | the bus plan's figures and the layout pictures |
 
