@@ -79,8 +79,29 @@ there. The drop sits in the west strip, between the channel buffer columns,
 whose rails reach the M7 straps (every 10.8 um) through few stacks. Each miss
 stands in ``signoff/pending`` with its figure. TOP_REST
 
+The whole run ended::
+
+    SIGNOFF FAIL charoite_qrd (not signed off): 22 passed; failed: crossings, ir, drc, slack,
+    levels; open: gatesim, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its crossings failure was the reset bypass row, left in the pending file after
+the fix had emptied it; the row is gone. Two more misses showed only in the
+whole run::
+
+    fail rule/V6.S.1-2-3: 35272 of 'Min. spacing between V6 : 45nm' at (58.89, 135.00) ...
+    fail qrd_partition: build/signoff/qrd_partition/report.json says PASS, but changed since:
+         rtl/qrd_sync.sv, rtl/qrd_register_block.sv, rtl/qrd_register_front_end.sv
+
+The V6 markers sit in the top grid's stacks from the M2 rails to the M7
+straps, which have no cut pitch of their own. The partition's run read the
+synchronizer files through its bench, so the top asks for a new partition
+run after the freeze's change to them, although the partition's RTL, netlist
+and layout are the same. The top's figures: 387.2 mW at TT in the workload,
+setup slack 0 ps (scan lockups that borrow), hold -1.0 ps, die 192,150 um2.
+
 Not run
 -------
 
-An ECO for the three hold paths and M5 and M6 straps in the strips were not
-tried in this run.
+An ECO for the three hold paths, a cut pitch for the top grid's stacks and M5
+and M6 straps in the strips were not tried in this run. The partition's run
+on the frozen RTL was started after it.

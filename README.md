@@ -60,12 +60,12 @@ Closed:
 - RTL of both levels (`rtl/`), frozen, and the self-checking testbench (`tb/`), with unit benches under `tests/unit/`;
 - constraints by level and mode (`constraints/`) and port budgets (`doc/budgets.rst`, `signoff/qrd_partition.toml`);
 - synthesis, floorplan, power grid, scan-flop swap and stitching, placement, clock trees, routing, fill, GDS and the partition's views for each corner (`flow/`, `mk/`);
-- the partition's whole sign-off run: SIGNOFF PASS;
+- the partition's whole sign-off run: SIGNOFF PASS (run before the freeze's change to the top-level reset synchronizers, which its bench reads);
 - the project's own checks, each seen to fail once on a bad input: scan shift simulation, four-state reset simulation, flat timing, clock insertion and skew, clock-tree slew, routed layout faults, SLVT share, utilization, IR drop per level, bus path cycles, scan chains.
 
 Open (each with its figure in `signoff/pending`):
 - throughput 8.0 cycles a tone against the locked goal of 4.0, from the choice of four lanes;
-- the top's whole sign-off run: hold 1.0 ps short at FF on three `ingress_first` paths, static IR drop of 2.33% (VDD) and 3.19% (VSS) against the 2.0% share, and the gate simulation from random starts, in which the partitions' RTL assertions fire before the reset reaches them;
+- the top's whole sign-off run (SIGNOFF FAIL, every miss now listed): 35,272 V6 spacing markers in the top grid's stacked vias, the partition's run to be repeated on the frozen RTL, hold 1.0 ps short at FF on three `ingress_first` paths, static IR drop of 2.33% (VDD) and 3.19% (VSS) against the 2.0% share, and the gate simulation from random starts, in which the partitions' RTL assertions fire before the reset reaches them;
 - flat timing: 98 ingress paths 8.6 ps short of hold at FF, where the flat run's mean clock arrival counts the partitions' flops;
 - the east strip's utilization of 82.4%, over the 75% that the floorplan document gives each region;
 - 20 buffer inputs inside the partition's clock tree at up to 81.8 ps of slew at TT, against the 60 ps that sign-off holds clock pins to;
