@@ -37,3 +37,6 @@ utilization check's open items and the grid of commit 61b818a), ended with
 the machine. Its routed top met the routed check in both modes (+6.0 ps of
 functional hold and +8.3 ps of shift hold in the flow's own extraction), and
 the east strip read 82.4% against the listed 75%.
+
+A third run, on a clean clone of commit 6113ce6 (the equivalence targets
+under their new names), ended with ``30 passed, 0 failed`` after 49 minutes.
