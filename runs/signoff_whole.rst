@@ -106,5 +106,5 @@ An ECO for the three hold paths, a cut pitch for the top grid's stacks and M5
 and M6 straps in the strips were not tried in this run. A partition run on
 the frozen RTL was started after it; when the session ended it had passed
 every check that had finished (structure, crossings, equiv, rtl, lvs,
-electrical, slack, clocks, sdc, bench, routing and the rest up to then), and
-power, ir, gatesim, drc and mutants had not ended, so it is no finished run.
+electrical, slack, clocks, sdc, bench, routing, power, ir and the rest up to
+then), and gatesim, drc and mutants had not ended, so it is no finished run.
