@@ -243,3 +243,97 @@ Review of the plan
        ``+test=reset_both`` (a request waiting through a core reset cut by the
        register reset), the idle-field write of 0 to CONTROL in every run, and
        ``tests/unit/tb_register_port.sv``.
+
+Review of the change to release 1.1
+-----------------------------------
+
+The change request for release 1.1 (a tone after ``ingress_last`` opens a
+burst, with or without ``ingress_start``) was reviewed against the
+specification of release 1.0 before any patch was written. The findings below
+were worked through the RTL of 1.0 and, for C4, run on the reference model.
+The fixes are in *Charoite-QRD interface* (Ingress, Framing and Concurrent
+requests) and in the patches of ``eco/release_1_1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - moderate
+     - "The first tone accepted after ``ingress_last``" can count a beat 0
+       that a framing error then drops. After a burst end, beat 0 of tone A
+       is cut by beat 0 of tone B. If A used up the new-burst mark, B's quad
+       carries no ``egress_first``, and the detector merges the bursts again.
+       A stray beat 1 after the end raises the same question, as does an
+       ``ingress_last`` on beat 0.
+     - The rule counts kept tones only. A tone opens a burst when its beat 0
+       has ``ingress_start`` and ``ingress_first``, or when the last tone kept
+       before it had ``ingress_last`` on its kept beat 1. Dropped beats, a cut
+       partial tone and an out-of-place ``ingress_last`` change nothing. The
+       exponent store keeps the mark in one flop written only when a beat 1
+       is kept.
+     - ``+test=bursts_after_last`` (back to back, after a gap, with stalls,
+       one-tone bursts, ``ingress_last`` on beat 0) and
+       ``+test=framing_after_last`` (a stray beat 1 and a cut beat 0 after the
+       end), every egress beat checked; the same cases in
+       ``tests/model/check_stream.py``.
+   * - C2
+     - moderate
+     - "With or without ``ingress_start``" meets the unchanged drops after a
+       core reset. A source that stops driving ``ingress_start`` loses every
+       burst after a reset, counted only in DROPPED_BEATS. A reset inside the
+       tone with ``ingress_last`` leaves the source believing that the burst
+       ended.
+     - A core reset clears the mark, and the unpacker still aligns only on a
+       beat with ``ingress_start`` and ``ingress_first``. The source must
+       drive ``ingress_start`` on the first burst after every core reset and
+       after a burst not ended by ``ingress_last``.
+     - ``+test=reset_after_last``: a minimum-length core reset between two
+       bursts and inside the tone with ``ingress_last``, then a burst
+       without ``ingress_start`` (dropped and counted, no egress) and one with
+       it.
+   * - C3
+     - moderate
+     - In release 1.0 the documents and the model disagreed with the RTL on a
+       tone with ``ingress_start`` cut mid-burst by a beat 0 without it. The
+       RTL closes the bank on the start beat, so the replacing tone goes to
+       lane 0 of the other bank, where the model put it into the old burst's
+       short quad.
+     - The documents and the model now follow the RTL of 1.0, which 1.1 keeps:
+       the bank stays closed, the replacing tone opens a quad without
+       ``egress_first`` because the tone that carried the start was dropped,
+       and the old burst's last quad is padded without ``egress_last``. The
+       change request keeps framing as in 1.0, so the RTL is not changed.
+     - ``+test=framing_after_last`` and ``tests/model/check_stream.py``.
+   * - C4
+     - minor
+     - The model aligned after a reset on ``ingress_start`` alone, where the
+       RTL and the bench need ``ingress_first`` too. A stray beat with only
+       ``ingress_start`` gave one tone and a framing error in the model, and
+       three dropped beats in the RTL.
+     - The model aligns only on a beat with both flags.
+     - ``tests/model/check_stream.py``, which fails on the model of 1.0.
+   * - C5
+     - minor
+     - The top-level bench keeps its own copy of the stream rules, and no run
+       of 1.0 sends a tone without ``ingress_start`` after ``ingress_last``,
+       so the new rule would go untested.
+     - The bench's reference unpacker follows the rule of C1, and new runs
+       exercise it.
+     - The runs above fail on the RTL of 1.0 (run record *Functional ECO of
+       release 1.1*).
+
+The review also worked these cases and found no fault: ``ingress_start`` on
+the first tone after the end, or on a later tone of a burst that the new rule
+opened; a short last quad; a bank that closes full or after the other bank
+drained together with ``ingress_last``; ``ingress_enable`` at 0 across the
+end of a burst or written to 0 inside the tone with ``ingress_last``; a
+register reset between two bursts; back-to-back one-tone bursts without
+``ingress_start``; and the counters, STATUS, latency and throughput, which do
+not change because the bank already closed at ``ingress_last`` in 1.0. The new
+ID value (0x5152_0204) fits the register map.

@@ -7,6 +7,9 @@ port. Each of its four partitions ``qrd_partition`` has a 128-bit input bus, a
 128-bit output bus, a feedthrough and a credit return. The arithmetic behind
 the data words is given in *Charoite-QRD specification*.
 
+This document describes release 1.1. Rules that changed from release 1.0 are
+marked (1.1), and the text beside them says what 1.0 did.
+
 Data words
 ----------
 
@@ -34,7 +37,8 @@ Port                   Dir  Width  Clock    Edge  Description
 ``ingress_exponent``   in   6      clk      W     block exponent of the tone, read on beat 0
 ``ingress_first``      in   1      clk      W     beat 0 of every tone
 ``ingress_start``      in   1      clk      W     beat 0 of the first tone of a burst, only with
-                                                  ``ingress_first``
+                                                  ``ingress_first``; optional directly after
+                                                  ``ingress_last`` (1.1)
 ``ingress_last``       in   1      clk      W     beat 1 of the last tone of a burst
 ``egress_valid``       out  1      clk      E     beat valid
 ``egress_ready``       in   1      clk      E     beat taken when valid and ready are high
@@ -68,14 +72,26 @@ taken, the source must hold the beat and its flags.
 
 A tone is two beats. Beat 0 carries rows 0 and 1 with ``ingress_first`` high
 and the exponent, and beat 1 carries rows 2 and 3 with ``ingress_first`` low.
-A burst starts with a beat that has ``ingress_start`` and ``ingress_first``
-high and ends with a beat 1 that has ``ingress_last`` high. A burst has one
-tone or more and no upper length. ``ingress_exponent`` is ignored on beat 1,
-and ``ingress_start`` and ``ingress_last`` are ignored on a beat where they
-are out of place (``ingress_start`` without ``ingress_first``,
-``ingress_last`` on beat 0). Tones that follow ``ingress_last`` without a new
-``ingress_start`` are accepted and start a new bank, but their first quad
-carries no ``egress_first``.
+A burst ends with a beat 1 that has ``ingress_last`` high. A tone starts a
+burst when its beat 0 has ``ingress_start`` and ``ingress_first`` high, or
+when the last tone kept before it ended a burst (1.1). Only kept tones count:
+a dropped beat, a partial tone cut by a framing error and an
+``ingress_last`` that is out of place leave the burst state as it was, and a
+core reset clears it. A burst has one tone or more and no upper length.
+``ingress_exponent`` is ignored on beat 1, and ``ingress_start`` and
+``ingress_last`` are ignored on a beat where they are out of place
+(``ingress_start`` without ``ingress_first``, ``ingress_last`` on beat 0 or
+on a beat with ``ingress_first`` where beat 1 was expected).
+
+The source must still drive ``ingress_start`` on the first burst after every
+core reset, because the unpacker aligns only on it (see Framing), and on a
+burst that follows one not ended by ``ingress_last``. Directly after a kept
+``ingress_last`` it is optional.
+
+Release 1.0 differs in one point: a tone that followed ``ingress_last``
+without ``ingress_start`` went to a new bank, but its quad carried no
+``egress_first``, so the detector took it as the continuation of the burst
+before.
 
 ``ingress_ready`` is low:
 
@@ -116,7 +132,7 @@ Padding lanes carry zero words. ``egress_first`` is high on beat 0 of a quad
 whose lane 0 holds the first tone of a burst, and ``egress_last`` is high on
 beat 15 of a quad that holds the last tone of a burst. Because a burst always
 starts in lane 0 of a new bank, the first quad of every burst carries
-``egress_first``.
+``egress_first``, also for a burst that ``ingress_start`` did not mark (1.1).
 
 A full-rate stream needs ``egress_ready`` high in every other cycle on
 average at ``LANES`` = 4, and in every cycle at 8.
@@ -185,8 +201,9 @@ as are writes to read-only registers. Counters wrap at 2^32.
 =====  ==============  ======  ===========  ====================================================
 Addr   Name            Access  Reset        Content
 =====  ==============  ======  ===========  ====================================================
-0x000  ID              RO      0x5152_0104  [31:16] 0x5152, [15:8] version 0x01, [7:0]
-                                            ``LANES`` (0x04, or 0x08 at 8 lanes)
+0x000  ID              RO      0x5152_0204  [31:16] 0x5152, [15:8] version 0x02 (0x01 in
+                                            release 1.0), [7:0] ``LANES`` (0x04, or 0x08
+                                            at 8 lanes)
 0x004  CONTROL         RW      0x0000_0001  [0] ingress_enable, [31:1] read as 0
 0x008  STATUS          RW1C    0x0000_0000  sticky flags, [0] lane_mismatch,
                                             [1] framing_error, [31:2] read as 0
@@ -336,6 +353,34 @@ resource, and says where the order is free.
        STATUS.framing_error is set and the partial tone is dropped and
        counted in DROPPED_BEATS. The beat is taken as beat 0 of the first
        tone of a new burst, which starts in lane 0 as in the case above.
+   * - A tone with ``ingress_start`` cut by a beat 0 without it, while the
+       bank holds tones of an unterminated burst
+     - The bank closes when the beat with ``ingress_start`` is written, and
+       stays closed when that tone is cut. The tone that replaces it goes to
+       lane 0 of the other bank. Its quad carries no ``egress_first``, since
+       the tone that opened the burst was dropped, and the old burst's last
+       quad is padded without ``egress_last``. Release 1.0 behaves the same;
+       its documents had put the replacing tone into the old burst's quad.
+   * - A tone after ``ingress_last`` without ``ingress_start`` (1.1)
+     - The bank closed after the tone with ``ingress_last``, so the tone goes
+       to lane 0 of the other bank, and its quad carries ``egress_first``.
+       With ``ingress_start`` the outcome is the same, as in release 1.0.
+   * - A framing error on the first tone after ``ingress_last`` (1.1)
+     - A beat without ``ingress_first`` is dropped, and a partial tone cut by
+       a new beat 0 is dropped. Neither is a kept tone, so the next kept tone
+       still opens the burst and its quad carries ``egress_first``.
+   * - ``ingress_last`` on a tone that a framing error cuts
+     - The tone is dropped, so the burst has not ended, and the next kept tone
+       continues it unless it carries ``ingress_start``.
+   * - ``ingress_enable`` = 0 across the end of a burst (1.1)
+     - The tone with ``ingress_last`` is completed and its bank closes. The
+       first tone kept after the port opens again opens a burst, whatever the
+       length of the gap.
+   * - A core reset between the end of a burst and the next tone (1.1)
+     - The reset clears the burst state and the unpacker aligns again on a
+       beat with ``ingress_start`` and ``ingress_first``, so a burst sent
+       without ``ingress_start`` after the reset is dropped and counted in
+       DROPPED_BEATS, as after any core reset.
    * - A register access during a core reset
      - From the second ``clk`` edge of the reset the register block takes no
        new access. An access that it has performed is acknowledged, and the

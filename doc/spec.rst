@@ -79,6 +79,23 @@ Throughput                            one tone every ``TONE_INTERVAL`` / 4
                                       ``LANES`` = 4)
 ====================================  =========================================
 
+Releases
+--------
+
+This specification describes release 1.1. Release 1.0 is kept buildable, and
+1.1 is made from its routed top by a functional ECO that leaves the
+partitions as they are (*Functional ECO of release 1.1*). Rules that changed
+are marked (1.1) here and in *Charoite-QRD interface*.
+
+=======  ================================================================
+Release  Change
+=======  ================================================================
+1.0      first release
+1.1      A tone kept after a tone with ``ingress_last`` opens a new burst,
+         with or without ``ingress_start``, so its quad carries
+         ``egress_first``. The ID register's version field is 0x02.
+=======  ================================================================
+
 Structure
 ---------
 
@@ -115,7 +132,11 @@ Channel buffer (``qrd_channel_buffer``, ``qrd_exponent_store``)
   Two banks of four 256x128 SRAMs, 256 tones a bank, used as a ping-pong
   buffer (512 tones). The unpacker fills one bank while the quad scheduler
   reads the other. Beside it sits the exponent store, 512 tones of flops that
-  hold the exponent and the burst flags of every tone.
+  hold the exponent and the burst flags of every tone. A tone's start flag is
+  set when its beat 0 carries ``ingress_start`` or when the last tone kept
+  before it carried ``ingress_last`` (1.1). The exponent store keeps that
+  second condition in one flop, written when a beat 1 is kept and cleared by
+  a core reset.
 
 Quad scheduler and distribution (``qrd_quad_scheduler``, ``qrd_distribution``)
   The scheduler reads one quad (four tones) of a closed bank in four cycles.
@@ -457,8 +478,9 @@ these holds:
 
 - it is full (256 tones),
 - its last tone carried ``ingress_last``,
-- the next tone carries ``ingress_start``, so that every burst starts in
-  lane 0 of an empty bank,
+- a beat 0 with ``ingress_start`` and ``ingress_first`` is to be written, so
+  that every burst starts in lane 0 of an empty bank (the bank stays closed
+  if a framing error then cuts that tone),
 - it holds a whole number of quads (n mod 4 = 0) and the other bank has
   drained.
 
@@ -743,7 +765,10 @@ channel buffer state (both banks empty, their contents lost), the scheduler
 egress FIFO, and the registers (CONTROL, STATUS and the counters to their
 reset values). SRAM contents are not cleared and are never read before they
 are written. After the reset the unpacker drops beats until one carries
-``ingress_start`` and counts them in DROPPED_BEATS.
+``ingress_start`` and ``ingress_first`` and counts them in DROPPED_BEATS. The
+reset also clears the burst state, so a burst that follows it needs
+``ingress_start`` even where the burst before the reset ended with
+``ingress_last`` (1.1).
 
 The register front end keeps running. From the second edge of a core reset
 the register block takes no new access. An access that it has already
