@@ -3,7 +3,8 @@
 HANDOFF_DIR := $(BUILD)/handoff
 # mk/layout.mk is read after this file, so its names are set here again for
 # the prerequisites, which make expands as it reads them
-HANDOFF_TOP_LAYOUT := $(TOP_SIGNED)
+# the views are those of the latest release, 1.1, the functional ECO of the signed-off top
+HANDOFF_TOP_LAYOUT := $(BUILD)/layout/$(TOP)_1_1
 HANDOFF_PARTITION_LAYOUT := $(BUILD)/layout/$(PARTITION)
 HANDOFF_TOP_FINAL := $(HANDOFF_TOP_LAYOUT)/final.def
 HANDOFF_PARTITION_FINAL := $(HANDOFF_PARTITION_LAYOUT)/final.def

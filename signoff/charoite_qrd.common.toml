@@ -1,5 +1,3 @@
-design = "design.json"
-
 # the partition's timing views; an early run points them at the view of the placed partition
 [vars]
 partition_slow = "build/layout/qrd_partition/qrd_partition_slow.lib"

@@ -1,4 +1,5 @@
 include = ["signoff/charoite_qrd.limits.toml", "signoff/charoite_qrd.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/synth/charoite_qrd/synth.v"

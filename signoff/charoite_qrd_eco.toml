@@ -1,5 +1,6 @@
 include = ["signoff/charoite_qrd.limits.toml", "signoff/charoite_qrd.common.toml"]
 name = "charoite_qrd"
+design = "design.json"
 
 [files]
 synth = "build/synth/charoite_qrd/synth.v"
