@@ -74,7 +74,11 @@ $(RELEASE_FINAL): $(RELEASE_LAYOUT)/edits.tcl $(TOP_ECO_FINAL) $(TOP_FLOW_SDC) f
 	grep -E '^eco (cells|fillers|follow_edits)|^wiring faults' $(@D)/eco.log
 	head -4 $(@D)/final_timing.rpt
 
-eco-release: $(RELEASE_FINAL)
+# cells, fillers and wires that the ECO changed against release 1.0
+$(RELEASE_LAYOUT)/changes.tsv: $(RELEASE_FINAL) $(TOP_ECO_FINAL) scripts/eco_changes.py
+	$(PYTHON) scripts/eco_changes.py --before $(TOP_ECO_FINAL) --after $(RELEASE_FINAL) --output $@ | grep -v master
+
+eco-release: $(RELEASE_FINAL) $(RELEASE_LAYOUT)/changes.tsv
 
 $(RELEASE_LAYOUT)/final.gds: $(RELEASE_FINAL) $(PARTITION_LAYOUT)/final.gds $(PARTITION_LEF) scripts/gds.py
 	$(PYTHON_KLAYOUT) scripts/gds.py --def $< --technology $(KLAYOUT_TECH) \
@@ -86,10 +90,11 @@ gds-release: $(RELEASE_LAYOUT)/final.gds
 # the project's scripts on the top of release 1.1, each in folders of its own
 RELEASE_OVERRIDES := TOP_SIGNED=$(RELEASE_LAYOUT) FLAT_DIR=$(RELEASE_DIR)/flat SCAN_DIR=$(RELEASE_DIR)/scan_shift \
   CHECKS_DIR=$(RELEASE_DIR)/checks IR_TOP_REPORT=$(BUILD)/signoff/$(TOP)_1_1/report.json
-RELEASE_SCRIPTS := check-route test-scan flat-timing clock-report clock-slew check-vt check-utilization check-ir
+RELEASE_SCRIPTS := test-scan flat-timing clock-report clock-slew check-vt check-utilization check-ir
 
 release-scripts: release-source
 	status=0; \
+	$(MAKE) --no-print-directory check-route-release || { echo "release 1.1: check-route FAILED"; status=1; }; \
 	for step in $(RELEASE_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$step $(RELEASE_OVERRIDES) || { echo "release 1.1: $$step FAILED"; status=1; }; \
 	done; \

@@ -16,6 +16,7 @@ import sys
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+ |\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+ |[^()\s]*)\s*\)")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?(.*?);", re.M)
+GENERATED = re.compile(r"_\d+_")
 DECLARATIONS = ("input", "output", "wire", "inout", "module", "assign", "endmodule")
 
 
@@ -172,6 +173,13 @@ def main():
         if net in new.ports:
             if net not in layout.ports:
                 sys.exit(f"eco: port {net} is not in the layout")
+            # an input that drives only its port buffer is taken after that buffer
+            loads = layout.loads.get(net, [])
+            if len(loads) == 1:
+                name, pin = loads[0]
+                cell, pins = layout.instances[name]
+                if cell.startswith("BUF"):
+                    return pins["Y"]
             return net
         if net not in new.drivers:
             sys.exit(f"eco: net {net} of the new netlist has no driver")
@@ -195,6 +203,11 @@ def main():
         cell, pins = new.instances[name]
         if cell in library.sequential or name in added_registers:
             return layout_net(net)
+        # a gate that the RTL instantiates (a wrapper's cell) keeps its name
+        # in both netlists and is not copied
+        if not GENERATED.fullmatch(name) and name in layout.instances \
+                and pin in layout.instances[name][1]:
+            return layout.instances[name][1][pin]
         copy = fresh("cell")
         new_cells[copy] = (cell, name)
         edits.append(f"eco_cell {copy} {cell}")
