@@ -9,10 +9,79 @@ are given in *Charoite-QRD interface*, and the arithmetic in *Charoite-QRD
 specification*.
 
 The views are written by ``make handoff`` into ``build/handoff/`` from the
-routed layouts of both levels. Unless a table names another run, the figures
-below come from the hand-off run, ``make handoff`` on the final layouts of
-commit a04528a (the partition, and the top after its hold ECO). Lengths are in
-um from the lower left corner of the block in R0, and times in ps.
+routed layouts of both levels. They are the views of release 1.1, whose top is
+a functional ECO of the routed top of release 1.0 and whose partition is that
+of release 1.0. Figures read from the views come from the hand-off run of
+release 1.1 at commit 0a1eedc (run record *Third hand-off views*). Figures of
+the layout flow, the clock report and the sign-off run come from the final
+layouts of release 1.0 at commit a04528a (the partition, and the top after its
+hold ECO), which release 1.1 keeps except where section Release 1.1 says
+otherwise. Lengths are in um from the lower left corner of the block in R0,
+and times in ps.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the burst rule at the ingress and the ID value. It is
+made by a functional ECO that adds one flop to the top, and the partitions,
+floorplan, pins, supply grid and clock trees are those of release 1.0. The SoC
+changes only what this section lists.
+
+The ID register reads 0x5152_0204, with the version field at 0x02 (0x5152_0104
+in release 1.0). Software that checks the ID must accept the new value.
+
+A source may leave ``ingress_start`` low on the first tone after a kept tone
+with ``ingress_last``. That tone opens a new burst and its quad carries
+``egress_first``, which release 1.0 left off. The source must still drive
+``ingress_start`` on the first burst after every core reset, because the
+unpacker aligns only on it, and on a burst that follows one not ended by
+``ingress_last`` (*Charoite-QRD interface*, section Ingress). A source that
+marks every burst works with both releases.
+
+The Liberty files, the GDS, the top's netlist and the top's SPEF must be
+replaced. The abstract, both constraint files and the partition's netlist and
+SPEF are the files of release 1.0, equal byte for byte, so the pins, their
+shapes, the obstructions and the supply pins are unchanged. The top's netlist
+gains the new flop and 120 other cells and loses 8.
+
+The Liberty views change as follows from release 1.0 to release 1.1 (ps, run
+record *Third hand-off views*).
+
+======================================  ==============  ==============  ==============
+Figure                                  SS              TT              FF
+======================================  ==============  ==============  ==============
+``clk`` minimum period                  768.3 to 820.7  579.0 to 592.5  473.5, same
+``reg_clk`` minimum period              657.6 to 659.9  453.1 to 454.6  343.5 to 344.5
+Largest change of a clock-to-output     +2.0            +1.3            +1.0
+Largest change of a setup or hold       -1.0            -0.7            -0.5
+Largest change of a ``reg_clk`` tree    +0.5            +0.4            +0.3
+======================================  ==============  ==============  ==============
+
+The ``clk`` tree arcs differ by 0.01 ps at most, and the arcs of
+``egress_data``, ``egress_first``, ``egress_last``, ``egress_lane_valid`` and
+``egress_ready`` are unchanged. No pin capacitance moves by more than 0.2 fF.
+The setup arcs of the reset pins, which do not apply, move by 1.5 ps at most.
+Port timing on the routed top moves by 2.0 ps at most, and the views agree
+with it within 1.3 ps at every corner, as in release 1.0.
+
+The minimum period at SS rises because the input path of the new flop, from
+the channel buffer's bank counter to the exponent store, is now the register
+path of the top with the least slack. It keeps 12.3 ps of setup slack at the
+833 ps period, on the flat layout too, where the least slack of release 1.0
+was 19.2 ps inside a partition. Like every minimum period of the views, the
+figure is an estimate at SS (section Views).
+
+The constraints and clocks are unchanged. The constraint files name the
+reference registers found on the top of release 1.0, and on the top of 1.1
+both registers arrive within 0.4 ps of their release 1.0 arrival. The supply
+pins, grid and voltages are those of release 1.0, and the drop and power
+figures of section Supply were not measured again for release 1.1.
+
+The new flop is stitched into chain 3 at the top, ahead of
+``u_exponent_store.read_tone[0]``. Chain 3 is one flop longer, so a bit takes
+one more shift through it and leaves ``scan_out[3]`` inverted against release
+1.0, and the block holds 73,214 scan flops. Test patterns must be generated
+again from the netlist of release 1.1.
 
 Outline and placement
 ---------------------
@@ -129,8 +198,8 @@ top grid and 1.0% in a partition, counted from the block's M9 straps with
 every strap fed. None of it is left to the SoC, whose own drop down to the
 straps must be budgeted on top of the block's 3%. Every M9 strap of both rails
 must be connected, because the block's figures assume supply on all of them.
-In the release sign-off run of commit a04528a, with every SRAM counted at
-2 mW as the specification prescribes, a partition drops 0.29% and the top
+In the sign-off run of release 1.0 (commit a04528a), with every SRAM counted
+at 2 mW as the specification prescribes, a partition drops 0.29% and the top
 grid 1.31% on VDD and 1.16% on VSS, 1.60% and 1.44% summed against 3%. The
 block draws 377.3 mW at TT in the workload, of which each partition takes
 80.1 mW. The drop left over at the straps is therefore about 1.4% a rail,
@@ -148,8 +217,9 @@ end when ``clk`` reaches the register block.
 The port budgets count from the mean clock arrival at the block's registers,
 not from the pin, so an SoC neighbour balances its bus against that arrival.
 At SS, midway between early and late arrival on the flat routed layout, the
-mean is 488.0 ps for ``clk`` and 540.3 ps for ``reg_clk`` (hand-off run, the
-same in ``func`` and ``scan_shift``). The Liberty views carry the clock tree
+mean is 488.0 ps for ``clk`` and 540.3 ps for ``reg_clk`` on the top of
+release 1.0, the same in ``func`` and ``scan_shift``. On the top of release
+1.1 it is 488.0 ps and 540.6 ps. The Liberty views carry the clock tree
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at the ``clk``
 pin.
 
@@ -166,7 +236,9 @@ The figures are the rising arcs, over the clock slew of the tables (0 to
 
 The arrivals in each partition are the late arrivals at SS with the
 constraints' derates, from ``make clock-report`` on the final layouts of
-commit a04528a (flat, both levels' parasitics, the top after its hold ECO).
+release 1.0 at commit a04528a (flat, both levels' parasitics, the top after
+its hold ECO). Release 1.1 keeps this tree and adds the new flop to its top
+sinks.
 The root column gives the arrival at the input of the partition's first clock
 buffer, just inside its clock pin.
 
@@ -189,20 +261,21 @@ rows serve the buses between partitions, which the SoC does not see.
 
 At the port registers, the table gives the late arrival at the clock pin of
 the register or clock gate behind each port group, the latest of the group,
-from the hand-off run on the routed top with the partitions' views.
+from the hand-off run of release 1.1 on the routed top with the partitions'
+views. No figure differs from release 1.0 by more than 0.5 ps.
 
 ==================================================================  =====  =====  =====
 Port group                                                          SS     TT     FF
 ==================================================================  =====  =====  =====
-``ingress_data``, ``ingress_exponent``, ``ingress_last``            517.5  393.2  322.8
-``ingress_valid``, ``ingress_first``, ``ingress_start``             502.4  384.1  257.9
-``ingress_ready``                                                   502.4  384.1  315.9
+``ingress_data``, ``ingress_exponent``, ``ingress_last``            517.7  393.3  322.9
+``ingress_valid``, ``ingress_first``, ``ingress_start``             502.1  383.9  257.7
+``ingress_ready``                                                   502.1  383.9  315.8
 ``egress_data``                                                     500.2  383.7  317.8
 ``egress_valid``, ``egress_first``, ``egress_last``, lane valids    498.5  382.7  317.2
 ``egress_ready``                                                    508.5  384.8  304.5
-``reg_addr``, ``reg_wdata``, ``reg_we``                             589.5  428.4  334.3
-``reg_req``                                                         445.4  324.2  253.0
-``reg_ack``, ``reg_rdata``                                          602.5  439.0  343.6
+``reg_addr``, ``reg_wdata``, ``reg_we``                             589.9  428.6  334.5
+``reg_req``                                                         445.8  324.4  253.2
+``reg_ack``, ``reg_rdata``                                          603.0  439.4  343.9
 ==================================================================  =====  =====  =====
 
 The latest paths of ``ingress_valid`` and ``ingress_start`` end at the enable
@@ -303,8 +376,8 @@ drives ``scan_out``. The chains of the two SoC instances are independent, and
 a chain of one can follow a chain of the other directly on the same clock,
 since its last stage is a lockup.
 
-The chains of the final layouts of commit a04528a, as the layout flow
-stitched and reordered them (``build/layout/*/scan_chains.txt``):
+The chains of release 1.0 (final layouts of commit a04528a), as the layout
+flow stitched and reordered them (``build/layout/*/scan_chains.txt``):
 
 ===============  ===============  ==========================================
 Figure           Value            Note
@@ -356,23 +429,25 @@ corner takes another's delays and no arc carries the driver of the clock pin.
 ASAP7 has one set of extraction rules, so the three SPEF files of a level hold
 the same parasitics. The views were read back into the timer beside the routed
 top at each corner, and the setup, hold and clock-to-output of every
-synchronous port agree within 1.3 ps (run record *Second hand-off views*).
-The view writer leaves out the arc between two outputs of a cell, which a
-full adder has from ``CON`` to ``SN``. A port whose latest path runs through
+synchronous port agree within 1.3 ps in both releases (run records *Second
+hand-off views* and *Third hand-off views*). The view writer leaves out the
+arc between two outputs of a cell, which a full adder has from ``CON`` to
+``SN``. A port whose latest path runs through
 such an arc is therefore optimistic in the view, as ``egress_ready`` was by
-6.6 ps at SS on the layouts of commit 1847b84. On the final layouts of commit
-a04528a its path through the full adder lies 17.6 ps behind the latest path,
-which passes no such arc, so the slow view and the routed top both ask for
--168.8 ps. The pin keeps 68.8 ps of setup margin at the specification's
+6.6 ps at SS on the layouts of commit 1847b84. On the final layouts of
+release 1.0 (commit a04528a) its path through the full adder lies 17.6 ps
+behind the latest path, which passes no such arc, so the slow view and the
+routed top both ask for -168.8 ps. Release 1.1 gives the same figure on both
+sides. The pin keeps 68.8 ps of setup margin at the specification's
 420 ps outside.
 
 The SRAM ``fakeram_256x128`` has a typical view only, which every corner uses
 with a 10% derate. No port path passes through an SRAM, so the port arcs do
 not rest on it. The following figures do, and are estimates at SS and FF:
 
-- the ``minimum_period`` arcs of the views (768.3 ps at SS, 579.0 ps at TT and
-  473.5 ps at FF for ``clk``), which cover the internal paths through the
-  SRAMs;
+- the ``minimum_period`` arcs of the views (820.7 ps at SS, 592.5 ps at TT
+  and 473.5 ps at FF for ``clk`` in release 1.1, against 768.3, 579.0 and
+  473.5 ps in release 1.0), which cover the internal paths through the SRAMs;
 - the block's internal setup and hold slack at SS and FF;
 - the arrival at the SRAMs' clock pins, and the tree delays of the branches
   that drive them;
