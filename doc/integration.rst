@@ -71,9 +71,10 @@ path of the top with the least slack. It keeps 12.3 ps of setup slack at the
 was 19.2 ps inside a partition. Like every minimum period of the views, the
 figure is an estimate at SS (section Views).
 
-The constraints and clocks are unchanged. The constraint files name the
-reference registers found on the top of release 1.0, and on the top of 1.1
-both registers arrive within 0.4 ps of their release 1.0 arrival. The supply
+The constraints and clocks are unchanged, but for the ``clk`` reference
+register of the port budgets, which the top of release 1.1 names anew
+(``u_partition_0/u_result_store.g_tag[84].value[0]``); it arrives within
+0.03 ps of the register that release 1.0 named. The supply
 pins, grid and voltages are those of release 1.0, and the drop and power
 figures of section Supply were not measured again for release 1.1.
 

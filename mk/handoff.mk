@@ -74,8 +74,10 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_VIEW_SDC) $(
 
 # constraints for the users, with the budgets' reference registers named,
 # found on the flat layout at the slow corner as sign-off finds them
+$(HANDOFF_DIR)/$(TOP).%.sdc: TOP_SIGNED = $(HANDOFF_TOP_LAYOUT)
 $(HANDOFF_DIR)/$(TOP).%.sdc: constraints/$(TOP).%.sdc scripts/handoff_sdc.tcl $(FLAT_COMMON) \
-  $(HANDOFF_PARTITION_FINAL) $(HANDOFF_TOP_FINAL) $(call flat_inputs,SS)
+  $(HANDOFF_PARTITION_FINAL) $(HANDOFF_TOP_FINAL) $(addprefix $(HANDOFF_PARTITION_LAYOUT)/,final.v final.spef) \
+  $(addprefix $(HANDOFF_TOP_LAYOUT)/,final.v final.spef)
 	@mkdir -p $(@D)
 	$(call flat_env,$*,SS) SDC_OUT=$@ \
 	  $(call pnr_run,$(THREADS),scripts/handoff_sdc.tcl) > $(HANDOFF_DIR)/sdc_$*.log 2>&1 \

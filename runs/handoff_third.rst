@@ -92,9 +92,10 @@ bound at SS, and 266.3 ps and 222.3 ps at FF.
 Differences from the views of release 1.0
 -----------------------------------------
 
-The abstract (152,370 bytes, with no date in it) and both constraint files
-are equal byte for byte, and so are the partition's netlist and its three SPEF
-files. The GDS, the top's netlist and the top's SPEF differ. The GDS is the
+The abstract (152,370 bytes, with no date in it) is equal byte for byte, and
+so are the partition's netlist and its three SPEF files. The constraint files
+differ only in the reference register named for the port budgets of ``clk``
+(below). The GDS, the top's netlist and the top's SPEF differ. The GDS is the
 1.1 top's ``final.gds`` byte for byte.
 
 Of the 5,632 tables of each Liberty view, 1,437 changed at SS, 1,434 at TT and
@@ -160,16 +161,17 @@ from the new flop's output through a buffer. The segment grows from 1,466 to
 1,467 flops and the block to 73,214 scan flops, and the chain gains one
 inversion.
 
-The constraints were written, as in release 1.0, in a flat session on the
-signed-off top that ``TOP_SIGNED`` names, which is the top of release 1.0.
-The same session on the top of release 1.1 gives a mean arrival at SS of
-487.97 ps for ``clk`` and 540.65 ps for ``reg_clk`` (487.96 ps and 540.29 ps
-on the top of release 1.0). There the ``clk`` reference of the handed-over
-files arrives at 487.96 ps, as on the release 1.0 top, and the ``reg_clk``
-reference at 559.16 ps instead of 558.80 ps. On the top of release 1.1 the
-session would name another ``clk`` reference,
+The constraints were first written in a flat session on the signed-off top
+that ``TOP_SIGNED`` names, which is the top of release 1.0. The rule now
+reads the top of the hand-off (commit after 0a1eedc, ``mk/handoff.mk``), and
+the two constraint files were written again from the top of release 1.1 and
+compared once more, with the same outcome (0 differences over 5 ps). The mean
+arrival at SS is 488.0 ps for ``clk`` and 540.6 ps for ``reg_clk`` (488.0 ps
+and 540.3 ps on the top of release 1.0). The ``clk`` reference is now
 ``u_partition_0/u_result_store.g_tag[84].value[0]$_SDFF_PP0_/CLK``, which
-arrives within 0.03 ps of the handed-over one.
+arrives within 0.03 ps of the reference of release 1.0. The ``reg_clk``
+reference is unchanged, and the rest of both files is that of release 1.0 but
+for the comment that gives the mean ``reg_clk`` arrival.
 
 Checks on bad inputs
 --------------------
@@ -188,8 +190,7 @@ file or directory`` and exit code 1. The row ``handoff_egress_ready`` of
 Not run or not checked
 ----------------------
 
-- The handed-over constraints come from the release 1.0 top, as described
-  above, and were not read back into a flat session.
+- The handed-over constraints were not read back into a flat session.
 - The drop and power of release 1.1 were not measured.
 - ``make test-scan`` was not run on the 1.1 top here, and the new flop's place
   in chain 3 was traced in the netlist only.
