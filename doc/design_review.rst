@@ -277,11 +277,10 @@ requests) and in the patches of ``eco/release_1_1``.
        partial tone and an out-of-place ``ingress_last`` change nothing. The
        exponent store keeps the mark in one flop written only when a beat 1
        is kept.
-     - ``+test=bursts_after_last`` (back to back, after a gap, with stalls,
-       one-tone bursts, ``ingress_last`` on beat 0) and
-       ``+test=framing_after_last`` (a stray beat 1 and a cut beat 0 after the
-       end), every egress beat checked; the same cases in
-       ``tests/model/check_stream.py``.
+     - ``+test=after_last``, whose parts check every egress beat: bursts
+       (back to back, after a gap, with stalls, one-tone bursts,
+       ``ingress_last`` on beat 0) and framing (a stray beat 1 and a cut beat
+       0 after the end); the same cases in ``tests/model/check_stream.py``.
    * - C2
      - moderate
      - "With or without ``ingress_start``" meets the unchanged drops after a
@@ -293,7 +292,7 @@ requests) and in the patches of ``eco/release_1_1``.
        beat with ``ingress_start`` and ``ingress_first``. The source must
        drive ``ingress_start`` on the first burst after every core reset and
        after a burst not ended by ``ingress_last``.
-     - ``+test=reset_after_last``: a minimum-length core reset between two
+     - ``+test=after_last``, part reset: a minimum-length core reset between two
        bursts and inside the tone with ``ingress_last``, then a burst
        without ``ingress_start`` (dropped and counted, no egress) and one with
        it.
@@ -309,7 +308,7 @@ requests) and in the patches of ``eco/release_1_1``.
        ``egress_first`` because the tone that carried the start was dropped,
        and the old burst's last quad is padded without ``egress_last``. The
        change request keeps framing as in 1.0, so the RTL is not changed.
-     - ``+test=framing_after_last`` and ``tests/model/check_stream.py``.
+     - ``+test=after_last`` (part framing) and ``tests/model/check_stream.py``.
    * - C4
      - minor
      - The model aligned after a reset on ``ingress_start`` alone, where the

@@ -1,20 +1,15 @@
-diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -84,7 +84,11 @@
+@@ -84,7 +84,8 @@
        "+test=reset_full",
        "+test=reset_busy",
        "+test=stall_long",
 -      "+test=registers"
 +      "+test=registers",
-+      "+test=bursts_after_last",
-+      "+test=framing_after_last",
-+      "+test=enable_after_last",
-+      "+test=reset_after_last"
++      "+test=after_last"
      ]
    },
    "spec": "doc/spec.rst",
-diff -ruN a/tb/charoite_qrd_tb.sv b/tb/charoite_qrd_tb.sv
 --- a/tb/charoite_qrd_tb.sv
 +++ b/tb/charoite_qrd_tb.sv
 @@ -12,7 +12,7 @@
@@ -424,18 +419,19 @@ diff -ruN a/tb/charoite_qrd_tb.sv b/tb/charoite_qrd_tb.sv
    // watchdog
    initial begin
      #(64'd400_000_000);
-@@ -1613,6 +1910,10 @@
+@@ -1613,6 +1910,12 @@
        "reset_busy": test_reset_busy();
        "stall_long": test_stall_long();
        "registers": test_registers();
-+      "bursts_after_last": test_bursts_after_last();
-+      "framing_after_last": test_framing_after_last();
-+      "enable_after_last": test_enable_after_last();
-+      "reset_after_last": test_reset_after_last();
++      "after_last": begin
++        test_bursts_after_last();
++        test_framing_after_last();
++        test_enable_after_last();
++        test_reset_after_last();
++      end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-diff -ruN a/tests/reset_x/reset_x_tb.sv b/tests/reset_x/reset_x_tb.sv
 --- a/tests/reset_x/reset_x_tb.sv
 +++ b/tests/reset_x/reset_x_tb.sv
 @@ -273,7 +273,7 @@
@@ -447,7 +443,6 @@ diff -ruN a/tests/reset_x/reset_x_tb.sv b/tests/reset_x/reset_x_tb.sv
  
      repeat (DRAIN_CYCLES) @(posedge clk);
      reg_read(ADDR_TONES_IN, value);
-diff -ruN a/tests/unit/tb_register_port.sv b/tests/unit/tb_register_port.sv
 --- a/tests/unit/tb_register_port.sv
 +++ b/tests/unit/tb_register_port.sv
 @@ -15,7 +15,7 @@
