@@ -39,9 +39,10 @@ unpacker aligns only on it, and on a burst that follows one not ended by
 marks every burst works with both releases.
 
 The Liberty files, the GDS, the top's netlist and the top's SPEF must be
-replaced. The abstract, both constraint files and the partition's netlist and
-SPEF are the files of release 1.0, equal byte for byte, so the pins, their
-shapes, the obstructions and the supply pins are unchanged. The top's netlist
+replaced. The abstract and the partition's netlist and SPEF are the files of
+release 1.0, equal byte for byte, so the pins, their shapes, the obstructions
+and the supply pins are unchanged. The constraint files differ only in the
+``clk`` reference register of the port budgets (below). The top's netlist
 gains the new flop and 120 other cells and loses 8.
 
 The Liberty views change as follows from release 1.0 to release 1.1 (ps, run
