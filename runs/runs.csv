@@ -45,3 +45,9 @@ grid-1,charoite_qrd,hold ECO,0.0,0,13.5,0,0,,top_grid_second.rst
 grid-2,charoite_qrd,hold ECO,0.0,0,14.1,0,0,167298,top_grid_second.rst
 release-2,qrd_partition,sign-off,29.3,0,2.0,0,0,37305,release_2.rst
 release-2,charoite_qrd,sign-off,0.0,0,13.8,0,0,192150,release_2.rst
+eco-1.1,charoite_qrd_1_1,functional ECO,0.0,0,14.1,0,0,167307,eco_release_1_1.rst
+release-3a,qrd_partition,sign-off,29.3,0,2.0,0,0,37305,release_3.rst
+release-3a,charoite_qrd_1_1,sign-off (failed design: 15 bench runs),0.0,0,13.8,0,0,192150,release_3.rst
+release-3,qrd_partition,sign-off,29.3,0,2.0,0,0,37305,release_3.rst
+release-3,charoite_qrd,sign-off,0.0,0,13.8,0,0,192150,release_3.rst
+release-3,charoite_qrd_1_1,sign-off (rerun alone after the out-of-memory kill),0.0,0,13.8,0,0,192150,release_3.rst

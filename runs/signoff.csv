@@ -13,6 +13,20 @@ charoite_qrd,setup_slack_ns,0
 charoite_qrd,synth_cells,24670
 charoite_qrd,timed_endpoints,52868
 charoite_qrd,wire_length_um,547188
+charoite_qrd_1_1,bench_cycles_per_tone,8
+charoite_qrd_1_1,cell_area_um2,6578.67
+charoite_qrd_1_1,core_area_um2,188584
+charoite_qrd_1_1,die_area_um2,192150
+charoite_qrd_1_1,excepted_endpoints,274
+charoite_qrd_1_1,exceptions,16
+charoite_qrd_1_1,hold_slack_ns,0.013824
+charoite_qrd_1_1,max_delays_ns,14.166
+charoite_qrd_1_1,period_ns,0.833
+charoite_qrd_1_1,power_mw,377.357
+charoite_qrd_1_1,setup_slack_ns,0
+charoite_qrd_1_1,synth_cells,24584
+charoite_qrd_1_1,timed_endpoints,52872
+charoite_qrd_1_1,wire_length_um,552219
 qrd_partition,bench_cycles_per_tone,8
 qrd_partition,cell_area_um2,12835.4
 qrd_partition,core_area_um2,36460.8
