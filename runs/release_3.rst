@@ -19,8 +19,9 @@ after 135 minutes. Every other script passed. In the same clone,
 ``make signoff-release SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record``, the command
 of that step, and then ``make release-scripts`` were run again with nothing
 else on the machine: the 1.1 top passed all 30 of its checks in 34 minutes and
-renewed ``runs/signoff.csv`` with its figures, and ``make release-scripts`` passed every script of release 1.1 in 11 minutes, the
-drop check now on the 1.1 top's report.
+renewed ``runs/signoff.csv`` with its figures, and ``make release-scripts``
+passed every script of release 1.1 in 11 minutes, the drop check now on the
+1.1 top's report.
 
 ::
 
