@@ -37,6 +37,13 @@ set_clock_latency 0 [all_clocks]
 
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
+# Both tie cells of every revision bit stay, the unread one too, because a
+# metal-only change sets the bit by moving its wire to the other cell.
+set revision_ties [get_cells -quiet *.u_revision.g_bit*]
+if {[llength $revision_ties] > 0} {
+    set_dont_touch $revision_ties
+}
+
 # leak_price weighs slvt against lvt; the share is held to the limit by a check after the run
 set leak_price [expr {[info exists ::env(SYNTH_LEAK_PRICE)] ? $::env(SYNTH_LEAK_PRICE) : 0.4}]
 set_layout_estimate -figures [list leak_price $leak_price]

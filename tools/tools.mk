@@ -14,8 +14,6 @@ PNR       ?= laypnr
 PNR_FLAGS ?= -no_init -exit
 pnr_run    = $(PNR) $(PNR_FLAGS) -threads $(1) $(2)
 PNR_PLACE_SETTINGS ?= tools/place_settings.tcl
-# placement, routing and repair steps of the functional ECO
-PNR_ECO_STEPS ?= tools/eco_steps.tcl
 
 # simulator options, for the rules in mk/
 sim_top       = --top $(1)
