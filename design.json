@@ -31,6 +31,7 @@
     "rtl/qrd_partition.sv",
     "rtl/qrd_quad_scheduler.sv",
     "rtl/qrd_sync.sv",
+    "rtl/qrd_revision.sv",
     "rtl/qrd_register_block.sv",
     "rtl/qrd_register_front_end.sv",
     "rtl/qrd_reset_control.sv",
@@ -84,7 +85,8 @@
       "+test=reset_full",
       "+test=reset_busy",
       "+test=stall_long",
-      "+test=registers"
+      "+test=registers",
+      "+test=after_last"
     ]
   },
   "spec": "doc/spec.rst",

@@ -48,6 +48,7 @@
       "rtl/qrd_ingress_unpacker.sv",
       "rtl/qrd_quad_scheduler.sv",
       "rtl/qrd_sync.sv",
+      "rtl/qrd_revision.sv",
       "rtl/qrd_register_block.sv",
       "rtl/qrd_register_front_end.sv",
       "rtl/qrd_reset_control.sv",
@@ -73,7 +74,8 @@
       "+test=reset_full",
       "+test=reset_busy",
       "+test=stall_long",
-      "+test=registers"
+      "+test=registers",
+      "+test=after_last"
     ]
   },
   "spec": "doc/spec.rst",

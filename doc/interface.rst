@@ -7,8 +7,9 @@ port. Each of its four partitions ``qrd_partition`` has a 128-bit input bus, a
 128-bit output bus, a feedthrough and a credit return. The arithmetic behind
 the data words is given in *Charoite-QRD specification*.
 
-This document describes release 1.1. Rules that changed from release 1.0 are
-marked (1.1), and the text beside them says what 1.0 did.
+This document describes release 1.2. Rules that changed from release 1.0 are
+marked (1.1), those that changed from release 1.1 are marked (1.2), and the
+text beside them says what the earlier release did.
 
 Data words
 ----------
@@ -201,8 +202,9 @@ as are writes to read-only registers. Counters wrap at 2^32.
 =====  ==============  ======  ===========  ====================================================
 Addr   Name            Access  Reset        Content
 =====  ==============  ======  ===========  ====================================================
-0x000  ID              RO      0x5152_0204  [31:16] 0x5152, [15:8] version 0x02 (0x01 in
-                                            release 1.0), [7:0] ``LANES`` (0x04, or 0x08
+0x000  ID              RO      0x5152_0304  [31:16] 0x5152, [15:8] version 0x03 from the
+                                            revision field (1.2, 0x02 in release 1.1 and
+                                            0x01 in 1.0), [7:0] ``LANES`` (0x04, or 0x08
                                             at 8 lanes)
 0x004  CONTROL         RW      0x0000_0001  [0] ingress_enable, [31:1] read as 0
 0x008  STATUS          RW1C    0x0000_0000  sticky flags, [0] lane_mismatch,
@@ -238,6 +240,27 @@ DROPPED_BEATS
   Incremented for every accepted beat that the unpacker drops.
 
 A write of 1 to a STATUS bit clears it, and a write of 0 leaves it.
+
+Revision field
+~~~~~~~~~~~~~~
+
+The version field of ID comes from a revision cell of tie cells in the
+register block (1.2). Every bit has a tie-high and a tie-low cell, placed
+side by side. The cell that gives the bit's value drives the read path, and
+the opposite cell drives nothing. A metal-only change can therefore set any
+bit of the field by moving that bit's wire to the other cell, and ID then
+reads the new value. In release 1.1 the version was a constant of the read
+logic, so changing it took new cells.
+
+The cells are named below ``u_register_block.u_revision``, and field bit n is
+ID bit n + 8.
+
+=========  =====  =======================  =======================
+Field bit  Value  Driving cell             Unused cell
+=========  =====  =======================  =======================
+0, 1       1      ``g_bit[n].u_high``      ``g_bit[n].u_low``
+2 to 7     0      ``g_bit[n].u_low``       ``g_bit[n].u_high``
+=========  =====  =======================  =======================
 
 Partition ports
 ---------------

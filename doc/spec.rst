@@ -82,10 +82,12 @@ Throughput                            one tone every ``TONE_INTERVAL`` / 4
 Releases
 --------
 
-This specification describes release 1.1. Release 1.0 is kept buildable, and
-1.1 is made from its routed top by a functional ECO that leaves the
-partitions as they are (*Functional ECO of release 1.1*). Rules that changed
-are marked (1.1) here and in *Charoite-QRD interface*.
+This specification describes release 1.2. Releases 1.0 and 1.1 stay
+buildable. Release 1.1 was made from the routed top of 1.0 by a functional ECO
+that left the partitions as they were (*Functional ECO of release 1.1*).
+Release 1.2 has the function of 1.1 on new base layers at both levels, laid
+out from the RTL. Rules that changed from 1.0 are marked (1.1), and those that
+changed from 1.1 are marked (1.2), here and in *Charoite-QRD interface*.
 
 =======  ================================================================
 Release  Change
@@ -94,6 +96,9 @@ Release  Change
 1.1      A tone kept after a tone with ``ingress_last`` opens a new burst,
          with or without ``ingress_start``, so its quad carries
          ``egress_first``. The ID register's version field is 0x02.
+1.2      New base layers with the function of 1.1. The ID register's
+         version field is 0x03 and comes from a revision cell, which a
+         metal-only change can set.
 =======  ================================================================
 
 Structure
@@ -149,10 +154,12 @@ Result merge (``qrd_result_merge``, ``qrd_egress_fifo``)
   ``out_advance`` to the four partitions, checks the lane alignment of every
   beat and forms the egress flags.
 
-Register block (``qrd_register_block``, ``qrd_register_front_end``)
+Register block (``qrd_register_block``, ``qrd_register_front_end``, ``qrd_revision``)
   Control, status flags and counters in the ``clk`` domain, and a front end in
   the ``reg_clk`` domain. An access crosses as one request/acknowledge
-  handshake with held address and data.
+  handshake with held address and data. The version field of the ID register
+  is read from the revision cell ``qrd_revision``, two tie cells a bit, and
+  its value 0x03 is set in the register block (1.2).
 
 Reset control (``qrd_reset_control``)
   Reset synchronizers of both domains and the reset distribution pipeline.

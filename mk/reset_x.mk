@@ -14,6 +14,8 @@ RESET_X_GATE_PHASES ?= $(wordlist 1,2,$(RESET_X_PHASES))
 
 reset_x_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
 RESET_X_RTL = $(call reset_x_json," ".join(d["files"] + [m["model"] for m in d["macros"] if m.get("model")]))
+RESET_X_MODELS := $(addprefix rtl/models/,ICGx1_ASAP7_75t_L.sv AND2x2_ASAP7_75t_L.sv TIEHIx1_ASAP7_75t_L.sv \
+  TIELOx1_ASAP7_75t_L.sv)
 RESET_X_ARGS = +core_reset_ns=$(RESET_X_CORE_NS) +reg_reset_ns=$(RESET_X_REG_NS)
 
 .PHONY: test-reset-x test-reset-x-rtl test-reset-x-gate
@@ -26,7 +28,7 @@ test-reset-x-rtl:
 	@failed=0; \
 	for phases in $(RESET_X_PHASES); do \
 	  log=$(RESET_X_DIR)/rtl/$${phases/:/_}.log; \
-	  $(SIM) $(SIM_FLAGS) $(call sim_threads,$(THREADS)) $(RESET_X_RTL) rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/AND2x2_ASAP7_75t_L.sv tests/reset_x/reset_x_tb.sv \
+	  $(SIM) $(SIM_FLAGS) $(call sim_threads,$(THREADS)) $(RESET_X_RTL) $(RESET_X_MODELS) tests/reset_x/reset_x_tb.sv \
 	    $(call sim_top,reset_x_tb) $(RESET_X_ARGS) +clk_phase_ps=$${phases%:*} +reg_clk_phase_ps=$${phases#*:} > $$log 2>&1; \
 	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "rtl $$phases: pass"; \
 	  else echo "rtl $$phases: FAIL ($$log)"; grep -E '^(ERROR|BENCH)' $$log | head -5; failed=1; fi; \

@@ -361,19 +361,29 @@ def burst_beats(tones):
 
 
 class Unpacker:
-    """Ingress unpacker after a core reset: tones with their burst flags, and the counters."""
+    """Ingress unpacker after a core reset: tones with their burst flags, and the counters.
+
+    bank_closes holds the tone counts at which a beat 0 with ingress_start was
+    kept, which closes a bank that holds tones even if that tone is then cut.
+    """
 
     def __init__(self):
         self.synchronized = False
         self.pending = None
-        self.burst_open = False
+        self.previous_ended = False
         self.tones = []
+        self.bank_closes = set()
         self.dropped_beats = 0
         self.framing_error = False
 
+    def open_tone(self, beat):
+        if beat.start:
+            self.bank_closes.add(len(self.tones))
+        self.pending = beat
+
     def push(self, beat):
         if not self.synchronized:
-            if not beat.start:
+            if not (beat.start and beat.first):
                 self.dropped_beats += 1
                 return
             self.synchronized = True
@@ -382,53 +392,59 @@ class Unpacker:
                 self.framing_error = True
                 self.dropped_beats += 1
                 return
-            self.pending = beat
+            self.open_tone(beat)
             return
         if beat.first:
             # the partial tone is dropped and the new beat opens the next tone
             self.framing_error = True
             self.dropped_beats += 1
-            self.pending = beat
+            self.open_tone(beat)
             return
         head = self.pending
         self.pending = None
         rows = [head.data & MASK128, head.data >> 128, beat.data & MASK128, beat.data >> 128]
+        # a tone kept after one whose beat 1 carried ingress_last opens a burst
         self.tones.append({
             "rows": rows,
             "exponent": head.exponent,
-            "start": head.start,
+            "start": head.start or self.previous_ended,
             "end": beat.last,
         })
+        self.previous_ended = beat.last
 
 
-def quads(tones):
-    """Splits accepted tones into quads: a burst's last quad may be short."""
+def quads(tones, bank_closes=()):
+    """Splits kept tones into quads: a burst's last quad may be short, and so
+    may a quad whose bank a beat 0 with ingress_start closed."""
     result = []
     current = []
-    for entry in tones:
-        if entry["start"] and current:
+    for number, entry in enumerate(tones):
+        if (entry["start"] or number in bank_closes) and current:
             result.append(current)
             current = []
         current.append(entry)
         if len(current) == 4 or entry["end"]:
             result.append(current)
             current = []
-    # a short quad without its burst end stays in the channel buffer
+    if len(tones) in bank_closes and current:
+        result.append(current)
+    # a short quad without its burst end or a close stays in the channel buffer
     return result
 
 
 def egress(beats):
     """Egress beats for a beat stream that follows a core reset.
 
-    Bank boundaries fall at multiples of four tones or at a burst end, so the
-    quads, and with them the egress beats, do not depend on timing.
+    Bank boundaries fall at multiples of four tones, at a burst end or where a
+    beat 0 with ingress_start is kept, so the quads, and with them the egress
+    beats, do not depend on timing.
     """
     unpacker = Unpacker()
     for beat in beats:
         unpacker.push(beat)
     out = []
     tones_out = 0
-    for quad in quads(unpacker.tones):
+    for quad in quads(unpacker.tones, unpacker.bank_closes):
         results = [tone(entry["rows"], entry["exponent"]) for entry in quad]
         lane_valid = (1 << len(quad)) - 1
         first = quad[0]["start"]

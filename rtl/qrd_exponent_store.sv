@@ -24,6 +24,18 @@ module qrd_exponent_store (
 
   assign slot = fill_position[1:0];
 
+  // a tone kept after one that ended its burst with ingress_last opens a new
+  // burst, so a cut partial tone or a dropped beat leaves the flag as it was
+  logic previous_ended;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_ended <= 1'b0;
+    end else if (beat_valid && beat_ready && beat_second) begin
+      previous_ended <= beat_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
@@ -33,7 +45,7 @@ module qrd_exponent_store (
       row_index <= '0;
     end else begin
       if (beat_valid && beat_ready && !beat_second) begin
-        staging[slot] <= {1'b0, beat_start, beat_exponent};
+        staging[slot] <= {1'b0, beat_start || previous_ended, beat_exponent};
       end
       if (beat_valid && beat_ready && beat_second) begin
         staging[slot][7] <= beat_last;

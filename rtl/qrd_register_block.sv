@@ -25,7 +25,7 @@ module qrd_register_block
   localparam logic [9:0] TONES_OUT_WORD = 10'h004;
   localparam logic [9:0] DROPPED_BEATS_WORD = 10'h005;
 
-  localparam logic [31:0] ID_VALUE = {16'h5152, 8'h01, 8'(LANES)};
+  localparam logic [7:0] VERSION = 8'h03;
 
   logic        request_seen;
   logic        access;
@@ -35,6 +35,8 @@ module qrd_register_block
   logic [31:0] tones_out;
   logic [31:0] dropped_beats;
   logic [31:0] read_value;
+  logic [7:0]  revision;
+  logic [31:0] id_value;
 
   qrd_sync #(
     .TEST_BYPASS (1'b0)
@@ -45,6 +47,14 @@ module qrd_register_block
     .d      (request),
     .q      (request_seen)
   );
+
+  qrd_revision #(
+    .VALUE (VERSION)
+  ) u_revision (
+    .revision (revision)
+  );
+
+  assign id_value = {16'h5152, revision, 8'(LANES)};
 
   // no new access once a core reset has begun
   assign access = request_seen && !ack && core_hold_n;
@@ -61,7 +71,7 @@ module qrd_register_block
   // read mux
   always_comb begin
     case (word)
-      ID_WORD:            read_value = ID_VALUE;
+      ID_WORD:            read_value = id_value;
       CONTROL_WORD:       read_value = {31'b0, ingress_enable};
       STATUS_WORD:        read_value = {30'b0, status};
       TONES_IN_WORD:      read_value = tones_in;

@@ -15,7 +15,7 @@ module tb_register_port;
   localparam logic [11:0] ADDR_TONES_IN = 12'h00C;
   localparam logic [11:0] ADDR_TONES_OUT = 12'h010;
   localparam logic [11:0] ADDR_DROPPED = 12'h014;
-  localparam logic [31:0] ID_VALUE = {16'h5152, 8'h01, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h5152, 8'h03, 8'(LANES)};
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
