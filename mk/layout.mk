@@ -17,7 +17,10 @@ LAYOUT_ENV := FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR)
 PARTITION_FLOW_SDC := $(LAYOUT_DIR)/$(PARTITION).flow.sdc
 TOP_FLOW_SDC := $(LAYOUT_DIR)/$(TOP).flow.sdc
 FLOORPLAN_TCL := $(addprefix flow/common/,libraries.tcl outline.tcl scan_swap.tcl)
-PLACE_TCL := $(addprefix flow/common/,libraries.tcl place.tcl scan_stitch.tcl port_buffers.tcl)
+PLACE_TCL := $(addprefix flow/common/,libraries.tcl place.tcl scan_stitch.tcl port_buffers.tcl spares.tcl)
+SPARE_SETTINGS := flow/common/spares.toml
+# the revision field's tie cells, which keep their unused halves
+REVISION_CELLS := *u_revision*
 
 .PHONY: check-floorplan outline
 
@@ -35,11 +38,20 @@ $(PARTITION_LAYOUT)/floorplan.odb: $(PARTITION_NETLIST) $(FLOORPLAN_TCL) \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 	grep '^scan swap' $(@D)/floorplan.log
 
-$(PARTITION_PLACED): $(PARTITION_LAYOUT)/floorplan.odb $(PARTITION_FLOW_SDC) $(PNR_PLACE_SETTINGS) $(PLACE_TCL)
-	$(LAYOUT_ENV) OUT_DIR=$(@D) SDC=$(PARTITION_FLOW_SDC) THREADS=$(PLACE_THREADS) \
+# spare groups on the lattice of the plan, from the floorplan
+SPARE_LEFS = $(CELL_LEFS)
+$(TOP_LAYOUT)/spares.tsv: SPARE_LEFS = $(CELL_LEFS) $(PARTITION_LEF)
+
+$(LAYOUT_DIR)/%/spares.tsv: $(LAYOUT_DIR)/%/floorplan.odb $(SPARE_SETTINGS) scripts/spare_plan.py
+	$(PYTHON) scripts/spare_plan.py --level $* --def $(@D)/floorplan.def --lef $(SPARE_LEFS) \
+	  --settings $(SPARE_SETTINGS) --output $@
+
+$(PARTITION_PLACED): $(PARTITION_LAYOUT)/floorplan.odb $(PARTITION_LAYOUT)/spares.tsv $(PARTITION_FLOW_SDC) $(PNR_PLACE_SETTINGS) $(PLACE_TCL)
+	$(LAYOUT_ENV) OUT_DIR=$(@D) SDC=$(PARTITION_FLOW_SDC) THREADS=$(PLACE_THREADS) SPARE_TABLE=$(@D)/spares.tsv \
 	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_DENSITY=$(PARTITION_DENSITY) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }
+	grep -E '^spares:' $(@D)/place.log
 	grep -E '^(worst slack|tns|Design area)' $(@D)/placed_timing.rpt
 
 # The flow holds scan_en at 0 in the partition's functional mode, as sign-off
@@ -150,16 +162,18 @@ TOP_ENV := $(LAYOUT_ENV) EXTRA_LEF=$(PARTITION_LEF) EXTRA_LIB=$(PARTITION_LAYOUT
 $(TOP_LAYOUT)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_LIBS) $(FLOORPLAN_TCL) \
   $(addprefix flow/top/,floorplan.tcl power_grid.tcl pins.tcl)
 	@mkdir -p $(@D)
-	$(TOP_ENV) NETLIST=$< OUT_DIR=$(@D) \
+	$(TOP_ENV) NETLIST=$< OUT_DIR=$(@D) REVISION_CELLS='$(REVISION_CELLS)' \
 	  $(call pnr_run,$(THREADS),flow/top/floorplan.tcl) > $(@D)/floorplan.log 2>&1 \
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 	grep '^scan swap' $(@D)/floorplan.log
 
-$(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb $(TOP_FLOW_SDC) $(PNR_PLACE_SETTINGS) $(PLACE_TCL)
+$(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb $(TOP_LAYOUT)/spares.tsv $(TOP_FLOW_SDC) $(PNR_PLACE_SETTINGS) $(PLACE_TCL)
 	$(TOP_ENV) RESTORE_PORT_BUFFERS=1 OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) THREADS=$(PLACE_THREADS) \
+	  SPARE_TABLE=$(@D)/spares.tsv REVISION_CELLS='$(REVISION_CELLS)' \
 	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_DENSITY=$(TOP_DENSITY) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }
+	grep -E '^spares:' $(@D)/place.log
 	grep -E '^(worst slack|tns|Design area)' $(@D)/placed_timing.rpt
 
 # reg_clk's tree follows clk's at the register block, where the two meet in shift

@@ -198,9 +198,14 @@ def check_utilization(design, sizes, failures, core, low, high):
     return utilization
 
 
+SPARE = re.compile(r"^spare_g\d+_")
+
+
 def check_scan(design, failures):
     plain = [name for name, c in design["components"].items() if re.match(r"^DFF", c["master"])]
-    scan = [name for name, c in design["components"].items() if re.match(r"^SDF", c["master"])]
+    # spare flops stand outside the chains, with SE tied low
+    scan = [name for name, c in design["components"].items()
+            if re.match(r"^SDF", c["master"]) and not SPARE.match(name)]
     failures.check(not plain, "%d plain flops left (first %s)" % (len(plain), plain[:3]))
     failures.check(scan, "no scan flops")
 

@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.p
 from scan_chains import CHAINS, OUTPUT_PINS, PARTITION, Netlist  # noqa: E402
 
 FLOP = re.compile(r"^SDF[HL]")
+SPARE = re.compile(r"^spare_g\d+_")
 LOCKUP = re.compile(r"^DLL")
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\\?\[\d+\\?\])?(\$|$)")
 CLOCK_BUFFER = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
@@ -203,7 +204,9 @@ def check_chains(design, level, failures):
         for element in elements:
             visits[element] = visits.get(element, 0) + 1
 
-    flops = [name for name, component in design["components"].items() if FLOP.match(component["master"])]
+    # spare flops stand outside the chains
+    flops = [name for name, component in design["components"].items()
+             if FLOP.match(component["master"]) and not SPARE.match(name)]
     latches = [name for name, component in design["components"].items() if LOCKUP.match(component["master"])]
     report(failures, sorted(name for name in flops + latches if visits.get(name, 0) == 0), "%s is on no chain")
     report(failures, sorted(name for name, count in visits.items() if count > 1), "%s is on more than one chain")

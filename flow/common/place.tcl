@@ -16,6 +16,9 @@ if {[info exists ::env(PLACE_SETTINGS)]} {
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
+if {[info exists ::env(SPARE_TABLE)]} {
+  source $::env(FLOW_DIR)/common/spares.tcl
+}
 
 # density caps steer global placement only; the taps under them are fixed
 # cells, which legalization and check_placement refuse under a blockage

@@ -65,10 +65,14 @@ foreach inst [$block getInsts] {
   incr gates
 }
 
-# tie cells that drove only those pins
+# tie cells that drove only those pins; the revision field's unused tie
+# cells stay for a later metal-only change
 set ties 0
 foreach inst [$block getInsts] {
   if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[info exists ::env(REVISION_CELLS)] && [string match $::env(REVISION_CELLS) [$inst getName]]} {
     continue
   }
   set output [lindex [$inst getITerms] 0]

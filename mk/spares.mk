@@ -1,0 +1,46 @@
+# spare cell groups of both levels against the plan, and their hand-off maps
+
+SPARE_SETTINGS ?= flow/common/spares.toml
+SPARE_CHECK_DIR := $(BUILD)/checks/spares
+SPARE_FAULT_GROUP ?= g010
+SPARE_MAPS := $(HANDOFF_DIR)/$(PARTITION).spares.csv $(HANDOFF_DIR)/$(TOP).spares.csv
+
+# $(call check_spares,LEVEL,DEF,LEFS[,OPTIONS])
+check_spares = $(PYTHON) scripts/check_spares.py --level $(1) --def $(2) --lef $(3) \
+  --settings $(SPARE_SETTINGS) --table $(LAYOUT_DIR)/$(1)/spares.tsv $(4)
+
+.PHONY: check-spares check-spares-fault spare-maps
+
+# every layout is checked even when one fails
+check-spares: $(PARTITION_PLACED) $(PARTITION_FINAL) $(TOP_PLACED) $(TOP_SIGNED)/final.def
+	status=0; \
+	$(call check_spares,$(PARTITION),$(PARTITION_PLACED),$(CELL_LEFS)) || status=1; \
+	$(call check_spares,$(PARTITION),$(PARTITION_FINAL),$(CELL_LEFS)) || status=1; \
+	$(call check_spares,$(TOP),$(TOP_PLACED),$(CELL_LEFS) $(PARTITION_LEF)) || status=1; \
+	$(call check_spares,$(TOP),$(TOP_SIGNED)/final.def,$(CELL_LEFS) $(PARTITION_LEF)) || status=1; \
+	exit $$status
+
+# The check must fail on the placed partition with one group left out, and
+# for that reason: a crash or a failure of another kind fails this target.
+check-spares-fault: $(PARTITION_PLACED)
+	@mkdir -p $(SPARE_CHECK_DIR)
+	$(call check_spares,$(PARTITION),$(PARTITION_PLACED),$(CELL_LEFS),--drop-group $(SPARE_FAULT_GROUP)) \
+	  > $(SPARE_CHECK_DIR)/fault.log 2>&1; echo "exit $$?" >> $(SPARE_CHECK_DIR)/fault.log
+	grep -E '^(FAIL|exit)|: (PASS|FAIL)$$' $(SPARE_CHECK_DIR)/fault.log
+	grep -qx 'exit 1' $(SPARE_CHECK_DIR)/fault.log
+	grep -qx 'check-spares $(PARTITION): FAIL' $(SPARE_CHECK_DIR)/fault.log
+	grep -q '^FAIL: missing spare .*group $(SPARE_FAULT_GROUP))$$' $(SPARE_CHECK_DIR)/fault.log
+	@echo "check-spares-fault: the check failed with group $(SPARE_FAULT_GROUP) left out"
+
+# hand-off maps, from the layouts that the hand-off's views come from
+spare-maps: $(SPARE_MAPS)
+
+$(HANDOFF_DIR)/$(PARTITION).spares.csv: $(HANDOFF_PARTITION_FINAL) $(LAYOUT_DIR)/$(PARTITION)/spares.tsv \
+  $(SPARE_SETTINGS) scripts/check_spares.py
+	@mkdir -p $(@D)
+	$(call check_spares,$(PARTITION),$<,$(CELL_LEFS),--map $@)
+
+$(HANDOFF_DIR)/$(TOP).spares.csv: $(HANDOFF_TOP_FINAL) $(LAYOUT_DIR)/$(TOP)/spares.tsv $(HANDOFF_PARTITION_LEF) \
+  $(SPARE_SETTINGS) scripts/check_spares.py
+	@mkdir -p $(@D)
+	$(call check_spares,$(TOP),$<,$(CELL_LEFS) $(HANDOFF_PARTITION_LEF),--map $@)

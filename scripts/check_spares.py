@@ -1,0 +1,340 @@
+#!/usr/bin/env python3
+"""Hold the spare cells of a placed or final layout to the plan's table and settings."""
+
+import argparse
+import csv
+import os
+import re
+import sys
+
+import numpy as np
+
+from spare_plan import COMPONENT, PLACE, is_logic, read_lef, read_settings
+
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+TABLE_HEADER = ["group", "instance", "master", "kind", "x", "y"]
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_table(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != TABLE_HEADER:
+        raise Unreadable("%s does not begin with the header %s" % (path, " ".join(TABLE_HEADER)))
+    table = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(TABLE_HEADER) or not re.fullmatch(r"-?\d+", fields[4]) or not re.fullmatch(r"-?\d+", fields[5]):
+            raise Unreadable("%s line %d is not a table line: %s" % (path, number, line))
+        group, instance, master, kind = fields[:4]
+        if instance in table:
+            raise Unreadable("%s line %d repeats %s" % (path, number, instance))
+        table[instance] = {"group": group, "master": master, "kind": kind}
+    return table
+
+
+def read_layout(path, prefix):
+    """Components, and the connections of the nets that touch a spare."""
+    layout = {"names": [], "masters": [], "status": [], "x": [], "y": [], "orientation": [], "nets": {}}
+    declared = {}
+    nets_parsed = 0
+    section = None
+    header = None
+    skipping = False
+    with open(path) as handle:
+        for line in handle:
+            if section == "NETS":
+                if skipping:
+                    skipping = ";" not in line
+                    continue
+                stripped = line.lstrip()
+                if stripped.startswith("END NETS"):
+                    section = None
+                    continue
+                if stripped.startswith("- "):
+                    header = stripped
+                elif header is None:
+                    raise Unreadable("net text outside a net: %s" % line.strip()[:80])
+                else:
+                    header += stripped
+                cut = min(position for position in (header.find("+"), header.find(";"), len(header)) if position >= 0)
+                if cut == len(header):
+                    continue
+                nets_parsed += 1
+                if prefix in header[:cut]:
+                    name = header.split()[1]
+                    layout["nets"][name] = CONNECTION.findall(header[:cut])
+                skipping = ";" not in line
+                header = None
+            elif section == "COMPONENTS":
+                if line.startswith("END COMPONENTS"):
+                    section = None
+                    continue
+                if header is not None:
+                    header += line
+                elif line.strip():
+                    header = line
+                if header is None or ";" not in line:
+                    continue
+                found = COMPONENT.match(header)
+                if not found:
+                    raise Unreadable("unparsed component: %s" % header.strip()[:80])
+                place = PLACE.search(header)
+                layout["names"].append(found.group(1))
+                layout["masters"].append(found.group(2))
+                layout["status"].append(place.group(1) if place else None)
+                layout["x"].append(int(place.group(2)) if place else 0)
+                layout["y"].append(int(place.group(3)) if place else 0)
+                layout["orientation"].append(place.group(4) if place else "")
+                header = None
+            else:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "UNITS":
+                    layout["units"] = int(words[3])
+                elif words[0] in ("COMPONENTS", "NETS") and len(words) >= 2:
+                    declared[words[0]] = int(words[1])
+                    section = words[0]
+                    header = None
+    if layout.get("units") != 1000:
+        raise Unreadable("%s: UNITS DISTANCE MICRONS %s, not 1000" % (path, layout.get("units")))
+    for section_name, parsed in (("COMPONENTS", len(layout["names"])), ("NETS", nets_parsed)):
+        if section_name not in declared:
+            raise Unreadable("%s has no %s section" % (path, section_name))
+        if declared[section_name] != parsed:
+            raise Unreadable("%s declares %d %s and %d were read" % (path, declared[section_name], section_name, parsed))
+    return layout
+
+
+def drop_group(layout, prefix, group):
+    """Take one group's cells and their connections out of the layout as read."""
+    head = "%s%s_" % (prefix, group)
+    keep = [index for index, name in enumerate(layout["names"]) if not name.startswith(head)]
+    dropped = len(layout["names"]) - len(keep)
+    for key in ("names", "masters", "status", "x", "y", "orientation"):
+        layout[key] = [layout[key][index] for index in keep]
+    for net, connections in layout["nets"].items():
+        layout["nets"][net] = [(instance, pin) for instance, pin in connections if not instance.startswith(head)]
+    return dropped
+
+
+def centres(layout, indices, macros):
+    x = np.empty(len(indices))
+    y = np.empty(len(indices))
+    for position, index in enumerate(indices):
+        width, height = macros[layout["masters"][index]]["size"]
+        if layout["orientation"][index] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        x[position] = layout["x"][index] / 1000.0 + width / 2
+        y[position] = layout["y"][index] / 1000.0 + height / 2
+    return x, y
+
+
+def worst_reach(logic_x, logic_y, spare_x, spare_y):
+    """Largest distance from a logic cell to its nearest spare, and that cell's index."""
+    nearest = np.empty(len(logic_x))
+    for start in range(0, len(logic_x), 8192):
+        block = slice(start, start + 8192)
+        distance = np.abs(logic_x[block, None] - spare_x[None, :]) + np.abs(logic_y[block, None] - spare_y[None, :])
+        nearest[block] = distance.min(axis=1)
+    index = int(np.argmax(nearest))
+    return nearest[index], index
+
+
+def check(args, findings, say):
+    settings = read_settings(args.settings, args.level)
+    prefix = settings["prefix"]
+    reach = settings["reach"]
+    mix = {kind: (cell, count) for kind, cell, count in settings["mix"]}
+    macros = read_lef(args.lef)
+    table = read_table(args.table)
+    layout = read_layout(args.def_file, prefix)
+    if args.drop_group:
+        dropped = drop_group(layout, prefix, args.drop_group)
+        say("left out %d cells of group %s from the DEF as read" % (dropped, args.drop_group))
+        if not dropped:
+            findings.append("the DEF has no cell of group %s to leave out" % args.drop_group)
+
+    unknown = sorted({master for master in layout["masters"] if macros.get(master, {}).get("size") is None})
+    if unknown:
+        raise Unreadable("no LEF size for %s" % ", ".join(unknown[:5]))
+
+    # table against the settings' mix
+    groups = {}
+    for instance, entry in table.items():
+        groups.setdefault(entry["group"], []).append(instance)
+        expected = settings["tie"] if entry["kind"] == "tie" else mix.get(entry["kind"], (None,))[0]
+        if expected is None:
+            findings.append("table: %s is of kind %s, which the mix lacks" % (instance, entry["kind"]))
+        elif entry["master"] != expected:
+            findings.append("table: %s is %s, the mix has %s" % (instance, entry["master"], expected))
+    wanted = dict((kind, count) for kind, (_, count) in mix.items())
+    wanted["tie"] = 1
+    for group, members in sorted(groups.items()):
+        counts = {}
+        for instance in members:
+            counts[table[instance]["kind"]] = counts.get(table[instance]["kind"], 0) + 1
+        for kind, count in wanted.items():
+            if counts.get(kind, 0) != count:
+                findings.append("table: group %s has %d of kind %s, the mix %d" % (group, counts.get(kind, 0), kind, count))
+
+    # spares in the layout against the table
+    index_of = {name: index for index, name in enumerate(layout["names"])}
+    spares = [index for index, name in enumerate(layout["names"]) if name.startswith(prefix)]
+    spare_names = set(layout["names"][index] for index in spares)
+    missing = [instance for instance in table if instance not in index_of]
+    extra = [layout["names"][index] for index in spares if layout["names"][index] not in table]
+    for instance in missing:
+        findings.append("missing spare %s (%s, group %s)" % (instance, table[instance]["kind"], table[instance]["group"]))
+    for instance in extra:
+        findings.append("extra spare %s (%s), not in the table" % (instance, layout["masters"][index_of[instance]]))
+    for index in spares:
+        name = layout["names"][index]
+        if name in table and layout["masters"][index] != table[name]["master"]:
+            findings.append("spare %s is %s, the table has %s" % (name, layout["masters"][index], table[name]["master"]))
+        if layout["status"][index] is None:
+            findings.append("spare %s is not placed" % name)
+    say("%d spare cells in %d groups, the table %d in %d; %d missing, %d extra" % (
+        len(spares), len({table[name]["group"] for name in spare_names if name in table}),
+        len(table), len(groups), len(missing), len(extra)))
+
+    # share, with the spares counted among the logic cells
+    logic_all = [index for index, master in enumerate(layout["masters"]) if is_logic(macros, master)]
+    share = len(spares) / len(logic_all) if logic_all else 0.0
+    low, high = settings["share"]
+    say("share %.2f%%: %d spare cells, tie cells included, of %d logic cells, the spares among them "
+        "(limits %.0f%% to %.0f%%)" % (100 * share, len(spares), len(logic_all), 100 * low, 100 * high))
+    if not low <= share <= high:
+        findings.append("share %.2f%% is outside %.0f%% to %.0f%%" % (100 * share, 100 * low, 100 * high))
+
+    # reach, from every placed logic cell's centre to the centre of the nearest spare of each kind
+    measured = [index for index in logic_all if layout["status"][index] is not None
+                and layout["names"][index] not in spare_names and not layout["masters"][index].startswith("TIE")]
+    if not measured:
+        findings.append("no placed logic cell to measure reach from")
+    else:
+        logic_x, logic_y = centres(layout, measured, macros)
+        for kind in mix:
+            members = [index for index in spares if table.get(layout["names"][index], {}).get("kind") == kind
+                       and layout["status"][index] is not None]
+            if not members:
+                findings.append("reach %s: no placed spare of this kind" % kind)
+                continue
+            spare_x, spare_y = centres(layout, members, macros)
+            distance, worst = worst_reach(logic_x, logic_y, spare_x, spare_y)
+            cell = measured[worst]
+            say("reach %-6s %5.2f um, worst at %s (%.2f, %.2f), cell centres" % (
+                kind, distance, layout["names"][cell], logic_x[worst], logic_y[worst]))
+            if distance > reach:
+                findings.append("reach %s: %.2f um from %s (%.2f, %.2f) to the nearest %s, over %.1f um" % (
+                    kind, distance, layout["names"][cell], logic_x[worst], logic_y[worst], mix[kind][0], reach))
+
+    # ties, outputs and clocks
+    def master_of(instance):
+        return layout["masters"][index_of[instance]] if instance in index_of else ""
+
+    def direction(instance, pin):
+        return macros.get(master_of(instance), {}).get("pins", {}).get(pin, {}).get("direction")
+
+    pins_of = {}
+    tie_nets = set()
+    for net, connections in layout["nets"].items():
+        for instance, pin in connections:
+            if instance in spare_names:
+                pins_of.setdefault(instance, {})[pin] = net
+            if master_of(instance).startswith("TIE") and direction(instance, pin) == "OUTPUT":
+                tie_nets.add(net)
+    rows = []
+    for group, members in sorted(groups.items()):
+        tie = "%s%s_tie" % (prefix, group)
+        tie_net = None
+        if tie in spare_names:
+            outputs = [pin for pin, entry in macros[master_of(tie)]["pins"].items() if entry["direction"] == "OUTPUT"]
+            tie_net = next((pins_of.get(tie, {}).get(pin) for pin in outputs if pins_of.get(tie, {}).get(pin)), None)
+            if tie_net is None:
+                findings.append("tie %s drives no net" % tie)
+            else:
+                for instance, pin in layout["nets"][tie_net]:
+                    if instance != tie and (instance not in table or table[instance]["group"] != group):
+                        findings.append("tie net %s of group %s also reaches %s %s" % (tie_net, group, instance, pin))
+        for instance in members:
+            if instance not in spare_names:
+                continue
+            master = master_of(instance)
+            clock_net = ""
+            for pin, entry in macros[master]["pins"].items():
+                if entry["use"] in ("POWER", "GROUND"):
+                    continue
+                net = pins_of.get(instance, {}).get(pin)
+                if entry["direction"] == "OUTPUT":
+                    if net and instance != tie:
+                        loads = [connection for connection in layout["nets"][net] if connection != (instance, pin)]
+                        if loads:
+                            findings.append("spare %s %s drives %s" % (instance, pin, " ".join("%s %s" % load for load in loads[:3])))
+                elif entry["use"] == "CLOCK":
+                    if net is None:
+                        findings.append("spare %s %s is not connected" % (instance, pin))
+                    elif net in tie_nets:
+                        findings.append("spare %s %s is on the tie net %s, not on a clock" % (instance, pin, net))
+                    elif not any(driver == "PIN" or direction(driver, driver_pin) == "OUTPUT"
+                                 for driver, driver_pin in layout["nets"][net]):
+                        findings.append("spare %s %s is on %s, which nothing drives" % (instance, pin, net))
+                    clock_net = net or ""
+                elif instance != tie:
+                    if net is None:
+                        findings.append("spare %s %s is not connected" % (instance, pin))
+                    elif net != tie_net:
+                        findings.append("spare %s %s is on %s, not on its group's tie net %s" % (instance, pin, net, tie_net))
+            index = index_of[instance]
+            rows.append([instance, master, table[instance]["kind"], "%.3f" % (layout["x"][index] / 1000.0),
+                         "%.3f" % (layout["y"][index] / 1000.0), layout["orientation"][index], group, tie_net or "", clock_net])
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--table", required=True, help="the plan's table of spare cells")
+    parser.add_argument("--map", help="CSV of the spare cells to write")
+    parser.add_argument("--drop-group", help="leave this group out of the DEF as read, to see the check fail")
+    args = parser.parse_args()
+
+    findings = []
+
+    def say(text):
+        print("check-spares %s: %s" % (args.level, text))
+
+    rows = []
+    missing = [path for path in [args.def_file, args.settings, args.table] + args.lef if not os.path.isfile(path)]
+    if missing:
+        findings.append("missing file %s" % " ".join(missing))
+    else:
+        try:
+            rows = check(args, findings, say)
+        except (Unreadable, KeyError, ValueError) as error:
+            findings.append("can't read the inputs: %s" % error)
+
+    for finding in findings:
+        print("FAIL: " + finding)
+    if args.map:
+        if os.path.exists(args.map):
+            os.remove(args.map)
+        if not findings:
+            with open(args.map, "w", newline="") as handle:
+                writer = csv.writer(handle)
+                writer.writerow(["instance", "cell", "kind", "x_um", "y_um", "orientation", "group", "tie_net", "clock_net"])
+                writer.writerows(rows)
+            say("wrote %s, %d spare cells" % (args.map, len(rows)))
+    say("FAIL" if findings else "PASS")
+    sys.exit(1 if findings else 0)
+
+
+if __name__ == "__main__":
+    main()
