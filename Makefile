@@ -1,4 +1,9 @@
 SHELL := /bin/bash
+CURRENT_RELEASE := 1.2
+RELEASE ?= $(CURRENT_RELEASE)
+ifneq ($(RELEASE),$(CURRENT_RELEASE))
+include mk/earlier/release.mk
+else
 BUILD ?= build
 PYTHON ?= python3
 THREADS ?= 4
@@ -119,22 +124,25 @@ signoff-mutants:
 # tests
 test: $(TEST_TARGETS)
 
-# sign-off: every level to GDS, the top through its hold ECO (release 1.0) and
-# its functional ECO (release 1.1), the command at each level, then the
-# project's own checks on both releases. The two tops are judged side by side,
-# since most of each run is the DRC deck on one core.
+# sign-off: every level to GDS, the top through its hold ECO, the command at
+# each level, one level at a time, then the project's own checks. Each
+# sign-off run's peak memory, summed over its processes, goes beside its report.
 SIGNOFF_THREADS ?= 4
 # --record renews runs/signoff.csv from the run, to be committed after it
 SIGNOFF_FLAGS ?=
-SIGNOFF_SCRIPTS := check-route test-scan test-reset-x flat-timing clock-report clock-slew check-targets
+SIGNOFF_SCRIPTS := check-route test-scan test-reset-x flat-timing clock-report clock-slew check-targets \
+  check-spares check-spares-fault
+MEMORY_PEAK = $(PYTHON) scripts/memory_peak.py --output $(SIGNOFF_OUT)/$(1).memory --
 
-.PHONY: signoff-top signoff-release signoff-scripts
+.PHONY: signoff-partition signoff-top signoff-scripts
+
+signoff-partition:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call MEMORY_PEAK,$(PARTITION)) $(SIGNOFF) run signoff/$(PARTITION).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-
-signoff-release:
-	$(SIGNOFF) run signoff/$(TOP)_1_1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	@mkdir -p $(SIGNOFF_OUT)
+	$(call MEMORY_PEAK,$(TOP)) $(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-scripts:
 	status=0; \
@@ -145,20 +153,18 @@ signoff-scripts:
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory gds-partition views-partition gds-eco gds-release || status=1; \
-	$(SIGNOFF) run signoff/$(PARTITION).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-top signoff-release || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-scripts release-scripts || status=1; \
+	$(MAKE) --no-print-directory gds-partition views-partition gds-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-partition || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 
 # continuous integration: every step runs, and the summary line counts them
 FLOORPLAN_CHECK ?= check-floorplan
 CI_LAYOUT := place-partition route-partition views-partition place-top route-top eco-top check-slack check-route
-CI_ROUTED := check-vt check-utilization equiv-partition equiv-top test-scan
-CI_RELEASE := release-design release-bench eco-release check-route-release equiv-release \
-  release-coverage release-mutants
-CI_STEPS := check-lists release-source signoff-design synth-partition synth-top $(CI_LAYOUT) signoff-early \
-  $(FLOORPLAN_CHECK) $(TEST_TARGETS) test-reset-x $(CI_ROUTED) coverage signoff-mutants $(CI_RELEASE)
+CI_ROUTED := check-vt check-utilization equiv-partition equiv-top test-scan check-spares check-spares-fault
+CI_STEPS := check-lists signoff-design synth-partition synth-top $(CI_LAYOUT) signoff-early \
+  $(FLOORPLAN_CHECK) $(TEST_TARGETS) test-reset-x $(CI_ROUTED) coverage signoff-mutants
 CI_DIR := $(BUILD)/ci
 
 # The steps run in three lanes side by side, one step at a time in each lane,
@@ -168,9 +174,9 @@ CI_DIR := $(BUILD)/ci
 # the simulation lane.
 CI_LANES := LAYOUT SIMULATION CHECKS
 CI_LANE_LAYOUT := synth-partition synth-top place-partition route-partition views-partition \
-  place-top route-top eco-top eco-release signoff-mutants release-mutants
+  place-top route-top eco-top signoff-mutants
 CI_LANE_CHECKS := signoff-design check-slack $(FLOORPLAN_CHECK) signoff-early coverage check-route \
-  equiv-partition check-vt check-utilization equiv-top release-design check-route-release equiv-release release-coverage
+  equiv-partition check-vt check-utilization equiv-top check-spares check-spares-fault
 CI_LANE_SIMULATION = $(filter-out $(CI_LANE_LAYOUT) $(CI_LANE_CHECKS),$(CI_STEPS))
 CI_THREADS_LAYOUT := THREADS=4 PLACE_THREADS=8 ROUTE_THREADS=8 MUTANT_THREADS=8
 CI_THREADS_SIMULATION := THREADS=4 SIM_FLAGS="$(SIM_FLAGS) $(call sim_threads,4)"
@@ -195,13 +201,8 @@ CI_NEEDS_equiv-top := eco-top
 CI_NEEDS_check-vt := route-partition eco-top
 CI_NEEDS_check-utilization := views-partition eco-top
 CI_NEEDS_test-scan := route-partition eco-top
-CI_NEEDS_release-design := release-source
-CI_NEEDS_release-bench := release-source
-CI_NEEDS_eco-release := eco-top release-source
-CI_NEEDS_check-route-release := eco-release
-CI_NEEDS_equiv-release := eco-release
-CI_NEEDS_release-coverage := release-source route-partition eco-release
-CI_NEEDS_release-mutants := release-source eco-release
+CI_NEEDS_check-spares := route-partition eco-top
+CI_NEEDS_check-spares-fault := place-partition
 
 ci_lane = $(filter $(CI_STEPS),$(CI_LANE_$(1)))
 ci_needs = $(filter $(CI_STEPS),$(CI_NEEDS_$(1)))
@@ -240,3 +241,5 @@ ci:
 	failed=$$(( $(words $(CI_STEPS)) - passed )); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+endif

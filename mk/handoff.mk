@@ -3,8 +3,8 @@
 HANDOFF_DIR := $(BUILD)/handoff
 # mk/layout.mk is read after this file, so its names are set here again for
 # the prerequisites, which make expands as it reads them
-# the views are those of the latest release, 1.1, the functional ECO of the signed-off top
-HANDOFF_TOP_LAYOUT := $(BUILD)/layout/$(TOP)_1_1
+# the views are those of the signed-off top, after its hold ECO
+HANDOFF_TOP_LAYOUT := $(TOP_SIGNED)
 HANDOFF_PARTITION_LAYOUT := $(BUILD)/layout/$(PARTITION)
 HANDOFF_TOP_FINAL := $(HANDOFF_TOP_LAYOUT)/final.def
 HANDOFF_PARTITION_FINAL := $(HANDOFF_PARTITION_LAYOUT)/final.def
@@ -19,6 +19,7 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(PA
   $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/,$(TOP)_$(corner).lib \
     $(TOP)_$(corner).spef $(PARTITION)_$(corner).spef)) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc)
+HANDOFF_FILES += $(HANDOFF_DIR)/$(PARTITION).spares.csv $(HANDOFF_DIR)/$(TOP).spares.csv
 # the figures of a port bit on the two sides may differ by this much (ps)
 HANDOFF_TOLERANCE ?= 5
 # resets have only a wire bound, which the views turn into a setup check
