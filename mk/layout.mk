@@ -17,7 +17,7 @@ LAYOUT_ENV := FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR)
 PARTITION_FLOW_SDC := $(LAYOUT_DIR)/$(PARTITION).flow.sdc
 TOP_FLOW_SDC := $(LAYOUT_DIR)/$(TOP).flow.sdc
 FLOORPLAN_TCL := $(addprefix flow/common/,libraries.tcl outline.tcl scan_swap.tcl)
-PLACE_TCL := $(addprefix flow/common/,libraries.tcl place.tcl scan_stitch.tcl port_buffers.tcl spares.tcl)
+PLACE_TCL := $(addprefix flow/common/,libraries.tcl place.tcl scan_stitch.tcl port_buffers.tcl spares.tcl spares_lock.tcl)
 SPARE_SETTINGS := flow/common/spares.toml
 # the revision field's tie cells, which keep their unused halves
 REVISION_CELLS := *u_revision*
@@ -47,7 +47,7 @@ $(LAYOUT_DIR)/%/spares.tsv: $(LAYOUT_DIR)/%/floorplan.odb $(SPARE_SETTINGS) scri
 	  --settings $(SPARE_SETTINGS) --output $@
 
 $(PARTITION_PLACED): $(PARTITION_LAYOUT)/floorplan.odb $(PARTITION_LAYOUT)/spares.tsv $(PARTITION_FLOW_SDC) $(PNR_PLACE_SETTINGS) $(PLACE_TCL)
-	$(LAYOUT_ENV) OUT_DIR=$(@D) SDC=$(PARTITION_FLOW_SDC) THREADS=$(PLACE_THREADS) SPARE_TABLE=$(@D)/spares.tsv \
+	$(LAYOUT_ENV) OUT_DIR=$(@D) SDC=$(PARTITION_FLOW_SDC) THREADS=$(PLACE_THREADS) SPARE_TABLE=$(@D)/spares.tsv SPARE_PREFIX=spare_g \
 	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_DENSITY=$(PARTITION_DENSITY) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }
@@ -169,7 +169,7 @@ $(TOP_LAYOUT)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_LIBS) $
 
 $(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb $(TOP_LAYOUT)/spares.tsv $(TOP_FLOW_SDC) $(PNR_PLACE_SETTINGS) $(PLACE_TCL)
 	$(TOP_ENV) RESTORE_PORT_BUFFERS=1 OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) THREADS=$(PLACE_THREADS) \
-	  SPARE_TABLE=$(@D)/spares.tsv REVISION_CELLS='$(REVISION_CELLS)' \
+	  SPARE_TABLE=$(@D)/spares.tsv SPARE_PREFIX=spare_g REVISION_CELLS='$(REVISION_CELLS)' \
 	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_DENSITY=$(TOP_DENSITY) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }

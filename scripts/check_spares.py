@@ -19,6 +19,10 @@ class Unreadable(Exception):
     pass
 
 
+TOP_LEVEL = "charoite_qrd"
+REVISION = re.compile(r"^u_register_block\.u_revision\.g_bit\\\[(\d+)\\\]\.u_(high|low)$")
+
+
 def read_table(path):
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -198,6 +202,8 @@ def check(args, findings, say):
             findings.append("spare %s is %s, the table has %s" % (name, layout["masters"][index], table[name]["master"]))
         if layout["status"][index] is None:
             findings.append("spare %s is not placed" % name)
+        elif layout["status"][index] != "FIXED":
+            findings.append("spare %s is %s, not FIXED" % (name, layout["status"][index]))
     say("%d spare cells in %d groups, the table %d in %d; %d missing, %d extra" % (
         len(spares), len({table[name]["group"] for name in spare_names if name in table}),
         len(table), len(groups), len(missing), len(extra)))
@@ -232,6 +238,29 @@ def check(args, findings, say):
             if distance > reach:
                 findings.append("reach %s: %.2f um from %s (%.2f, %.2f) to the nearest %s, over %.1f um" % (
                     kind, distance, layout["names"][cell], logic_x[worst], logic_y[worst], mix[kind][0], reach))
+
+    # the revision field's tie cells, each pair abutting in one row and fixed
+    pairs = {}
+    for index, name in enumerate(layout["names"]):
+        found = REVISION.match(name)
+        if found:
+            pairs.setdefault(found.group(1), []).append(index)
+    if args.level == TOP_LEVEL and len(pairs) != 8:
+        findings.append("revision cell: %d tie pairs, not 8" % len(pairs))
+    for bit, indices in sorted(pairs.items()):
+        if len(indices) != 2:
+            findings.append("revision bit %s: %d tie cells, not 2" % (bit, len(indices)))
+            continue
+        left, right = sorted(indices, key=lambda index: layout["x"][index])
+        width = round(macros[layout["masters"][left]]["size"][0] * 1000)
+        if layout["y"][left] != layout["y"][right] or layout["x"][right] - layout["x"][left] != width:
+            findings.append("revision bit %s: %s and %s do not abut in one row" % (
+                bit, layout["names"][left], layout["names"][right]))
+        for index in indices:
+            if layout["status"][index] != "FIXED":
+                findings.append("revision bit %s: %s is %s, not FIXED" % (bit, layout["names"][index], layout["status"][index]))
+    if pairs:
+        say("%d revision tie pairs checked" % len(pairs))
 
     # ties, outputs and clocks
     def master_of(instance):

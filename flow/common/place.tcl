@@ -52,6 +52,9 @@ if {[info exists ::env(RESTORE_PORT_BUFFERS)]} {
   source $::env(FLOW_DIR)/common/port_buffers.tcl
 }
 detailed_placement
+if {[info exists ::env(SPARE_TABLE)]} {
+  source $::env(FLOW_DIR)/common/spares_lock.tcl
+}
 check_placement -verbose
 
 # results at the slow corner, with the derates and uncertainty of the constraints

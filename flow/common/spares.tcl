@@ -108,6 +108,7 @@ puts "spares: $spare_count cells in [array size group_tie] groups, [llength $flo
 # metal-only change can swap the two.
 set revision_pairs 0
 if {[info exists ::env(REVISION_CELLS)]} {
+  array unset revision_bit
   array set revision_bit {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
