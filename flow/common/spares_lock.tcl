@@ -3,14 +3,26 @@
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-proc box_free {block box ignore} {
+# boxes of the cells near a point, the pair's own cells aside
+proc boxes_near {block x y reach ignore} {
+  set boxes {}
   foreach inst [$block getInsts] {
-    if {[lsearch -exact $ignore [$inst getName]] >= 0} {
+    set box [$inst getBBox]
+    if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach ||
+        [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} {
       continue
     }
-    set other [$inst getBBox]
-    if {[$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] &&
-        [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+    if {[lsearch -exact $ignore [$inst getName]] < 0} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc box_free {boxes left bottom right top} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
       return 0
     }
   }
@@ -81,30 +93,38 @@ if {[info exists ::env(REVISION_CELLS)]} {
     set unused_width [[$unused getMaster] getWidth]
     set height [[$used getMaster] getHeight]
     lassign [$used getLocation] start_x start_y
+    set boxes [boxes_near $block $start_x $start_y 20000 $ignore]
+    set candidates {}
+    for {set row_step -6} {$row_step <= 6} {incr row_step} {
+      for {set site_step -60} {$site_step <= 60} {incr site_step} {
+        set distance [expr {abs($site_step) * $site_width + abs($row_step) * $height}]
+        lappend candidates [list $distance $row_step $site_step]
+      }
+    }
     set placed 0
-    foreach row_step {0 1 -1 2 -2} {
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate distance row_step site_step
       set y [expr {$start_y + $row_step * $height}]
-      foreach site_step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -8 8 -10 10} {
-        set x [expr {$start_x + $site_step * $site_width}]
-        set row [row_at $block $x $y [expr {$used_width + $unused_width}]]
-        if {$row eq "NULL"} {
-          continue
-        }
-        set pair [odb::Rect]
-        $pair init $x $y [expr {$x + $used_width + $unused_width}] [expr {$y + $height}]
-        if {![inside_region $used $pair] || ![box_free $block $pair $ignore]} {
-          continue
-        }
-        $used setOrient [$row getOrient]
-        $used setLocation $x $y
-        $unused setOrient [$row getOrient]
-        $unused setLocation [expr {$x + $used_width}] $y
-        set placed 1
-        break
+      set x [expr {$start_x + $site_step * $site_width}]
+      set right [expr {$x + $used_width + $unused_width}]
+      if {![box_free $boxes $x $y $right [expr {$y + $height}]]} {
+        continue
       }
-      if {$placed} {
-        break
+      set row [row_at $block $x $y [expr {$used_width + $unused_width}]]
+      if {$row eq "NULL"} {
+        continue
       }
+      set pair [odb::Rect]
+      $pair init $x $y $right [expr {$y + $height}]
+      if {![inside_region $used $pair]} {
+        continue
+      }
+      $used setOrient [$row getOrient]
+      $used setLocation $x $y
+      $unused setOrient [$row getOrient]
+      $unused setLocation [expr {$x + $used_width}] $y
+      set placed 1
+      break
     }
     if {!$placed} {
       error "revision bit $bit: no free sites for the pair near [$used getName]"
