@@ -83,18 +83,25 @@ CLOCK_SLEW_AIM ?= 40
 # routed layouts of commit 61b818a (make hold-correlation): 7.4 ps in the
 # partition and 11.4 ps at the top.
 PARTITION_HOLD_MARGIN ?= 8
+# Shift hold is repaired only at the tree, ahead of routing, which cost the
+# scan_in paths of the release 1.2 partition up to 8.7 ps (-0.7 ps at FF in
+# the routed check); twice the margin there leaves room for it.
+PARTITION_SHIFT_HOLD_MARGIN ?= 16
 TOP_HOLD_MARGIN ?= 12
 # sign-off read the partition's routed setup 6.7 ps below the flow at commit 61b818a
 SETUP_MARGIN ?= 8
 CLOCK_ENV := CORNERS="slow fast" CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) CLOCK_GATE_TOLERANCE=$(CLOCK_GATE_TOLERANCE) CLOCK_SLEW_AIM=$(CLOCK_SLEW_AIM) \
   SETUP_MARGIN=$(SETUP_MARGIN)
 PARTITION_CLOCK_ENV := $(CLOCK_ENV) CLOCK_TREE_OPTIONS="$(PARTITION_TREE_OPTIONS)" \
-  HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(PARTITION_HOLD_MARGIN)
+  HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(PARTITION_SHIFT_HOLD_MARGIN)
 # At the top, weak gates drove their gate buffers over up to 19 um, which read
 # 63 ps at the buffers' inputs once routed, so those buffers move back towards
 # their gates. The partition's three gate buffers met the limit where they
 # stood, and moving them changed its tree enough to take a leaf buffer to 60.8 ps.
-TOP_CLOCK_ENV := $(CLOCK_ENV) CLOCK_TREE_OPTIONS="$(TOP_TREE_OPTIONS)" CLOCK_GATE_BUFFER_MOVES=1 \
+# In the top of release 1.2 routing added 21.7 ps to the estimate at the far
+# leaf buffers of an exponent store gate (61.7 ps at SS), so the top aims lower.
+TOP_CLOCK_SLEW_AIM ?= 35
+TOP_CLOCK_ENV := $(CLOCK_ENV) CLOCK_SLEW_AIM=$(TOP_CLOCK_SLEW_AIM) CLOCK_TREE_OPTIONS="$(TOP_TREE_OPTIONS)" CLOCK_GATE_BUFFER_MOVES=1 \
   HOLD_MARGIN=$(TOP_HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 ROUTE_THREADS ?= 8
 PARTITION_FINAL := $(PARTITION_LAYOUT)/final.def
