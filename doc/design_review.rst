@@ -252,7 +252,7 @@ burst, with or without ``ingress_start``) was reviewed against the
 specification of release 1.0 before any patch was written. The findings below
 were worked through the RTL of 1.0 and, for C4, run on the reference model.
 The fixes are in *Charoite-QRD interface* (Ingress, Framing and Concurrent
-requests) and in the patches of ``eco/release_1_1``.
+requests) and in the RTL of release 1.1, which release 1.2 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -336,3 +336,100 @@ register reset between two bursts; back-to-back one-tone bursts without
 ``ingress_start``; and the counters, STATUS, latency and throughput, which do
 not change because the bank already closed at ``ingress_last`` in 1.0. The new
 ID value (0x5152_0204) fits the register map.
+
+Review of the spare cells of release 1.2
+----------------------------------------
+
+The spare-cell plan of release 1.2 (*Floorplan*, section Spare cells) and the
+revision field were reviewed against the change request by a reviewer who had
+no part in the plan, on the plan, its scripts and trial layouts of both
+levels. The reviewer recomputed count, share, reach and ties from the DEFs,
+and reran the top's placement, tree, routing and hold ECO on the plan's
+commit. Distances are Manhattan, between cell centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Six groups that the plan put inside the register block's placement
+       region (g001 to g004, g007, g008) were pushed out of it by the
+       placer, which keeps every cell that is not a member out of a region.
+       After the hold ECO, 185 cells at the register block's south edge were
+       over 30 um from a spare, up to 54.9 um from a spare flop.
+     - A spare that the plan puts inside a region joins that region's group
+       when the placement run creates it (126 cells at the top).
+     - ``make check-spares`` on the placed and final top: every kind within
+       30 um.
+   * - S2
+     - moderate
+     - The plan keeps 1 um of the reach for legalization, but legalization
+       moved spares up to 4.2 um in the partition and 2.4 um at the top, and
+       the tree and routing stages moved 82 more by up to 1.7 um. The top
+       kept 0.98 um of margin.
+     - Spares are FIXED right after the placement run's last legalization,
+       so nothing moves them later, and reach is measured on the legalized
+       layout. The 1 um allowance stays, since 4.5 um would take the top's
+       pitch under 24 um and its share over 3%; the check, not the
+       allowance, holds the rule.
+     - ``make check-spares``, which fails on a spare that is not FIXED, on
+       the placed and final layouts of both levels.
+   * - S3
+     - moderate
+     - Spares were PLACED, so legalization in later stages moved 147 of them
+       by up to 10.1 um, and the hold ECO moved three spares of g007 by
+       0.378 um and put a hold buffer on a spare buffer's former site.
+     - FIXED, as for S2, so the tree, routing, fill and the hold ECO work
+       around the spares.
+     - ``make check-spares`` on the top after its hold ECO.
+   * - S4
+     - moderate
+     - A fix of release 1.1's size (138 cells with its buffers) gathers its
+       spares from about 9 groups. If any spare can stand in for any kind, it
+       reaches 113.7 um from the register block's south-west corner, 166.6 um
+       from the ``out_advance`` channel station, 206.0 um from an east-strip
+       result station and 48.2 um from the centre of the partition's update
+       array; taken kind by kind, 260.9, 230.0, 445.6 and 82.3 um.
+     - None within the 3% share at the top, which leaves room for about 44
+       more spare cells. The gathering distances are stated in the plan, so
+       that a fix at a strip or channel station allows for the wire and its
+       buffers.
+     - No trial metal-only fix was run; the figures are the reviewer's count
+       on the trial layouts.
+   * - S5
+     - moderate
+     - Every spare flop is on ``clk``. A fix in the register front end needs a
+       ``reg_clk`` flop, and its 50 flops lie 16.6 to 23.9 um from a spare
+       flop, which the plan did not say how to clock. Its scan splice ignored
+       the lockups between the ``clk`` and ``reg_clk`` runs of a top chain.
+     - The plan gives the case: the spare flop's ``CLK`` moves in metal from
+       its ``clk`` leaf to the nearest ``reg_clk`` leaf net (groups g003,
+       g004 and g007 lie nearest the front end), and a splice stays inside the
+       run of the flop's own clock, ahead of that run's lockup.
+     - Not run; a trial edit would need ``make test-scan`` and shift hold.
+   * - S6
+     - minor
+     - The revision field's unused tie cells stood up to 2.4 um from their
+       partners, and none of the 8 pairs abutted, where the interface says
+       that they stand side by side.
+     - After the last legalization each pair abuts in one row, moved along
+       the row or to a near row inside the register block's region, and both
+       cells are FIXED.
+     - ``make check-spares``, which fails on a pair that does not abut in one
+       row; it failed 7 of 8 pairs on the top placed before the fix.
+
+The review also found sound: every spare input on its own group's tie net and
+no output loaded, in all eight DEFs; no spare resized or removed by repair and
+no buffer on a tie net; all 16 revision tie cells present with the 8 unused
+ones driving nothing; the table and the layouts equal in count; every spare
+flop's ``CLK`` on a clock tree leaf; fill placed around the spares; the scan
+shift test passing with the spares outside the chains (15,372 partition flops
+and 73,214 in all on the chains); and sign-off's structure and equivalence
+checks passing at both levels with the spares in. The four-state reset test
+runs on the synthesized netlists, which hold no spares, and was not worked.

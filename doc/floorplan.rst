@@ -403,6 +403,219 @@ pin. At the top each chain runs from ``scan_in`` through the four partitions
 and then the top's own ``clk`` flops, a lockup, its share of the ``reg_clk``
 flops and a lockup beside the ``scan_out`` pins.
 
+Spare cells
+-----------
+
+Release 1.2 places groups of spare cells at both levels, so that a later fix
+can be made in the metal layers alone. Every group holds two buffers, one cell
+of each other kind below and a tie cell, 18 cells packed side by side over
+three adjacent rows in 2.81 um by 0.81 um. The settings are kept in
+``flow/common/spares.toml``. ``scripts/spare_plan.py`` places the groups on
+each level's floorplan and writes a table of their cells and positions, and
+the placement run creates the cells from that table right after global
+placement.
+
+Mix
+~~~
+
+The mix is sized for a fix as large as the functional ECO of release 1.1
+(run record *Functional ECO of release 1.1*). That ECO copied 74 gates and
+added one ``SDFHx1``, and repair added 40 buffers (30 ``BUFx2``, 8 ``BUFx3``,
+one ``BUFx4f`` and one ``BUFx5``) and 6 hold buffers. Its gates map onto the
+kinds as the table shows. A gate of four or five inputs becomes a gate of
+three fed by AND or OR gates, an ``AO21`` becomes an ``AOI21`` and an
+inverter, and an ``OAI31``, ``OAI33``, ``OAI221`` or ``OAI322`` becomes a NAND
+gate fed by OR gates.
+
+=======  ===========  ======================================  ======  =======
+Kind     Cell         Release 1.1 cells mapped onto it        Needed  A group
+=======  ===========  ======================================  ======  =======
+inv      ``INVx2``    18 inverters, 2 ``AO21``                20      1
+buf      ``BUFx4f``   40 buffers of repair                    40      2
+nand2    ``NAND2x1``  10 ``NAND2``, ``OAI31``, ``OAI33``      12      1
+nor2     ``NOR2x1``   8 ``NOR2``                              8       1
+and2     ``AND2x2``   3 ``NAND4``, ``NAND5`` (2), ``AND4``    6       1
+or2      ``OR2x2``    ``OR2``, 2 ``NOR4``, 2 ``OAI221`` (4),  11      1
+                      2 ``OAI322`` (4)
+nand3    ``NAND3x1``  ``NAND3``, 3 ``NAND4``, ``NAND5``,      9       1
+                      2 ``OAI221``, 2 ``OAI322``
+nor3     ``NOR3x1``   2 ``NOR3``, 2 ``NOR4``                  4       1
+and3     ``AND3x1``   ``AND4``                                1       1
+or3      ``OR3x1``    ``OAI31``, ``OAI33`` (2), 2 ``OAI322``  5       1
+aoi21    ``AOI21x1``  ``AOI21``, 2 ``AO21``                   3       1
+oai21    ``OAI21x1``  3 ``OAI21``                             3       1
+aoi22    ``AOI22x1``  2 ``AOI22``                             2       1
+oai22    ``OAI22x1``  13 ``OAI22``                            13      1
+xor2     ``XOR2x1``   none                                    0       1
+flop     ``SDFHx1``   the new flop                            1       1
+tie      ``TIELOx1``                                                  1
+=======  ===========  ======================================  ======  =======
+
+The change lay in the top's west strip, which holds 24 groups. A fix of the
+same size takes its cells from the groups of such an area, so a group needs
+each kind's count divided by 24 and rounded up. That gives one cell of each
+kind and two buffers. ``XOR2x1`` stays although release 1.1 needed none,
+because an XOR built from NAND gates takes four of them. Hold buffers are
+taken from the buffers and from pairs of inverters. The gates are of x1 or x2
+strength, which repair may use, since it keeps off every ``xp`` cell.
+``BUFx4f`` is at least as strong as 39 of the 40 buffers that repair chose,
+because a spare drives its wire from where it was placed rather than from
+where the wire needs it. ``SDFHx1`` is the scan flop of both levels (14,958 of
+the partition's 15,372 flops and 11,719 of the top's 11,725 in release 1.1).
+
+Count
+~~~~~
+
+Each level's spare cells, tie cells included, make up 1% to 3% of its logic
+cells, which are all cells but fillers, decaps, taps and macros, spares
+included. The plan was sized on the layouts of release 1.1 (run record
+*Release 1.1*, whose placed DEFs hold 85,673 and 30,006 such cells) with the
+spares added. The shares below are those of the layouts of release 1.2 (run
+record *Release 1.2*), whose placed DEFs hold 86,501 and 30,952 logic cells
+and whose final DEFs 91,127 and 38,663, spares included.
+
+=================  ======  ===========  ===========  ==========
+Level              Groups  Spare cells  Placed       Final
+=================  ======  ===========  ===========  ==========
+``qrd_partition``  60      1,080        1.25%        1.19%
+``charoite_qrd``   49      882          2.85%        2.28%
+=================  ======  ===========  ===========  ==========
+
+The top sets the size of a group. It needs 49 groups for reach (below), and
+3% of its placed cells leaves room for 18 cells in each. The share is taken of
+the layout rather than of the netlist, because placement adds port buffers
+and repair buffers. The same groups would be 3.45% of the top's synthesized
+netlist (24,670 cells in release 1.1). The partition's count is set by the 1%
+floor instead.
+
+Placement
+~~~~~~~~~
+
+Every placed logic cell of a level, fillers, taps, tie cells and the spares
+aside, has a spare of every kind of its own level within 30 um, measured
+between cell centres as a Manhattan distance. The plan keeps 1 um of that for
+the legalization of the spares with the other cells and 0.054 um for its
+sampling of every other row site, and in a group of three rows the farthest
+kind lies 1.57 um from the group's centre. A group's centre must therefore lie
+within 27.38 um of every row site.
+
+The groups stand on a lattice of rows p apart, with groups 2p apart in a row
+and every other row shifted by p. The diamonds of radius p around the lattice
+points cover the plane, so p may be at most 27.38 um. A point is moved to the
+nearest free place that takes the whole group within the slack that the pitch
+leaves (27.38 um less p, at most half a pitch), or dropped where there is
+none, as on a macro. The lattice stands only where the row area is at least a
+pitch wide both ways. The planner then adds groups for the row sites still out
+of reach, lowest site first, each where it reaches the whole width of the strip
+at that site and as many other such sites as it can. In a column, strip or
+channel w wide that puts stations on the centre line, 2 x 27.38 - w apart.
+
+The top's pitch is 24 um, which leaves 3.4 um to move a point off a tap or a
+row end. Its lattice keeps 8 points, in the south band of the west strip and
+below SRAM column C, and the added groups make up the rest.
+
+======================  ===========  ================  ======
+Top area                Row width    Station spacing   Groups
+======================  ===========  ================  ======
+West strip              13.88 to     40.1 to 40.9 um   24
+                        84.19 um
+Horizontal channel      7.56 um      47.2 um           11
+Vertical channel        7.94 um      46.8 um           6
+East strip              15.23 um     39.5 um           8
+======================  ===========  ================  ======
+
+A fix of release 1.1's size, 138 cells with its buffers, takes its spares
+from about nine groups, so it gathers them over a distance that depends on
+where it lies. Counted on trial layouts of release 1.2, where any spare may
+stand in for any kind, that distance is 48 um from the centre of the
+partition's update array, 114 um from the register block's south-west
+corner, 167 um from the ``out_advance`` channel station and 206 um from a
+result station in the east strip, and two to three times as far where each
+kind must come from its own spares. A fix at a station of a strip or channel
+must allow for those wires and their buffers. Larger groups there would take
+the top over its 3% share.
+
+The partition's pitch is set by the 1% floor. Reach alone would allow a pitch
+of 24 um, which gives 39 groups, or 0.77% of the final layout of release 1.1,
+and 18 um gives 53 groups, or 1.04%. At 16 um the lattice gives 60 groups, 15
+of them moved off taps, SRAM halos or the core's edge, and no group is added.
+
+The placer keeps every cell that is not a member of a placement region out of
+it, so a spare that the plan puts inside a region joins that region's group
+when the placement run creates it. At the top, groups g001 to g004, g007 and
+g008 lie in the register block's region and g029 in the tone counter's.
+Pushed out of its region, the first six would leave the register block's
+cells at the south edge up to 55 um from a spare.
+
+Ties and protection
+~~~~~~~~~~~~~~~~~~~
+
+Each group's tie cell drives one net, ``spare_gNNN_tie_net``, which carries
+every input of the group's cells and nothing else. No output of a spare is
+connected.
+
+The logic spares, their tie cells and the tie nets are ``dont_touch``, so
+repair, resizing and buffer removal leave them as they are. The spare flops are
+not, because the tree builder must connect them and a ``dont_touch`` flop
+stops it. Repair still never resizes or removes them, since every sequential
+cell is ``dont_use`` in repair. Right after the placement run's last
+legalization every spare is FIXED, so the tree, routing, fill and the top's
+hold ECO place their cells around the spares and never count a spare's sites
+as free, and reach is measured on the legalized positions. The hold ECO cannot
+use a spare either, because no timing path runs through a tied input.
+
+The same step puts each of the revision field's unused tie cells against the
+cell that drives its bit, in one row, moving the pair along the row or to a
+near row inside the register block's region until both fit, and fixes both.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop's ``CLK`` is on the level's core clock ``clk``, and the tree
+builder buffers it like any other register. Its ``D``, ``SI`` and ``SE`` are
+tied low and it belongs to no scan chain, so shift and the chains are
+unchanged. A metal-only change that uses the flop moves ``D`` from the tie net
+to its logic. To scan it, the change also moves ``SE`` to the nearest
+``scan_en`` net and splices it into a chain, with ``SI`` taken from the chain
+and the next flop's ``SI`` from the spare's output, all in metal. A splice
+stays inside the run of the flop's own clock, ahead of the lockup that ends
+that run. A fix in the register front end needs a ``reg_clk`` flop: it takes a
+spare flop of g003, g004 or g007, the groups nearest the front end, and moves
+its ``CLK`` in metal from the ``clk`` leaf to the nearest ``reg_clk`` leaf net.
+The revision field's tie cells are a separate case (*Charoite-QRD interface*,
+section Revision field).
+
+Spare checks
+~~~~~~~~~~~~
+
+``scripts/check_spares.py`` (``make check-spares``) reads the placed and final
+DEFs of both levels, the top's final after its hold ECO, with the plan's
+table, and fails on any of the following.
+
+==============  ===========================================================
+Target          Rule
+==============  ===========================================================
+Count and mix   every cell of the table present as that cell, no other cell
+                named ``spare_``, and every group of the table with the mix
+                of the settings and one tie cell
+Share           1% to 3% of the logic cells, the spares among them
+Reach           for each kind, at most 30 um from every placed logic cell's
+                centre to the centre of the nearest spare of the kind
+Ties            every input on its own group's tie net, which reaches
+                nothing else, and every flop's ``CLK`` on a net with a
+                driver other than a tie cell
+Outputs         no spare output drives anything
+DEF             every component and net that the DEF declares is read
+==============  ===========================================================
+
+``make check-spares-fault`` runs the check on the placed partition with group
+g010 left out as read, and passes only if the check fails on that group's
+missing cells. ``make spare-maps`` writes the hand-off's spare maps,
+``LEVEL.spares.csv``, with each spare's cell, kind, position in um,
+orientation, group, tie net and clock net. On the layouts of release 1.2 the
+worst reach is 25.9 um in the partition and 28.7 um at the top, and without
+g010 the check finds its 18 cells missing and all 16 kinds beyond 30 um.
+
 Checks
 ------
 
