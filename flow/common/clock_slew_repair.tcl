@@ -3,7 +3,10 @@
 # driver whose loads see more than CLOCK_SLEW_AIM at the slow corner gets the
 # next larger buffer, and a clock gate that drives such a net gets a strong
 # buffer behind it, since the gates' own sizes have no model in the benches.
-set buffer_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# BUFx24 serves the gated roots of the release 1.2 top, where a BUFx16f drove
+# two branches 92 um to either side and read 62.3 ps at SS once routed
+set buffer_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  BUFx24_ASAP7_75t_L}
 set slew_aim $::env(CLOCK_SLEW_AIM)
 set block [ord::get_db_block]
 set db [ord::get_db]

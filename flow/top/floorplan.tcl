@@ -128,10 +128,13 @@ keep_in_region register_block {^u_register_(block|front_end)[./]} \
 
 # the egress tone count is read by the register block at the far end of the
 # die; its flops are held at the crossing of the channels, so that the
-# egress_ready input and the counter behind it each get half of the distance
+# egress_ready input and the counter behind it each get half of the distance.
+# The egress port-open flop joins them: it gates egress_valid at the east edge
+# from the reset pipeline at the west, and timing-driven placement of release
+# 1.2 left it in the west strip, 99.5 ps short at placement.
 set crossing_x [expr {$partition_west + $partition_width + $channel_width / 2.0}]
 set crossing_y [expr {$partition_north - $channel_width / 2.0}]
-keep_in_region tone_count {^u_result_merge[./]tones_delivered} \
+keep_in_region tone_count {^(u_result_merge[./]tones_delivered|u_reset_control[./]egress_open)} \
   [list [expr {$crossing_x - 4.0}] [expr {$crossing_y - 2.0}] \
     [expr {$crossing_x + 4.0}] [expr {$crossing_y + 2.0}]]
 
