@@ -39,6 +39,8 @@ PIN_BANDS = [
     (0xd00078, "out_"),
 ]
 CONTROL_PINS = 0x202020
+SPARE_COLOR = 0x000000
+SPARE_TIE = re.compile(r"^spare_g\d+_tie$")
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
 
 
@@ -355,9 +357,21 @@ def draw_top(design, sizes, path, pixels):
     labels = picture.layer(0x1a2a50)
     for name, orient, box in partitions:
         picture.text(labels, "P%s  %s" % (name.rsplit("_", 1)[1], ORIENTATIONS[orient]), box.center().x, box.center().y, height=16)
-    items = [("SRAM", SRAM_COLOR), ("partition", PARTITION_COLOR), ("standard cells", shade(TOP_CELLS, 1))] + BUSES
+    draw_spares(picture, design, dbu)
+    items = [("SRAM", SRAM_COLOR), ("partition", PARTITION_COLOR), ("standard cells", shade(TOP_CELLS, 1))] + BUSES \
+        + [("spare groups", SPARE_COLOR)]
     legend(picture, items, x0, y0 - 7 * margin, x1)
     picture.save(path)
+
+
+# each spare group as a square of 4 um at its tie cell, larger than the group
+# itself so that it shows at the picture's scale
+def draw_spares(picture, design, dbu):
+    half = 2 * dbu
+    spares = picture.layer(SPARE_COLOR)
+    for name, (master, x, y, orient) in design["components"].items():
+        if SPARE_TIE.match(name):
+            spares.insert(db.Box(x - half, y - half, x + half, y + half))
 
 
 def draw_partition(design, sizes, path, pixels):
@@ -415,7 +429,9 @@ def draw_partition(design, sizes, path, pixels):
         else:
             picture.text(text, label.upper(), middle, y0 - reach - 9 * scale)
 
-    items = [("SRAM", SRAM_COLOR)] + [(label, color) for label, color, prefixes in PARTITION_UNITS] + [("other logic", OTHER_LOGIC)]
+    draw_spares(picture, design, dbu)
+    items = [("SRAM", SRAM_COLOR)] + [(label, color) for label, color, prefixes in PARTITION_UNITS] + [("other logic", OTHER_LOGIC),
+                                                                                                 ("spare groups", SPARE_COLOR)]
     legend(picture, items, x0 - side + 6 * scale, y0 - below + 24 * scale, x1 + side - 6 * scale)
     picture.save(path)
 
