@@ -9,15 +9,150 @@ are given in *Charoite-QRD interface*, and the arithmetic in *Charoite-QRD
 specification*.
 
 The views are written by ``make handoff`` into ``build/handoff/`` from the
-routed layouts of both levels. They are the views of release 1.1, whose top is
-a functional ECO of the routed top of release 1.0 and whose partition is that
-of release 1.0. Figures read from the views come from the hand-off run of
-release 1.1 at commit 0a1eedc (run record *Third hand-off views*). Figures of
-the layout flow, the clock report and the sign-off run come from the final
-layouts of release 1.0 at commit a04528a (the partition, and the top after its
-hold ECO), which release 1.1 keeps except where section Release 1.1 says
-otherwise. Lengths are in um from the lower left corner of the block in R0,
-and times in ps.
+routed layouts of both levels. They are the views of release 1.2, written from
+the routed layouts of release 1.2, in which both levels were laid out again
+from the RTL. Figures read from the views come from the hand-off run of
+release 1.2 on the layouts of commit 6b8752d (run record *Fourth hand-off
+views*), and the clock report was run on the same layouts (the partition, and
+the top after its hold ECO). Figures of the sign-off run come from the final
+layouts of release 1.0 at commit a04528a and were not measured again for the
+later releases, except where a section says otherwise. Lengths are in um from
+the lower left corner of the block in R0, and times in ps.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new base layer at both levels. It has the function of
+release 1.1, laid out again from the RTL, with groups of spare cells at both
+levels (*Floorplan*, section Spare cells) and the version field of ID taken
+from a revision cell of tie cells (*Charoite-QRD interface*, section Revision
+field). The outline, floorplan, pins, supply grid, macro placement and clock
+structure are those of release 1.1. The SoC changes only what this section
+lists.
+
+The ID register reads 0x5152_0304, with the version field at 0x03
+(0x5152_0204 in release 1.1). Software that checks the ID must accept the new
+value. The ports and the transfer rules are those of release 1.1.
+
+The GDS, both netlists, the Liberty files and the SPEF files of both levels
+must be replaced, and so must the two constraint files. The abstract was
+written for the routed tops of both releases by the same hand-off rule, and
+the two files are equal byte for byte, so the pins, their shapes, the
+obstructions and the supply pins are unchanged. The partition's abstract is
+also unchanged, and the supply grids of both levels are those of release 1.1,
+equal line for line in the special nets of the final DEFs. The hand-off gains
+two spare maps (below).
+
+The constraint files differ from those of release 1.1 only in the two
+reference registers of the port budgets and in the comments that give their
+mean arrivals, because both clock trees were built again. The ``clk`` budgets
+count from ``u_partition_3/u_engine.g_store[0].u_store.g_step[0].u_sigma.g_chain.stage[2][16]``
+and the ``reg_clk`` budgets from ``u_register_front_end.reg_rdata[16]``. The
+mean arrivals at SS are 518.0 ps and 584.4 ps (488.0 ps and 540.6 ps in
+release 1.1).
+
+The Liberty views hold the same 888 pins and 5,632 tables as in release 1.1.
+Every table changed, and 5,628 of them have other index points, which follow
+the slews and loads of the new layout. The changes below are read at the
+index points of release 1.2, with the tables of release 1.1 interpolated
+within their own range (ps, run record *Fourth hand-off views*).
+
+======================================  ==============  ==============  ==============
+Figure                                  SS              TT              FF
+======================================  ==============  ==============  ==============
+``clk`` minimum period                  820.7 to 801.9  592.5 to 605.4  473.5 to 502.3
+``reg_clk`` minimum period              659.9 to 612.2  454.6 to 431.6  344.5 to 331.7
+Largest change of a clock-to-output     +258.1          +162.8          +107.9
+Largest change at ``scan_out``          +215.7          +150.4          +114.0
+Largest change of a setup or hold       -107.1          -74.7           -53.4
+Largest change of a ``clk`` tree arc    +56.3           +44.0           +33.0
+Largest change of a ``reg_clk`` tree    +57.6           +39.1           +29.0
+Largest change of a pin capacitance     -12.30 fF       -12.28 fF       -12.26 fF
+======================================  ==============  ==============  ==============
+
+The clock-to-output row covers the functional outputs. Its largest change is
+the late rise of ``egress_data[232]``, which is 109 to 258 ps slower at SS
+over its table and most at the largest load, since its port buffer is now a
+``BUFx2_ASAP7_75t_L`` in place of a ``BUFx6f_ASAP7_75t_SL``. ``scan_out[0]``
+is 213.5 to 215.7 ps slower at every point of its late SS tables. The largest
+setup or hold change is the setup of ``ingress_data[255]`` at SS and TT and
+that of ``ingress_data[216]`` at FF. Of the 888 pin capacitances 864 moved at
+SS, 114 of them by more than 1 fF. ``ingress_data[42]`` fell from 13.50 fF to
+1.21 fF at SS, and ``ingress_exponent[4]`` rose most, by 8.46 fF. The cell
+area of the views rose from 112,957.8 um2 to 114,539.3 um2. The minimum
+periods stay below the 833 ps and 3,333 ps clocks at every corner, and like
+every minimum period of the views they are estimates at SS and FF (section
+Views).
+
+Port timing, read on the routed tops at the constraints' loads,
+moved by up to 67.6 ps at an input (the hold of ``reg_req`` at SS) and
+111.9 ps at an output (the late clock to output of ``egress_first`` at
+SS). The clock reaches most port registers 18 to 66 ps later than in
+release 1.1 (section Clocks), so every clock to output but the late one of
+``egress_last`` at FF rose, and the setup figures moved both ways. The SoC
+must therefore time the block again with the views of release 1.2. Counted
+from the new mean arrivals, with the specification's 25 ps uncertainty, the
+least setup margin of a port at SS is 46.3 ps at ``egress_valid``, which had
+112.6 ps in release 1.1, when ``egress_ready`` had the least (68.8 ps). The
+views agree with the routed top within 2.1 ps at every corner.
+
+The scan chains were stitched and reordered again. The partition segments
+keep 1,921 or 1,922 flops and the top segments 1,465 or 1,466, so a chain
+holds 9,149 to 9,154 flops and the block 73,214 scan flops, as in release 1.1
+(``build/layout/*/scan_chains.txt``). The spare flops are in no chain. The
+netlists are new, so test patterns must be generated again from the netlists
+of release 1.2.
+
+Spare cells and metal-only fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells let a later fix be made in the metal layers alone. The
+hand-off lists them in two spare maps, ``qrd_partition.spares.csv`` (60
+groups, 1,080 cells) and ``charoite_qrd.spares.csv`` (49 groups, 882 cells),
+one line a cell.
+
+===============  ==============================================================
+Column           Content
+===============  ==============================================================
+``instance``     instance name, ``spare_gNNN_KIND_N`` or ``spare_gNNN_tie``
+``cell``         library cell
+``kind``         kind of the cell (*Floorplan*, section Spare cells), or
+                 ``tie``
+``x_um``         x of the cell's placement point (lower left corner), um, in
+                 the level's own frame
+``y_um``         y of the placement point, um
+``orientation``  DEF orientation
+``group``        group name, ``gNNN``
+``tie_net``      the group's tie net
+``clock_net``    the net on ``CLK`` of a flop, empty for other cells
+===============  ==============================================================
+
+A group is 18 cells packed side by side over three adjacent rows, two
+``BUFx4f`` buffers, one cell of each of the 15 other kinds and a ``TIELOx1``
+tie cell. The tie cell drives the group's net ``spare_gNNN_tie_net``, which
+holds every input of the group low, the ``D``, ``SI`` and ``SE`` of its flop
+included, and reaches nothing else. No spare output is connected. The flop's
+``CLK`` is on a leaf net of the level's ``clk`` tree, the one that the map
+names, so the flop needs no new clock wire.
+
+Every placed logic cell of a level has a spare of every kind of the same
+level within 30 um, measured as a Manhattan distance between cell centres. On
+the layouts of commit 6b8752d the farthest kind lies 25.87 um away in the
+partition and 28.62 um at the top. A fix therefore takes the spares of its
+own level, near the cells that it changes, from that level's map. It moves
+each input that it uses from the tie net to its logic and connects the output,
+and the spares that it leaves stay on their tie net. A flop that the fix uses
+joins a scan chain only if the fix also splices it in (*Floorplan*, section
+Spare flops). The version field is set on its own tie cells, not on spares.
+
+The partition is one layout, placed four times, so each of its spares stands
+in every instance. A fix inside the partition is made once, in the one
+partition layout, and appears in all four instances, each of which gives up
+its own copy of the spares used. A change that only one instance needs can
+therefore not be made in the partition. The map gives the partition's frame.
+In P0 and P2, which stand in R0, a point (x, y) of the partition lies at
+(x0 + x, y0 + y), and in P1 and P3, which stand in MX, at
+(x0 + x, y0 + 147.96 - y), with the partition origins of *Floorplan*.
 
 Release 1.1
 -----------
@@ -205,7 +340,10 @@ at 2 mW as the specification prescribes, a partition drops 0.29% and the top
 grid 1.31% on VDD and 1.16% on VSS, 1.60% and 1.44% summed against 3%. The
 block draws 377.3 mW at TT in the workload, of which each partition takes
 80.1 mW. The drop left over at the straps is therefore about 1.4% a rail,
-but the block gives none of it away.
+but the block gives none of it away. These drop and power figures are those of
+release 1.0 and were not measured again for releases 1.1 and 1.2. The grids of
+both levels are unchanged in release 1.2, but its cells, spares among them,
+are placed anew.
 
 Clocks
 ------
@@ -221,71 +359,83 @@ not from the pin, so an SoC neighbour balances its bus against that arrival.
 At SS, midway between early and late arrival on the flat routed layout, the
 mean is 488.0 ps for ``clk`` and 540.3 ps for ``reg_clk`` on the top of
 release 1.0, the same in ``func`` and ``scan_shift``. On the top of release
-1.1 it is 488.0 ps and 540.6 ps. The Liberty views carry the clock tree
-as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs at the ``clk``
-pin.
+1.1 it is 488.0 ps and 540.6 ps, and on the top of release 1.2, whose trees
+were built again, 518.0 ps and 584.4 ps in both modes. The Liberty views
+carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs at the ``clk`` pin.
 
 ======  =====================  =====================
 Corner  ``clk`` min tree path  ``clk`` max tree path
 ======  =====================  =====================
-SS      426.6 to 459.0         507.9 to 540.0
-TT      327.0 to 348.2         384.9 to 405.6
-FF      269.7 to 283.7         316.0 to 329.6
+SS      448.3 to 488.9         558.6 to 599.0
+TT      340.8 to 368.8         420.6 to 448.3
+FF      279.0 to 298.7         344.4 to 363.8
 ======  =====================  =====================
 
-The figures are the rising arcs, over the clock slew of the tables (0 to
-301.8 ps at SS).
+The figures are the rising arcs of release 1.2, over the clock slew of the
+tables (0 to 301.8 ps at SS). In releases 1.0 and 1.1 the arcs ran from 426.6
+to 459.0 ps and from 507.9 to 540.0 ps at SS, 327.0 to 348.2 ps and 384.9 to
+405.6 ps at TT, and 269.7 to 283.7 ps and 316.0 to 329.6 ps at FF, over a
+clock slew of 0 to 301.8 ps at SS.
 
 The arrivals in each partition are the late arrivals at SS with the
-constraints' derates, from ``make clock-report`` on the final layouts of
-release 1.0 at commit a04528a (flat, both levels' parasitics, the top after
-its hold ECO). Release 1.1 keeps this tree and adds the new flop to its top
-sinks.
-The root column gives the arrival at the input of the partition's first clock
-buffer, just inside its clock pin.
+constraints' derates, from ``make clock-report`` on the layouts of release
+1.2 at commit 6b8752d (flat, both levels' parasitics, the top after its hold
+ECO). The counts include the spare flops, 60 in each partition and 49 at the
+top. The root column gives the arrival at the input of the partition's first
+clock buffer, just inside its clock pin.
 
 =================  =====  ======  =====  =====  =====
 Sinks              Root   Count   Min    Mean   Max
 =================  =====  ======  =====  =====  =====
-``u_partition_0``  242.3  15,388  502.4  527.1  555.9
-``u_partition_1``  242.2  15,388  502.4  527.0  555.8
-``u_partition_2``  236.5  15,388  494.3  519.0  547.7
-``u_partition_3``  237.2  15,388  495.3  519.9  548.7
-west strip                6,691   502.7  529.7  547.5
-east strip                4,974   502.8  526.7  543.5
-channels                  21      514.4  523.1  534.2
-all sinks                 73,238  494.3  524.1  555.9
+``u_partition_0``  270.2  15,448  511.9  547.2  578.1
+``u_partition_1``  270.1  15,448  511.7  547.0  578.0
+``u_partition_2``  274.8  15,448  518.0  553.3  584.3
+``u_partition_3``  275.5  15,448  518.7  554.0  585.0
+west strip                6,711   543.8  589.8  611.0
+east strip                4,985   546.0  573.4  592.9
+channels                  40      546.0  562.9  589.0
+all sinks                 73,528  511.7  555.5  611.0
 =================  =====  ======  =====  =====  =====
 
-The skew over all sinks is 61.6 ps, and every sink is reached within the
-specification's 650 ps. The partitions' pins lie inside the block, and their
-rows serve the buses between partitions, which the SoC does not see.
+The skew over all sinks is 99.3 ps, and every sink is reached within the
+specification's 650 ps. On the final layouts of release 1.0 (commit a04528a),
+whose tree release 1.1 kept, the sinks were reached between 494.3 and
+555.9 ps with 61.6 ps of skew, and the roots at 236.5 to 242.3 ps. The
+partitions' pins lie inside the block, and their rows serve the buses between
+partitions, which the SoC does not see.
 
 At the port registers, the table gives the late arrival at the clock pin of
 the register or clock gate behind each port group, the latest of the group,
-from the hand-off run of release 1.1 on the routed top with the partitions'
-views. No figure differs from release 1.0 by more than 0.5 ps.
+from the hand-off run of release 1.2 on the routed top with the partitions'
+views. Every figure lies 18 to 66 ps above that of release 1.1, which
+differed from release 1.0 by 0.5 ps at most, except in the rows whose latest
+path ends at a clock gate in release 1.2 alone. Those lie 26 to 109 ps below
+(the three flags at SS and TT, ``egress_ready`` at TT and FF).
 
 ==================================================================  =====  =====  =====
 Port group                                                          SS     TT     FF
 ==================================================================  =====  =====  =====
-``ingress_data``, ``ingress_exponent``, ``ingress_last``            517.7  393.3  322.9
-``ingress_valid``, ``ingress_first``, ``ingress_start``             502.1  383.9  257.7
-``ingress_ready``                                                   502.1  383.9  315.8
-``egress_data``                                                     500.2  383.7  317.8
-``egress_valid``, ``egress_first``, ``egress_last``, lane valids    498.5  382.7  317.2
-``egress_ready``                                                    508.5  384.8  304.5
-``reg_addr``, ``reg_wdata``, ``reg_we``                             589.9  428.6  334.5
-``reg_req``                                                         445.8  324.4  253.2
-``reg_ack``, ``reg_rdata``                                          603.0  439.4  343.9
+``ingress_data``, ``ingress_exponent``, ``ingress_last``            569.3  432.3  353.7
+``ingress_valid``, ``ingress_first``, ``ingress_start``             466.6  357.6  294.7
+``ingress_ready``                                                   560.5  428.4  352.1
+``egress_data``                                                     554.6  420.4  344.1
+``egress_valid``, ``egress_first``, ``egress_last``, lane valids    553.1  418.9  341.7
+``egress_ready``                                                    526.7  275.8  227.3
+``reg_addr``, ``reg_wdata``, ``reg_we``                             656.0  478.1  373.6
+``reg_req``                                                         481.0  351.7  275.4
+``reg_ack``, ``reg_rdata``                                          649.7  473.7  370.4
 ==================================================================  =====  =====  =====
 
-The latest paths of ``ingress_valid`` and ``ingress_start`` end at the enable
-of an ingress clock gate at every corner, and that of ``ingress_first`` does
-so at FF, while at SS and TT it ends at a register. A clock gate sits on a
-shorter clock branch than the registers, so the row of the three flags drops
-at FF. The latest path of ``egress_ready`` ends at a register at every
-corner.
+In release 1.2 the latest paths of ``ingress_valid``, ``ingress_first`` and
+``ingress_start`` end at the enable of the clock gate
+``u_ingress_unpacker.g_entry[0].u_gate`` at every corner. A clock gate sits on
+a shorter clock branch than the registers, so the row of the three flags lies
+below the register rows of ``clk``. In release 1.1 the path of ``ingress_first``
+ended at a register at SS and TT, and the row dropped at FF alone. The latest
+path of ``egress_ready`` ends at a register at every corner in release 1.1 and
+at SS in release 1.2. At TT and FF in release 1.2 it ends at the enable of the
+clock gate ``u_result_merge.u_egress_gate``, so its row lies lowest there.
 
 Port budgets
 ------------
@@ -394,6 +544,9 @@ Test pins        18               ``scan_en``, ``scan_mode``,
                                   ``scan_in[7:0]``, ``scan_out[7:0]``
 ===============  ===============  ==========================================
 
+The table gives release 1.0. Release 1.1 added one flop to chain 3, and the
+chains of release 1.2 are given in section Release 1.2.
+
 ``scan_mode`` is high for the whole test. It bypasses both reset
 synchronizers, so each reset pin then drives its reset pipeline directly.
 ``scan_en`` is the shift enable and the test enable of every clock gate. In
@@ -423,6 +576,8 @@ File                              Corners             Content
                                   fast                four instances
 ``charoite_qrd.func.sdc``                             functional constraints
 ``charoite_qrd.scan_shift.sdc``                       shift constraints
+``qrd_partition.spares.csv``                          spare cells of the partition, one line a cell
+``charoite_qrd.spares.csv``                           spare cells of the top, one line a cell
 ================================  ==================  ==============================================
 
 Each Liberty view is written in a session with only its own corner loaded and
@@ -431,8 +586,9 @@ corner takes another's delays and no arc carries the driver of the clock pin.
 ASAP7 has one set of extraction rules, so the three SPEF files of a level hold
 the same parasitics. The views were read back into the timer beside the routed
 top at each corner, and the setup, hold and clock-to-output of every
-synchronous port agree within 1.3 ps in both releases (run records *Second
-hand-off views* and *Third hand-off views*). The view writer leaves out the
+synchronous port agree within 1.3 ps in releases 1.0 and 1.1 and within
+2.1 ps in release 1.2 (run records *Second hand-off views*, *Third hand-off
+views* and *Fourth hand-off views*). The view writer leaves out the
 arc between two outputs of a cell, which a full adder has from ``CON`` to
 ``SN``. A port whose latest path runs through
 such an arc is therefore optimistic in the view, as ``egress_ready`` was by
@@ -441,15 +597,22 @@ release 1.0 (commit a04528a) its path through the full adder lies 17.6 ps
 behind the latest path, which passes no such arc, so the slow view and the
 routed top both ask for -168.8 ps. Release 1.1 gives the same figure on both
 sides. The pin keeps 68.8 ps of setup margin at the specification's
-420 ps outside.
+420 ps outside. On the layouts of release 1.2 the latest path at SS passes
+such an arc, from ``CON`` to ``SN`` of the full adder ``_34204_``, and the
+slow view asks for -207.5 ps against -205.5 ps on the routed top, 2.1 ps
+optimistic and within the hand-off's tolerance of 5 ps. Its latest paths at TT
+and FF pass no such arc, and the two sides agree there within 0.4 ps. Counted
+from the mean arrival of 518.0 ps, the pin keeps 75.5 ps of setup margin in
+release 1.2.
 
 The SRAM ``fakeram_256x128`` has a typical view only, which every corner uses
 with a 10% derate. No port path passes through an SRAM, so the port arcs do
 not rest on it. The following figures do, and are estimates at SS and FF:
 
-- the ``minimum_period`` arcs of the views (820.7 ps at SS, 592.5 ps at TT
-  and 473.5 ps at FF for ``clk`` in release 1.1, against 768.3, 579.0 and
-  473.5 ps in release 1.0), which cover the internal paths through the SRAMs;
+- the ``minimum_period`` arcs of the views (801.9 ps at SS, 605.4 ps at TT
+  and 502.3 ps at FF for ``clk`` in release 1.2, against 820.7, 592.5 and
+  473.5 ps in release 1.1 and 768.3, 579.0 and 473.5 ps in release 1.0),
+  which cover the internal paths through the SRAMs;
 - the block's internal setup and hold slack at SS and FF;
 - the arrival at the SRAMs' clock pins, and the tree delays of the branches
   that drive them;
