@@ -471,14 +471,14 @@ cells, which are all cells but fillers, decaps, taps and macros, spares
 included. The plan was sized on the layouts of release 1.1 (run record
 *Release 1.1*, whose placed DEFs hold 85,673 and 30,006 such cells) with the
 spares added. The shares below are those of the layouts of release 1.2 (run
-record *Release 1.2*), whose placed DEFs hold 86,501 and 30,952 logic cells
-and whose final DEFs 91,127 and 38,663, spares included.
+record *Release 1.2*), whose placed DEFs hold 86,501 and 30,809 logic cells
+and whose final DEFs 96,080 and 39,366, spares included.
 
 =================  ======  ===========  ===========  ==========
 Level              Groups  Spare cells  Placed       Final
 =================  ======  ===========  ===========  ==========
-``qrd_partition``  60      1,080        1.25%        1.19%
-``charoite_qrd``   49      882          2.85%        2.28%
+``qrd_partition``  60      1,080        1.25%        1.12%
+``charoite_qrd``   49      882          2.86%        2.24%
 =================  ======  ===========  ===========  ==========
 
 The top sets the size of a group. It needs 49 groups for reach (below), and
@@ -613,7 +613,7 @@ g010 left out as read, and passes only if the check fails on that group's
 missing cells. ``make spare-maps`` writes the hand-off's spare maps,
 ``LEVEL.spares.csv``, with each spare's cell, kind, position in um,
 orientation, group, tie net and clock net. On the layouts of release 1.2 the
-worst reach is 25.9 um in the partition and 28.7 um at the top, and without
+worst reach is 25.9 um in the partition and 28.8 um at the top, and without
 g010 the check finds its 18 cells missing and all 16 kinds beyond 30 um.
 
 Checks

@@ -51,3 +51,7 @@ release-3a,charoite_qrd_1_1,sign-off (failed design: 15 bench runs),0.0,0,13.8,0
 release-3,qrd_partition,sign-off,29.3,0,2.0,0,0,37305,release_3.rst
 release-3,charoite_qrd,sign-off,0.0,0,13.8,0,0,192150,release_3.rst
 release-3,charoite_qrd_1_1,sign-off (rerun alone after the out-of-memory kill),0.0,0,13.8,0,0,192150,release_3.rst
+spares-1,charoite_qrd,placement with spares (commit c6529a2; six groups pushed out of the register block's region; reach 54.9 um),0.0,0,,,,,spares_first.rst
+spares-2,charoite_qrd,routed (commit 986dab4; spares fixed; clock slew 61.7 ps at SS; egress_open placed in the west strip at -99.5 ps placed in a rebuild),0.0,0,14.0,0,0,192150,spares_first.rst
+release-4,qrd_partition,sign-off,12.2,0,12.1,0,0,37305,release_4.rst
+release-4,charoite_qrd,sign-off,0.0,0,13.9,0,0,192150,release_4.rst
