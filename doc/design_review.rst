@@ -341,10 +341,10 @@ Review of the spare cells of release 1.2
 ----------------------------------------
 
 The spare-cell plan of release 1.2 (*Floorplan*, section Spare cells) and the
-revision field were reviewed against the change request by a reviewer who had
-no part in the plan, on the plan, its scripts and trial layouts of both
-levels. The reviewer recomputed count, share, reach and ties from the DEFs,
-and reran the top's placement, tree, routing and hold ECO on the plan's
+revision field were reviewed against the change request, apart from the
+plan's own writing, on the plan, its scripts and trial layouts of both
+levels. The review recomputed count, share, reach and ties from the DEFs,
+and ran the top's placement, tree, routing and hold ECO again on the plan's
 commit. Distances are Manhattan, between cell centres.
 
 .. list-table::
@@ -400,8 +400,8 @@ commit. Distances are Manhattan, between cell centres.
        more spare cells. The gathering distances are stated in the plan, so
        that a fix at a strip or channel station allows for the wire and its
        buffers.
-     - No trial metal-only fix was run; the figures are the reviewer's count
-       on the trial layouts.
+     - No trial metal-only fix was run; the figures are the review's count on
+       the trial layouts.
    * - S5
      - moderate
      - Every spare flop is on ``clk``. A fix in the register front end needs a
