@@ -101,6 +101,7 @@ Open, none of them a missed target (those with a key stand in `signoff/pending` 
 - a metal-only fix of release 1.1's size gathers its spares from about nine groups, over up to 114 um at the register block's corner and 206 um at an east-strip station where any spare stands in for any kind, and farther kind by kind; no trial metal-only fix was run (review findings S4 and S5, with the `reg_clk` case documented only);
 - the view writer leaves out arcs between two output pins of a cell, so the slow view of `egress_ready` reads 2.1 ps optimistic at SS through a full adder, within the comparison's 5 ps (`handoff_egress_ready`);
 - release 1.1: the router shifted segments of 1,210 nets of release 1.0 that the ECO did not change, to make way for the new wires, and the new flop had 12.3 ps of setup slack at SS on the flow's extraction, since the ECO's repair aimed at hold only; both belong to the ECO of 1.1 and not to the new layouts of 1.2;
+- `make lint-top` stops at the top module on twelve Verilator `PROCASSINIT` warnings in partition files (the reset flags `reset_low`, `reset_done` and `reset_seen`), as it did before release 1.2; the top's other units lint clean, and lint is not part of CI or sign-off;
 - bench and mutant items that no port can show, listed under their own keys.
 
 ## Building and testing
