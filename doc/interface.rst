@@ -7,9 +7,10 @@ port. Each of its four partitions ``qrd_partition`` has a 128-bit input bus, a
 128-bit output bus, a feedthrough and a credit return. The arithmetic behind
 the data words is given in *Charoite-QRD specification*.
 
-This document describes release 1.2. Rules that changed from release 1.0 are
-marked (1.1), those that changed from release 1.1 are marked (1.2), and the
-text beside them says what the earlier release did.
+This document describes release 1.3. Rules that changed from release 1.0 are
+marked (1.1), those that changed from release 1.1 are marked (1.2), those that
+changed from release 1.2 are marked (1.3), and the text beside them says what
+the earlier release did.
 
 Data words
 ----------
@@ -105,9 +106,11 @@ Framing
 ~~~~~~~
 
 After every core reset the unpacker drops beats until a beat with
-``ingress_start`` and ``ingress_first``, and counts every dropped beat in
-DROPPED_BEATS. These drops do not set STATUS.framing_error. Once aligned, the
-unpacker checks every beat:
+``ingress_start`` and ``ingress_first``. That beat aligns the unpacker and is
+kept. Each beat dropped before it sets STATUS.align_drop and is not counted in
+DROPPED_BEATS (1.3). In release 1.2 these drops were counted in DROPPED_BEATS
+and set no flag. They never set STATUS.framing_error. Once aligned, the
+unpacker stays aligned until the next core reset and checks every beat:
 
 - A beat without ``ingress_first`` where beat 0 was expected sets
   STATUS.framing_error and is dropped.
@@ -115,8 +118,13 @@ unpacker checks every beat:
   STATUS.framing_error. The partial tone (its beat 0) is dropped and the new
   beat is taken as beat 0 of the next tone.
 
-Every dropped beat is counted in DROPPED_BEATS. A dropped tone is not counted
-in TONES_IN and never reaches a partition.
+Every beat dropped by these two rules is counted in DROPPED_BEATS. A
+dropped tone is not counted in TONES_IN and never reaches a partition.
+
+A beat dropped at ``clk`` edge t (the edge at which it was transferred) sets
+STATUS.align_drop or increments DROPPED_BEATS at edge t + 1, and a read
+performed at edge t + 2 or later sees it. STATUS.framing_error takes its event
+at the same edge t + 1.
 
 Egress
 ~~~~~~
@@ -202,16 +210,18 @@ as are writes to read-only registers. Counters wrap at 2^32.
 =====  ==============  ======  ===========  ====================================================
 Addr   Name            Access  Reset        Content
 =====  ==============  ======  ===========  ====================================================
-0x000  ID              RO      0x5152_0304  [31:16] 0x5152, [15:8] version 0x03 from the
-                                            revision field (1.2, 0x02 in release 1.1 and
-                                            0x01 in 1.0), [7:0] ``LANES`` (0x04, or 0x08
-                                            at 8 lanes)
+0x000  ID              RO      0x5152_0404  [31:16] 0x5152, [15:8] version 0x04 from the
+                                            revision field (1.3, 0x03 in release 1.2,
+                                            0x02 in 1.1 and 0x01 in 1.0), [7:0] ``LANES``
+                                            (0x04, or 0x08 at 8 lanes)
 0x004  CONTROL         RW      0x0000_0001  [0] ingress_enable, [31:1] read as 0
 0x008  STATUS          RW1C    0x0000_0000  sticky flags, [0] lane_mismatch,
-                                            [1] framing_error, [31:2] read as 0
+                                            [1] framing_error, [2] align_drop (1.3),
+                                            [31:3] read as 0
 0x00C  TONES_IN        RO      0            tones accepted by the unpacker
 0x010  TONES_OUT       RO      0            real tones delivered at egress
-0x014  DROPPED_BEATS   RO      0            beats dropped by the unpacker
+0x014  DROPPED_BEATS   RO      0            beats dropped by the unpacker once aligned
+                                            (1.3)
 =====  ==============  ======  ===========  ====================================================
 
 CONTROL.ingress_enable
@@ -229,6 +239,14 @@ STATUS.framing_error
   Framing. The drops after a core reset, before the first ``ingress_start``,
   do not set it.
 
+STATUS.align_drop (1.3)
+  Set when a beat is dropped while the unpacker waits for alignment after a
+  core reset, as described under Framing. A source that starts before
+  ``ingress_start`` therefore sets it, and a broken stream sets
+  STATUS.framing_error instead. A core reset clears it, and the drops after
+  that reset set it again. A register reset alone leaves it as it is. In
+  release 1.2 the bit read as 0.
+
 TONES_IN
   Incremented when beat 1 of a tone is accepted and kept.
 
@@ -237,7 +255,9 @@ TONES_OUT
   ``egress_lane_valid`` high.
 
 DROPPED_BEATS
-  Incremented for every accepted beat that the unpacker drops.
+  Incremented for every accepted beat that the unpacker drops once it is
+  aligned, which are the drops that set STATUS.framing_error (1.3). In release
+  1.2 it also counted the beats dropped before alignment.
 
 A write of 1 to a STATUS bit clears it, and a write of 0 leaves it.
 
@@ -258,9 +278,14 @@ ID bit n + 8.
 =========  =====  =======================  =======================
 Field bit  Value  Driving cell             Unused cell
 =========  =====  =======================  =======================
-0, 1       1      ``g_bit[n].u_high``      ``g_bit[n].u_low``
-2 to 7     0      ``g_bit[n].u_low``       ``g_bit[n].u_high``
+0, 1       0      ``g_bit[n].u_low``       ``g_bit[n].u_high``
+2          1      ``g_bit[n].u_high``      ``g_bit[n].u_low``
+3 to 7     0      ``g_bit[n].u_low``       ``g_bit[n].u_high``
 =========  =====  =======================  =======================
+
+Release 1.3 set the version to 0x04 in this way, by moving the wires of bits
+0, 1 and 2 to their other cells (1.3). In release 1.2 bits 0 and 1 were
+driven by ``u_high`` and bit 2 by ``u_low``.
 
 Partition ports
 ---------------
@@ -433,7 +458,22 @@ resource, and says where the order is free.
        group A words, so every SRAM takes at most one word a cycle.
    * - A STATUS flag is set in the cycle in which a write of 1 clears it
      - The set wins, and the flag reads 1 afterwards, so the new event is
-       kept.
+       kept. This holds for STATUS.align_drop too (1.3).
+   * - A beat dropped before alignment directly ahead of the aligning beat (1.3)
+     - The dropped beat sets STATUS.align_drop and the aligning beat is kept.
+       A beat dropped in any later cycle, before the next core reset, is a
+       framing drop: it is counted in DROPPED_BEATS and never sets
+       STATUS.align_drop.
+   * - A core reset while STATUS.align_drop is set (1.3)
+     - The flag is cleared with the rest of STATUS. The unpacker is then
+       unaligned again, so every beat that the port takes before the next
+       ``ingress_start`` with ``ingress_first`` sets the flag again. No beat
+       is taken while the reset is in progress.
+   * - A register reset while STATUS.align_drop is set (1.3)
+     - The flag keeps its value, as do the other flags and the counters,
+       because ``reg_rst_n`` resets only the register front end. A write of
+       1 to STATUS[2] held through that reset can be performed twice, as
+       for the other bits.
    * - A counter is read in a cycle in which it increments
      - The read returns the value held before that increment. The increment
        is not lost and shows on the next read. All 32 bits are read on one

@@ -82,12 +82,15 @@ Throughput                            one tone every ``TONE_INTERVAL`` / 4
 Releases
 --------
 
-This specification describes release 1.2. Releases 1.0 and 1.1 stay
+This specification describes release 1.3. Releases 1.0 to 1.2 stay
 buildable. Release 1.1 was made from the routed top of 1.0 by a functional ECO
 that left the partitions as they were (*Functional ECO of release 1.1*).
 Release 1.2 has the function of 1.1 on new base layers at both levels, laid
-out from the RTL. Rules that changed from 1.0 are marked (1.1), and those that
-changed from 1.1 are marked (1.2), here and in *Charoite-QRD interface*.
+out from the RTL. Release 1.3 is a metal-only change of the routed 1.2 top,
+made with its spare cells and revision cell (*Metal-only ECO of release
+1.3*). Rules that changed from 1.0 are marked (1.1), those that changed from
+1.1 are marked (1.2), and those that changed from 1.2 are marked (1.3), here
+and in *Charoite-QRD interface*.
 
 =======  ================================================================
 Release  Change
@@ -99,6 +102,10 @@ Release  Change
 1.2      New base layers with the function of 1.1. The ID register's
          version field is 0x03 and comes from a revision cell, which a
          metal-only change can set.
+1.3      Beats dropped before alignment after a core reset set the new
+         sticky flag STATUS.align_drop and are no longer counted in
+         DROPPED_BEATS. The ID register's version field is 0x04. The
+         partition and the top's base layers are those of 1.2.
 =======  ================================================================
 
 Structure
@@ -130,8 +137,10 @@ Top units
 Ingress unpacker (``qrd_ingress_unpacker``)
   Two 256-bit beats make a tone. Beat 0 carries rows 0 and 1, beat 1 carries
   rows 2 and 3, and the block exponent is read with beat 0. The unpacker
-  checks the framing at the port, counts tones and dropped beats, and passes
-  the beats that it keeps through a two-beat buffer to the channel buffer.
+  checks the framing at the port, reports accepted tones, dropped beats and
+  its alignment to the register block, and passes the beats that it keeps
+  through a two-beat buffer to the channel buffer. The register block tells a
+  drop before alignment from a framing drop by the alignment (1.3).
 
 Channel buffer (``qrd_channel_buffer``, ``qrd_exponent_store``)
   Two banks of four 256x128 SRAMs, 256 tones a bank, used as a ping-pong
@@ -159,7 +168,8 @@ Register block (``qrd_register_block``, ``qrd_register_front_end``, ``qrd_revisi
   the ``reg_clk`` domain. An access crosses as one request/acknowledge
   handshake with held address and data. The version field of the ID register
   is read from the revision cell ``qrd_revision``, two tie cells a bit, and
-  its value 0x03 is set in the register block (1.2).
+  its value, 0x04 since release 1.3 and 0x03 in 1.2, is set by the wiring of
+  that cell (1.2).
 
 Reset control (``qrd_reset_control``)
   Reset synchronizers of both domains and the reset distribution pipeline.
@@ -772,7 +782,8 @@ channel buffer state (both banks empty, their contents lost), the scheduler
 egress FIFO, and the registers (CONTROL, STATUS and the counters to their
 reset values). SRAM contents are not cleared and are never read before they
 are written. After the reset the unpacker drops beats until one carries
-``ingress_start`` and ``ingress_first`` and counts them in DROPPED_BEATS. The
+``ingress_start`` and ``ingress_first``, and each of them sets
+STATUS.align_drop (1.3, counted in DROPPED_BEATS in release 1.2). The
 reset also clears the burst state, so a burst that follows it needs
 ``ingress_start`` even where the burst before the reset ended with
 ``ingress_last`` (1.1).
@@ -789,7 +800,8 @@ Register reset alone
 
 A reset of ``reg_rst_n`` alone clears only the register front end and its
 acknowledge synchronizer. ``reg_ack`` is low during it. Traffic, the
-registers and the counters in the ``clk`` domain are not affected. The held
+registers and the counters in the ``clk`` domain are not affected, and so
+STATUS.align_drop keeps its value (1.3). The held
 address, write data and write-enable registers of the crossing have no reset.
 They load only when the handshake is idle (request low and synchronized
 acknowledge low) and hold until the core has seen the request fall and its
