@@ -149,8 +149,23 @@ def worst_reach(logic_x, logic_y, spare_x, spare_y):
     return nearest[index], index
 
 
+def read_used(path):
+    """Spares that an ECO put to use: instance to its use, from the ECO's list."""
+    used = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        for line in handle:
+            if line.strip():
+                entry = dict(zip(header, line.rstrip("\n").split("\t")))
+                used[entry["instance"]] = entry["use"]
+    if not used:
+        raise Unreadable("%s lists no spare in use" % path)
+    return used
+
+
 def check(args, findings, say):
     settings = read_settings(args.settings, args.level)
+    used = read_used(args.used) if args.used else {}
     prefix = settings["prefix"]
     reach = settings["reach"]
     mix = {kind: (cell, count) for kind, cell, count in settings["mix"]}
@@ -207,6 +222,10 @@ def check(args, findings, say):
     say("%d spare cells in %d groups, the table %d in %d; %d missing, %d extra" % (
         len(spares), len({table[name]["group"] for name in spare_names if name in table}),
         len(table), len(groups), len(missing), len(extra)))
+    for name in sorted(set(used) - spare_names):
+        findings.append("spare %s in use is not in the layout" % name)
+    if used:
+        say("%d spare cells in use, left out of the reach below" % len(used))
 
     # share, with the spares counted among the logic cells
     logic_all = [index for index, master in enumerate(layout["masters"]) if is_logic(macros, master)]
@@ -226,7 +245,7 @@ def check(args, findings, say):
         logic_x, logic_y = centres(layout, measured, macros)
         for kind in mix:
             members = [index for index in spares if table.get(layout["names"][index], {}).get("kind") == kind
-                       and layout["status"][index] is not None]
+                       and layout["status"][index] is not None and layout["names"][index] not in used]
             if not members:
                 findings.append("reach %s: no placed spare of this kind" % kind)
                 continue
@@ -235,7 +254,8 @@ def check(args, findings, say):
             cell = measured[worst]
             say("reach %-6s %5.2f um, worst at %s (%.2f, %.2f), cell centres" % (
                 kind, distance, layout["names"][cell], logic_x[worst], logic_y[worst]))
-            if distance > reach:
+            # after an ECO the reach of the remaining spares is a figure, not a rule
+            if distance > reach and not used:
                 findings.append("reach %s: %.2f um from %s (%.2f, %.2f) to the nearest %s, over %.1f um" % (
                     kind, distance, layout["names"][cell], logic_x[worst], logic_y[worst], mix[kind][0], reach))
 
@@ -295,6 +315,12 @@ def check(args, findings, say):
                 continue
             master = master_of(instance)
             clock_net = ""
+            if instance in used:
+                index = index_of[instance]
+                rows.append([instance, master, table[instance]["kind"], "%.3f" % (layout["x"][index] / 1000.0),
+                             "%.3f" % (layout["y"][index] / 1000.0), layout["orientation"][index], group, tie_net or "",
+                             "", "used: " + used[instance]])
+                continue
             for pin, entry in macros[master]["pins"].items():
                 if entry["use"] in ("POWER", "GROUND"):
                     continue
@@ -320,7 +346,8 @@ def check(args, findings, say):
                         findings.append("spare %s %s is on %s, not on its group's tie net %s" % (instance, pin, net, tie_net))
             index = index_of[instance]
             rows.append([instance, master, table[instance]["kind"], "%.3f" % (layout["x"][index] / 1000.0),
-                         "%.3f" % (layout["y"][index] / 1000.0), layout["orientation"][index], group, tie_net or "", clock_net])
+                         "%.3f" % (layout["y"][index] / 1000.0), layout["orientation"][index], group, tie_net or "",
+                         clock_net, "free"])
     return rows
 
 
@@ -332,6 +359,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--table", required=True, help="the plan's table of spare cells")
     parser.add_argument("--map", help="CSV of the spare cells to write")
+    parser.add_argument("--used", help="the ECO's list of spares in use, whose pins are then free of the tie")
     parser.add_argument("--drop-group", help="leave this group out of the DEF as read, to see the check fail")
     args = parser.parse_args()
 
@@ -341,7 +369,8 @@ def main():
         print("check-spares %s: %s" % (args.level, text))
 
     rows = []
-    missing = [path for path in [args.def_file, args.settings, args.table] + args.lef if not os.path.isfile(path)]
+    missing = [path for path in [args.def_file, args.settings, args.table] + args.lef + ([args.used] if args.used else [])
+               if not os.path.isfile(path)]
     if missing:
         findings.append("missing file %s" % " ".join(missing))
     else:
@@ -358,7 +387,7 @@ def main():
         if not findings:
             with open(args.map, "w", newline="") as handle:
                 writer = csv.writer(handle)
-                writer.writerow(["instance", "cell", "kind", "x_um", "y_um", "orientation", "group", "tie_net", "clock_net"])
+                writer.writerow(["instance", "cell", "kind", "x_um", "y_um", "orientation", "group", "tie_net", "clock_net", "state"])
                 writer.writerows(rows)
             say("wrote %s, %d spare cells" % (args.map, len(rows)))
     say("FAIL" if findings else "PASS")
