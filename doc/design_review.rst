@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work began. The
 review worked concrete cases through the plan, recomputed its budgets and kept
 only faults that it could show. Every fault below has its failing case, the
 fix now in *Charoite-QRD specification* and the test or run that covers it.
-Bench runs are named by their ``+test=`` argument of the top-level testbench.
+Bench runs are named by their ``+test=`` argument of the top-level testbench. The
+bench of release 1.3 runs the ``reset_both`` sweep inside ``+test=reset_core``,
+after that run's own sweep, so that the new run ``+test=align_drop`` keeps
+the count of runs at 12; the checks of both are unchanged.
 
 Review of the plan
 ------------------
@@ -433,3 +436,87 @@ shift test passing with the spares outside the chains (15,372 partition flops
 and 73,214 in all on the chains); and sign-off's structure and equivalence
 checks passing at both levels with the spares in. The four-state reset test
 runs on the synthesized netlists, which hold no spares, and was not worked.
+
+Review of the metal-only ECO of release 1.3
+-------------------------------------------
+
+The change of release 1.3 (*Charoite-QRD interface*, rules marked (1.3)) and
+its ECO plan (*Metal-only ECO of release 1.3*, section Plan, with its change
+list) were reviewed before the release run, apart from the plan's own
+writing, on the specification, the interface, the RTL patch and a trial ECO
+layout. The review traced the fan-in cone of every register that the change
+touches in the trial netlist and compared it with a model of the patched RTL
+on random and exhaustive vectors, traced the scan chains, and read the
+trial's timing reports. Distances are Manhattan, between cell centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - minor
+     - The spare query ranked spares by straight-line distance, where the
+       spare plan's reach is Manhattan, so the table of spares used gave
+       31.8 um for the read-path OR2 that stood 42.0 um away. The read path
+       took g007's OR2 and AND2 only because the status logic had taken
+       g009's, while g009's OAI21 and INV were free about 9 um from the gate
+       that they join.
+     - The query measures Manhattan distance. The read term is an OAI21
+       and an INV, which give the same function, and both come from g009,
+       8.4 and 9.2 um from the gate.
+     - The ECO record's table of spares used; ``make equiv-release``.
+   * - E2
+     - minor
+     - The two new flops went into chains 1 and 5, which already held 1,466
+       top flops, so they held 1,467 while chains 0 and 4 held 1,465,
+       against the stitch's rule of a spread of at most one.
+     - Each new flop goes into a shortest chain, ahead of the nearest flop
+       of that chain in a run of its own clock: ``held_data[2]`` into chain
+       4 ahead of ``reg_rdata[12]`` (through a spare buffer for shift hold),
+       STATUS[2] into chain 0 ahead of ``dropped_beats[3]``. Every chain
+       holds 1,466.
+     - ``make test-scan`` on the 1.3 top, which traces each chain's length
+       and parity.
+   * - E3
+     - minor
+     - A chain that gains one flop gains one inversion, so ``scan_out[0]``
+       and ``scan_out[4]`` invert against release 1.2, and patterns made for
+       1.2 fail the chain flush there. Neither the record nor the
+       integration notes said so.
+     - The integration notes' Release 1.3 section says which chains are one
+       flop longer and inverted, and that test patterns must be made again
+       from the 1.3 netlist.
+     - ``make test-scan``; the integration notes.
+   * - E4
+     - minor
+     - The plan's table listed 10 of the 18 spares used, and said that
+       ``reg_wdata[2]`` reaches its flop through one buffer, where a chain
+       of seven buffers gives it hold. That chain took all six buffers of
+       g003, g004 and g007, the groups nearest the front end, for 17.6 ps
+       of hold at FF. Two comments of the change list gave 100 um for a
+       162 um wire and 110 ps for a clock offset that is 59 ps at FF.
+     - The record's table lists every spare used. The hold chain leaves one
+       buffer in every group that it draws from. The comments give the
+       measured figures.
+     - The ECO record against ``spares_used.tsv``.
+
+The review also found sound: a drop just ahead of the aligning beat sets
+STATUS[2] and the aligning beat does not; a framing drop right after
+alignment counts in DROPPED_BEATS and leaves STATUS[2]; the next state of
+STATUS[2] equals the RTL's, with the set winning over a write of 1 at the
+same edge and writes of 0 or of bits 0 and 1 leaving bit 2; ID reads
+0x5152_0404 and every unused tie drives nothing; a core reset clears the flag
+and no beat is taken while the register block is in reset, since the port
+opens only after it; a register reset leaves the flag; every QN that the
+change reads is the complement of its register; the new flops stay inside
+runs of their own clocks, with one lockup at each clock boundary and no
+chain ending on a synchronizer stage; and the new paths meet setup and hold
+in the trial, the crossing from ``held_data[2]`` to STATUS[2] taking 203 ps
+of its 833 ps bound. Not worked: simulation and formal equivalence (run
+separately), slow-corner hold apart from the worst corner, and the skew
+effect of routing the two changed clock leaf nets again.
