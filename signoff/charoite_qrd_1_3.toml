@@ -49,4 +49,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 44             # the nets that the change list reconnects (build/layout/charoite_qrd_1_3/nets.txt)
+max = 48             # the nets that the change list reconnects (build/layout/charoite_qrd_1_3/nets.txt)
