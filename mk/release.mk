@@ -99,8 +99,10 @@ $(RELEASE_LAYOUT)/equiv.v: $(RELEASE_LAYOUT)/final.v scripts/eco_register_names.
 equiv-release: $(RELEASE_LAYOUT)/equiv.v release-synth
 	$(RELEASE_MAKE) equiv-top EQUIV_TOP_NETLIST=$(abspath $<)
 
+# the goals on the ECO's figures are judged with the rest in the whole run,
+# since a partial run lacks the figures of the other goals; -v prints them
 frozen-release: $(RELEASE_FINAL) release-source
-	$(SIGNOFF) run signoff/$(TOP)_1_3.toml --only frozen,goals --out $(SIGNOFF_OUT)/$(TOP)_1_3.frozen -j $(THREADS)
+	$(SIGNOFF) run signoff/$(TOP)_1_3.toml --only frozen --out $(SIGNOFF_OUT)/$(TOP)_1_3.frozen -j $(THREADS) -v
 
 release-design: release-source
 	$(SIGNOFF) run signoff/$(TOP)_1_3.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$(TOP)_1_3.design -j $(THREADS)
