@@ -156,7 +156,7 @@ signoff-scripts:
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory gds-partition views-partition gds-eco release-source release-synth gds-release || status=1; \
+	$(MAKE) --no-print-directory gds-partition views-partition gds-eco release-source release-synth eco-release gds-release || status=1; \
 	$(MAKE) --no-print-directory release-checksums || status=1; \
 	$(MAKE) --no-print-directory signoff-partition || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
