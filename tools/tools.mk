@@ -14,6 +14,7 @@ PNR       ?= laypnr
 PNR_FLAGS ?= -no_init -exit
 pnr_run    = $(PNR) $(PNR_FLAGS) -threads $(1) $(2)
 PNR_PLACE_SETTINGS ?= tools/place_settings.tcl
+PNR_CHECKS ?= tools/pnr_checks.tcl
 
 # simulator options, for the rules in mk/
 sim_top       = --top $(1)
