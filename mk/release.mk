@@ -66,9 +66,10 @@ $(RELEASE_FINAL): $(RELEASE_LAYOUT)/routed_changes.def scripts/def_splice.py scr
 	$(PYTHON) scripts/eco_base_compare.py --start $(TOP_ECO_FINAL) --final $@.new --output $(@D)/base.tsv
 	mv $@.new $@
 
-$(RELEASE_LAYOUT)/final.v: $(RELEASE_FINAL) $(TOP_FLOW_SDC) constraints/$(TOP).scan_shift.sdc flow/top/eco_metal_final.tcl
+$(RELEASE_LAYOUT)/final.v: $(RELEASE_FINAL) $(TOP_FLOW_SDC) constraints/$(TOP).scan_shift.sdc flow/top/eco_metal_final.tcl \
+  $(PNR_CHECKS)
 	$(TOP_ENV) CORNERS="slow fast" START_DIR=$(TOP_ECO) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) \
-	  SHIFT_SDC=constraints/$(TOP).scan_shift.sdc THREADS=$(ROUTE_THREADS) \
+	  SHIFT_SDC=constraints/$(TOP).scan_shift.sdc THREADS=$(ROUTE_THREADS) PNR_CHECKS=$(PNR_CHECKS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/top/eco_metal_final.tcl) > $(@D)/final.log 2>&1 \
 	  || { tail -20 $(@D)/final.log; exit 1; }
 	grep -E '^wiring faults' $(@D)/final.log

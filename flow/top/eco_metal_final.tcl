@@ -9,9 +9,10 @@ set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
 check_placement -verbose
-puts "wiring faults: [check_wiring -verbose]"
+source $::env(PNR_CHECKS)
+layout_wiring_check
 check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
-detailed_route -check_only -output_drc $::env(OUT_DIR)/final_drc.rpt
+layout_rule_check $::env(OUT_DIR)/final_drc.rpt
 
 write_db $::env(OUT_DIR)/final.odb
 write_verilog $::env(OUT_DIR)/final.v
