@@ -585,12 +585,20 @@ its ``CLK`` in metal from the ``clk`` leaf to the nearest ``reg_clk`` leaf net.
 The revision field's tie cells are a separate case (*Charoite-QRD interface*,
 section Revision field).
 
+Release 1.3 used the top's spares in this way (*Metal-only ECO of release
+1.3*). Its two flops joined the chains of the fewest top flops, each ahead of
+the nearest flop of its own clock's run, and the ``reg_clk`` flop took
+g007's spare flop onto the leaf of the held-data clock that ``held_data[1]``
+uses.
+
 Spare checks
 ~~~~~~~~~~~~
 
 ``scripts/check_spares.py`` (``make check-spares``) reads the placed and final
 DEFs of both levels, the top's final after its hold ECO, with the plan's
-table, and fails on any of the following.
+table, and fails on any of the following. On the top of release 1.3 it also
+reads the ECO's list of spares in use: those may leave their tie net, and
+the reach of the others is reported, not held to the rule.
 
 ==============  ===========================================================
 Target          Rule

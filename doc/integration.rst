@@ -9,15 +9,81 @@ are given in *Charoite-QRD interface*, and the arithmetic in *Charoite-QRD
 specification*.
 
 The views are written by ``make handoff`` into ``build/handoff/`` from the
-routed layouts of both levels. They are the views of release 1.2, written from
-the routed layouts of release 1.2, in which both levels were laid out again
-from the RTL. Figures read from the views come from the hand-off run of
-release 1.2 on the layouts of commit 6b8752d (run record *Fourth hand-off
-views*), and the clock report was run on the same layouts (the partition, and
-the top after its hold ECO). Figures of the sign-off run come from the final
+routed layouts of both levels. They are the views of release 1.3, written from
+the partition of release 1.2 and the top of release 1.3, the metal-only ECO
+on the routed top of 1.2. Figures that section Release 1.3 reads from the
+views come from the hand-off run of release 1.3 (run record *Metal-only ECO
+of release 1.3*); the other figures read from the views come from the
+hand-off run of release 1.2 on the layouts of commit 6b8752d (run record
+*Fourth hand-off views*), and the clock report was run on the same layouts
+(the partition, and the top after its hold ECO). Figures of the sign-off run come from the final
 layouts of release 1.0 at commit a04528a and were not measured again for the
 later releases, except where a section says otherwise. Lengths are in um from
 the lower left corner of the block in R0, and times in ps.
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change of the routed top of release 1.2. It
+changes the register interface (*Charoite-QRD interface*, rules marked
+(1.3)) with spare cells and the revision cell of the top, and leaves the
+partition and every base layer of the top as released in 1.2: the same cells
+in the same places, fill included. The SoC changes only what this section
+lists.
+
+Software sees three changes. ID reads 0x5152_0404, with the version field at
+0x04 (0x5152_0304 in release 1.2). STATUS[2] is the new sticky flag
+align_drop, written 1 to clear like bits 0 and 1, set by a beat dropped while
+the unpacker waits for alignment after a core reset. DROPPED_BEATS counts only
+the beats dropped once the unpacker is aligned, so a source that starts before
+``ingress_start`` sets STATUS.align_drop and leaves the counter at 0, where
+release 1.2 counted those beats. Software that checks the ID must accept the
+new value. The ports, the transfer rules and the reset rules are those of
+release 1.2.
+
+The change moves wires on the masks M1 to M7 and V1 to V6. The masks V7, M8,
+V8, M9, V9 and Pad are unchanged, and so are the supply grid (the special nets
+of the final DEF) and every layer below M1. Of the top's 41,099 nets,
+48 were routed again; every other wire is unchanged (run record *Metal-only
+ECO of release 1.3*). The partition's GDS, abstract, netlist, SPEF and Liberty
+are those of release 1.2. The top's abstract holds the same 890 pins, with
+the same shapes and supply pins, and the same obstructions as in release 1.2;
+only the order of the pins in the file differs, because the 1.3 database was
+read back from its DEF. The outline and the pin order on each edge are
+unchanged.
+
+The SoC must replace the top's GDS, netlist, SPEF and Liberty files and the
+two constraint files. The constraint files differ from those of release 1.2
+only in the comment that gives the mean ``reg_clk`` arrival, 586.0 ps at SS
+(584.4 ps in 1.2), and in the ``clk`` reference register, now
+``u_partition_3/u_engine.u_reflector.g_engine[0].u_vector.high_im_1[0][1]``,
+whose arrival equals the unchanged mean of 518.0 ps. The Liberty views hold
+the same 888 pins. ``reg_wdata[2]``, which no logic read in 1.2, now has
+setup and hold tables against ``reg_clk`` and a pin capacitance 5.35 fF
+higher at SS. Every other table moved by at most 9.1 ps at SS and 4.7 ps at
+FF (the setup and hold of ``ingress_data[109]``), except the clock to output
+of ``reg_rdata[13]``, which rose by up to 29.6 ps at SS and 13.2 ps at FF,
+because its register's output wire now also runs to the new ``held_data[2]``
+flop, the next flop of its scan chain. The views agree with the routed 1.3
+top within 2.1 ps at every corner, as in release 1.2.
+
+The two new flops joined the two scan chains that had 1,465 top flops, so
+every top segment now holds 1,466. Chains 0 and 4 are one flop longer, 9,150
+flops in all, and each gains one inversion, so ``scan_out[0]`` and
+``scan_out[4]`` invert against release 1.2. Test patterns must be generated
+again from the netlist of release 1.3.
+
+The spare map of the top, ``charoite_qrd.spares.csv``, gains the column
+``state``. It reads ``free`` for a spare that is still on its tie net and
+``used: USE`` for the 19 spares of the change, with USE the name that the
+change list gives it (``status_two`` for the flop that holds STATUS[2], for
+example). A used spare's ``tie_net`` column still names its group's net,
+although none of its pins is on that net now, and its ``clock_net`` column is
+empty. The partition's map is unchanged, with every spare ``free``. The reach
+of the spares that remain is a figure of the map, not a rule: the nearest
+free spare of a kind can now be farther than 30 um from the cells around the
+register block (``make check-spares``, run record *Metal-only ECO of release
+1.3*).
 
 Release 1.2
 -----------
@@ -125,6 +191,8 @@ Column           Content
 ``group``        group name, ``gNNN``
 ``tie_net``      the group's tie net
 ``clock_net``    the net on ``CLK`` of a flop, empty for other cells
+``state``        ``free``, or ``used: USE`` for a spare that a change put to
+                 use (since release 1.3)
 ===============  ==============================================================
 
 A group is 18 cells packed side by side over three adjacent rows, two

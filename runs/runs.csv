@@ -55,3 +55,9 @@ spares-1,charoite_qrd,placement with spares (commit c6529a2; six groups pushed o
 spares-2,charoite_qrd,routed (commit 986dab4; spares fixed; clock slew 61.7 ps at SS; egress_open placed in the west strip at -99.5 ps placed in a rebuild),0.0,0,14.0,0,0,192150,spares_first.rst
 release-4,qrd_partition,sign-off,12.2,0,12.1,0,0,37305,release_4.rst
 release-4,charoite_qrd,sign-off,0.0,0,13.9,0,0,192150,release_4.rst
+eco13-1,charoite_qrd,metal-only ECO on the 1.2 top (ten spares; reg_wdata[2] hold -96.9 ps at SS; slew 371 ps at a spare OR2 input),0.0,0,-96.9,0,0,192150,eco_release_1_3.rst
+eco13-2,charoite_qrd,metal-only ECO (hold chain of six spare buffers; +6.8 ps at FF with five),0.0,0,11.6,0,0,192150,eco_release_1_3.rst
+eco13-3,charoite_qrd,metal-only ECO after review E1 to E4 (19 spares; 48 nets routed again; chains balanced),0.0,0,11.6,0,0,192150,eco_release_1_3.rst
+trial-13,charoite_qrd_1_3,sign-off of the trial ECO (27 passed; design failed on 13 bench runs; levels and record not yet run; goal bound 44 before the scan buffer),0.0,0,11.4,0,0,192150,eco_release_1_3.rst
+release-5,qrd_partition,sign-off,12.2,0,12.1,0,0,37305,release_5.rst
+release-5,charoite_qrd_1_3,sign-off (metal-only ECO on the 1.2 top; 0 cells changed; 48 nets routed again),0.0,0,11.4,0,0,192150,release_5.rst

@@ -27,6 +27,20 @@ charoite_qrd_1_1,setup_slack_ns,0
 charoite_qrd_1_1,synth_cells,24584
 charoite_qrd_1_1,timed_endpoints,52872
 charoite_qrd_1_1,wire_length_um,552219
+charoite_qrd_1_3,bench_cycles_per_tone,8
+charoite_qrd_1_3,cell_area_um2,6737
+charoite_qrd_1_3,core_area_um2,188584
+charoite_qrd_1_3,die_area_um2,192150
+charoite_qrd_1_3,excepted_endpoints,278
+charoite_qrd_1_3,exceptions,16
+charoite_qrd_1_3,hold_slack_ns,0.01139
+charoite_qrd_1_3,max_delays_ns,14.166
+charoite_qrd_1_3,period_ns,0.833
+charoite_qrd_1_3,power_mw,378.928
+charoite_qrd_1_3,setup_slack_ns,0
+charoite_qrd_1_3,synth_cells,24626
+charoite_qrd_1_3,timed_endpoints,52880
+charoite_qrd_1_3,wire_length_um,551455
 qrd_partition,bench_cycles_per_tone,8
 qrd_partition,cell_area_um2,13191.2
 qrd_partition,core_area_um2,36460.8
