@@ -29,32 +29,32 @@ Every ASAP7 scan flop has only the inverted output QN, so each register's
 QN net carries its complement. The changes, as ``eco/release_1_3/changes.tcl``
 lists them:
 
-==================  ======  ==================  =======  ====================================================
-Spare               Kind    Cell                Reach    Function
-==================  ======  ==================  =======  ====================================================
-framing_drop        OR2     spare_g038_or2_0     4.2 um  !(beat_dropped && aligned), into the counter's
-                                                         buffer ``rebuffer8014``, whose only loads are the
-                                                         increment of DROPPED_BEATS
-align_drop          NOR2    spare_g038_nor2_0    4.6 um  beat_dropped && !aligned
-align_drop_buffer   BUF     spare_g038_buf_1     4.2 um  drives that drop over the 162 um to the register
-                                                         block
-wdata_buffer        BUF     spare_g007_buf_0    14.3 um  port buffer of ``reg_wdata[2]``
-wdata_delay_1 to 6  BUF     g003, g004, g001,   32.5 to  hold delay ahead of ``held_data[2]``, one buffer
-                            g002, g009, g008    60.5 um  from each group, so that each keeps the other
-held_two            SDFHx1  spare_g007_flop_0   16.6 um  ``held_data[2]``, clocked with ``held_data[1]``
-held_two_scan_...   BUF     spare_g011_buf_1    63.0 um  scan input of ``reg_rdata[12]``, the flop after
-                                                         ``held_data[2]`` in chain 4, for shift hold
-held_two_inverter   INV     spare_g007_inv_0    14.7 um  ``held_data[2]`` from its QN
-status_two          SDFHx1  spare_g009_flop_0   16.2 um  STATUS[2], on the ``clk`` leaf that it had as a
-                                                         spare, in chain 0 ahead of ``dropped_beats[3]``
-status_keep         AOI21   spare_g009_aoi21_0  16.7 um  status2 && !(STATUS write && held_data[2])
-status_set          OR2     spare_g009_or2_0    17.0 um  align_drop || keep
-status_reset        AND2    spare_g009_and2_0   18.8 um  next state, zero while the register block is in
-                                                         reset
-status_read         OAI21   spare_g009_oai21_0   8.4 um  bit 2 of the read value with the STATUS term
-read_two            INV     spare_g009_inv_0     9.2 um  its complement, into ``_34257_`` (next state of
-                                                         rdata[2])
-==================  ======  ==================  =======  ====================================================
+====================  ======  ==================  =======  ====================================================
+Spare                 Kind    Cell                Reach    Function
+====================  ======  ==================  =======  ====================================================
+framing_drop          OR2     spare_g038_or2_0     4.2 um  !(beat_dropped && aligned), into the counter's
+                                                           buffer ``rebuffer8014``, whose only loads are the
+                                                           increment of DROPPED_BEATS
+align_drop            NOR2    spare_g038_nor2_0    4.6 um  beat_dropped && !aligned
+align_drop_buffer     BUF     spare_g038_buf_1     4.2 um  drives that drop over the 162 um to the register
+                                                           block
+wdata_buffer          BUF     spare_g007_buf_0    14.3 um  port buffer of ``reg_wdata[2]``
+wdata_delay_1 to 6    BUF     g003, g004, g001,   32.5 to  hold delay ahead of ``held_data[2]``, one buffer
+                              g002, g009, g008    60.5 um  from each group, so that each keeps the other
+held_two              SDFHx1  spare_g007_flop_0   16.6 um  ``held_data[2]``, clocked with ``held_data[1]``
+held_two_scan_buffer  BUF     spare_g011_buf_1    63.0 um  scan input of ``reg_rdata[12]``, the flop after
+                                                           ``held_data[2]`` in chain 4, for shift hold
+held_two_inverter     INV     spare_g007_inv_0    14.7 um  ``held_data[2]`` from its QN
+status_two            SDFHx1  spare_g009_flop_0   16.2 um  STATUS[2], on the ``clk`` leaf that it had as a
+                                                           spare, in chain 0 ahead of ``dropped_beats[3]``
+status_keep           AOI21   spare_g009_aoi21_0  16.7 um  status2 && !(STATUS write && held_data[2])
+status_set            OR2     spare_g009_or2_0    17.0 um  align_drop || keep
+status_reset          AND2    spare_g009_and2_0   18.8 um  next state, zero while the register block is in
+                                                           reset
+status_read           OAI21   spare_g009_oai21_0   8.4 um  bit 2 of the read value with the STATUS term
+read_two              INV     spare_g009_inv_0     9.2 um  its complement, into ``_34257_`` (next state of
+                                                           rdata[2])
+====================  ======  ==================  =======  ====================================================
 
 Reach is the Manhattan distance from the spare's centre to the centre of
 the cells that it joins, as the change list names them.
