@@ -110,6 +110,7 @@ Open, none of them a missed target (those with a key stand in `signoff/pending` 
 - the metal-only ECO of release 1.3 changes the masks M1 to M7 and V1 to V6, not only lower ones: a net whose pins change is routed again whole, and four of the 48 ran on M7 (two clock leaf nets, the STATUS read decode and a scan enable net); V7, M8, V8, M9, V9 and Pad are unchanged;
 - after release 1.3 the top's remaining spares of seven kinds (inverter, NOR2, AND2, OR2, AOI21, OAI21, flop) lie up to 53.4 um from cells at the register block's west edge, over the plan's 30 um, since the change used the nearest ones; the hold chain of `reg_wdata[2]` and the scan buffer of the new flop took buffers from groups up to 63.0 um away;
 - the worst hold of the top fell from +13.9 ps to +11.4 ps at FF (sign-off), on a scan path whose net the ECO routed again shorter;
+- `+test=align_drop` aims a write of 1 to STATUS[2] at the edge on which a drop sets the flag by the read timing that it measures, on the assumption that a write is performed on the same edge as a read; it runs with one seed at the default period, and a write of 1 to STATUS[2] that a register reset makes happen twice is not simulated;
 - the view writer leaves out arcs between two output pins of a cell, so the slow view of `egress_ready` reads 2.1 ps optimistic at SS through a full adder, within the comparison's 5 ps, in releases 1.2 and 1.3 alike (`handoff_egress_ready`);
 - the flow scripts of release 1.2 (`flow/common/route.tcl`, `final_checks.tcl`, `flow/top/eco_shift_hold.tcl`) call the layout program's own wiring and rule checks directly rather than through `tools/pnr_checks.tcl`, which only the 1.3 stage uses; they are left as released so that `make` rebuilds release 1.2 from them;
 - release 1.1: the router shifted segments of 1,210 nets of release 1.0 that the ECO did not change, to make way for the new wires, and the new flop had 12.3 ps of setup slack at SS on the flow's extraction, since the ECO's repair aimed at hold only; both belong to the ECO of 1.1 and not to the new layouts of 1.2;
