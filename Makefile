@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-CURRENT_RELEASE := 1.3
+CURRENT_RELEASE := 1.4
 RELEASE ?= $(CURRENT_RELEASE)
 ifneq ($(RELEASE),$(CURRENT_RELEASE))
 include mk/earlier/release.mk

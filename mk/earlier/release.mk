@@ -4,9 +4,10 @@
 RELEASE_COMMIT_1.0 := a04528a0b939a77ecec34d2390df60eed65f64f5
 RELEASE_COMMIT_1.1 := 95c98b5a8af3e53f38be8edab4510d40b882a9ff
 RELEASE_COMMIT_1.2 := 6b8752dc2d1b70d6e97876ec73d0db03fe99d5a8
+RELEASE_COMMIT_1.3 := a66ec11314754235583a8d77dc2d6ec3a03cf4fe
 RELEASE_COMMIT := $(RELEASE_COMMIT_$(RELEASE))
 ifeq ($(RELEASE_COMMIT),)
-$(error release $(RELEASE) is unknown; the releases are 1.0, 1.1, 1.2 and $(CURRENT_RELEASE))
+$(error release $(RELEASE) is unknown; the releases are 1.0 to 1.3, and the tree builds $(CURRENT_RELEASE))
 endif
 
 BUILD ?= build
