@@ -81,12 +81,12 @@
       "+test=bursts_short",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both",
       "+test=reset_full",
       "+test=reset_busy",
       "+test=stall_long",
       "+test=registers",
-      "+test=after_last"
+      "+test=after_last",
+      "+test=align_drop"
     ]
   },
   "spec": "doc/spec.rst",

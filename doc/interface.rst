@@ -7,10 +7,10 @@ port. Each of its four partitions ``qrd_partition`` has a 128-bit input bus, a
 128-bit output bus, a feedthrough and a credit return. The arithmetic behind
 the data words is given in *Charoite-QRD specification*.
 
-This document describes release 1.3. Rules that changed from release 1.0 are
+This document describes release 1.4. Rules that changed from release 1.0 are
 marked (1.1), those that changed from release 1.1 are marked (1.2), those that
 changed from release 1.2 are marked (1.3), and the text beside them says what
-the earlier release did.
+the earlier release did. Release 1.4 changes only the version field (1.4).
 
 Data words
 ----------
@@ -210,9 +210,10 @@ as are writes to read-only registers. Counters wrap at 2^32.
 =====  ==============  ======  ===========  ====================================================
 Addr   Name            Access  Reset        Content
 =====  ==============  ======  ===========  ====================================================
-0x000  ID              RO      0x5152_0404  [31:16] 0x5152, [15:8] version 0x04 from the
-                                            revision field (1.3, 0x03 in release 1.2,
-                                            0x02 in 1.1 and 0x01 in 1.0), [7:0] ``LANES``
+0x000  ID              RO      0x5152_0504  [31:16] 0x5152, [15:8] version 0x05 from the
+                                            revision field (1.4, 0x04 in release 1.3,
+                                            0x03 in 1.2, 0x02 in 1.1 and 0x01 in 1.0),
+                                            [7:0] ``LANES``
                                             (0x04, or 0x08 at 8 lanes)
 0x004  CONTROL         RW      0x0000_0001  [0] ingress_enable, [31:1] read as 0
 0x008  STATUS          RW1C    0x0000_0000  sticky flags, [0] lane_mismatch,
@@ -278,14 +279,15 @@ ID bit n + 8.
 =========  =====  =======================  =======================
 Field bit  Value  Driving cell             Unused cell
 =========  =====  =======================  =======================
-0, 1       0      ``g_bit[n].u_low``       ``g_bit[n].u_high``
-2          1      ``g_bit[n].u_high``      ``g_bit[n].u_low``
+0, 2       1      ``g_bit[n].u_high``      ``g_bit[n].u_low``
+1          0      ``g_bit[n].u_low``       ``g_bit[n].u_high``
 3 to 7     0      ``g_bit[n].u_low``       ``g_bit[n].u_high``
 =========  =====  =======================  =======================
 
-Release 1.3 set the version to 0x04 in this way, by moving the wires of bits
-0, 1 and 2 to their other cells (1.3). In release 1.2 bits 0 and 1 were
-driven by ``u_high`` and bit 2 by ``u_low``.
+Release 1.4 sets the version 0x05 in the RTL, and synthesis wires the cells
+as the table gives (1.4). Release 1.3 had set 0x04 on the 1.2 layers by
+moving the wires of bits 0, 1 and 2 to their other cells. In release 1.2 bits
+0 and 1 were driven by ``u_high`` and bit 2 by ``u_low``.
 
 Partition ports
 ---------------

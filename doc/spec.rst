@@ -82,15 +82,17 @@ Throughput                            one tone every ``TONE_INTERVAL`` / 4
 Releases
 --------
 
-This specification describes release 1.3. Releases 1.0 to 1.2 stay
+This specification describes release 1.4. Releases 1.0 to 1.3 stay
 buildable. Release 1.1 was made from the routed top of 1.0 by a functional ECO
 that left the partitions as they were (*Functional ECO of release 1.1*).
 Release 1.2 has the function of 1.1 on new base layers at both levels, laid
 out from the RTL. Release 1.3 is a metal-only change of the routed 1.2 top,
 made with its spare cells and revision cell (*Metal-only ECO of release
-1.3*). Rules that changed from 1.0 are marked (1.1), those that changed from
-1.1 are marked (1.2), and those that changed from 1.2 are marked (1.3), here
-and in *Charoite-QRD interface*.
+1.3*). Release 1.4 has the function of 1.3 on new base layers at both levels,
+laid out from the RTL. Rules that changed from 1.0 are marked (1.1), those
+that changed from 1.1 are marked (1.2), and those that changed from 1.2 are
+marked (1.3), here and in *Charoite-QRD interface*. Release 1.4 changes no
+rule but the version field (1.4).
 
 =======  ================================================================
 Release  Change
@@ -106,6 +108,8 @@ Release  Change
          sticky flag STATUS.align_drop and are no longer counted in
          DROPPED_BEATS. The ID register's version field is 0x04. The
          partition and the top's base layers are those of 1.2.
+1.4      New base layers with the function of 1.3. The ID register's
+         version field is 0x05, set by the revision cell's RTL value.
 =======  ================================================================
 
 Structure
@@ -168,8 +172,8 @@ Register block (``qrd_register_block``, ``qrd_register_front_end``, ``qrd_revisi
   the ``reg_clk`` domain. An access crosses as one request/acknowledge
   handshake with held address and data. The version field of the ID register
   is read from the revision cell ``qrd_revision``, two tie cells a bit, and
-  its value, 0x04 since release 1.3 and 0x03 in 1.2, is set by the wiring of
-  that cell (1.2).
+  its value, 0x05 in release 1.4, 0x04 in 1.3 and 0x03 in 1.2, is set by the
+  wiring of that cell (1.2).
 
 Reset control (``qrd_reset_control``)
   Reset synchronizers of both domains and the reset distribution pipeline.

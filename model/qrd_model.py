@@ -365,6 +365,8 @@ class Unpacker:
 
     bank_closes holds the tone counts at which a beat 0 with ingress_start was
     kept, which closes a bank that holds tones even if that tone is then cut.
+    From release 1.3 on the beats dropped before alignment set align_drop and
+    only the framing drops count in dropped_beats.
     """
 
     def __init__(self):
@@ -375,6 +377,7 @@ class Unpacker:
         self.bank_closes = set()
         self.dropped_beats = 0
         self.framing_error = False
+        self.align_drop = False
 
     def open_tone(self, beat):
         if beat.start:
@@ -384,7 +387,7 @@ class Unpacker:
     def push(self, beat):
         if not self.synchronized:
             if not (beat.start and beat.first):
-                self.dropped_beats += 1
+                self.align_drop = True
                 return
             self.synchronized = True
         if self.pending is None:
@@ -461,5 +464,6 @@ def egress(beats):
         "tones_out": tones_out,
         "dropped_beats": unpacker.dropped_beats,
         "framing_error": unpacker.framing_error,
+        "align_drop": unpacker.align_drop,
     }
     return out, counters

@@ -73,6 +73,7 @@ module charoite_qrd
   logic        ingress_enable;
   logic        tone_accepted;
   logic        beat_dropped;
+  logic        unpacker_aligned;
   logic        framing_error;
   logic        lane_mismatch;
   logic [2:0]  tones_delivered;
@@ -108,6 +109,7 @@ module charoite_qrd
     .rdata           (register_rdata),
     .tone_accepted   (tone_accepted),
     .beat_dropped    (beat_dropped),
+    .unpacker_aligned (unpacker_aligned),
     .framing_error   (framing_error),
     .lane_mismatch   (lane_mismatch),
     .tones_delivered (tones_delivered),
@@ -145,6 +147,7 @@ module charoite_qrd
     .beat_ready       (beat_ready),
     .tone_accepted    (tone_accepted),
     .beat_dropped     (beat_dropped),
+    .aligned          (unpacker_aligned),
     .framing_error    (framing_error)
   );
 

@@ -20,6 +20,7 @@ module qrd_ingress_unpacker (
   input  logic         beat_ready,
   output logic         tone_accepted,
   output logic         beat_dropped,
+  output logic         aligned,
   output logic         framing_error
 );
 
@@ -28,7 +29,6 @@ module qrd_ingress_unpacker (
   // framing at the port, so the buffer holds only beats that are kept
   logic ready;
   logic push;
-  logic aligned;
   logic expect_second;
   logic keep;
   logic drop;

@@ -273,7 +273,7 @@ module reset_x_tb;
       send_burst();
       reg_read(ADDR_ID, value);
     join
-    if (value !== 32'h5152_0300 + qrd_pkg::LANES) fail($sformatf("ID read 0x%08h", value));
+    if (value !== 32'h5152_0500 + qrd_pkg::LANES) fail($sformatf("ID read 0x%08h", value));
 
     repeat (DRAIN_CYCLES) @(posedge clk);
     reg_read(ADDR_TONES_IN, value);

@@ -15,7 +15,7 @@ module tb_register_port;
   localparam logic [11:0] ADDR_TONES_IN = 12'h00C;
   localparam logic [11:0] ADDR_TONES_OUT = 12'h010;
   localparam logic [11:0] ADDR_DROPPED = 12'h014;
-  localparam logic [31:0] ID_VALUE = {16'h5152, 8'h03, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h5152, 8'h05, 8'(LANES)};
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -38,6 +38,8 @@ module tb_register_port;
 
   logic        tone_accepted = 1'b0;
   logic        beat_dropped = 1'b0;
+  // the unpacker is aligned, so every drop here is a framing drop
+  logic        unpacker_aligned = 1'b1;
   logic        framing_error = 1'b0;
   logic        lane_mismatch = 1'b0;
   logic [2:0]  tones_delivered = '0;
@@ -108,6 +110,7 @@ module tb_register_port;
     .rdata           (core_rdata),
     .tone_accepted   (tone_accepted),
     .beat_dropped    (beat_dropped),
+    .unpacker_aligned (unpacker_aligned),
     .framing_error   (framing_error),
     .lane_mismatch   (lane_mismatch),
     .tones_delivered (tones_delivered),
