@@ -17,10 +17,9 @@ PARTITION_NETLIST := $(SYNTH_DIR)/$(PARTITION)/synth.v
 TOP_NETLIST := $(SYNTH_DIR)/$(TOP)/synth.v
 PARTITION_PLACED ?= $(BUILD)/layout/$(PARTITION)/placed.def
 TOP_PLACED ?= $(BUILD)/layout/$(TOP)/placed.def
-# The top of release 1.2 ends with its hold ECO (mk/layout_eco.mk), and that
-# of release 1.3 is the metal-only ECO on it (mk/release.mk).
-TOP_SIGNED := $(BUILD)/layout/$(TOP)_1_3
-EQUIV_TOP_NETLIST ?= $(BUILD)/layout/$(TOP)_eco/final.v
+# the top's final layout is that of its hold ECO (mk/layout_eco.mk)
+TOP_SIGNED := $(BUILD)/layout/$(TOP)_eco
+EQUIV_TOP_NETLIST ?= $(TOP_SIGNED)/final.v
 
 include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
@@ -125,16 +124,14 @@ signoff-mutants:
 # tests
 test: $(TEST_TARGETS)
 
-# sign-off: every level to GDS, the top of release 1.2 through its hold ECO
-# and the top of release 1.3 through its metal-only ECO, the command on the
-# partition and the 1.3 top, one level at a time, then the project's own
-# checks. Each sign-off run's peak memory, summed over its processes, goes
-# beside its report.
+# sign-off: every level to GDS, the top through its hold ECO, the command at
+# each level, one level at a time, then the project's own checks. Each
+# sign-off run's peak memory, summed over its processes, goes beside its report.
 SIGNOFF_THREADS ?= 4
 # --record renews runs/signoff.csv from the run, to be committed after it
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := check-route test-scan test-reset-x flat-timing clock-report clock-slew check-targets \
-  check-spares check-spares-fault equiv-release
+  check-spares check-spares-fault
 MEMORY_PEAK = $(PYTHON) scripts/memory_peak.py --output $(SIGNOFF_OUT)/$(1).memory --
 
 .PHONY: signoff-partition signoff-top signoff-scripts
@@ -145,7 +142,7 @@ signoff-partition:
 
 signoff-top:
 	@mkdir -p $(SIGNOFF_OUT)
-	$(call MEMORY_PEAK,$(TOP)_1_3) $(SIGNOFF) run signoff/$(TOP)_1_3.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(call MEMORY_PEAK,$(TOP)) $(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-scripts:
 	status=0; \
@@ -156,8 +153,7 @@ signoff-scripts:
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory gds-partition views-partition gds-eco release-source release-synth eco-release gds-release || status=1; \
-	$(MAKE) --no-print-directory release-checksums || status=1; \
+	$(MAKE) --no-print-directory gds-partition views-partition gds-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-partition || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
@@ -165,13 +161,10 @@ signoff:
 
 # continuous integration: every step runs, and the summary line counts them
 FLOORPLAN_CHECK ?= check-floorplan
-CI_LAYOUT := place-partition route-partition views-partition place-top route-top eco-top eco-release \
-  check-slack check-route
-CI_ROUTED := check-vt check-utilization equiv-partition equiv-top equiv-release frozen-release test-scan \
-  check-spares check-spares-fault
-CI_RELEASE := release-design release-coverage release-mutants
+CI_LAYOUT := place-partition route-partition views-partition place-top route-top eco-top check-slack check-route
+CI_ROUTED := check-vt check-utilization equiv-partition equiv-top test-scan check-spares check-spares-fault
 CI_STEPS := check-lists signoff-design synth-partition synth-top $(CI_LAYOUT) signoff-early \
-  $(FLOORPLAN_CHECK) $(TEST_TARGETS) test-reset-x $(CI_ROUTED) coverage signoff-mutants $(CI_RELEASE)
+  $(FLOORPLAN_CHECK) $(TEST_TARGETS) test-reset-x $(CI_ROUTED) coverage signoff-mutants
 CI_DIR := $(BUILD)/ci
 
 # The steps run in three lanes side by side, one step at a time in each lane,
@@ -181,10 +174,9 @@ CI_DIR := $(BUILD)/ci
 # the simulation lane.
 CI_LANES := LAYOUT SIMULATION CHECKS
 CI_LANE_LAYOUT := synth-partition synth-top place-partition route-partition views-partition \
-  place-top route-top eco-top eco-release signoff-mutants release-mutants
-CI_LANE_CHECKS := signoff-design release-design check-slack $(FLOORPLAN_CHECK) signoff-early coverage \
-  release-coverage check-route equiv-partition check-vt check-utilization equiv-top equiv-release \
-  frozen-release check-spares check-spares-fault
+  place-top route-top eco-top signoff-mutants
+CI_LANE_CHECKS := signoff-design check-slack $(FLOORPLAN_CHECK) signoff-early coverage check-route \
+  equiv-partition check-vt check-utilization equiv-top check-spares check-spares-fault
 CI_LANE_SIMULATION = $(filter-out $(CI_LANE_LAYOUT) $(CI_LANE_CHECKS),$(CI_STEPS))
 CI_THREADS_LAYOUT := THREADS=4 PLACE_THREADS=8 ROUTE_THREADS=8 MUTANT_THREADS=8
 CI_THREADS_SIMULATION := THREADS=4 SIM_FLAGS="$(SIM_FLAGS) $(call sim_threads,4)"
@@ -197,24 +189,19 @@ CI_NEEDS_views-partition := route-partition
 CI_NEEDS_place-top := synth-top views-partition
 CI_NEEDS_route-top := place-top
 CI_NEEDS_eco-top := route-top
-CI_NEEDS_eco-release := eco-top
-CI_NEEDS_equiv-release := eco-release
-CI_NEEDS_frozen-release := eco-release
 CI_NEEDS_check-slack := place-partition place-top
 CI_NEEDS_$(FLOORPLAN_CHECK) := place-partition place-top
 CI_NEEDS_signoff-early := place-partition place-top
-CI_NEEDS_check-route := route-partition eco-release
+CI_NEEDS_check-route := route-partition eco-top
 CI_NEEDS_coverage := route-partition route-top
 CI_NEEDS_signoff-mutants := route-partition route-top
-CI_NEEDS_release-mutants := route-partition route-top
-CI_NEEDS_release-coverage := route-partition route-top
 CI_NEEDS_test-reset-x := synth-partition synth-top
 CI_NEEDS_equiv-partition := route-partition
 CI_NEEDS_equiv-top := eco-top
-CI_NEEDS_check-vt := route-partition eco-release
-CI_NEEDS_check-utilization := views-partition eco-release
-CI_NEEDS_test-scan := route-partition eco-release
-CI_NEEDS_check-spares := route-partition eco-release
+CI_NEEDS_check-vt := route-partition eco-top
+CI_NEEDS_check-utilization := views-partition eco-top
+CI_NEEDS_test-scan := route-partition eco-top
+CI_NEEDS_check-spares := route-partition eco-top
 CI_NEEDS_check-spares-fault := place-partition
 
 ci_lane = $(filter $(CI_STEPS),$(CI_LANE_$(1)))

@@ -8,7 +8,7 @@ UTILIZATION_PARTITION_DEF ?= $(BUILD)/layout/$(PARTITION)/final.def
 UTILIZATION_TOP_DEF ?= $(TOP_SIGNED)/final.def
 UTILIZATION_PARTITION_LEF ?= $(BUILD)/layout/$(PARTITION)/$(PARTITION).lef
 IR_PARTITION_REPORT ?= $(BUILD)/signoff/$(PARTITION)/report.json
-IR_TOP_REPORT ?= $(BUILD)/signoff/$(TOP)_1_3/report.json
+IR_TOP_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
 BUS_CYCLES_LOG ?=
 
 TEST_TARGETS += check-bus-cycles

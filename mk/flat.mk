@@ -11,10 +11,9 @@ FLAT_CHECKS_TT := setup hold
 # routed netlists and parasitics as the layout flow writes them, or FLAT_FROM=signoff for a sign-off run's own
 FLAT_FROM ?= layout
 ifeq ($(FLAT_FROM),signoff)
-flat_run = $(if $(filter $(TOP),$(1)),$(TOP)_1_3,$(1))
-flat_netlist = $(BUILD)/signoff/$(call flat_run,$(1))/layout/final.v
-flat_spef = $(BUILD)/signoff/$(call flat_run,$(1))/parasitics/$(2).spef
-FLAT_TOP_DEF ?= $(BUILD)/signoff/$(TOP)_1_3/layout/final.def
+flat_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+FLAT_TOP_DEF ?= $(BUILD)/signoff/$(TOP)/layout/final.def
 else
 flat_layout = $(if $(filter $(TOP),$(1)),$(TOP_SIGNED),$(BUILD)/layout/$(1))
 flat_netlist = $(call flat_layout,$(1))/final.v

@@ -12,15 +12,12 @@ check_spares = $(PYTHON) scripts/check_spares.py --level $(1) --def $(2) --lef $
 .PHONY: check-spares check-spares-fault spare-maps
 
 # every layout is checked even when one fails
-# The top of release 1.3 has spares in use: they are marked as such, and the
-# reach of the others is reported, not held to the plan's bound.
-check-spares: $(PARTITION_PLACED) $(PARTITION_FINAL) $(TOP_PLACED) $(TOP_ECO_FINAL) $(TOP_SIGNED)/final.def
+check-spares: $(PARTITION_PLACED) $(PARTITION_FINAL) $(TOP_PLACED) $(TOP_SIGNED)/final.def
 	status=0; \
 	$(call check_spares,$(PARTITION),$(PARTITION_PLACED),$(CELL_LEFS)) || status=1; \
 	$(call check_spares,$(PARTITION),$(PARTITION_FINAL),$(CELL_LEFS)) || status=1; \
 	$(call check_spares,$(TOP),$(TOP_PLACED),$(CELL_LEFS) $(PARTITION_LEF)) || status=1; \
-	$(call check_spares,$(TOP),$(TOP_ECO_FINAL),$(CELL_LEFS) $(PARTITION_LEF)) || status=1; \
-	$(call check_spares,$(TOP),$(TOP_SIGNED)/final.def,$(CELL_LEFS) $(PARTITION_LEF),--used $(TOP_SIGNED)/spares_used.tsv) || status=1; \
+	$(call check_spares,$(TOP),$(TOP_SIGNED)/final.def,$(CELL_LEFS) $(PARTITION_LEF)) || status=1; \
 	exit $$status
 
 # The check must fail on the placed partition with one group left out, and
@@ -46,4 +43,4 @@ $(HANDOFF_DIR)/$(PARTITION).spares.csv: $(HANDOFF_PARTITION_FINAL) $(LAYOUT_DIR)
 $(HANDOFF_DIR)/$(TOP).spares.csv: $(HANDOFF_TOP_FINAL) $(LAYOUT_DIR)/$(TOP)/spares.tsv $(HANDOFF_PARTITION_LEF) \
   $(SPARE_SETTINGS) scripts/check_spares.py
 	@mkdir -p $(@D)
-	$(call check_spares,$(TOP),$<,$(CELL_LEFS) $(HANDOFF_PARTITION_LEF),--map $@ --used $(HANDOFF_TOP_LAYOUT)/spares_used.tsv)
+	$(call check_spares,$(TOP),$<,$(CELL_LEFS) $(HANDOFF_PARTITION_LEF),--map $@)
