@@ -13,7 +13,7 @@ TOP_DENSITY ?= 0.60
 PARTITION_LEF := $(PARTITION_LAYOUT)/$(PARTITION).lef
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-LAYOUT_ENV := FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR)
+LAYOUT_ENV := FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PNR_CHECKS=$(PNR_CHECKS)
 PARTITION_FLOW_SDC := $(LAYOUT_DIR)/$(PARTITION).flow.sdc
 TOP_FLOW_SDC := $(LAYOUT_DIR)/$(TOP).flow.sdc
 FLOORPLAN_TCL := $(addprefix flow/common/,libraries.tcl outline.tcl scan_swap.tcl)
@@ -125,7 +125,7 @@ $(PARTITION_LAYOUT)/clock_tree.odb: $(PARTITION_PLACED) $(PARTITION_FLOW_SDC) fl
 	  || { tail -20 $(@D)/shift_hold.log; exit 1; }
 	head -2 $(@D)/shift_hold_timing.rpt
 
-$(PARTITION_FINAL): $(PARTITION_LAYOUT)/clock_tree.odb flow/common/route.tcl flow/common/port_buffers.tcl
+$(PARTITION_FINAL): $(PARTITION_LAYOUT)/clock_tree.odb flow/common/route.tcl flow/common/port_buffers.tcl $(PNR_CHECKS)
 	$(LAYOUT_ENV) $(PARTITION_CLOCK_ENV) OUT_DIR=$(@D) SDC=$(PARTITION_FLOW_SDC) THREADS=$(ROUTE_THREADS) \
 	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/common/route.tcl) > $(@D)/route.log 2>&1 \
@@ -201,7 +201,7 @@ $(TOP_LAYOUT)/clock_tree.odb: $(TOP_PLACED) $(TOP_FLOW_SDC) flow/common/clock_tr
 	  || { tail -20 $(@D)/shift_hold.log; exit 1; }
 	head -2 $(@D)/shift_hold_timing.rpt
 
-$(TOP_FINAL): $(TOP_LAYOUT)/clock_tree.odb flow/common/route.tcl flow/common/port_buffers.tcl
+$(TOP_FINAL): $(TOP_LAYOUT)/clock_tree.odb flow/common/route.tcl flow/common/port_buffers.tcl $(PNR_CHECKS)
 	$(TOP_ENV) $(TOP_CLOCK_ENV) RESTORE_PORT_BUFFERS=1 OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) THREADS=$(ROUTE_THREADS) \
 	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/common/route.tcl) > $(@D)/route.log 2>&1 \
@@ -222,12 +222,12 @@ gds-top: $(TOP_LAYOUT)/final.gds
 # the top is checked after its hold ECO, the layout that it hands on
 ROUTE_CHECKS := $(foreach dir,$(PARTITION_LAYOUT) $(TOP_SIGNED),$(foreach mode,func scan_shift,$(dir)/final_checks_$(mode).rpt))
 
-$(PARTITION_LAYOUT)/final_checks_%.rpt: $(PARTITION_FINAL) constraints/$(PARTITION).%.sdc flow/common/final_checks.tcl
+$(PARTITION_LAYOUT)/final_checks_%.rpt: $(PARTITION_FINAL) constraints/$(PARTITION).%.sdc flow/common/final_checks.tcl $(PNR_CHECKS)
 	$(LAYOUT_ENV) CORNERS="slow fast" OUT_DIR=$(@D) CHECK_SDC=constraints/$(PARTITION).$*.sdc CHECK_REPORT=$@ \
 	  $(call pnr_run,$(THREADS),flow/common/final_checks.tcl) > $(@D)/final_checks_$*.log 2>&1 \
 	  || { tail -20 $(@D)/final_checks_$*.log; exit 1; }
 
-$(TOP_SIGNED)/final_checks_%.rpt: $(TOP_SIGNED)/final.def constraints/$(TOP).%.sdc flow/common/final_checks.tcl
+$(TOP_SIGNED)/final_checks_%.rpt: $(TOP_SIGNED)/final.def constraints/$(TOP).%.sdc flow/common/final_checks.tcl $(PNR_CHECKS)
 	$(TOP_ENV) CORNERS="slow fast" OUT_DIR=$(@D) CHECK_SDC=constraints/$(TOP).$*.sdc CHECK_REPORT=$@ \
 	  $(call pnr_run,$(THREADS),flow/common/final_checks.tcl) > $(@D)/final_checks_$*.log 2>&1 \
 	  || { tail -20 $(@D)/final_checks_$*.log; exit 1; }

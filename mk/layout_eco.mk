@@ -13,7 +13,7 @@ $(PARTITION_CLOCK_MEAN): $(PARTITION_FINAL) $(PARTITION_VIEW_SDC) flow/partition
 	  || { tail -20 $(PARTITION_LAYOUT)/clock_mean.log; exit 1; }
 
 $(TOP_ECO_FINAL): $(TOP_FINAL) $(PARTITION_CLOCK_MEAN) $(TOP_FLOW_SDC) flow/top/eco_hold.tcl flow/top/eco_shift_hold.tcl \
-  constraints/$(TOP).scan_shift.sdc
+  constraints/$(TOP).scan_shift.sdc $(PNR_CHECKS)
 	@mkdir -p $(@D)
 	$(TOP_ENV) CORNERS="slow fast" START_DIR=$(TOP_LAYOUT) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) \
 	  HOLD_MARGIN=$(TOP_HOLD_MARGIN) PARTITION_CLOCK=$(PARTITION_CLOCK_MEAN) THREADS=$(ROUTE_THREADS) \

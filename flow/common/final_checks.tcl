@@ -95,7 +95,8 @@ foreach net [$block getNets] {
 puts $report "unrouted_nets $unrouted"
 
 # the router's own rule check on the final wires
-detailed_route -check_only -output_drc $::env(CHECK_REPORT).drc
+source $::env(PNR_CHECKS)
+layout_rule_check $::env(CHECK_REPORT).drc
 set markers 0
 set file [open $::env(CHECK_REPORT).drc]
 while {[gets $file line] >= 0} {

@@ -23,8 +23,9 @@ set_dont_use [get_lib_cells HB*]
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-puts "wiring faults: [check_wiring]"
-detailed_route -check_only -output_drc $::env(OUT_DIR)/final_drc.rpt
+source $::env(PNR_CHECKS)
+layout_wiring_check
+layout_rule_check $::env(OUT_DIR)/final_drc.rpt
 
 write_db $::env(OUT_DIR)/final.odb
 write_def $::env(OUT_DIR)/final.def
