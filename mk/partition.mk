@@ -12,7 +12,7 @@ BENCH_UNITS_tb_result_store := qrd_result_store qrd_output_engine
 BENCH_UNITS_tb_output_engine := qrd_result_store qrd_output_engine
 BENCH_UNITS_tb_partition := qrd_partition
 
-TEST_TARGETS += test-partition
+TEST_TARGETS += test-partition lint-partition
 
 .PHONY: test-partition lint-partition
 
@@ -48,7 +48,7 @@ lint-partition:
 	  | awk '!seen[$$0]++' > $(PARTITION_TEST_DIR)/lint.f
 	for unit in $(PARTITION_LINT_UNITS); do \
 	  $(VERILATOR) --lint-only -Wall --top-module $$unit \
-	    tests/unit/kit_models.vlt -f $(PARTITION_TEST_DIR)/lint.f $(PARTITION_SIM_MODELS) || exit 1; \
+	    tests/unit/kit_models.vlt tests/unit/reset_flags.vlt -f $(PARTITION_TEST_DIR)/lint.f $(PARTITION_SIM_MODELS) || exit 1; \
 	done
 
 PARTITION_LINT_UNITS := qrd_partition qrd_sync

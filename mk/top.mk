@@ -16,7 +16,7 @@ TOP_LINT_UNITS := qrd_reset_control qrd_register_front_end qrd_register_block qr
   qrd_channel_buffer qrd_exponent_store qrd_quad_scheduler qrd_distribution qrd_egress_fifo \
   qrd_result_merge charoite_qrd
 
-TEST_TARGETS += test-top-units
+TEST_TARGETS += test-top-units lint-top
 
 .PHONY: test-top-units lint-top
 
@@ -38,6 +38,6 @@ lint-top:
 	for unit in $(TOP_LINT_UNITS); do \
 	  $(PYTHON) scripts/rtl_lists.py --files $$unit > $(TOP_TEST_DIR)/lint_$$unit.f || exit 1; \
 	  $(VERILATOR) --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $$unit \
-	    tests/unit/kit_models.vlt tests/unit/top_lint.vlt -f $(TOP_TEST_DIR)/lint_$$unit.f $(TOP_SIM_MODELS) \
+	    tests/unit/kit_models.vlt tests/unit/reset_flags.vlt tests/unit/top_lint.vlt -f $(TOP_TEST_DIR)/lint_$$unit.f $(TOP_SIM_MODELS) \
 	    -v $(KIT_CELL_MODELS) || exit 1; \
 	done
