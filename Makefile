@@ -202,7 +202,7 @@ CI_NEEDS_check-vt := route-partition eco-top
 CI_NEEDS_check-utilization := views-partition eco-top
 CI_NEEDS_test-scan := route-partition eco-top
 CI_NEEDS_check-spares := route-partition eco-top
-CI_NEEDS_check-spares-fault := place-partition
+CI_NEEDS_check-spares-fault := place-partition place-top
 
 ci_lane = $(filter $(CI_STEPS),$(CI_LANE_$(1)))
 ci_needs = $(filter $(CI_STEPS),$(CI_NEEDS_$(1)))

@@ -406,14 +406,16 @@ flops and a lockup beside the ``scan_out`` pins.
 Spare cells
 -----------
 
-Release 1.2 places groups of spare cells at both levels, so that a later fix
-can be made in the metal layers alone. Every group holds two buffers, one cell
-of each other kind below and a tie cell, 18 cells packed side by side over
-three adjacent rows in 2.81 um by 0.81 um. The settings are kept in
+Both levels hold groups of spare cells, so that a later fix can be made in
+the metal layers alone. A partition group holds two buffers, one cell of each
+other kind below and a tie cell, 18 cells packed side by side over three
+adjacent rows in 2.81 um by 0.81 um. A top group leaves out the XOR2 and holds
+17 cells in 2.65 um by 0.81 um. The settings are kept in
 ``flow/common/spares.toml``. ``scripts/spare_plan.py`` places the groups on
 each level's floorplan and writes a table of their cells and positions, and
 the placement run creates the cells from that table right after global
-placement.
+placement. At the top the placement run then adds groups after its last
+legalization, where changes are most likely (section Added groups).
 
 Mix
 ~~~
@@ -446,47 +448,49 @@ aoi21    ``AOI21x1``  ``AOI21``, 2 ``AO21``                   3       1
 oai21    ``OAI21x1``  3 ``OAI21``                             3       1
 aoi22    ``AOI22x1``  2 ``AOI22``                             2       1
 oai22    ``OAI22x1``  13 ``OAI22``                            13      1
-xor2     ``XOR2x1``   none                                    0       1
+xor2     ``XOR2x1``   none                                    0       1, none
+                                                                      at the top
 flop     ``SDFHx1``   the new flop                            1       1
 tie      ``TIELOx1``                                                  1
 =======  ===========  ======================================  ======  =======
 
-The change lay in the top's west strip, which holds 24 groups. A fix of the
-same size takes its cells from the groups of such an area, so a group needs
-each kind's count divided by 24 and rounded up. That gives one cell of each
-kind and two buffers. ``XOR2x1`` stays although release 1.1 needed none,
-because an XOR built from NAND gates takes four of them. Hold buffers are
-taken from the buffers and from pairs of inverters. The gates are of x1 or x2
-strength, which repair may use, since it keeps off every ``xp`` cell.
-``BUFx4f`` is at least as strong as 39 of the 40 buffers that repair chose,
-because a spare drives its wire from where it was placed rather than from
-where the wire needs it. ``SDFHx1`` is the scan flop of both levels (14,958 of
-the partition's 15,372 flops and 11,719 of the top's 11,725 in release 1.1).
+The change lay in the top's west strip, which then held 24 groups. A fix of
+the same size takes its cells from the groups of such an area, so a group
+needs each kind's count divided by 24 and rounded up. That gives one cell of
+each kind and two buffers. The partition keeps ``XOR2x1`` although release
+1.1 needed none. The top leaves it out, because an XOR takes a NOR2 and an
+AOI21 of one group (an XNOR a NAND2 and an OAI21), neither change of the top
+so far needed one, and the 3% share has no room for it beside the added
+groups. Hold buffers are taken from the buffers and from pairs of inverters,
+and at the register port from the delay cells of the added groups. The gates
+are of x1 or x2 strength, which repair may use, since it keeps off every
+``xp`` cell. ``BUFx4f`` is at least as strong as 39 of the 40 buffers that
+repair chose, because a spare drives its wire from where it was placed rather
+than from where the wire needs it. ``SDFHx1`` is the scan flop of both levels
+(14,958 of the partition's 15,372 flops and 11,719 of the top's 11,725 in
+release 1.1).
 
 Count
 ~~~~~
 
 Each level's spare cells, tie cells included, make up 1% to 3% of its logic
 cells, which are all cells but fillers, decaps, taps and macros, spares
-included. The plan was sized on the layouts of release 1.1 (run record
-*Release 1.1*, whose placed DEFs hold 85,673 and 30,006 such cells) with the
-spares added. The shares below are those of the layouts of release 1.2 (run
-record *Release 1.2*), whose placed DEFs hold 86,501 and 30,809 logic cells
-and whose final DEFs 96,080 and 39,366, spares included.
+included. The share is taken of the layout rather than of the netlist,
+because placement adds port buffers and repair buffers. The shares below are
+those of the layouts built from the working tree.
 
 =================  ======  ===========  ===========  ==========
 Level              Groups  Spare cells  Placed       Final
 =================  ======  ===========  ===========  ==========
 ``qrd_partition``  60      1,080        1.25%        1.12%
-``charoite_qrd``   49      882          2.86%        2.24%
+``charoite_qrd``   56      896          2.89%        2.24%
 =================  ======  ===========  ===========  ==========
 
-The top sets the size of a group. It needs 49 groups for reach (below), and
-3% of its placed cells leaves room for 18 cells in each. The share is taken of
-the layout rather than of the netlist, because placement adds port buffers
-and repair buffers. The same groups would be 3.45% of the top's synthesized
-netlist (24,670 cells in release 1.1). The partition's count is set by the 1%
-floor instead.
+The top sets the size of a group. Its plan needs 46 groups for reach (below)
+and the added groups take 114 cells more, 896 in all against the 930 that 3%
+of its placed cells allows. Groups of 18 cells on the top's former 24 um
+lattice needed 49 groups for reach, and the same additions took the placed
+top to 3.22%. The partition's count is set by the 1% floor instead.
 
 Placement
 ~~~~~~~~~
@@ -495,34 +499,34 @@ Every placed logic cell of a level, fillers, taps, tie cells and the spares
 aside, has a spare of every kind of its own level within 30 um, measured
 between cell centres as a Manhattan distance. The plan keeps 1 um of that for
 the legalization of the spares with the other cells and 0.054 um for its
-sampling of every other row site, and in a group of three rows the farthest
-kind lies 1.57 um from the group's centre. A group's centre must therefore lie
-within 27.38 um of every row site.
+sampling of every other row site. In a group of three rows the farthest kind
+lies 1.57 um from the group's centre in the partition and 1.32 um at the top,
+so a group's centre must lie within 27.38 um or 27.63 um of every row site.
 
 The groups stand on a lattice of rows p apart, with groups 2p apart in a row
 and every other row shifted by p. The diamonds of radius p around the lattice
-points cover the plane, so p may be at most 27.38 um. A point is moved to the
-nearest free place that takes the whole group within the slack that the pitch
-leaves (27.38 um less p, at most half a pitch), or dropped where there is
-none, as on a macro. The lattice stands only where the row area is at least a
-pitch wide both ways. The planner then adds groups for the row sites still out
-of reach, lowest site first, each where it reaches the whole width of the strip
-at that site and as many other such sites as it can. In a column, strip or
-channel w wide that puts stations on the centre line, 2 x 27.38 - w apart.
+points cover the plane, so p may be at most that bound. A point is moved to
+the nearest free place that takes the whole group within the slack that the
+pitch leaves (the bound less p, at most half a pitch), or dropped where there
+is none, as on a macro. The lattice stands only where the row area is at
+least a pitch wide both ways. The planner then adds groups for the row sites
+still out of reach, lowest site first, each where it reaches the whole width
+of the strip at that site and as many other such sites as it can. In a
+column, strip or channel w wide that puts stations on the centre line, twice
+the bound less w apart.
 
-The top's pitch is 24 um, which leaves 3.4 um to move a point off a tap or a
-row end. Its lattice keeps 8 points, in the south band of the west strip and
-below SRAM column C, and the added groups make up the rest.
+The top's pitch is 27 um, which leaves 0.63 um to move a point, so its
+lattice keeps no point and the planner's stations make up all 46 groups.
 
-======================  ===========  ================  ======
-Top area                Row width    Station spacing   Groups
-======================  ===========  ================  ======
-West strip              13.88 to     40.1 to 40.9 um   24
+======================  ===========  ======  ===============
+Top area                Row width    Plan    Added groups
+======================  ===========  ======  ===============
+West strip              13.88 to     20      10
                         84.19 um
-Horizontal channel      7.56 um      47.2 um           11
-Vertical channel        7.94 um      46.8 um           6
-East strip              15.23 um     39.5 um           8
-======================  ===========  ================  ======
+Horizontal channel      7.56 um      11
+Vertical channel        7.94 um      7
+East strip              15.23 um     8
+======================  ===========  ======  ===============
 
 A fix of release 1.1's size, 138 cells with its buffers, takes its spares
 from about nine groups, so it gathers them over a distance that depends on
@@ -532,8 +536,7 @@ partition's update array, 114 um from the register block's south-west
 corner, 167 um from the ``out_advance`` channel station and 206 um from a
 result station in the east strip, and two to three times as far where each
 kind must come from its own spares. A fix at a station of a strip or channel
-must allow for those wires and their buffers. Larger groups there would take
-the top over its 3% share.
+must allow for those wires and their buffers.
 
 The partition's pitch is set by the 1% floor. Reach alone would allow a pitch
 of 24 um, which gives 39 groups, or 0.77% of the final layout of release 1.1,
@@ -542,10 +545,69 @@ of them moved off taps, SRAM halos or the core's edge, and no group is added.
 
 The placer keeps every cell that is not a member of a placement region out of
 it, so a spare that the plan puts inside a region joins that region's group
-when the placement run creates it. At the top, groups g001 to g004, g007 and
-g008 lie in the register block's region and g029 in the tone counter's.
-Pushed out of its region, the first six would leave the register block's
+when the placement run creates it. At the top, groups g001, g002, g004, g006
+and g007 of the plan lie in the register block's region and g028 in the tone
+counter's. Pushed out of its region, a group would leave the register block's
 cells at the south edge up to 55 um from a spare.
+
+Added groups
+~~~~~~~~~~~~
+
+Both changes of the top so far fell at the register block
+(``u_register_block``), the register front end (``u_register_front_end``)
+and the ingress unpacker (``u_ingress_unpacker``). The metal-only ECO of
+release 1.3 also had to move a ``clk`` spare flop onto the ``reg_clk`` tree
+and to gather six buffers for hold from groups up to 60.5 um away. After the
+top's last legalization, ``flow/common/spares_lock.tcl`` writes the legal
+placement, and ``scripts/spare_plan.py`` adds groups on its free sites for the
+rules below and writes the top's whole table, ``spares_placed.tsv``. The cells
+are created on those sites in the orientation of their rows. A group stands
+wholly inside or outside a region, and one inside joins the region's group.
+
+======================  ==================================  ======================  ==================
+Rule                    Cells served                        Added group             Need
+======================  ==================================  ======================  ==================
+Dense                   every logic cell of the three       a group of the mix      two of every kind
+                        blocks above
+Register clock flops    every flop of the front end         two ``SDFHx1`` on       two
+                                                            ``reg_clk``, a tie
+Hold delay              every input port buffer of          two ``HB4xp67``, a tie  two
+                        ``reg_req``, ``reg_we``,
+                        ``reg_addr`` and ``reg_wdata``
+======================  ==================================  ======================  ==================
+
+Each need is counted within 30 um, and planned within 29 um, because the
+cells served may still move in the tree's and the hold ECO's legalizations.
+Each group goes where it takes in the most of the shortfall within reach of
+the lowest cell still short. In the layouts built from the working tree the
+top gains these ten groups, all in the west strip:
+
+=============  ====================  ==============================================
+Groups         Cells                 Place
+=============  ====================  ==============================================
+g047, g048     mix                   register block's region, at (9, 25) and
+                                     (35, 47) um
+g049 to g052   mix                   the ingress column at the west edge, beside the
+                                     unpacker, from y = 140 to 240 um
+g053, g054     four ``reg_clk``      among the front end's flops, at (16, 23) and
+               flops                 (43, 31) um
+g055, g056     four ``HB4xp67``      by the port buffers, at (22, 48) and (65, 50) um
+=============  ====================  ==============================================
+
+The port buffers of the register port stand along the north edge of the
+register block's region (y = 49.7 to 50.1 um), 50 um from their pins, because
+the placer keeps every cell that is not a member out of the region. Both
+delay groups stand beside that row.
+
+Two ``HB4xp67`` give the hold delay of one bit. In release 1.3, hold from
+``reg_wdata[2]`` into ``held_data[2]`` missed by 96.9 ps at SS through the
+port buffer alone. Five more buffers gave +14.3 ps at SS and +6.8 ps at FF,
+and a sixth +17.6 ps at FF (run record *Metal-only ECO of release 1.3*), so
+each buffer with its wire added about 22.2 ps at SS and 10.8 ps at FF. Beyond
+the port buffer the path needed 97 ps at SS and 47 ps at FF, or 109 ps and
+59 ps with the top's 12 ps hold margin. An ``HB4xp67`` delays 56 to 74 ps at
+SS and 32 to 37 ps at FF at 10 ps input slew and 0.72 fF load, so two give 112
+to 147 ps and 63 to 74 ps, over a short wire.
 
 Ties and protection
 ~~~~~~~~~~~~~~~~~~~
@@ -554,15 +616,16 @@ Each group's tie cell drives one net, ``spare_gNNN_tie_net``, which carries
 every input of the group's cells and nothing else. No output of a spare is
 connected.
 
-The logic spares, their tie cells and the tie nets are ``dont_touch``, so
-repair, resizing and buffer removal leave them as they are. The spare flops are
-not, because the tree builder must connect them and a ``dont_touch`` flop
-stops it. Repair still never resizes or removes them, since every sequential
-cell is ``dont_use`` in repair. Right after the placement run's last
-legalization every spare is FIXED, so the tree, routing, fill and the top's
-hold ECO place their cells around the spares and never count a spare's sites
-as free, and reach is measured on the legalized positions. The hold ECO cannot
-use a spare either, because no timing path runs through a tied input.
+The logic spares, the delay cells, their tie cells and the tie nets are
+``dont_touch``, so repair, resizing and buffer removal leave them as they
+are. The spare flops are not, because the tree builder must connect them and
+a ``dont_touch`` flop stops it. Repair still never resizes or removes them,
+since every sequential cell is ``dont_use`` in repair. Right after the
+placement run's last legalization, and at the top after the added groups,
+every spare is FIXED, so the tree, routing, fill and the top's hold ECO place
+their cells around the spares and never count a spare's sites as free, and
+reach is measured on the legalized positions. The hold ECO cannot use a spare
+either, because no timing path runs through a tied input.
 
 The same step puts each of the revision field's unused tie cells against the
 cell that drives its bit, in one row, moving the pair along the row or to a
@@ -571,58 +634,91 @@ near row inside the register block's region until both fit, and fixes both.
 Spare flops
 ~~~~~~~~~~~
 
-A spare flop's ``CLK`` is on the level's core clock ``clk``, and the tree
-builder buffers it like any other register. Its ``D``, ``SI`` and ``SE`` are
+A flop of the mix has its ``CLK`` on the level's core clock ``clk``, and the
+four flops of g053 and g054 have theirs on ``reg_clk``. The tree builder
+buffers each like any other register. A flop's ``D``, ``SI`` and ``SE`` are
 tied low and it belongs to no scan chain, so shift and the chains are
 unchanged. A metal-only change that uses the flop moves ``D`` from the tie net
 to its logic. To scan it, the change also moves ``SE`` to the nearest
 ``scan_en`` net and splices it into a chain, with ``SI`` taken from the chain
 and the next flop's ``SI`` from the spare's output, all in metal. A splice
 stays inside the run of the flop's own clock, ahead of the lockup that ends
-that run. A fix in the register front end needs a ``reg_clk`` flop: it takes a
-spare flop of g003, g004 or g007, the groups nearest the front end, and moves
-its ``CLK`` in metal from the ``clk`` leaf to the nearest ``reg_clk`` leaf net.
-The revision field's tie cells are a separate case (*Charoite-QRD interface*,
-section Revision field).
+that run. A fix in the register front end takes a ``reg_clk`` flop, and no
+clock pin moves between trees. The revision field's tie cells are a separate
+case (*Charoite-QRD interface*, section Revision field).
 
-Release 1.3 used the top's spares in this way (*Metal-only ECO of release
-1.3*). Its two flops joined the chains of the fewest top flops, each ahead of
-the nearest flop of its own clock's run, and the ``reg_clk`` flop took
-g007's spare flop onto the leaf of the held-data clock that ``held_data[1]``
-uses.
+Release 1.3, whose top had no ``reg_clk`` spare, moved the ``CLK`` of g007's
+spare flop in metal onto the leaf of the held-data clock that
+``held_data[1]`` uses (*Metal-only ECO of release 1.3*). Its two flops joined
+the chains of the fewest top flops, each ahead of the nearest flop of its own
+clock's run.
 
 Spare checks
 ~~~~~~~~~~~~
 
 ``scripts/check_spares.py`` (``make check-spares``) reads the placed and final
-DEFs of both levels, the top's final after its hold ECO, with the plan's
-table, and fails on any of the following. On the top of release 1.3 it also
-reads the ECO's list of spares in use: those may leave their tie net, and
-the reach of the others is reported, not held to the rule.
+DEFs of both levels, the top's final after its hold ECO, with the level's
+table (the plan's in the partition, ``spares_placed.tsv`` at the top), and
+fails on any of the following. Given an ECO's list of spares in use
+(``--used``), it lets those leave their tie net and reports the reach of the
+others without holding it to the rule.
 
-==============  ===========================================================
-Target          Rule
-==============  ===========================================================
-Count and mix   every cell of the table present as that cell, no other cell
-                named ``spare_``, and every group of the table with the mix
-                of the settings and one tie cell
-Share           1% to 3% of the logic cells, the spares among them
-Reach           for each kind, at most 30 um from every placed logic cell's
-                centre to the centre of the nearest spare of the kind
-Ties            every input on its own group's tie net, which reaches
-                nothing else, and every flop's ``CLK`` on a net with a
-                driver other than a tie cell
-Outputs         no spare output drives anything
-DEF             every component and net that the DEF declares is read
-==============  ===========================================================
+=====================  ====================================================
+Target                 Rule
+=====================  ====================================================
+Count and mix          every cell of the table present as that cell, no
+                       other cell named ``spare_``, and every group of the
+                       table with the level's mix, or with the cells of one
+                       added rule, and one tie cell
+Share                  1% to 3% of the logic cells, the spares among them
+Reach                  for each kind, at most 30 um from every placed logic
+                       cell's centre to the centre of the nearest spare of
+                       the kind
+Dense reach            for each kind, at most 30 um from every logic cell of
+                       the three blocks to the second nearest spare of the
+                       kind
+Register clock flops   at most 30 um from every flop of the front end to the
+                       second nearest ``reg_clk`` spare flop
+Hold delay             at most 30 um from every input port buffer of the
+                       register port to the second nearest delay cell
+Clocks                 every spare flop's ``CLK`` traced through buffers and
+                       clock gates to the port that the table names
+Ties                   every input on its own group's tie net, which reaches
+                       nothing else
+Outputs                no spare output drives anything
+DEF                    every component and net that the DEF declares is read
+=====================  ====================================================
+
+The layouts built from the working tree read as follows. Reach and the
+second reach are the worst over all kinds.
+
+===================================  ==========  ==========  ==========  ==========
+Figure                               Partition,  Partition,  Top,        Top,
+                                     placed      final       placed      final
+===================================  ==========  ==========  ==========  ==========
+Reach                                25.41 um    25.87 um    28.78 um    28.97 um
+Dense reach, second nearest                                  28.38 um    28.38 um
+``reg_clk`` flops, second nearest                            28.57 um    28.57 um
+Delay cells, second nearest                                  17.87 um    21.11 um
+Spare flops on ``clk``, ``reg_clk``  60, none    60, none    52, 4       52, 4
+===================================  ==========  ==========  ==========  ==========
+
+In the final top the four ``reg_clk`` flops share the leaf net
+``clknet_leaf_0_reg_clk``. The register port has 15 input port buffers, on
+ten of the 12 ``reg_addr`` bits, ``reg_req``, ``reg_we`` and three
+``reg_wdata`` bits, and its other inputs drive no logic. Of those buffers g055
+has 10 within 30 um, the nearest at 16.2 um, and g056 has 5, the nearest at
+0.4 um.
 
 ``make check-spares-fault`` runs the check on the placed partition with group
-g010 left out as read, and passes only if the check fails on that group's
-missing cells. ``make spare-maps`` writes the hand-off's spare maps,
-``LEVEL.spares.csv``, with each spare's cell, kind, position in um,
-orientation, group, tie net and clock net. On the layouts of release 1.2 the
-worst reach is 25.9 um in the partition and 28.8 um at the top, and without
+g010 left out as read, and on the placed top with the ten added groups left
+out, and passes only if the first fails on that group's missing cells and
+the second on the dense, register clock flop and hold delay rules. Without
 g010 the check finds its 18 cells missing and all 16 kinds beyond 30 um.
+Without the added groups the second nearest spare of every kind but the
+buffer lies 51.6 to 53.3 um from cells of the unpacker. ``make spare-maps``
+writes the hand-off's spare maps, ``LEVEL.spares.csv``, with each spare's
+cell, kind, position in um, orientation, group, tie net and clock net.
 
 Checks
 ------

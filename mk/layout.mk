@@ -174,14 +174,18 @@ $(TOP_LAYOUT)/floorplan.odb: $(TOP_NETLIST) $(PARTITION_LEF) $(PARTITION_LIBS) $
 	  || { tail -20 $(@D)/floorplan.log; exit 1; }
 	grep '^scan swap' $(@D)/floorplan.log
 
+# the top adds spare groups on the legal placement and writes its whole table
 $(TOP_PLACED): $(TOP_LAYOUT)/floorplan.odb $(TOP_LAYOUT)/spares.tsv $(TOP_FLOW_SDC) $(PNR_PLACE_SETTINGS) $(PLACE_TCL)
 	$(TOP_ENV) RESTORE_PORT_BUFFERS=1 OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) THREADS=$(PLACE_THREADS) \
 	  SPARE_TABLE=$(@D)/spares.tsv SPARE_PREFIX=spare_g REVISION_CELLS='$(REVISION_CELLS)' \
+	  SPARE_ADD='$(PYTHON) scripts/spare_plan.py --level $(TOP) --lef $(CELL_LEFS) $(PARTITION_LEF) --settings $(SPARE_SETTINGS)' \
 	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_DENSITY=$(TOP_DENSITY) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(PLACE_THREADS),flow/common/place.tcl) > $(@D)/place.log 2>&1 \
 	  || { tail -20 $(@D)/place.log; exit 1; }
-	grep -E '^spares:' $(@D)/place.log
+	grep -E '^(spares:|spare plan)' $(@D)/place.log
 	grep -E '^(worst slack|tns|Design area)' $(@D)/placed_timing.rpt
+
+$(TOP_LAYOUT)/spares_placed.tsv: $(TOP_PLACED) ;
 
 # reg_clk's tree follows clk's at the register block, where the two meet in shift
 TOP_BALANCE := BALANCE_CLOCK=reg_clk BALANCE_CLOCK_CELLS='u_register_front_end.*' \

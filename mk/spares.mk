@@ -5,9 +5,13 @@ SPARE_CHECK_DIR := $(BUILD)/checks/spares
 SPARE_FAULT_GROUP ?= g010
 SPARE_MAPS := $(HANDOFF_DIR)/$(PARTITION).spares.csv $(HANDOFF_DIR)/$(TOP).spares.csv
 
+# the partition's table is its plan; the top's placement adds groups and writes its own
+SPARE_TABLE_$(PARTITION) := $(LAYOUT_DIR)/$(PARTITION)/spares.tsv
+SPARE_TABLE_$(TOP) := $(LAYOUT_DIR)/$(TOP)/spares_placed.tsv
+
 # $(call check_spares,LEVEL,DEF,LEFS[,OPTIONS])
 check_spares = $(PYTHON) scripts/check_spares.py --level $(1) --def $(2) --lef $(3) \
-  --settings $(SPARE_SETTINGS) --table $(LAYOUT_DIR)/$(1)/spares.tsv $(4)
+  --settings $(SPARE_SETTINGS) --table $(SPARE_TABLE_$(1)) $(4)
 
 .PHONY: check-spares check-spares-fault spare-maps
 
@@ -22,7 +26,9 @@ check-spares: $(PARTITION_PLACED) $(PARTITION_FINAL) $(TOP_PLACED) $(TOP_SIGNED)
 
 # The check must fail on the placed partition with one group left out, and
 # for that reason: a crash or a failure of another kind fails this target.
-check-spares-fault: $(PARTITION_PLACED)
+# On the placed top it must fail with the groups that placement added left
+# out, on the rule of each added kind.
+check-spares-fault: $(PARTITION_PLACED) $(TOP_PLACED) $(SPARE_TABLE_$(TOP))
 	@mkdir -p $(SPARE_CHECK_DIR)
 	$(call check_spares,$(PARTITION),$(PARTITION_PLACED),$(CELL_LEFS),--drop-group $(SPARE_FAULT_GROUP)) \
 	  > $(SPARE_CHECK_DIR)/fault.log 2>&1; echo "exit $$?" >> $(SPARE_CHECK_DIR)/fault.log
@@ -31,6 +37,17 @@ check-spares-fault: $(PARTITION_PLACED)
 	grep -qx 'check-spares $(PARTITION): FAIL' $(SPARE_CHECK_DIR)/fault.log
 	grep -q '^FAIL: missing spare .*group $(SPARE_FAULT_GROUP))$$' $(SPARE_CHECK_DIR)/fault.log
 	@echo "check-spares-fault: the check failed with group $(SPARE_FAULT_GROUP) left out"
+	added=$$(awk -F'\t' 'NR == FNR { plan[$$1]; next } FNR > 1 && !($$1 in plan) { print $$1 }' \
+	  $(TOP_LAYOUT)/spares.tsv $(SPARE_TABLE_$(TOP)) | sort -u); \
+	test -n "$$added" || { echo "check-spares-fault: placement added no group to the top"; exit 1; }; \
+	$(call check_spares,$(TOP),$(TOP_PLACED),$(CELL_LEFS) $(PARTITION_LEF),--drop-group $$added) \
+	  > $(SPARE_CHECK_DIR)/fault_top.log 2>&1; echo "exit $$?" >> $(SPARE_CHECK_DIR)/fault_top.log
+	grep -E '^(FAIL: (dense|reg_flop|delay)|exit)|: (PASS|FAIL)$$' $(SPARE_CHECK_DIR)/fault_top.log
+	grep -qx 'exit 1' $(SPARE_CHECK_DIR)/fault_top.log
+	grep -q '^FAIL: dense ' $(SPARE_CHECK_DIR)/fault_top.log
+	grep -q '^FAIL: reg_flop: ' $(SPARE_CHECK_DIR)/fault_top.log
+	grep -q '^FAIL: delay: ' $(SPARE_CHECK_DIR)/fault_top.log
+	@echo "check-spares-fault: the top's check failed with the added groups left out"
 
 # hand-off maps, from the layouts that the hand-off's views come from
 spare-maps: $(SPARE_MAPS)
@@ -40,7 +57,7 @@ $(HANDOFF_DIR)/$(PARTITION).spares.csv: $(HANDOFF_PARTITION_FINAL) $(LAYOUT_DIR)
 	@mkdir -p $(@D)
 	$(call check_spares,$(PARTITION),$<,$(CELL_LEFS),--map $@)
 
-$(HANDOFF_DIR)/$(TOP).spares.csv: $(HANDOFF_TOP_FINAL) $(LAYOUT_DIR)/$(TOP)/spares.tsv $(HANDOFF_PARTITION_LEF) \
+$(HANDOFF_DIR)/$(TOP).spares.csv: $(HANDOFF_TOP_FINAL) $(SPARE_TABLE_$(TOP)) $(HANDOFF_PARTITION_LEF) \
   $(SPARE_SETTINGS) scripts/check_spares.py
 	@mkdir -p $(@D)
 	$(call check_spares,$(TOP),$<,$(CELL_LEFS) $(HANDOFF_PARTITION_LEF),--map $@)

@@ -9,10 +9,9 @@ import sys
 
 import numpy as np
 
-from spare_plan import COMPONENT, PLACE, is_logic, read_lef, read_settings
+from spare_plan import COMPONENT, PLACE, TABLE_HEADER, is_logic, read_lef, read_settings
 
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-TABLE_HEADER = ["group", "instance", "master", "kind", "x", "y"]
 
 
 class Unreadable(Exception):
@@ -36,12 +35,12 @@ def read_table(path):
         group, instance, master, kind = fields[:4]
         if instance in table:
             raise Unreadable("%s line %d repeats %s" % (path, number, instance))
-        table[instance] = {"group": group, "master": master, "kind": kind}
+        table[instance] = {"group": group, "master": master, "kind": kind, "clock": fields[6]}
     return table
 
 
-def read_layout(path, prefix):
-    """Components, and the connections of the nets that touch a spare."""
+def read_layout(path):
+    """Components, and the connections of every net."""
     layout = {"names": [], "masters": [], "status": [], "x": [], "y": [], "orientation": [], "nets": {}}
     declared = {}
     nets_parsed = 0
@@ -68,9 +67,7 @@ def read_layout(path, prefix):
                 if cut == len(header):
                     continue
                 nets_parsed += 1
-                if prefix in header[:cut]:
-                    name = header.split()[1]
-                    layout["nets"][name] = CONNECTION.findall(header[:cut])
+                layout["nets"][header.split()[1]] = CONNECTION.findall(header[:cut])
                 skipping = ";" not in line
                 header = None
             elif section == "COMPONENTS":
@@ -138,15 +135,46 @@ def centres(layout, indices, macros):
     return x, y
 
 
-def worst_reach(logic_x, logic_y, spare_x, spare_y):
-    """Largest distance from a logic cell to its nearest spare, and that cell's index."""
+def worst_reach(logic_x, logic_y, spare_x, spare_y, rank=1):
+    """Largest distance from a logic cell to its rank-th nearest spare, and that cell's index."""
     nearest = np.empty(len(logic_x))
     for start in range(0, len(logic_x), 8192):
         block = slice(start, start + 8192)
         distance = np.abs(logic_x[block, None] - spare_x[None, :]) + np.abs(logic_y[block, None] - spare_y[None, :])
-        nearest[block] = distance.min(axis=1)
+        nearest[block] = np.partition(distance, rank - 1, axis=1)[:, rank - 1]
     index = int(np.argmax(nearest))
     return nearest[index], index
+
+
+def ordinal(number):
+    return {1: "nearest", 2: "second nearest", 3: "third nearest"}.get(number, "%dth nearest" % number)
+
+
+def clock_root(layout, macros, net):
+    """The port that a clock net comes from, through buffers, inverters and
+    clock gates, or a description of where the trace stopped."""
+    index_of = layout["index_of"]
+    for _ in range(64):
+        connections = layout["nets"].get(net)
+        if connections is None:
+            return "no net %s" % net
+        drivers = [(instance, pin) for instance, pin in connections if instance != "PIN" and instance in index_of
+                   and macros[layout["masters"][index_of[instance]]]["pins"].get(pin, {}).get("direction") == "OUTPUT"]
+        if not drivers:
+            ports = [pin for instance, pin in connections if instance == "PIN"]
+            return ports[0] if len(ports) == 1 else "undriven net %s" % net
+        instance, _ = drivers[0]
+        master = layout["masters"][index_of[instance]]
+        inputs = {pin: entry for pin, entry in macros[master]["pins"].items() if entry["direction"] == "INPUT"}
+        clocks = [pin for pin, entry in inputs.items() if entry["use"] == "CLOCK"]
+        follow = clocks if clocks else list(inputs)
+        if len(follow) != 1:
+            return "%s (%s)" % (instance, master)
+        nets = [name for name, members in layout["pins_of"].get(instance, {}).items() if members == follow[0]]
+        if not nets:
+            return "%s %s unconnected" % (instance, follow[0])
+        net = nets[0]
+    return "no port within 64 cells"
 
 
 def read_used(path):
@@ -171,38 +199,59 @@ def check(args, findings, say):
     mix = {kind: (cell, count) for kind, cell, count in settings["mix"]}
     macros = read_lef(args.lef)
     table = read_table(args.table)
-    layout = read_layout(args.def_file, prefix)
-    if args.drop_group:
-        dropped = drop_group(layout, prefix, args.drop_group)
-        say("left out %d cells of group %s from the DEF as read" % (dropped, args.drop_group))
+    layout = read_layout(args.def_file)
+    for group in args.drop_group or []:
+        dropped = drop_group(layout, prefix, group)
+        say("left out %d cells of group %s from the DEF as read" % (dropped, group))
         if not dropped:
-            findings.append("the DEF has no cell of group %s to leave out" % args.drop_group)
+            findings.append("the DEF has no cell of group %s to leave out" % group)
 
     unknown = sorted({master for master in layout["masters"] if macros.get(master, {}).get("size") is None})
     if unknown:
         raise Unreadable("no LEF size for %s" % ", ".join(unknown[:5]))
 
-    # table against the settings' mix
+    def sequential(master):
+        return any(pin["use"] == "CLOCK" for pin in macros.get(master, {}).get("pins", {}).values())
+
+    # table against the settings' mix, or a group of one of the level's further kinds
+    extras = {extra["kind"]: extra for extra in settings["extras"]}
+    cell_of = dict((kind, cell) for kind, (cell, _) in mix.items())
+    cell_of.update((kind, extra["cell"]) for kind, extra in extras.items())
+    cell_of["tie"] = settings["tie"]
+    clock_of = dict((kind, extra["clock"]) for kind, extra in extras.items())
     groups = {}
     for instance, entry in table.items():
         groups.setdefault(entry["group"], []).append(instance)
-        expected = settings["tie"] if entry["kind"] == "tie" else mix.get(entry["kind"], (None,))[0]
+        expected = cell_of.get(entry["kind"])
         if expected is None:
-            findings.append("table: %s is of kind %s, which the mix lacks" % (instance, entry["kind"]))
+            findings.append("table: %s is of kind %s, which the settings lack" % (instance, entry["kind"]))
         elif entry["master"] != expected:
-            findings.append("table: %s is %s, the mix has %s" % (instance, entry["master"], expected))
-    wanted = dict((kind, count) for kind, (_, count) in mix.items())
-    wanted["tie"] = 1
+            findings.append("table: %s is %s, the settings have %s" % (instance, entry["master"], expected))
+        clock = clock_of.get(entry["kind"], settings["clock"]) if sequential(entry["master"]) else ""
+        if entry["clock"] != clock:
+            findings.append("table: %s has the clock '%s', the settings '%s'" % (instance, entry["clock"], clock))
     for group, members in sorted(groups.items()):
         counts = {}
         for instance in members:
             counts[table[instance]["kind"]] = counts.get(table[instance]["kind"], 0) + 1
-        for kind, count in wanted.items():
-            if counts.get(kind, 0) != count:
-                findings.append("table: group %s has %d of kind %s, the mix %d" % (group, counts.get(kind, 0), kind, count))
+        further = [kind for kind in counts if kind in extras]
+        if further:
+            wanted = {further[0]: extras[further[0]]["per_group"]}
+        else:
+            wanted = dict((kind, count) for kind, (_, count) in mix.items())
+        wanted["tie"] = 1
+        for kind in sorted(set(wanted) | set(counts)):
+            if counts.get(kind, 0) != wanted.get(kind, 0):
+                findings.append("table: group %s has %d of kind %s, the settings %d" % (
+                    group, counts.get(kind, 0), kind, wanted.get(kind, 0)))
 
     # spares in the layout against the table
     index_of = {name: index for index, name in enumerate(layout["names"])}
+    layout["index_of"] = index_of
+    layout["pins_of"] = {}
+    for net, connections in layout["nets"].items():
+        for instance, pin in connections:
+            layout["pins_of"].setdefault(instance, {})[net] = pin
     spares = [index for index, name in enumerate(layout["names"]) if name.startswith(prefix)]
     spare_names = set(layout["names"][index] for index in spares)
     missing = [instance for instance in table if instance not in index_of]
@@ -259,6 +308,59 @@ def check(args, findings, say):
                 findings.append("reach %s: %.2f um from %s (%.2f, %.2f) to the nearest %s, over %.1f um" % (
                     kind, distance, layout["names"][cell], logic_x[worst], logic_y[worst], mix[kind][0], reach))
 
+    # the level's further rules, each on the count-th nearest spare of its kind
+    def placed_of(kind):
+        return [index for index in spares if table.get(layout["names"][index], {}).get("kind") == kind
+                and layout["status"][index] is not None and layout["names"][index] not in used]
+
+    def hold(rule, targets, members, count, what):
+        if not targets:
+            findings.append("%s: no %s" % (rule, what))
+            return
+        if len(members) < count:
+            findings.append("%s: %d placed spares, fewer than %d" % (rule, len(members), count))
+            return
+        target_x, target_y = centres(layout, targets, macros)
+        spare_x, spare_y = centres(layout, members, macros)
+        distance, worst = worst_reach(target_x, target_y, spare_x, spare_y, count)
+        cell = targets[worst]
+        say("%s %5.2f um to the %s, worst at %s (%.2f, %.2f), over %d %s" % (
+            rule, distance, ordinal(count), layout["names"][cell], target_x[worst], target_y[worst], len(targets), what))
+        if distance > reach and not used:
+            findings.append("%s: %.2f um from %s (%.2f, %.2f) to the %s, over %.1f um" % (
+                rule, distance, layout["names"][cell], target_x[worst], target_y[worst], ordinal(count), reach))
+
+    dense = settings["dense"]
+    if dense:
+        targets = [index for index in measured if layout["names"][index].startswith(tuple(dense["cells"]))]
+        for kind in mix:
+            hold("dense %-6s" % kind, targets, placed_of(kind), dense["count"], "cells of %s" % " ".join(dense["cells"]))
+    for extra in settings["extras"]:
+        members = placed_of(extra["kind"])
+        if extra["rule"] == "clock_flops":
+            targets = [index for index, name in enumerate(layout["names"]) if layout["status"][index] is not None
+                       and name.startswith(tuple(extra["cells"])) and sequential(layout["masters"][index])]
+            hold(extra["kind"], targets, members, extra["count"], "flops of %s" % " ".join(extra["cells"]))
+            continue
+        ports = {}
+        for net, connections in layout["nets"].items():
+            for instance, pin in connections:
+                if instance == "PIN" and (pin in extra["ports"] or pin.split("[")[0] in extra["ports"]):
+                    ports[pin] = [index_of[load] for load, _ in connections if load in index_of
+                                  and layout["masters"][index_of[load]].startswith(("BUF", "HB"))]
+        targets = sorted({index for loads in ports.values() for index in loads})
+        hold(extra["kind"], targets, members, extra["count"],
+             "buffers of %d of the %d ports of %s" % (sum(1 for loads in ports.values() if loads), len(ports),
+                                                     " ".join(extra["ports"])))
+        if targets and members:
+            target_x, target_y = centres(layout, targets, macros)
+            for index in members:
+                x, y = centres(layout, [index], macros)
+                distance = np.abs(target_x - x[0]) + np.abs(target_y - y[0])
+                say("%s %s at (%.2f, %.2f): %d port buffers within %.1f um, the nearest %s at %.2f um" % (
+                    extra["kind"], layout["names"][index], x[0], y[0], (distance <= reach).sum(), reach,
+                    layout["names"][targets[int(np.argmin(distance))]], distance.min()))
+
     # the revision field's tie cells, each pair abutting in one row and fixed
     pairs = {}
     for index, name in enumerate(layout["names"]):
@@ -298,6 +400,7 @@ def check(args, findings, say):
             if master_of(instance).startswith("TIE") and direction(instance, pin) == "OUTPUT":
                 tie_nets.add(net)
     rows = []
+    roots = {}
     for group, members in sorted(groups.items()):
         tie = "%s%s_tie" % (prefix, group)
         tie_net = None
@@ -335,9 +438,12 @@ def check(args, findings, say):
                         findings.append("spare %s %s is not connected" % (instance, pin))
                     elif net in tie_nets:
                         findings.append("spare %s %s is on the tie net %s, not on a clock" % (instance, pin, net))
-                    elif not any(driver == "PIN" or direction(driver, driver_pin) == "OUTPUT"
-                                 for driver, driver_pin in layout["nets"][net]):
-                        findings.append("spare %s %s is on %s, which nothing drives" % (instance, pin, net))
+                    else:
+                        root = clock_root(layout, macros, net)
+                        roots.setdefault((table[instance]["kind"], root), []).append(net)
+                        if root != table[instance]["clock"]:
+                            findings.append("spare %s %s is on %s, which comes from %s, not from the port %s" % (
+                                instance, pin, net, root, table[instance]["clock"]))
                     clock_net = net or ""
                 elif instance != tie:
                     if net is None:
@@ -348,6 +454,9 @@ def check(args, findings, say):
             rows.append([instance, master, table[instance]["kind"], "%.3f" % (layout["x"][index] / 1000.0),
                          "%.3f" % (layout["y"][index] / 1000.0), layout["orientation"][index], group, tie_net or "",
                          clock_net, "free"])
+    for (kind, root), nets in sorted(roots.items()):
+        say("%d %s spares clocked from %s, on %d nets%s" % (
+            len(nets), kind, root, len(set(nets)), "" if len(set(nets)) > 4 else " (%s)" % " ".join(sorted(set(nets)))))
     return rows
 
 
@@ -360,7 +469,7 @@ def main():
     parser.add_argument("--table", required=True, help="the plan's table of spare cells")
     parser.add_argument("--map", help="CSV of the spare cells to write")
     parser.add_argument("--used", help="the ECO's list of spares in use, whose pins are then free of the tie")
-    parser.add_argument("--drop-group", help="leave this group out of the DEF as read, to see the check fail")
+    parser.add_argument("--drop-group", nargs="+", help="leave these groups out of the DEF as read, to see the check fail")
     args = parser.parse_args()
 
     findings = []

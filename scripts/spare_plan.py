@@ -15,6 +15,7 @@ LEGALIZATION_UM = 1.0
 # off a strip's centre line leaves no sliver at the far edge
 FRONT_UM = 8.0
 NOT_LOGIC = ("FILLER", "DECAP", "TAP")
+TABLE_HEADER = ["group", "instance", "master", "kind", "x", "y", "clock"]
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 PLACE = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+(\w+)\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)")
@@ -32,17 +33,36 @@ def read_settings(path, level):
     common = settings["common"]
     if level not in settings:
         fail("%s has no section for %s" % (path, level))
+    section = settings[level]
     mix = [(entry["kind"], entry["cell"], int(entry["count"])) for entry in common["mix"]]
     kinds = [kind for kind, _, _ in mix]
     if len(set(kinds)) != len(kinds) or "tie" in kinds:
         fail("the mix of %s repeats a kind or names one tie" % path)
+    omitted = section.get("omit", [])
+    if set(omitted) - set(kinds):
+        fail("%s: [%s] omits kinds that the mix lacks: %s" % (path, level, " ".join(sorted(set(omitted) - set(kinds)))))
+    mix = [entry for entry in mix if entry[0] not in omitted]
+    kinds = [kind for kind, _, _ in mix]
+    extras = []
+    for key in ("clock_flops", "delay"):
+        if key in section:
+            extra = section[key]
+            if extra["kind"] in kinds or extra["kind"] == "tie":
+                fail("%s: the kind %s of [%s.%s] is already in the mix" % (path, extra["kind"], level, key))
+            extras.append({"rule": key, "kind": extra["kind"], "cell": extra["cell"], "per_group": int(extra["per_group"]),
+                           "count": int(extra["count"]), "clock": extra.get("clock", ""),
+                           "cells": list(extra.get("cells", [])), "ports": list(extra.get("ports", []))})
+    dense = section.get("dense")
     return {
         "reach": float(common["reach_um"]),
         "share": (float(common["share_min"]), float(common["share_max"])),
         "tie": common["tie"],
         "prefix": common["prefix"],
+        "clock": common["clock"],
         "mix": mix,
-        "pitch": float(settings[level]["pitch_um"]),
+        "pitch": float(section["pitch_um"]),
+        "dense": {"cells": list(dense["cells"]), "count": int(dense["count"])} if dense else None,
+        "extras": extras,
     }
 
 
@@ -428,6 +448,201 @@ class Planner:
             added += 1
 
 
+def read_table(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != TABLE_HEADER:
+        fail("%s does not begin with the header %s" % (path, " ".join(TABLE_HEADER)))
+    rows = [line.split("\t") for line in lines[1:] if line.strip()]
+    for row in rows:
+        if len(row) != len(TABLE_HEADER):
+            fail("%s: not a table line: %s" % (path, "\t".join(row)))
+    return [dict(zip(TABLE_HEADER, row)) for row in rows]
+
+
+def read_port_loads(path, ports):
+    """Instance pins on the net of each port whose name is one of ports or one of their bits."""
+    loads = {}
+    with open(path) as handle:
+        for line in handle:
+            if not line.startswith("NETS"):
+                continue
+            for item in statements(handle, line):
+                head = item.split("+")[0]
+                connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                for instance, pin in connections:
+                    if instance == "PIN" and (pin in ports or pin.split("[")[0] in ports):
+                        loads[pin] = [connection for connection in connections if connection[0] != "PIN"]
+            return loads
+    fail("%s has no NETS" % path)
+
+
+def centre_um(macros, master, x, y, orientation):
+    width, height = macros[master]["size"]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x / 1000.0 + width / 2, y / 1000.0 + height / 2
+
+
+def cover(planner, radius_of, gain, target_x, target_y, have, need):
+    """Groups added until every target has need cells within reach, each where
+    it takes in the most shortfall near the lowest target still short."""
+    added = []
+    while True:
+        short = np.nonzero(have < need)[0]
+        if not len(short):
+            return added
+        first = short[np.lexsort((target_x[short], target_y[short]))[0]]
+        weighted = np.repeat(short, need - have[short])
+        best = None
+        farthest = max(radius_of(packing) for packing in planner.packings)
+        for packing, rows, columns, centre_x, centre_y, distance in planner.spots(target_x[first], target_y[first], farthest):
+            radius = radius_of(packing)
+            keep = np.nonzero(distance <= radius)[0]
+            if not len(keep):
+                continue
+            score = covered_counts(centre_x[keep], centre_y[keep], target_x[weighted], target_y[weighted], radius)
+            index = keep[np.lexsort((distance[keep], -score))[0]]
+            candidate = (score.max(), -distance[index], packing, int(rows[index]), int(columns[index]))
+            if best is None or candidate[:2] > best[:2]:
+                best = candidate
+        if best is None:
+            fail("no free place for a group within reach of the cell at (%.2f, %.2f)" % (target_x[first], target_y[first]))
+        planner.place(*best[2:])
+        group = planner.groups[-1]
+        have[np.abs(target_x - group["x"]) + np.abs(target_y - group["y"]) <= radius_of(best[2])] += gain
+        added.append(group)
+
+
+def add_groups(args):
+    """Groups beyond the plan, on free sites of the legal placement: more of
+    every kind near the cells that a fix is most likely to touch, flops on a
+    further clock and delay cells at a set of ports."""
+    settings = read_settings(args.settings, args.level)
+    prefix = settings["prefix"]
+    # the cells that the groups serve may still move in the later legalizations
+    reach = settings["reach"] - LEGALIZATION_UM
+    macros = read_lef(args.lef)
+    plan = read_floorplan(args.def_file, macros, prefix)
+    grid = Grid(plan, macros)
+    base = read_table(args.base)
+
+    # A group must lie wholly inside or outside a region, so each region's
+    # edge sites are kept free of groups.
+    for _, left, bottom, right, top in plan["regions"]:
+        for seam in ((left, bottom, left + 1, top), (right - 1, bottom, right, top),
+                     (left, bottom, right, bottom + 1), (left, top - 1, right, top)):
+            grid.take(*seam)
+
+    where = {name: (master, x, y, orientation) for name, master, x, y, orientation in plan["placed"]}
+    missing = [row["instance"] for row in base if row["instance"] not in where]
+    if missing:
+        fail("%d spares of the plan are not placed in %s, %s first" % (len(missing), args.def_file, missing[0]))
+
+    def centres(names):
+        points = np.array([centre_um(macros, *where[name]) for name in names]).reshape(-1, 2)
+        return points[:, 0], points[:, 1]
+
+    def sequential(master):
+        return any(pin["use"] == "CLOCK" for pin in macros[master]["pins"].values())
+
+    numbers = [int(row["group"][1:]) for row in base]
+    digits = max(len(row["group"]) - 1 for row in base)
+    next_number = max(numbers) + 1
+    tables = []
+    added_cells = 0
+    planner = None
+
+    if settings["dense"]:
+        dense = settings["dense"]
+        names = [name for name, (master, _, _, _) in where.items()
+                 if name.startswith(tuple(dense["cells"])) and is_logic(macros, master) and not master.startswith("TIE")]
+        if not names:
+            fail("no placed cell of %s" % " ".join(dense["cells"]))
+        target_x, target_y = centres(names)
+        have = np.full(len(names), np.iinfo(np.int64).max)
+        for kind, _, _ in settings["mix"]:
+            spare_x, spare_y = centres([row["instance"] for row in base if row["kind"] == kind])
+            within = (np.abs(target_x[:, None] - spare_x[None, :]) + np.abs(target_y[:, None] - spare_y[None, :]) <= reach).sum(axis=1)
+            have = np.minimum(have, within)
+        print("spare plan %s: %d cells of %s, %d of them with fewer than %d spares of some kind within %.1f um" % (
+            args.level, len(names), " ".join(dense["cells"]), (have < dense["count"]).sum(), dense["count"], reach))
+        cells = group_cells(settings["mix"], settings, macros, grid)
+        planner = Planner(grid, [Packing(cells, rows, grid.site, grid.height) for rows in (3, 2, 1)], reach)
+        groups = cover(planner, lambda packing: reach - packing.extent, 1, target_x, target_y, have, dense["count"])
+        for group in groups:
+            tables.append(("g%0*d" % (digits, next_number), group, cells))
+            next_number += 1
+            added_cells += len(cells)
+        print("spare plan %s: %d groups added so that each such cell has %d of every kind within %.1f um" % (
+            args.level, len(groups), dense["count"], reach))
+
+    for extra in settings["extras"]:
+        if extra["rule"] == "clock_flops":
+            names = [name for name, (master, _, _, _) in where.items()
+                     if name.startswith(tuple(extra["cells"])) and sequential(master)]
+            what = "flops of %s" % " ".join(extra["cells"])
+        else:
+            loads = read_port_loads(args.def_file, extra["ports"])
+            names = sorted({instance for connections in loads.values() for instance, _ in connections
+                            if where.get(instance, ("",))[0].startswith(("BUF", "HB"))})
+            what = "buffers of %d ports of %s" % (len(loads), " ".join(extra["ports"]))
+        if not names:
+            fail("no %s in %s" % (what, args.def_file))
+        target_x, target_y = centres(names)
+        cells = group_cells([(extra["kind"], extra["cell"], extra["per_group"])], settings, macros, grid, extra["clock"])
+        packings = [Packing(cells, rows, grid.site, grid.height) for rows in (1, 2)]
+        for packing in packings:
+            # every cell of the group, not only the nearest of its kind, must lie within reach
+            packing.farthest = max(abs((column + cell["sites"] / 2.0 - packing.width / 2.0) * grid.site)
+                                   + abs((row + 0.5 - packing.row_count / 2.0) * grid.height)
+                                   for cell, row, column in packing.cells if cell["kind"] != "tie") / 1000.0
+        if planner is None:
+            planner = Planner(grid, packings, reach)
+        planner.packings = packings
+        have = np.zeros(len(names), dtype=np.int64)
+        groups = cover(planner, lambda packing: reach - packing.farthest, extra["per_group"], target_x, target_y,
+                       have, extra["count"])
+        for group in groups:
+            tables.append(("g%0*d" % (digits, next_number), group, cells))
+            next_number += 1
+            added_cells += len(cells)
+        print("spare plan %s: %d groups of %d %s%s and a tie cell, so that each of %d %s has %d within %.1f um" % (
+            args.level, len(groups), extra["per_group"], extra["cell"], " on " + extra["clock"] if extra["clock"] else "",
+            len(names), what, extra["count"], reach))
+
+    spares = len(base) + added_cells
+    share = spares / (plan["logic"] + spares)
+    low, high = settings["share"]
+    print("spare plan %s: %d spare cells, %d of them added, %.2f%% of %d logic cells with the spares (limits %.0f%% to %.0f%%)" % (
+        args.level, spares, added_cells, 100 * share, plan["logic"] + spares, 100 * low, 100 * high))
+    if not low <= share <= high:
+        fail("share %.2f%% is outside %.0f%% to %.0f%%" % (100 * share, 100 * low, 100 * high))
+    lines = ["\t".join(TABLE_HEADER)]
+    for row in base:
+        _, x, y, _ = where[row["instance"]]
+        lines.append("\t".join(str(row[key]) for key in TABLE_HEADER[:4]) + "\t%d\t%d\t%s" % (x, y, row["clock"]))
+    with open(args.output, "w") as table:
+        table.write("\n".join(lines) + "\n")
+    write_table(args.output, grid, prefix, tables, append=True)
+    print("spare plan %s: wrote %s, %d groups" % (args.level, args.output, len({row["group"] for row in base}) + len(tables)))
+
+
+def group_cells(mix, settings, macros, grid, clock=None):
+    """One group's cells in the mix's order, tie last."""
+    cells = []
+    for kind, master, count in mix + [("tie", settings["tie"], 1)]:
+        if macros.get(master, {}).get("size") is None:
+            fail("no LEF size for %s" % master)
+        sites = round(macros[master]["size"][0] * 1000 / grid.site)
+        sequential = any(pin["use"] == "CLOCK" for pin in macros[master]["pins"].values())
+        for index in range(count):
+            cells.append({"kind": kind, "master": master, "sites": sites,
+                          "name": "tie" if kind == "tie" else "%s_%d" % (kind, index),
+                          "clock": (clock or settings["clock"]) if sequential else ""})
+    return cells
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
@@ -436,22 +651,18 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--cells-def", help="placed DEF, or floorplan DEF with the netlist, whose logic cells the share is taken of")
+    parser.add_argument("--base", help="the plan's table: add the level's further groups on the free sites of a legal DEF")
     args = parser.parse_args()
+    if args.base:
+        add_groups(args)
+        return
 
     settings = read_settings(args.settings, args.level)
     macros = read_lef(args.lef)
     plan = read_floorplan(args.def_file, macros, settings["prefix"])
     grid = Grid(plan, macros)
 
-    # one group's cells in the mix's order, tie last
-    cells = []
-    for kind, master, count in settings["mix"] + [("tie", settings["tie"], 1)]:
-        if macros.get(master, {}).get("size") is None:
-            fail("no LEF size for %s" % master)
-        sites = round(macros[master]["size"][0] * 1000 / grid.site)
-        for index in range(count):
-            cells.append({"kind": kind, "master": master, "sites": sites,
-                          "name": "tie" if kind == "tie" else "%s_%d" % (kind, index)})
+    cells = group_cells(settings["mix"], settings, macros, grid)
     packings = [Packing(cells, rows, grid.site, grid.height) for rows in (3, 2, 1)]
     # samples stand every other site, so a cell centre may lie half a site beyond one
     allowance = settings["reach"] - LEGALIZATION_UM - grid.site / 1000.0
@@ -500,17 +711,21 @@ def main():
             fail("share %.2f%% is outside %.0f%% to %.0f%%" % (100 * share, 100 * low, 100 * high))
 
     # numbered from the south-west, row by row
-    lines = ["group\tinstance\tmaster\tkind\tx\ty"]
-    for number, group in enumerate(groups, 1):
-        name = "g%0*d" % (digits, number)
+    write_table(args.output, grid, settings["prefix"], [("g%0*d" % (digits, number), group, cells)
+                                                         for number, group in enumerate(groups, 1)])
+    print("spare plan %s: wrote %s" % (args.level, args.output))
+
+
+def write_table(path, grid, prefix, groups, append=False):
+    lines = [] if append else ["\t".join(TABLE_HEADER)]
+    for name, group, cells in groups:
         for cell, row, column in sorted(group["packing"].cells, key=lambda item: cells.index(item[0])):
             x = grid.x0 + (group["column"] + column) * grid.site
             y = grid.y0 + (group["row"] + row) * grid.height
-            lines.append("\t".join((name, "%s%s_%s" % (settings["prefix"], name, cell["name"]), cell["master"],
-                                    cell["kind"], str(x), str(y))))
-    with open(args.output, "w") as table:
-        table.write("\n".join(lines) + "\n")
-    print("spare plan %s: wrote %s" % (args.level, args.output))
+            lines.append("\t".join((name, "%s%s_%s" % (prefix, name, cell["name"]), cell["master"],
+                                    cell["kind"], str(x), str(y), cell.get("clock", ""))))
+    with open(path, "a" if append else "w") as table:
+        table.write("".join(line + "\n" for line in lines))
 
 
 if __name__ == "__main__":

@@ -135,6 +135,17 @@ if {[info exists ::env(REVISION_CELLS)]} {
   }
 }
 
+# groups beyond the plan, on free sites of the legal placement
+# The planner writes the level's whole table, and the cells that it adds are
+# created in place.
+if {[info exists ::env(SPARE_ADD)]} {
+  set placed_table $::env(OUT_DIR)/spares_placed.tsv
+  write_def $::env(OUT_DIR)/legal.def
+  exec {*}$::env(SPARE_ADD) --def $::env(OUT_DIR)/legal.def --base $::env(SPARE_TABLE) \
+    --output $placed_table >@ stdout 2>@ stderr
+  create_spares $placed_table 1
+}
+
 # Fixed spares keep their sites through the tree, routing and the hold ECO,
 # and the plan's reach holds as the spares were legalized.
 set fixed 0
