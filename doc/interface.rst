@@ -200,6 +200,14 @@ synchronizer. A new access starts only after ``reg_req`` has been seen low
 following the acknowledge. ``reg_rdata`` is 0 with the acknowledge of a
 write.
 
+Outside a core reset the access is performed on one ``clk`` edge, the third
+after the ``reg_clk`` edge at which the front end takes the request (the first
+edge that samples ``reg_req`` high on an idle port). This holds for reads and
+writes alike and at every address. A read performed at edge t returns the
+value held before t, and a write performed at t changes the register at t.
+Where a ``clk`` edge falls inside the synchronizer's setup window of that
+``reg_clk`` edge, the count can start one edge later.
+
 Registers
 ---------
 
@@ -229,6 +237,11 @@ CONTROL.ingress_enable
   When it is 0, ``ingress_ready`` goes low at the next tone boundary and stays
   low. A tone whose beat 0 has been accepted is completed first. Tones already
   accepted are processed and delivered. Setting it to 1 opens the port again.
+  A write performed at ``clk`` edge t reaches ``ingress_ready`` at edge
+  t + 1. A write of 1 raises it there unless one of the other two conditions
+  for a low ``ingress_ready`` holds. A write of 0 lowers it there unless a
+  tone is open after that edge, which is the case when beat 0 of a tone has
+  been kept at t + 1 or earlier and its beat 1 has not been taken by then.
 
 STATUS.lane_mismatch
   Set when the four lanes of a result beat in the merge differ in

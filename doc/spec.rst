@@ -878,3 +878,123 @@ The chains are stitched after placement. In the RTL, top ``scan_in`` feeds
 ``scan_out`` is tied low. In the netlist each ``scan_out`` carries the last
 bit of its chain, so its value outside shift is unspecified and no test
 checks it.
+
+Verification
+------------
+
+The top-level testbench ``charoite_qrd_tb`` (``tb/charoite_qrd_tb.sv``)
+drives every port of ``charoite_qrd`` and checks every egress beat to the bit
+against the result words of ``tests/cases/tones.hex``. A reference unpacker
+and quad builder in the testbench predict the quads with their lane valids and
+burst flags, TONES_IN, TONES_OUT, DROPPED_BEATS and the STATUS flags, and
+every run ends with these registers read back against the prediction. The handshake rules
+of both streams and of the register port, the port closure around every reset
+and the idle latency after every reset are checked throughout. A run is
+chosen by a plusarg, ``make bench`` runs all twelve in the simulator and in
+Verilator, and a run passes when its last line is ``BENCH PASS``.
+
+Workload
+~~~~~~~~
+
+The workload run (``+test=workload``) is the steady load of the block. It
+gives the throughput figure ``cycles_per_tone``, and sign-off takes its
+activity for the power analysis.
+
+=============  ===============================================================
+Item           Workload
+=============  ===============================================================
+Tones          1,280, sent as a burst of 768 and a burst of 512, each opened
+               by ``ingress_start`` and closed by ``ingress_last``
+Matrices       The 512 tones of ``tests/cases/tones.hex`` in file order,
+               wrapping at the end, from a first tone drawn with the seed
+               (tone 187 at seed 1 in the simulator and tone 89 in
+               Verilator), so the set is sent two and a half times
+Ingress        A beat offered in every cycle from the first beat to the last,
+               with no gap, and held while ``ingress_ready`` is low
+Egress         ``egress_ready`` high in every cycle
+Registers      TONES_IN and TONES_OUT read in turn, one access after the
+               other, until the block has drained, each value checked against
+               the testbench's counts at the request and at the acknowledge.
+               STATUS and the three counters are read once at the end.
+=============  ===============================================================
+
+The window of the run starts at the edge that takes the first ingress beat
+and ends at the edge that transfers the last egress beat. A cycle of the
+window is at full throughput when it lies between the ends of two consecutive
+quads at egress that end exactly ``TONE_INTERVAL`` cycles apart, which is the
+rate of the throughput target. The figures below are from the simulator run
+of ``+test=workload`` on the release 1.4 RTL with seed 1.
+
+==========================================  =================================
+Figure                                      Value
+==========================================  =================================
+Window                                      10,414 cycles (``clk`` edges 34
+                                            to 10,447 of the run)
+Ingress beats taken                         2,560, the last at edge 6,672
+Egress beats                                5,120 (320 quads with four real
+                                            tones each), in 49.16 % of the
+                                            window's cycles against 50 % at
+                                            full throughput
+Cycles at full throughput                   98.02 % of the window (319 quad
+                                            intervals of 32 cycles)
+Cycles a tone from quad 16 on               8.000
+Counter reads during traffic                438
+==========================================  =================================
+
+The remaining 206 cycles of the window are the idle latency of 190 cycles
+and the 16 beats of the first quad. The ingress offers a beat in every cycle
+but the block takes two beats in 8 cycles once its channel buffer is full, so
+the last ingress beat is taken at edge 6,672, well before the last egress
+beat.
+
+Runs
+~~~~
+
+======================  ========================================================
+Run                     Purpose
+======================  ========================================================
+``+test=workload``      Steady load and throughput, described above
+``+test=stalls``        ``egress_ready`` stalls of 1 to 17 cycles, three of each
+                        length, then random ``egress_ready`` at 50, 20, 85 and
+                        95 %, over a burst of 300 tones
+``+test=bursts_long``   Three back-to-back bursts of 1,596 tones, failing above
+                        ``TONE_INTERVAL`` / 4 cycles a tone
+``+test=bursts_short``  Six back-to-back bursts of 260 tones with the same
+                        bound, bursts of 1 to 9 tones with and without ingress
+                        gaps, and 100 short bursts over every result slot
+``+test=reset_core``    Core resets at 48 offsets in mid-burst with a register
+                        access in flight, then both resets at 48 offsets, at
+                        the minimum lengths
+``+test=reset_reg``     Register resets at 40 offsets that cut a write, with
+                        the next access raised in the first cycle after the
+                        port reopens
+``+test=reset_full``    Core, register and combined resets with the egress
+                        FIFO full, the last three rounds and a register reset
+                        sweep in test mode
+``+test=reset_busy``    Core resets in steady traffic at every cycle of a tone
+                        interval, each followed by a burst at its own gap
+``+test=stall_long``    ``egress_ready`` low until every result slot and both
+                        banks are full, the ingress stop checked against its
+                        bounds, then a core reset with every slot full
+``+test=registers``     Reset values, read-only and unused addresses, ignored
+                        address bits, CONTROL.ingress_enable and the framing
+                        flags with their clears
+``+test=after_last``    Bursts after ``ingress_last`` without
+                        ``ingress_start``, and framing errors,
+                        CONTROL.ingress_enable and core resets around the end
+                        of a burst
+``+test=align_drop``    STATUS.align_drop and DROPPED_BEATS against drops
+                        before and after alignment and across resets, and the
+                        edges at which register accesses are performed
+======================  ========================================================
+
+The align_drop run sweeps a drop before alignment across a read of STATUS
+and across a write of 1 to STATUS.align_drop, at every ``clk`` edge from
+R - 1 to R + 8, where R is the first ``clk`` edge after the ``reg_clk`` edge
+that takes the request. The reads give the edge of a read. The edge of a
+write is taken from writes to CONTROL with the same request timing, whose
+effect on ``ingress_ready`` *Charoite-QRD interface* gives to the edge, and
+both must match the access rule of that document (section Register port).
+The flag alone cannot tell a write on edge t whose set wins from a write on
+edge t - 1 whose clear wins, so for a write to STATUS the run relies on that
+rule holding at every address.

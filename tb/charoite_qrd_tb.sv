@@ -46,6 +46,11 @@ module charoite_qrd_tb;
   localparam int MEET_FIRST = -1;
   localparam int MEET_LAST = 8;
 
+  // edge R + 2, on which the core performs every access, read or write
+  localparam int ACCESS_EDGE = 2;
+  localparam int WRITE_WATCH_EDGES = 40;
+  localparam int NO_EDGE = -100;
+
   localparam int REG_TIMEOUT = 400;
   localparam int REG_DRIVE_PS = 200;
 
@@ -1101,9 +1106,24 @@ module charoite_qrd_tb;
   task automatic test_workload();
     real rate;
     int first_quad;
+    int first_vector;
+    longint window_first;
+    longint window_last;
+    longint ingress_last_cycle;
+    longint ingress_beats;
+    longint egress_beats;
+    longint full_beats;
+    longint full_rate_cycles;
+    first_vector = next_vector;
     queue_burst(768);
     queue_burst(512);
     counter_reads_on = 1'b1;
+    window_first = -1;
+    window_last = -1;
+    ingress_last_cycle = -1;
+    ingress_beats = 0;
+    egress_beats = 0;
+    full_beats = 0;
     fork
       begin
         while (counter_reads_on) begin
@@ -1114,6 +1134,27 @@ module charoite_qrd_tb;
       begin
         wait_drained(20000);
         counter_reads_on = 1'b0;
+      end
+
+      // port activity, from the first ingress beat to the last egress beat
+      begin
+        while (counter_reads_on) begin
+          @(posedge clk);
+          if (ingress_valid === 1'b1 && ingress_ready === 1'b1) begin
+            if (window_first < 0) begin
+              window_first = cycle;
+            end
+            ingress_last_cycle = cycle;
+            ingress_beats++;
+          end
+          if (egress_valid === 1'b1 && egress_ready === 1'b1) begin
+            window_last = cycle;
+            egress_beats++;
+            if (egress_lane_valid === 4'hF) begin
+              full_beats++;
+            end
+          end
+        end
       end
     join
     if (counter_reads < 8) begin
@@ -1126,6 +1167,18 @@ module charoite_qrd_tb;
     end
     rate = rate_between(first_quad, quad_done_cycle.size() - 1);
     $display("workload: %0d tones delivered, %0d counter reads, %.3f cycles per tone from quad %0d", tones_out_count, counter_reads, rate, first_quad);
+
+    // a quad that ends TONE_INTERVAL cycles after the one before covers that many cycles at full rate
+    full_rate_cycles = 0;
+    for (int q = 1; q < quad_done_cycle.size(); q++) begin
+      if (quad_done_cycle[q] - quad_done_cycle[q - 1] == TONE_INTERVAL) begin
+        full_rate_cycles += TONE_INTERVAL;
+      end
+    end
+    $display("workload: vectors from %0d, cycles %0d to %0d (%0d), %0d ingress beats up to cycle %0d, %0d egress beats (%.2f %% of the cycles, %0d with four real tones), full rate over %.2f %% of the cycles",
+             first_vector, window_first, window_last, window_last - window_first + 1, ingress_beats, ingress_last_cycle, egress_beats,
+             100.0 * real'(egress_beats) / real'(window_last - window_first + 1), full_beats,
+             100.0 * real'(full_rate_cycles) / real'(window_last - window_first + 1));
     $display("FIGURE cycles_per_tone %.3f", rate);
     final_checks(1'b0);
   endtask
@@ -1870,34 +1923,43 @@ module charoite_qrd_tb;
     fail("reg_clk edges never clear of clk edges");
   endtask
 
-  // A register access with one beat 1 offered so that it is dropped at clk
-  // edge R + offset, where R is the first clk edge after the reg_clk edge that
-  // follows the request. The core performs the access a fixed number of edges
-  // after R.
-  task automatic access_against_drop(bit write, logic [11:0] address, logic [31:0] data, int offset, output logic [31:0] value);
-    bit ok;
+  // edge R of the request that is being raised, returned on the first clk edge
+  // after reg_req rises
+  task automatic request_edge(output longint first);
     int period;
     int lead;
-    longint planned;
     time sample;
     period = clk_high_ps + clk_low_ps;
+    @(posedge reg_req);
+    sample = $time - REG_DRIVE_PS + 3333;
+    @(posedge clk);
+    lead = 1;
+    while ($time + lead * period < sample) begin
+      lead++;
+    end
+    first = cycle + lead;
+  endtask
+
+  // A register access with one beat 1 offered so that it is dropped at clk
+  // edge R + offset, where R is the first clk edge after the reg_clk edge that
+  // follows the request. The core performs the access at R + ACCESS_EDGE.
+  task automatic access_against_drop(bit write, logic [11:0] address, logic [31:0] data, int offset, output logic [31:0] value);
+    bit ok;
+    int lead;
+    longint first;
+    longint planned;
     planned = -1;
     wait_clear_phase();
     fork
       reg_access(write, address, data, value, ok);
       begin
-        @(posedge reg_req);
-        sample = $time - REG_DRIVE_PS + 3333;
-        @(posedge clk);
-        lead = 1;
-        while ($time + lead * period < sample) begin
-          lead++;
-        end
+        request_edge(first);
+        lead = int'(first - cycle);
         if (lead + offset < 2) begin
           fail($sformatf("drop at %s planned too early", edge_name(offset)));
         end
         else begin
-          planned = cycle + lead + offset;
+          planned = first + offset;
           wait_clk(lead + offset - 2);
           #1;
           queue_beat(1'b1, 1'b0, 1'b0, 1'b0);
@@ -1910,9 +1972,47 @@ module charoite_qrd_tb;
     end
   endtask
 
+  // A write to CONTROL with the request timing of access_against_drop, on an
+  // idle ingress port. ingress_ready takes the new enable one edge after the
+  // write is performed, so the first clk edge that samples it comes two edges
+  // after the write. The edge of the write is returned from R.
+  task automatic control_write_edge(bit enable, output int written);
+    logic [31:0] value;
+    bit ok;
+    longint first;
+    written = NO_EDGE;
+    if (ingress_ready !== !enable || ingress_queue.size() > 0) begin
+      fail($sformatf("ingress port not idle with ingress_ready %b before a write of %0d to CONTROL", ingress_ready, enable));
+      return;
+    end
+    wait_clear_phase();
+    fork
+      reg_access(1'b1, ADDR_CONTROL, 32'(enable), value, ok);
+      begin
+        request_edge(first);
+        while (ingress_ready !== enable && cycle < first + WRITE_WATCH_EDGES) begin
+          @(posedge clk);
+        end
+        if (ingress_ready === enable) begin
+          written = int'(cycle - first) - 2;
+        end
+      end
+    join
+    if (written == NO_EDGE) begin
+      fail($sformatf("ingress_ready never followed a write of %0d to CONTROL", enable));
+    end
+    else if (written != ACCESS_EDGE) begin
+      fail($sformatf("ingress_ready puts a write of %0d to CONTROL at %s, the access rule at %s", enable, edge_name(written), edge_name(ACCESS_EDGE)));
+    end
+  endtask
+
   // Reads sweep a drop before alignment across the edge p at which STATUS is
-  // read, and see it up to p - 2. A write of 1 to align_drop is performed at
-  // the same edge, so the drop at p - 1 sets the flag on the edge that clears it.
+  // read, and see it up to p - 2. Clears sweep it across the edge w at which
+  // the write is performed, where a drop at w - 1 sets the flag on the edge
+  // that clears it. The flag alone cannot tell a write at w whose set wins
+  // from a write at w - 1 whose clear wins, so w is taken from CONTROL writes
+  // with the same request timing, which show at ingress_ready. Both p and w
+  // must be R + 2, as the access rule gives for every address.
   task automatic align_drop_meeting(output int performed);
     logic [31:0] value;
     bit seen [MEET_FIRST:MEET_LAST];
@@ -1920,10 +2020,23 @@ module charoite_qrd_tb;
     string seen_pattern;
     string kept_pattern;
     int last_seen;
+    int written;
+    int reopened;
     bit ok;
     performed = -1;
     seen_pattern = "";
     kept_pattern = "";
+
+    // the write edge, seen at the ingress port
+    control_write_edge(1'b0, written);
+    control_write_edge(1'b1, reopened);
+    if (written != reopened) begin
+      fail($sformatf("writes of 0 and 1 to CONTROL performed at %s and %s", edge_name(written), edge_name(reopened)));
+    end
+    if (written == NO_EDGE) begin
+      written = ACCESS_EDGE;
+    end
+
     for (int offset = MEET_FIRST; offset <= MEET_LAST; offset++) begin
       clear_align_drop();
       reg_expect(ADDR_STATUS, 32'h0, "STATUS before a read against a drop");
@@ -1963,18 +2076,22 @@ module charoite_qrd_tb;
       return;
     end
     performed = last_seen + 2;
+    if (performed != ACCESS_EDGE) begin
+      fail($sformatf("STATUS read performed at %s, the access rule gives %s", edge_name(performed), edge_name(ACCESS_EDGE)));
+    end
     for (int offset = MEET_FIRST; offset <= MEET_LAST; offset++) begin
-      if (offset == performed - 1 && !kept[offset]) begin
-        fail($sformatf("a drop at %s set align_drop on the edge %s of a clear, and the clear won", edge_name(offset), edge_name(performed)));
+      if (offset == written - 1 && !kept[offset]) begin
+        fail($sformatf("a drop at %s set align_drop on the edge %s of a clear, and the clear won", edge_name(offset), edge_name(written)));
       end
-      else if (offset < performed - 1 && kept[offset]) begin
-        fail($sformatf("align_drop set by a drop at %s survived a clear at %s", edge_name(offset), edge_name(performed)));
+      else if (offset < written - 1 && kept[offset]) begin
+        fail($sformatf("align_drop set by a drop at %s survived a clear at %s", edge_name(offset), edge_name(written)));
       end
-      else if (offset > performed - 1 && !kept[offset]) begin
-        fail($sformatf("align_drop set by a drop at %s lost to a clear at %s", edge_name(offset), edge_name(performed)));
+      else if (offset > written - 1 && !kept[offset]) begin
+        fail($sformatf("align_drop set by a drop at %s lost to a clear at %s", edge_name(offset), edge_name(written)));
       end
     end
-    $display("align_drop: STATUS accessed at %s, where a drop at %s sets the flag", edge_name(performed), edge_name(performed - 1));
+    $display("align_drop: STATUS read at %s, CONTROL written at %s and %s, so a clear at %s, where a drop at %s sets the flag",
+             edge_name(performed), edge_name(written), edge_name(reopened), edge_name(written), edge_name(written - 1));
   endtask
 
   // STATUS.align_drop and DROPPED_BEATS against drops before and after alignment
