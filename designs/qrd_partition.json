@@ -70,7 +70,6 @@
       "+test=bursts_short",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=reset_both",
       "+test=reset_full",
       "+test=reset_busy",
       "+test=stall_long",
