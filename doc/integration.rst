@@ -8,8 +8,10 @@ the SoC connects to it only at its pins. Ports, registers and transfer rules
 are given in *Charoite-QRD interface*, and the arithmetic in *Charoite-QRD
 specification*.
 
-The views are written by ``make handoff`` into ``build/handoff/`` from the
-routed layouts of both levels. They are the views of release 1.3, written from
+The views are written by ``make handoff RELEASE=1.3`` into
+``build/release_1.3/build/handoff/`` from the routed layouts of both levels,
+since the working tree holds the base of release 1.4, which is not released.
+They are the views of release 1.3, written from
 the partition of release 1.2 and the top of release 1.3, the metal-only ECO
 on the routed top of 1.2. Figures that section Release 1.3 reads from the
 views come from the hand-off run of release 1.3 (run record *Metal-only ECO

@@ -61,3 +61,8 @@ eco13-3,charoite_qrd,metal-only ECO after review E1 to E4 (19 spares; 48 nets ro
 trial-13,charoite_qrd_1_3,sign-off of the trial ECO (27 passed; design failed on 13 bench runs; levels and record not yet run; goal bound 44 before the scan buffer),0.0,0,11.4,0,0,192150,eco_release_1_3.rst
 release-5,qrd_partition,sign-off,12.2,0,12.1,0,0,37305,release_5.rst
 release-5,charoite_qrd_1_3,sign-off (metal-only ECO on the 1.2 top; 0 cells changed; 48 nets routed again),0.0,0,11.4,0,0,192150,release_5.rst
+base14-1,qrd_partition,routed 1.4 base (same final DEF as release 1.3; flow's extraction),11.1,0,9.9,0,0,37305,base_1_4.rst
+base14-1,charoite_qrd,routed 1.4 base after the hold ECO (1.4 spare plan; flow's extraction),0.0,0,12.1,0,0,192150,base_1_4.rst
+power14-1,qrd_partition,sign-off power check alone on the 1.4 base (80.300 mW at TT; same tables as release 1.3),,,,,,37305,power_first.rst
+power14-1,charoite_qrd,sign-off power check alone on the 1.4 base (57.761 mW own logic and SRAMs; block 378.962 mW with the partition run),,,,,,192150,power_first.rst
+ci-22,both,CI on commit 7d7a62e (35 passed; 0 failed; 22 min),,,,,,,base_1_4.rst
