@@ -477,7 +477,8 @@ Each level's spare cells, tie cells included, make up 1% to 3% of its logic
 cells, which are all cells but fillers, decaps, taps and macros, spares
 included. The share is taken of the layout rather than of the netlist,
 because placement adds port buffers and repair buffers. The shares below are
-those of the layouts built from the working tree.
+those of the layouts built from commit a3d4602 (run record *Base layouts
+of release 1.4*).
 
 =================  ======  ===========  ===========  ==========
 Level              Groups  Spare cells  Placed       Final
@@ -579,7 +580,7 @@ Hold delay              every input port buffer of          two ``HB4xp67``, a t
 Each need is counted within 30 um, and planned within 29 um, because the
 cells served may still move in the tree's and the hold ECO's legalizations.
 Each group goes where it takes in the most of the shortfall within reach of
-the lowest cell still short. In the layouts built from the working tree the
+the lowest cell still short. In the layouts built from commit a3d4602 the
 top gains these ten groups, all in the west strip:
 
 =============  ====================  ==============================================
@@ -689,7 +690,7 @@ Outputs                no spare output drives anything
 DEF                    every component and net that the DEF declares is read
 =====================  ====================================================
 
-The layouts built from the working tree read as follows. Reach and the
+The layouts built from commit a3d4602 read as follows. Reach and the
 second reach are the worst over all kinds.
 
 ===================================  ==========  ==========  ==========  ==========
