@@ -66,3 +66,8 @@ base14-1,charoite_qrd,routed 1.4 base after the hold ECO (1.4 spare plan; flow's
 power14-1,qrd_partition,sign-off power check alone on the 1.4 base (80.300 mW at TT; same tables as release 1.3),,,,,,37305,power_first.rst
 power14-1,charoite_qrd,sign-off power check alone on the 1.4 base (57.761 mW own logic and SRAMs; block 378.962 mW with the partition run),,,,,,192150,power_first.rst
 ci-22,both,CI on commit 7d7a62e (35 passed; 0 failed; 22 min),,,,,,,base_1_4.rst
+release-6a,qrd_partition,sign-off of release 1.3 rebuilt from commit a66ec11 (make signoff RELEASE=1.3 on commit 32a6a83),12.2,0,12.1,0,0,37305,release_6.rst
+release-6a,charoite_qrd_1_3,sign-off of the rebuilt 1.3 top (29 passed; record failed: no recorded row in the release commit),0.0,0,11.4,0,0,192150,release_6.rst
+release-6b,qrd_partition,sign-off of release 1.3 rebuilt with its recorded figures (commit f079d2b),12.2,0,12.1,0,0,37305,release_6.rst
+release-6b,charoite_qrd_1_3,sign-off of the rebuilt 1.3 top (30 passed; same final DEFs as release-5),0.0,0,11.4,0,0,192150,release_6.rst
+ci-23,both,CI on commit 71d31ef (35 passed; 0 failed; 20 min),,,,,,,base_1_4.rst

@@ -15,7 +15,7 @@ channel buffer at the top.
 
 | Release | Commit | Change | Release run | Built by |
 |---|---|---|---|---|
-| 1.3 | a66ec11 | drops before alignment after a core reset set the new sticky flag STATUS.align_drop and no longer count in DROPPED_BEATS; ID version 0x04; a metal-only ECO on the routed top of 1.2 in 19 spare cells and the revision cell, partition and base layers unchanged | SIGNOFF PASS at `qrd_partition` (27 checks) and at the 1.3 top `charoite_qrd_1_3` (30 checks, with its `[frozen]` table against the 1.2 top and its goals), one level at a time, peak memory 22.3 and 21.6 GiB, every project script in the same run, the 1.2 base rebuilt as the same DEF files (run record *Release 1.3*, `runs/release_5.rst`); rebuilt from its own commit by `make signoff RELEASE=1.3` as the same DEF files, with SIGNOFF PASS at `qrd_partition` and the 1.3 top failing the record check alone, since the release commit lacks its recorded figures (run record *Release 1.3 rebuilt from its own commit*, `runs/release_6.rst`) | `make signoff RELEASE=1.3` |
+| 1.3 | a66ec11 | drops before alignment after a core reset set the new sticky flag STATUS.align_drop and no longer count in DROPPED_BEATS; ID version 0x04; a metal-only ECO on the routed top of 1.2 in 19 spare cells and the revision cell, partition and base layers unchanged | SIGNOFF PASS at `qrd_partition` (27 checks) and at the 1.3 top `charoite_qrd_1_3` (30 checks, with its `[frozen]` table against the 1.2 top and its goals), one level at a time, peak memory 22.3 and 21.6 GiB, every project script in the same run, the 1.2 base rebuilt as the same DEF files (run record *Release 1.3*, `runs/release_5.rst`); rebuilt from its own commit by `make signoff RELEASE=1.3` on a clean clone of commit f079d2b as the same DEF files, with SIGNOFF PASS at `qrd_partition` (27 checks) and at `charoite_qrd_1_3` (30 checks, its record check holding the figures to the release run's within 2%) and every project script passing, in 127.1 minutes (run record *Release 1.3 rebuilt from its own commit*, `runs/release_6.rst`) | `make signoff RELEASE=1.3` |
 | 1.2 | 6b8752d | new base layers at both levels with spare cell groups (60 in the partition, 49 at the top) and a revision field of tie cells; function of 1.1; ID version 0x03 | SIGNOFF PASS at `qrd_partition` (27 checks) and at `charoite_qrd` (30 checks), one level at a time, peak memory 19.7 and 20.8 GiB, every project script in the same run (run record *Release 1.2*, `runs/release_4.rst`) | `make signoff RELEASE=1.2` |
 | 1.1 | 95c98b5 | a tone kept after a tone with `ingress_last` opens a new burst, so its quad carries `egress_first`; ID version 0x02; a functional ECO on the routed top of 1.0 | SIGNOFF PASS at `qrd_partition` and at the 1.1 top `charoite_qrd_1_1`, the 1.1 top run again alone after an out-of-memory kill (run record *Release 1.1*, `runs/release_3.rst`) | `make signoff RELEASE=1.1` |
 | 1.0 | a04528a | first release | SIGNOFF PASS at `qrd_partition` and `charoite_qrd` (run record *Release 1.0*, `runs/release_2.rst`) | `make signoff RELEASE=1.0` |
@@ -49,10 +49,10 @@ clones this repository into `build/release_1.3`, checks out commit a66ec11
 and runs `make GOAL` there, and `RELEASE=1.2`, `1.1` and `1.0` do the same
 with commits 6b8752d, 95c98b5 and a04528a. The release tree takes
 `runs/signoff.csv` from the commit that recorded the release run, so that
-sign-off's record check holds the rebuild to the release run's figures.
-Release 1.2 was last
+sign-off's record check holds the rebuild to the release run's figures;
+only the rebuild of 1.3 has been run in this way. Release 1.2 was last
 signed off by its own release run (run record *Release 1.2*); its layouts
-were last built by that run of release 1.3, as the same files. Releases 1.0
+were last built by the rebuild of release 1.3, as the same files. Releases 1.0
 and 1.1 were last built by the release run of release 1.1 (run record
 *Release 1.1*), which built release 1.0's layouts again as the same files as
 its own release run. That sign-off runs the two tops side by side and needs
@@ -64,7 +64,9 @@ Unless a row names another run, figures are those of release 1.3, from its
 release run, `make signoff` on a clean clone of commit a66ec11 (run record
 *Release 1.3*, `runs/release_5.rst`), on the partition of release 1.2 and the
 top of release 1.3, and from the final layouts that it built. The rebuild
-by `make signoff RELEASE=1.3` built the same final DEFs at both levels.
+by `make signoff RELEASE=1.3` on commit f079d2b built the same final DEFs at
+both levels and gave the same figures (run record *Release 1.3 rebuilt from
+its own commit*).
 Timing is at the corners and with the derates and uncertainty of the
 specification, on extracted parasitics. The 1.4 base of the tree is not
 signed off, and its figures are given only where a row says so.
@@ -109,12 +111,12 @@ Closed:
 - `make lint-top` and `make lint-partition` pass, and run with the tests; the assertion reset flags of four partition units are waived by name (`tests/unit/reset_flags.vlt`);
 - the spare plan of the 1.4 base (`flow/common/spares.toml`, `doc/floorplan.rst` section Spare cells): the groups that placement adds at the register block, the register front end and the unpacker, the `reg_clk` spare flops and the delay cells at the register port, held by `make check-spares` and shown failing without the added groups by `make check-spares-fault`;
 - where the power of release 1.3 and of the 1.4 base goes, by unit, cell class, clock gate and hold path, with leakage and slack headroom at SS and a ranked recovery plan (run record *Where the power goes*, `make power-report`);
-- release 1.3: the metal-only ECO on the 1.2 top, its review (findings E1 to E4 in `doc/design_review.rst`), its release run with SIGNOFF PASS at both levels and every project script passing (run record *Release 1.3*), and its hand-off views (`doc/integration.rst` section Release 1.3); `make signoff RELEASE=1.3` rebuilds it from commit a66ec11 as the same DEF files, with the release run's recorded figures (run record *Release 1.3 rebuilt from its own commit*);
+- release 1.3: the metal-only ECO on the 1.2 top, its review (findings E1 to E4 in `doc/design_review.rst`), its release run with SIGNOFF PASS at both levels and every project script passing (run record *Release 1.3*), and its hand-off views (`doc/integration.rst` section Release 1.3); `make signoff RELEASE=1.3` on a clean clone of commit f079d2b rebuilt it from commit a66ec11 as the same DEF files and gave SIGNOFF PASS at both levels, every project script passing, with the record check holding its figures to the release run's (run record *Release 1.3 rebuilt from its own commit*); the first rebuild, on commit 32a6a83, had failed the 1.3 top's record check alone, since the release commit lacks the figures that its release run recorded;
 - the release runs of releases 1.2, 1.1 and 1.0, each with SIGNOFF PASS at both levels (run records *Release 1.2*, *Release 1.1*, *Release 1.0*);
 - the project's own checks, each seen to fail once on a bad input: scan shift simulation, four-state reset simulation, flat timing, clock insertion and skew, clock-tree slew, routed layout faults, SLVT share, utilization, IR drop per level, bus path cycles, bus plan, hand-off views, scan chains, spare cells, power tables.
 
 Open, none of them a missed target of a release (those with a key stand in `signoff/pending` with their figures):
-- `make signoff RELEASE=1.3` has not yet given SIGNOFF PASS at the 1.3 top: its first rebuild, on commit 32a6a83, failed the record check alone, and a rebuild with the recorded figures (commit f079d2b) had not ended when this was written;
+- `make signoff RELEASE=1.2` (and `1.1`, `1.0`) with the recorded figures of its release run has not been run; their release commits lack those figures too, so without them the record check would fail as it did in the first rebuild of 1.3;
 - the 1.4 base is not signed off and has no release run; only sign-off's power check has run on its layouts, at each level alone, so the top's run counts the partitions at nothing and the block's figure is the sum of the two runs (run record *Where the power goes*);
 - the top's spare groups leave out the XOR2 to keep the added groups within the 3% share (an XOR takes a NOR2 and an AOI21 of one group), and the dense reach (28.38 um) and the `reg_clk` flops' reach (28.57 um) leave under 2 um of the 30 um rule; repair buffers and port buffers inside the three blocks are not counted among their cells;
 - `+test=align_drop` takes the edge of a write to STATUS from writes to CONTROL with the same request timing, by the interface's rule that every address is performed on the same edge; a STATUS write alone one edge early whose clear wins would pass, only one phase of `clk` against `reg_clk` is run, with one seed, and a write of 1 to STATUS[2] that a register reset makes happen twice is not simulated;
