@@ -18,7 +18,9 @@ power figures of ``report.json``). The top's run of that rebuild ended
 SIGNOFF FAIL on the ``record`` check alone, because the release's own commit
 (a66ec11) holds no ``runs/signoff.csv`` row for ``charoite_qrd_1_3``, so it
 is not a signed-off run. Commit f079d2b gives later rebuilds the recorded
-row. Section Release 1.4 base gives the same figures for the base layouts of
+row, and the rebuild on it gave SIGNOFF PASS at both levels with the same
+power figures, 80.300 and 378.928 mW (run record *Release 1.3 rebuilt from
+its own commit*). Section Release 1.4 base gives the same figures for the base layouts of
 release 1.4. Unless a table says otherwise, figures are in mW and areas in
 um2.
 

@@ -65,8 +65,8 @@ release run, `make signoff` on a clean clone of commit a66ec11 (run record
 *Release 1.3*, `runs/release_5.rst`), on the partition of release 1.2 and the
 top of release 1.3, and from the final layouts that it built. The rebuild
 by `make signoff RELEASE=1.3` on commit f079d2b built the same final DEFs at
-both levels and gave the same figures (run record *Release 1.3 rebuilt from
-its own commit*).
+both levels and gave the same slack, drop and power figures (run record
+*Release 1.3 rebuilt from its own commit*).
 Timing is at the corners and with the derates and uncertainty of the
 specification, on extracted parasitics. The 1.4 base of the tree is not
 signed off, and its figures are given only where a row says so.
