@@ -118,6 +118,7 @@ Closed:
 Open, none of them a missed target of a release (those with a key stand in `signoff/pending` with their figures):
 - `make signoff RELEASE=1.2` (and `1.1`, `1.0`) with the recorded figures of its release run has not been run; their release commits lack those figures too, so without them the record check would fail as it did in the first rebuild of 1.3;
 - the 1.4 base is not signed off and has no release run; only sign-off's power check has run on its layouts, at each level alone, so the top's run counts the partitions at nothing and the block's figure is the sum of the two runs (run record *Where the power goes*);
+- the power record assigns cells without an RTL name to the unit of the named cells they drive and hold cells to the kind of path where their chain ends, its savings other than Vt are estimates from the tables rather than runs, the SRAM figures rest on the kit's one typical SRAM view, and its sections by unit, gate and headroom describe release 1.3, the 1.4 base having only its summary and class figures;
 - the top's spare groups leave out the XOR2 to keep the added groups within the 3% share (an XOR takes a NOR2 and an AOI21 of one group), and the dense reach (28.38 um) and the `reg_clk` flops' reach (28.57 um) leave under 2 um of the 30 um rule; repair buffers and port buffers inside the three blocks are not counted among their cells;
 - `+test=align_drop` takes the edge of a write to STATUS from writes to CONTROL with the same request timing, by the interface's rule that every address is performed on the same edge; a STATUS write alone one edge early whose clear wins would pass, only one phase of `clk` against `reg_clk` is run, with one seed, and a write of 1 to STATUS[2] that a register reset makes happen twice is not simulated;
 - the top's clock share to the partition pins is 270.1 to 275.5 ps against the plan's 200 ps, and the west strip's latest sink is at 611.0 ps in release 1.3; the sum stays 39 ps under the 650 ps cap and the skew 20.7 ps under 120 ps;
