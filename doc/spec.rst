@@ -79,6 +79,26 @@ Throughput                            one tone every ``TONE_INTERVAL`` / 4
                                       ``LANES`` = 4)
 ====================================  =========================================
 
+Release 1.4 adds power targets, at TT on the workload unless a row names
+another corner. They stand as goals in the project's own sign-off
+configuration of each level, and the leakage target is checked by ``make
+check-leakage``.
+
+====================================  =========================================
+Item                                  Target (1.4)
+====================================  =========================================
+Block power, each partition at its    260 mW at most
+own run's power
+Partition power                       56.0 mW at most
+Partition logic, SRAMs apart          34.0 mW at most
+Top logic, SRAMs and partitions       12.5 mW at most
+apart
+Partition clock power                 6.0 mW at most
+Top clock power                       4.2 mW at most
+Logic leakage of the block at SS,     4.8 mW at most
+100 C, SRAMs apart
+====================================  =========================================
+
 Releases
 --------
 
@@ -108,7 +128,8 @@ Release  Change
          sticky flag STATUS.align_drop and are no longer counted in
          DROPPED_BEATS. The ID register's version field is 0x04. The
          partition and the top's base layers are those of 1.2.
-1.4      New base layers with the function of 1.3. The ID register's
+1.4      New base layers with the function of 1.3 and the power
+         measures of section Power management. The ID register's
          version field is 0x05, set by the revision cell's RTL value.
 =======  ================================================================
 
@@ -878,6 +899,90 @@ The chains are stitched after placement. In the RTL, top ``scan_in`` feeds
 ``scan_out`` is tied low. In the netlist each ``scan_out`` carries the last
 bit of its chain, so its value outside shift is unspecified and no test
 checks it.
+
+Power management
+----------------
+
+Release 1.4 lowers the power of the block on the workload without changing
+anything that is seen at the ports. The function, every port, every register
+and every cycle count at the ports stay those of the 1.4 base. The measures
+below follow the run record *Where the power goes*, which ranks them by the
+power that each was expected to save.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each of the 40 SRAM wrappers (``qrd_sram_256x128``) holds a clock gate in
+front of the SRAM's clock pin. Its enable is the SRAM's own enable, the OR of
+the read and the write request that already drives ``ce_in``, and its test
+enable is ``scan_en``. The SRAM is therefore clocked exactly in the cycles in
+which it is read or written. The SRAM holds its read data while it is
+disabled, and the result store and the channel buffer use read data only in
+the cycle after the read, so the gate changes no value that is used.
+
+The gate's clock pin sits above the SRAM in the tree, so its enable has less
+than a period from the flops that drive it. Where that enable misses the
+gate's setup at SS, the request is registered one cycle earlier and the
+SRAM's access timing is kept. The clock tree is balanced to the gated SRAM
+clock pins as to any other register.
+
+The kit has one SRAM view, which charges the clock pin on every edge whatever
+the enable. A memory that stops its own clock when disabled would not draw
+that charge, so the saving of this measure is given in two parts: what the
+view charges to the SRAM clock pins, and the rest (tree, gate and wiring).
+
+Gates on the valid of free registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers that load on every edge but carry data only while a valid is high
+are put behind clock gates enabled by that valid. At the top these are the
+distribution's read, held, launch and station registers, the result merge's
+station register and the channel buffer's write request registers. In the
+partition they are the input register, the feedthrough register and the
+result store's write delays and word masks. The valid flops themselves, and
+every flop with a reset, stay on a clock that runs during reset.
+
+The distribution keeps its zeroed padding lanes. Its launch register is
+enabled by the held or the launch valid, so it loads the zero words of the
+cycle after the last beat and then holds them, and the partitions see the
+same words in idle cycles as before.
+
+Engine stages
+~~~~~~~~~~~~~
+
+The pipeline registers of the norm unit, the reflector unit and the update
+lanes load on every edge. Under the static schedule a stage holds a value
+that is used only in the cycles that the schedule gives it, so the stages are
+gated by the sequencer's phase where the share of live cycles on the workload
+is low enough to pay and the enable can come from flops. Operand isolation is
+added in the update lanes only where their setup allows it.
+
+Vt recovery
+~~~~~~~~~~~
+
+After routing, a scripted stage swaps cells from L to R and from SL to L where
+their setup slack at SS exceeds a threshold, times both corners again on the
+same parasitics and puts back the swaps on any path that then misses setup or
+hold. The swap keeps each cell's footprint and pins, so no wire changes. The
+threshold and its reason are given in the flow document.
+
+Clock tree and hold cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fan-out and the number of levels of the clock trees, and a scan order
+that keeps each chain within the leaves of one clock, are judged at the clock
+tree stage and kept only where they save power without spending skew, slew or
+setup.
+
+Resets and test
+~~~~~~~~~~~~~~~
+
+Every clock gate whose bank has a reset has the reset in its enable, so a
+gated bank is clocked on every edge of a reset, as are the banks that were
+gated before. A bank without a reset keeps its value through a reset, which
+no output shows, because every valid that reads it is reset. In
+``scan_shift`` ``scan_en`` opens every gate, the SRAM gates included, so
+every scan flop shifts on every edge.
 
 Verification
 ------------

@@ -75,3 +75,18 @@ power-report-fault: $(POWER_DIR)/$(PARTITION)/corner.tsv
 	grep -qx 'exit 1' $(POWER_DIR)/fault_top/breakdown.log
 	grep -q 'instances and adders give' $(POWER_DIR)/fault_top/breakdown.log
 	@echo "power-report-fault: the tables were refused on a top whose SRAM row lost its power"
+
+# logic leakage of the block at SS, SRAMs apart: the top and four partitions
+LEAKAGE_LIMIT_MW := 4.8
+.PHONY: check-leakage check-leakage-fault
+
+check-leakage: power-report
+	$(PYTHON) scripts/check_leakage.py --partition $(POWER_DIR)/$(PARTITION)/breakdown.json \
+	  --top $(POWER_DIR)/$(TOP)/breakdown.json --limit $(LEAKAGE_LIMIT_MW)
+
+check-leakage-fault:
+	! $(PYTHON) scripts/check_leakage.py --partition tests/cases/leakage_base_partition.json \
+	  --top tests/cases/leakage_base_top.json --limit $(LEAKAGE_LIMIT_MW)
+	! $(PYTHON) scripts/check_leakage.py --partition tests/cases/leakage_base_partition.json \
+	  --top tests/cases/README.rst --limit $(LEAKAGE_LIMIT_MW)
+	@echo "check-leakage-fault: the check refused the base figures and a file without a table"

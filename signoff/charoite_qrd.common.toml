@@ -109,3 +109,18 @@ from = ["scan_lockup_*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "each chain ends on a reg_clk lockup beside the scan_out pins, and scan_out carries no functional data; the tester reads it only in shift, where scan_shift times both clocks on one waveform"
+
+# power of release 1.4, at TT on the workload, each partition at its own run's power
+[[goal]]
+figure = "power_mw"
+max = 260.0
+
+# the top's own logic, its SRAMs and the partitions apart
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 12.5
+
+[[goal]]
+figure = "clock_power_mw"
+max = 4.2

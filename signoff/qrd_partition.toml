@@ -62,3 +62,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after placement, and the RTL ties scan_out low"
+
+# power of release 1.4, at TT on the workload
+[[goal]]
+figure = "power_mw"
+max = 56.0
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 34.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 6.0
