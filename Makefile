@@ -164,7 +164,8 @@ FLOORPLAN_CHECK ?= check-floorplan
 CI_LAYOUT := place-partition route-partition views-partition place-top route-top eco-top check-slack check-route
 CI_ROUTED := check-vt check-utilization equiv-partition equiv-top test-scan check-spares check-spares-fault check-leakage-fault
 CI_STEPS := check-lists signoff-design synth-partition synth-top $(CI_LAYOUT) signoff-early \
-  $(FLOORPLAN_CHECK) $(TEST_TARGETS) test-reset-x $(CI_ROUTED) coverage signoff-mutants
+  $(FLOORPLAN_CHECK) $(TEST_TARGETS) test-gating-fault test-engine-gating-fault test-reset-x $(CI_ROUTED) \
+  coverage signoff-mutants
 CI_DIR := $(BUILD)/ci
 
 # The steps run in three lanes side by side, one step at a time in each lane,

@@ -4,6 +4,7 @@
     "rtl/qrd_pkg.sv",
     "rtl/qrd_schedule_pkg.sv",
     "rtl/qrd_root_seed_pkg.sv",
+    "rtl/qrd_sram_clock_gate.sv",
     "rtl/qrd_sram_256x128.sv",
     "rtl/qrd_channel_buffer.sv",
     "rtl/qrd_distribution.sv",

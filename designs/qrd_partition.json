@@ -21,6 +21,7 @@
     "rtl/qrd_feedthrough.sv",
     "rtl/qrd_input_buffer.sv",
     "rtl/qrd_output_engine.sv",
+    "rtl/qrd_sram_clock_gate.sv",
     "rtl/qrd_sram_256x128.sv",
     "rtl/qrd_write_queue.sv",
     "rtl/qrd_result_store.sv",

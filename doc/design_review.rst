@@ -520,3 +520,135 @@ in the trial, the crossing from ``held_data[2]`` to STATUS[2] taking 203 ps
 of its 833 ps bound. Not worked: simulation and formal equivalence (run
 separately), slow-corner hold apart from the worst corner, and the skew
 effect of routing the two changed clock leaf nets again.
+
+Review of the power plan of release 1.4
+---------------------------------------
+
+The power plan of release 1.4 (*Charoite-QRD specification*, section Power
+management) was reviewed against the requirements, the interface, the
+floorplan and the run record *Where the power goes*, without the RTL or the
+flow. The findings below are fixed in that section and in the RTL, and each
+names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - The SRAM's clock pin is 25 fF. At SS an ICGx1 gate drives it with
+       348 ps of slew and ICGx5 with 77 ps, against the 60 ps limit, and no
+       repair or tree step resizes a clock gate. Only ICGx6p67DC (57 ps) and
+       ICGx8DC (48 ps) pass.
+     - The SRAM gate is ICGx8DC, behind its own wrapper
+       ``qrd_sram_clock_gate`` (41 ps at SS, enable setup 92 ps).
+     - ``make clock-slew`` at every corner on both levels, and sign-off's
+       ``clocks`` and ``electrical`` checks.
+   * - P2
+     - serious
+     - The result store's word masks are flags that writes set and a read
+       clears. Gated by the write valid alone, a mask that is cleared in a
+       cycle with no write stays full (``+test=stall_long``), so the slot's
+       next tone counts as complete after its first word.
+     - Each slot's mask gate is enabled by a word of that slot written a
+       cycle earlier, by the slot being full at the completion pointer, and
+       by the reset.
+     - ``+test=stall_long``, ``+test=stalls`` and ``+test=bursts_short`` with
+       the result store's assertions, and the word mask count of ``make
+       test-gating``.
+   * - P3
+     - moderate
+     - The channel buffer's per-SRAM write enables, if gated with the write
+       data, keep their ones after the last beat, so SRAMs 1 and 2 of a
+       closed bank are written again while the scheduler reads them.
+     - The write enables stay on the free clock, decoded by bank a cycle
+       early. Only the write data, address and row select are gated, by
+       the beat valid.
+     - ``+test=workload`` and ``+test=bursts_long``, and the channel buffer
+       SRAM count of ``make test-gating`` (clock rises equal to the rows
+       written and the quads read).
+   * - P4
+     - moderate
+     - If the station and feedthrough registers load only under their
+       valid, the partitions see the last word of a quad in idle cycles
+       instead of zeros, and a core reset in mid-quad leaves a live word in
+       the launch register.
+     - Every register on the distribution and result path is enabled by its
+       word strobe, by the strobe of the cycle before and by the reset, so
+       it loads the idle words after a beat. Padding lanes are zeroed ahead
+       of the launch register.
+     - ``+test=bursts_short``, ``+test=reset_busy``, the feedthrough check
+       of ``tests/unit/tb_partition.sv`` and the distribution and station
+       counts of ``make test-gating``.
+   * - P5
+     - moderate
+     - A gated bank without a reset never loads while its valid stays low,
+       so after reset its tag fields stay unknown, and the plan's two
+       sections gave different reset rules for gate enables.
+     - Every gate's enable includes the reset, so every gated bank loads
+       during a reset as it did on a free clock. Both sections give this
+       rule.
+     - ``make test-reset-x`` (four-state runs from X after each reset).
+   * - P6
+     - moderate
+     - One more gate level on the west strip's latest sinks (611.0 ps in
+       release 1.3) would give 651.9 ps against the 650 ps cap and 140.2 ps
+       of skew.
+     - The gate takes the place of a tree level above the SRAM, and the
+       tree is balanced to the gated pins. The 1.4 layouts report insertion
+       and skew by class of sink.
+     - ``make clock-report`` and ``make clock-slew`` on the 1.4 layouts.
+   * - P7
+     - moderate
+     - Vt recovery that swaps a clock gate to R delays its whole subtree
+       (21.0 ps at SS, 7.4 ps at FF for an ICGx2), and a put-back rule on the
+       failing data path does not undo it.
+     - No cell on a clock path, and no SRAM, spare or tie cell, is swapped.
+     - The Vt stage's report, ``make clock-report`` and sign-off after it.
+   * - P8
+     - moderate
+     - The leakage target needs 1.87 mW less at SS. SL to L alone gives at
+       most 1.77 mW, and the flow loads no R cells.
+     - The flow loads the R libraries for the Vt stage, which swaps L to R
+       and SL to L. Sign-off loads them with every kit view.
+     - ``make check-leakage`` on the 1.4 layouts.
+   * - P9
+     - moderate
+     - The partition logic target needs 3.31 mW less. The other measures give
+       at most 1.92 mW, and the engine measure's only measured part (0.80 mW)
+       came from idle cycles, which a gate by phase does not see. The live
+       share of each stage had not been measured.
+     - Each stage's live share was measured on the workload before the RTL
+       changed (section Power management, Engine stages), and 49 stage
+       banks a partition are gated, 4,697 flops. A term for the tone in the
+       engine would add 4% of the cycles and is left out.
+     - Sign-off's power check on the 1.4 partition (``logic_power_mw`` goal)
+       and ``make power-report`` by unit.
+   * - P10
+     - moderate
+     - The block and partition targets are met only through the kit's SRAM
+       view, which charges every clock edge. Without measure 1 the block
+       would be about 353 mW.
+     - The plan and the README mark every power figure of a level with
+       SRAMs as an estimate on that view, and the power record gives the
+       saving of the SRAM gates in two parts.
+     - The power record of release 1.4.
+   * - P11
+     - moderate
+     - A gate enable tied high, or an SRAM gate's test enable cut off,
+       changes no port, so no bench fails.
+     - Own tests count each gate's clock rises against its unit's valid on
+       the workload, and the SRAM wrapper's gate in shift.
+     - ``make test-gating`` and ``make test-gating-fault`` (fails on an SRAM
+       gate and a distribution gate held open and on a cut test enable).
+   * - P12
+     - minor
+     - A scan order that keeps each chain within one clock's leaves would
+       break the chain structure of section Test mode.
+     - The order is kept within each run of flops between two lockups.
+     - ``make test-scan`` and ``make check-floorplan``.

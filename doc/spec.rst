@@ -750,9 +750,11 @@ arrival of ``clk`` there (about 540 ps). In functional mode the crossings are
 bounded by ``set_max_delay`` and the port budgets count from the mean
 arrival, so the delay costs nothing there.
 
-Clock gates sit behind the wrapper ``qrd_clock_gate`` with a test enable, and
-are inferred at every register bank with an enable. Every clock gate enable
-includes the reset, so a gated bank is clocked during reset.
+Clock gates sit behind the wrappers ``qrd_clock_gate`` and
+``qrd_sram_clock_gate`` with a test enable, and are inferred at every
+register bank with an enable. Every clock gate enable includes the reset, so
+a gated bank is clocked during reset, except those of the engine's stages,
+whose banks have no reset (section Power management).
 
 Resets
 ------
@@ -907,7 +909,9 @@ Release 1.4 lowers the power of the block on the workload without changing
 anything that is seen at the ports. The function, every port, every register
 and every cycle count at the ports stay those of the 1.4 base. The measures
 below follow the run record *Where the power goes*, which ranks them by the
-power that each was expected to save.
+power that each was expected to save. The review of this plan is in
+*Charoite-QRD design review*, section Review of the power plan of release
+1.4.
 
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
@@ -920,42 +924,114 @@ which it is read or written. The SRAM holds its read data while it is
 disabled, and the result store and the channel buffer use read data only in
 the cycle after the read, so the gate changes no value that is used.
 
-The gate's clock pin sits above the SRAM in the tree, so its enable has less
-than a period from the flops that drive it. Where that enable misses the
-gate's setup at SS, the request is registered one cycle earlier and the
-SRAM's access timing is kept. The clock tree is balanced to the gated SRAM
-clock pins as to any other register.
+The SRAM's clock pin is 25 fF, and no repair or tree step resizes a clock
+gate, so the gate is the strongest of the kit, ICGx8DC (41 ps at SS with
+48 ps of output slew). It sits behind its own wrapper,
+``qrd_sram_clock_gate``. Its clock pin sits above the SRAM in the tree, so
+its enable has less than a period from the flops that drive it, and its
+enable setup is 92 ps at SS. Where that enable misses, the request is
+registered one cycle earlier and the SRAM's access timing is kept. The
+clock tree is balanced to the gated SRAM clock pins as to any other
+register, and the gate takes the place of a tree level above the SRAM, so no
+sink's insertion may grow past the budget of section Clocking.
 
 The kit has one SRAM view, which charges the clock pin on every edge whatever
 the enable. A memory that stops its own clock when disabled would not draw
 that charge, so the saving of this measure is given in two parts: what the
 view charges to the SRAM clock pins, and the rest (tree, gate and wiring).
+Every power figure of a level that holds SRAMs rests on that typical-only
+view and is an estimate.
 
 Gates on the valid of free registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Registers that load on every edge but carry data only while a valid is high
-are put behind clock gates enabled by that valid. At the top these are the
-distribution's read, held, launch and station registers, the result merge's
-station register and the channel buffer's write request registers. In the
-partition they are the input register, the feedthrough register and the
-result store's write delays and word masks. The valid flops themselves, and
-every flop with a reset, stay on a clock that runs during reset.
+are put behind clock gates. The valid flops themselves, the channel buffer's
+write enables and every flag that one event sets and another clears stay on
+the free clock, or have both events in their enable. Every gate's test
+enable is ``scan_en``.
 
-The distribution keeps its zeroed padding lanes. Its launch register is
-enabled by the held or the launch valid, so it loads the zero words of the
-cycle after the last beat and then holds them, and the partitions see the
-same words in idle cycles as before.
+==================================  ===========================================
+Registers                           Gate enable
+==================================  ===========================================
+Channel buffer write data, address  the reset or ``beat_valid``
+and row select
+Distribution sideband               the reset or the scheduler's read valid
+Distribution read register          the reset or the sideband valid
+Distribution launch register        the reset, the held valid or the launch
+                                    valid
+West station (P0, P1)               the reset, the launch valid or the station
+                                    valid
+Merge station (P2, P3)              the reset, the lane's valid or the station
+                                    valid
+Partition feedthrough               the reset, ``ft_in`` bit 0 or the
+                                    station's own valid
+Result store write address delay    the reset or the SRAM's queued write
+Result store word masks, a slot     the reset, a word of the slot written a
+                                    cycle earlier, or the slot full at the
+                                    completion pointer
+==================================  ===========================================
+
+A register on the data path is enabled by the valid of the word it takes,
+which is high on padding words too, and by the valid of the cycle before. It
+therefore loads the idle value of the cycle after the last word and holds
+it, and since that idle value is steady along the path (zero words, and a
+quad index that changes only with a read), the registers carry the same
+values in idle cycles as on a free clock, at every port of both levels. The
+distribution zeroes padding lanes ahead of its launch register. The channel
+buffer's write enables are decoded by bank a cycle early, because the SRAM
+gate takes its enable before the registers' clock edge, and each SRAM is
+written in the same cycle as before.
+
+The partition's input register stays on the free clock. Its valid comes
+from the port, with most of the cycle spent outside the partition, and a
+gate above the register needs its enable earlier than that (a first layout
+missed setup at SS by 72 ps there).
 
 Engine stages
 ~~~~~~~~~~~~~
 
-The pipeline registers of the norm unit, the reflector unit and the update
-lanes load on every edge. Under the static schedule a stage holds a value
-that is used only in the cycles that the schedule gives it, so the stages are
-gated by the sequencer's phase where the share of live cycles on the workload
-is low enough to pay and the enable can come from flops. Operand isolation is
-added in the update lanes only where their setup allows it.
+The stage registers of the sums of squares, root, phase, vector and lane
+units and the two output registers of the dot tree have neither a valid nor
+a reset. Each stage has its own clock gate, enabled only in the cycles in
+which it loads an issue of the static schedule. The enable comes from a chain
+of flops in each unit, loaded from the unit's phase copy one cycle ahead of
+the issue and shifted one stage a cycle, so every enable comes from a flop.
+A lane's ``y`` registers open only for update issues, lane 0 takes no issue
+of step 2, the dot tree's full sum opens after the dot issues of steps 1 and
+2 and its pair sums after the packed dot. The gates follow the phase alone,
+also in slots without a task, since a term for the tone in the engine would
+add only 4% of the cycles.
+
+A gated stage holds its value in its other cycles. No later stage and no
+context field reads it then, because a unit's output is read only in the
+cycle in which its issue reaches it, so every word written to the result
+store is unchanged. The share of cycles in which each stage holds a used
+value, on the workload, was measured before the change and checked by
+corrupting each stage in every other cycle (all runs pass) and in eight of
+its live cycles (all runs fail).
+
+========================  ==========  ===========
+Stage                     Live share  Issues a
+                                      group task
+========================  ==========  ===========
+Sums of squares           23.9 %      4
+Root                      71.8 %      12
+Phase                     23.9 %      4
+Vector                    17.9 %      3
+Lane 0, main              47.8 %      8
+Lane 0, ``y``             23.9 %      4
+Lanes 1 to 3, main        71.8 %      12
+Lanes 1 to 3, ``y``       35.9 %      6
+Dot tree, full sum        29.9 %      5
+Dot tree, pair sums       6.0 %       1
+========================  ==========  ===========
+
+The shares count 640 group tasks a partition in the 10,701 cycles of the
+workload, in which the engine is busy in 95.7 % of the cycles. Operand
+isolation in the lanes was not added, because the registers ahead of the
+multipliers are now gated and hold still in the cycles without an issue, and
+AND gates would lengthen the partition's worst path.
 
 Vt recovery
 ~~~~~~~~~~~
@@ -963,26 +1039,30 @@ Vt recovery
 After routing, a scripted stage swaps cells from L to R and from SL to L where
 their setup slack at SS exceeds a threshold, times both corners again on the
 same parasitics and puts back the swaps on any path that then misses setup or
-hold. The swap keeps each cell's footprint and pins, so no wire changes. The
-threshold and its reason are given in the flow document.
+hold. The swap keeps each cell's footprint and pins, so no wire changes. No
+cell on a clock path (tree buffers and inverters, clock gates) and no SRAM,
+spare or tie cell is swapped. The threshold and its reason are given in
+*Flow*.
 
 Clock tree and hold cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fan-out and the number of levels of the clock trees, and a scan order
-that keeps each chain within the leaves of one clock, are judged at the clock
-tree stage and kept only where they save power without spending skew, slew or
-setup.
+The fan-out and the number of levels of the clock trees, and the order of
+each run of scan flops between two lockups by the leaves of the tree, are
+judged at the clock tree stage and kept only where they save power without
+spending skew, slew or setup. The chains keep the structure of section Test
+mode.
 
 Resets and test
 ~~~~~~~~~~~~~~~
 
-Every clock gate whose bank has a reset has the reset in its enable, so a
-gated bank is clocked on every edge of a reset, as are the banks that were
-gated before. A bank without a reset keeps its value through a reset, which
-no output shows, because every valid that reads it is reset. In
-``scan_shift`` ``scan_en`` opens every gate, the SRAM gates included, so
-every scan flop shifts on every edge.
+Every clock gate of a bank with a reset, or on a path to a port, has the
+reset in its enable, as section Clocking says, so such a bank is clocked on
+every edge of a reset and loads the same values as it did on a free clock.
+The engine's stage gates follow the phase alone. Their banks have no reset,
+and no stage value reaches a result word or a control signal unless the
+schedule loaded it after the reset. In ``scan_shift`` ``scan_en`` opens every
+gate, the SRAM gates included, so every scan flop shifts on every edge.
 
 Verification
 ------------

@@ -3,7 +3,7 @@
 VERILATOR ?= verilator
 
 PARTITION_TEST_DIR := $(BUILD)/partition
-PARTITION_SIM_MODELS := rtl/models/fakeram_256x128.sv rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/AND2x2_ASAP7_75t_L.sv
+PARTITION_SIM_MODELS := rtl/models/fakeram_256x128.sv rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/ICGx8DC_ASAP7_75t_L.sv rtl/models/AND2x2_ASAP7_75t_L.sv
 PARTITION_BENCHES := tb_sync tb_input_buffer tb_result_store tb_output_engine tb_partition
 
 BENCH_UNITS_tb_sync := qrd_sync

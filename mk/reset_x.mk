@@ -14,7 +14,7 @@ RESET_X_GATE_PHASES ?= $(wordlist 1,2,$(RESET_X_PHASES))
 
 reset_x_json = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print($(1))')
 RESET_X_RTL = $(call reset_x_json," ".join(d["files"] + [m["model"] for m in d["macros"] if m.get("model")]))
-RESET_X_MODELS := $(addprefix rtl/models/,ICGx1_ASAP7_75t_L.sv AND2x2_ASAP7_75t_L.sv TIEHIx1_ASAP7_75t_L.sv \
+RESET_X_MODELS := $(addprefix rtl/models/,ICGx1_ASAP7_75t_L.sv ICGx8DC_ASAP7_75t_L.sv AND2x2_ASAP7_75t_L.sv TIEHIx1_ASAP7_75t_L.sv \
   TIELOx1_ASAP7_75t_L.sv)
 RESET_X_ARGS = +core_reset_ns=$(RESET_X_CORE_NS) +reg_reset_ns=$(RESET_X_REG_NS)
 

@@ -12,7 +12,7 @@ SCAN_LIBERTY := $(foreach vt,L SL,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 SCAN_CELL_LEFS := $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SCAN_MODELS := rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakeram_256x128.sv
+SCAN_MODELS := rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/ICGx8DC_ASAP7_75t_L.sv rtl/models/fakeram_256x128.sv
 SCAN_PARTITION_SIM = $(if $(SCAN_SKIP),$(SCAN_DIR)/$(PARTITION)_skip.v,$(SCAN_PARTITION_NETLIST))
 
 .PHONY: test-scan test-scan-partition test-scan-block
@@ -23,7 +23,7 @@ test-scan: test-scan-partition test-scan-block
 # the regular threshold; taps and fillers are empty modules
 $(SCAN_DIR)/cells.sv: tests/scan/liberty_models.py
 	@mkdir -p $(@D)
-	$(PYTHON) tests/scan/liberty_models.py $(SCAN_LIBERTY) --skip ICGx1_ASAP7_75t_L \
+	$(PYTHON) tests/scan/liberty_models.py $(SCAN_LIBERTY) --skip ICGx1_ASAP7_75t_L ICGx8DC_ASAP7_75t_L \
 	  --empty $$(awk '/^MACRO (TAPCELL|FILLER|DECAP)/ {print $$2}' $(SCAN_CELL_LEFS)) --output $@
 
 # netlists of placed layouts, for use before routing

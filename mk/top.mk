@@ -4,7 +4,7 @@ KIT_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 VERILATOR ?= verilator
 
 TOP_TEST_DIR := $(BUILD)/top
-TOP_SIM_MODELS := rtl/models/fakeram_256x128.sv rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/AND2x2_ASAP7_75t_L.sv \
+TOP_SIM_MODELS := rtl/models/fakeram_256x128.sv rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/ICGx8DC_ASAP7_75t_L.sv rtl/models/AND2x2_ASAP7_75t_L.sv \
   rtl/models/TIEHIx1_ASAP7_75t_L.sv rtl/models/TIELOx1_ASAP7_75t_L.sv
 TOP_BENCHES := tb_quad_path tb_result_merge tb_register_port
 

@@ -171,6 +171,7 @@ module charoite_qrd
   qrd_channel_buffer u_channel_buffer (
     .clk           (clk),
     .rst_n         (west_rst_n),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_second   (beat_second),
     .beat_data     (beat_data),
@@ -234,6 +235,7 @@ module charoite_qrd
   qrd_distribution u_distribution (
     .clk             (clk),
     .rst_n           (west_rst_n),
+    .scan_en         (scan_en),
     .read_valid      (read_valid),
     .read_word       (read_word),
     .read_lanes      (read_lanes),

@@ -1,6 +1,7 @@
 module qrd_channel_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         beat_valid,
   input  logic         beat_second,
   input  logic [255:0] beat_data,
@@ -80,24 +81,39 @@ module qrd_channel_buffer (
   end
 
   // write request, row w of tone n goes to SRAM (w + n) mod 4
-  logic         write_bank;
-  logic [3:0]   write_enable;
+  logic [3:0]   write_enable [2];
   logic [3:0]   write_upper;
   logic [7:0]   write_address;
   logic [255:0] write_data;
 
+  // decoded by bank a cycle early, because each SRAM's clock gate takes its
+  // enable before the registers' clock edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_enable <= '0;
+      write_enable[0] <= '0;
+      write_enable[1] <= '0;
     end else begin
-      for (int j = 0; j < 4; j++) begin
-        write_enable[j] <= accept && (2'(j) - fill_position[1:0] - {beat_second, 1'b0}) < 2'd2;
+      for (int b = 0; b < 2; b++) begin
+        for (int j = 0; j < 4; j++) begin
+          write_enable[b][j] <= accept && fill_bank == b[0]
+            && (2'(j) - fill_position[1:0] - {beat_second, 1'b0}) < 2'd2;
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    write_bank <= fill_bank;
+  // The request registers are read only behind write_enable. Their gate
+  // takes the beat valid, a flop, since accept arrives too late for it.
+  logic request_clk;
+
+  qrd_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (!rst_n || beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     write_address <= fill_position;
     write_data <= beat_data;
     for (int j = 0; j < 4; j++) begin
@@ -114,16 +130,17 @@ module qrd_channel_buffer (
       logic write;
       logic read;
 
-      assign write = write_enable[j] && write_bank == b[0];
+      assign write = write_enable[b][j];
       assign read = read_valid && read_bank == b[0];
 
       qrd_sram_256x128 u_sram (
-        .clk        (clk),
-        .enable     (write || read),
-        .write      (write),
-        .address    (write ? write_address : read_address[j]),
-        .write_data (write_upper[j] ? write_data[255:128] : write_data[127:0]),
-        .read_data  (bank_data[b][j])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (write || read),
+        .write       (write),
+        .address     (write ? write_address : read_address[j]),
+        .write_data  (write_upper[j] ? write_data[255:128] : write_data[127:0]),
+        .read_data   (bank_data[b][j])
       );
     end
   end

@@ -3,6 +3,7 @@ module qrd_distribution
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    read_valid,
   input  logic [1:0]              read_word,
   input  logic [3:0]              read_lanes,
@@ -20,6 +21,7 @@ module qrd_distribution
   logic [1:0] sram_word;
   logic [3:0] sram_lanes;
   logic [3:0] sram_quad_index;
+  logic       sram_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -27,6 +29,16 @@ module qrd_distribution
     end else begin
       sram_valid <= read_valid;
     end
+  end
+
+  qrd_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (!rst_n || read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
+  always_ff @(posedge sram_clk) begin
     sram_word <= read_word;
     sram_lanes <= read_lanes;
     sram_quad_index <= read_quad_index;
@@ -39,6 +51,7 @@ module qrd_distribution
   logic [3:0]   held_quad_index;
   logic [127:0] held_data [4];
   logic [7:0]   held_tone [4];
+  logic         held_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -46,6 +59,17 @@ module qrd_distribution
     end else begin
       held_valid <= sram_valid;
     end
+  end
+
+  // the quad index changes only with a read, so it is steady in idle cycles
+  qrd_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (!rst_n || sram_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     held_word <= sram_word;
     held_lanes <= sram_lanes;
     held_quad_index <= sram_quad_index;
@@ -57,6 +81,7 @@ module qrd_distribution
   logic                    launch_valid [4];
   logic [127:0]            launch_data [4];
   logic [IN_TAG_WIDTH-1:0] launch_tag [4];
+  logic                    launch_clk;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
@@ -68,8 +93,18 @@ module qrd_distribution
     end
   end
 
+  // The launch register also loads in the cycle after a beat, which takes
+  // the idle words, and then holds them. Its outputs reach the partition
+  // ports, so in idle cycles they must show what an ungated register shows.
+  qrd_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (!rst_n || held_valid || launch_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
   // padding lanes get zero words and a zero tag apart from the quad index
-  always_ff @(posedge clk) begin
+  always_ff @(posedge launch_clk) begin
     for (int p = 0; p < 4; p++) begin
       if (held_valid && held_lanes[p]) begin
         launch_data[p] <= held_data[2'(p) + held_word];
@@ -82,6 +117,8 @@ module qrd_distribution
   end
 
   // west-strip stations for P0 and P1, and the feedthrough bundles of P2 and P3
+  logic station_clk;
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (!rst_n) begin
@@ -89,6 +126,19 @@ module qrd_distribution
       end else begin
         in_valid[p] <= launch_valid[p];
       end
+    end
+  end
+
+  // loads the idle words after a beat, as the launch register does
+  qrd_clock_gate u_station_gate (
+    .clk         (clk),
+    .enable      (!rst_n || launch_valid[0] || in_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (station_clk)
+  );
+
+  always_ff @(posedge station_clk) begin
+    for (int p = 0; p < 2; p++) begin
       in_data[p] <= launch_data[p];
       in_tag[p] <= launch_tag[p];
     end

@@ -1,7 +1,11 @@
 module qrd_dot_tree
   import qrd_pkg::*;
-(
+#(
+  parameter bit STAGE_CLOCKS = 1'b0
+) (
   input  logic                        clk,
+  input  logic                        all_clk,
+  input  logic                        pair_clk,
   input  logic [3:0][L_WIDTH-1:0]     l_re,
   input  logic [3:0][L_WIDTH-1:0]     l_im,
   input  logic [3:0]                  row_mask,
@@ -45,9 +49,31 @@ module qrd_dot_tree
   assign high_re = lane(l_re[2], 1'b1) + lane(l_re[3], 1'b1);
   assign high_im = lane(l_im[2], 1'b1) + lane(l_im[3], 1'b1);
 
-  always_ff @(posedge clk) begin
+  // The pair sums feed only the packed issue, so they have a clock of their own. On its own the tree
+  // runs both on clk.
+  logic all_clock;
+  logic pair_clock;
+
+  if (STAGE_CLOCKS) begin : g_stage_clocks
+    logic unused;
+
+    assign all_clock = all_clk;
+    assign pair_clock = pair_clk;
+    assign unused = clk;
+  end else begin : g_free_clock
+    logic [1:0] unused;
+
+    assign all_clock = clk;
+    assign pair_clock = clk;
+    assign unused = {all_clk, pair_clk};
+  end
+
+  always_ff @(posedge all_clock) begin
     d_all_re <= saturate(all_re);
     d_all_im <= saturate(all_im);
+  end
+
+  always_ff @(posedge pair_clock) begin
     d_low_re <= saturate(low_re);
     d_low_im <= saturate(low_im);
     d_high_re <= saturate(high_re);

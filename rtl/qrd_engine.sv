@@ -109,6 +109,26 @@ module qrd_engine
   logic [D_WIDTH-1:0]       tree_high_re [ENGINE_COUNT];
   logic [D_WIDTH-1:0]       tree_high_im [ENGINE_COUNT];
 
+  // phase copies of the arithmetic units, whose stage clocks follow the issue slots
+  logic [GROUP_SLOT-1:0] sumsq_select [ENGINE_COUNT];
+  logic [GROUP_SLOT-1:0] root_select [ENGINE_COUNT];
+  logic [GROUP_SLOT-1:0] phase_select [ENGINE_COUNT];
+  logic [GROUP_SLOT-1:0] vector_select [ENGINE_COUNT];
+  logic [GROUP_SLOT-1:0] lane_select [ENGINE_COUNT][4];
+  logic [GROUP_SLOT-1:0] tree_select [ENGINE_COUNT];
+
+  for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_select
+    assign sumsq_select[e] = unit_phase[e][COPY_SUMSQ];
+    assign root_select[e] = unit_phase[e][COPY_ROOT];
+    assign phase_select[e] = unit_phase[e][COPY_PHASE];
+    assign vector_select[e] = unit_phase[e][COPY_VECTOR];
+    assign tree_select[e] = unit_phase[e][COPY_TREE];
+
+    for (genvar i = 0; i < 4; i++) begin : g_lane
+      assign lane_select[e][i] = unit_phase[e][COPY_LANE + i];
+    end
+  end
+
   // tone columns, held once for both groups
   function automatic int deepest();
     int depth = 0;
@@ -232,64 +252,73 @@ module qrd_engine
   end
 
   qrd_norm_unit #(.ENGINE_COUNT(ENGINE_COUNT)) u_norm (
-    .clk       (clk),
-    .x_re      (sumsq_x_re),
-    .x_im      (sumsq_x_im),
-    .row_mask  (sumsq_mask),
-    .lead_row  (sumsq_lead),
-    .s         (sumsq_s),
-    .a         (sumsq_a),
-    .root_in   (root_s),
-    .root_zero (root_zero),
-    .root_y    (root_y),
-    .root_e    (root_e),
-    .root_q    (root_q),
-    .root_ys   (root_ys)
+    .clk          (clk),
+    .test_enable  (test_enable),
+    .sumsq_select (sumsq_select),
+    .root_select  (root_select),
+    .x_re         (sumsq_x_re),
+    .x_im         (sumsq_x_im),
+    .row_mask     (sumsq_mask),
+    .lead_row     (sumsq_lead),
+    .s            (sumsq_s),
+    .a            (sumsq_a),
+    .root_in      (root_s),
+    .root_zero    (root_zero),
+    .root_y       (root_y),
+    .root_e       (root_e),
+    .root_q       (root_q),
+    .root_ys      (root_ys)
   );
 
   qrd_reflector_unit #(.ENGINE_COUNT(ENGINE_COUNT)) u_reflector (
-    .clk      (clk),
-    .x_re     (phase_x_re),
-    .x_im     (phase_x_im),
-    .s        (phase_s),
-    .a        (phase_a),
-    .s_q      (phase_s_q),
-    .a_zero   (phase_a_zero),
-    .a_y      (phase_a_y),
-    .a_e      (phase_a_e),
-    .a_q      (phase_a_q),
-    .alpha_re (phase_alpha_re),
-    .alpha_im (phase_alpha_im),
-    .pg_re    (phase_pg_re),
-    .pg_im    (phase_pg_im),
-    .w        (phase_w),
-    .z_re     (vector_z_re),
-    .z_im     (vector_z_im),
-    .w_zero   (vector_w_zero),
-    .w_ys     (vector_w_ys),
-    .w_e      (vector_w_e),
-    .u_re     (vector_u_re),
-    .u_im     (vector_u_im)
+    .clk           (clk),
+    .test_enable   (test_enable),
+    .phase_select  (phase_select),
+    .vector_select (vector_select),
+    .x_re          (phase_x_re),
+    .x_im          (phase_x_im),
+    .s             (phase_s),
+    .a             (phase_a),
+    .s_q           (phase_s_q),
+    .a_zero        (phase_a_zero),
+    .a_y           (phase_a_y),
+    .a_e           (phase_a_e),
+    .a_q           (phase_a_q),
+    .alpha_re      (phase_alpha_re),
+    .alpha_im      (phase_alpha_im),
+    .pg_re         (phase_pg_re),
+    .pg_im         (phase_pg_im),
+    .w             (phase_w),
+    .z_re          (vector_z_re),
+    .z_im          (vector_z_im),
+    .w_zero        (vector_w_zero),
+    .w_ys          (vector_w_ys),
+    .w_e           (vector_w_e),
+    .u_re          (vector_u_re),
+    .u_im          (vector_u_im)
   );
 
   qrd_update_array #(.ENGINE_COUNT(ENGINE_COUNT)) u_update (
-    .clk       (clk),
-    .update    (lane_update),
-    .u_re      (lane_u_re),
-    .u_im      (lane_u_im),
-    .b_re      (lane_b_re),
-    .b_im      (lane_b_im),
-    .y_re      (lane_y_re),
-    .y_im      (lane_y_im),
-    .result_re (lane_result_re),
-    .result_im (lane_result_im),
-    .row_mask  (tree_mask),
-    .d_all_re  (tree_all_re),
-    .d_all_im  (tree_all_im),
-    .d_low_re  (tree_low_re),
-    .d_low_im  (tree_low_im),
-    .d_high_re (tree_high_re),
-    .d_high_im (tree_high_im)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .lane_select (lane_select),
+    .tree_select (tree_select),
+    .update      (lane_update),
+    .u_re        (lane_u_re),
+    .u_im        (lane_u_im),
+    .b_re        (lane_b_re),
+    .b_im        (lane_b_im),
+    .y_re        (lane_y_re),
+    .y_im        (lane_y_im),
+    .result_re   (lane_result_re),
+    .result_im   (lane_result_im),
+    .row_mask    (tree_mask),
+    .d_all_re    (tree_all_re),
+    .d_all_im    (tree_all_im),
+    .d_low_re    (tree_low_re),
+    .d_low_im    (tree_low_im),
+    .d_high_re   (tree_high_re),
+    .d_high_im   (tree_high_im)
   );
 
   // word register j feeds R SRAM j and reflector SRAM 4+j

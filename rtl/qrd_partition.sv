@@ -44,6 +44,8 @@ module qrd_partition
     end
   end
 
+  // No gate here: in_valid comes from the port with most of the cycle
+  // spent outside, too late for a gate's enable above these registers.
   always_ff @(posedge clk) begin
     input_data <= in_data;
     input_tag <= in_tag;
@@ -150,9 +152,11 @@ module qrd_partition
 
   // feedthrough station
   qrd_feedthrough u_feedthrough (
-    .clk    (clk),
-    .ft_in  (ft_in),
-    .ft_out (ft_out)
+    .clk         (clk),
+    .rst_n       (unit_reset_n[3]),
+    .test_enable (scan_en),
+    .ft_in       (ft_in),
+    .ft_out      (ft_out)
   );
 
   // chains are stitched after placement

@@ -1,7 +1,10 @@
 module qrd_phase
   import qrd_pkg::*;
-(
+#(
+  parameter bit STAGE_CLOCKS = 1'b0
+) (
   input  logic                        clk,
+  input  logic [5:0]                  stage_clk,
   input  logic signed [X_WIDTH-1:0]   x_re,
   input  logic signed [X_WIDTH-1:0]   x_im,
   input  logic [S_WIDTH-1:0]          s,
@@ -20,6 +23,21 @@ module qrd_phase
   output logic [S_WIDTH-1:0]          w
 );
 
+  // One clock a stage, gated by the engine's issue slots. On its own the unit runs every stage on clk.
+  logic [5:0] clock;
+
+  if (STAGE_CLOCKS) begin : g_stage_clocks
+    logic unused;
+
+    assign clock = stage_clk;
+    assign unused = clk;
+  end else begin : g_free_clock
+    logic [5:0] unused;
+
+    assign clock = {6{clk}};
+    assign unused = stage_clk;
+  end
+
   localparam int G_WIDTH = Q_WIDTH + 1;
   localparam int LEAD_WIDTH = X_WIDTH + Y_WIDTH;
   localparam int PRODUCT_WIDTH = P_WIDTH + G_WIDTH + 1;
@@ -37,7 +55,7 @@ module qrd_phase
   logic [4:0] shift_1;
   logic [S_WIDTH-1:0] rest_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[0]) begin
     lead_high_re_1 <= x_re * $signed({1'b0, a_y[16:8]});
     lead_high_im_1 <= x_im * $signed({1'b0, a_y[16:8]});
     lead_low_re_1 <= x_re * $signed({1'b0, a_y[7:0]});
@@ -62,7 +80,7 @@ module qrd_phase
   logic [G_WIDTH-1:0] sum_2;
   logic [S_WIDTH-1:0] rest_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[1]) begin
     phase_re_2 <= zero_1 ? P_WIDTH'(1 << 16) : P_WIDTH'(lead_re >>> shift_1);
     phase_im_2 <= zero_1 ? '0 : P_WIDTH'(lead_im >>> shift_1);
     norm_2 <= norm_1;
@@ -83,7 +101,7 @@ module qrd_phase
   logic signed [P_WIDTH-1:0] phase_im_3;
   logic [S_WIDTH-1:0] rest_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[2]) begin
     alpha_high_re_3 <= phase_re_2 * $signed({1'b0, norm_2[19:10]});
     alpha_high_im_3 <= phase_im_2 * $signed({1'b0, norm_2[19:10]});
     alpha_low_re_3 <= phase_re_2 * $signed({1'b0, norm_2[9:0]});
@@ -128,7 +146,7 @@ module qrd_phase
   logic signed [P_WIDTH-1:0] phase_im_4;
   logic [S_WIDTH-1:0] rest_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[3]) begin
     alpha_re_4 <= negate_saturate(alpha_product_re);
     alpha_im_4 <= negate_saturate(alpha_product_im);
     pg_re_4 <= PG_WIDTH'(pg_product_re >>> 16);
@@ -149,7 +167,7 @@ module qrd_phase
   logic signed [P_WIDTH-1:0] phase_im_5;
   logic [S_WIDTH-1:0] rest_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[4]) begin
     square_re_5 <= SQUARE_WIDTH'(pg_re_4 * pg_re_4);
     square_im_5 <= SQUARE_WIDTH'(pg_im_4 * pg_im_4);
     alpha_re_5 <= alpha_re_4;
@@ -166,7 +184,7 @@ module qrd_phase
 
   assign energy = ENERGY_WIDTH'(square_re_5) + ENERGY_WIDTH'(square_im_5) + ENERGY_WIDTH'(rest_5);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[5]) begin
     alpha_re <= alpha_re_5;
     alpha_im <= alpha_im_5;
     pg_re <= pg_re_5;

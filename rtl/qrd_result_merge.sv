@@ -32,16 +32,36 @@ module qrd_result_merge
   logic [127:0]             station_data [2];
   logic [OUT_TAG_WIDTH-1:0] station_tag [2];
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
+  for (genvar p = 0; p < 2; p++) begin : g_station
+    logic                     station_clk;
+    logic [127:0]             data;
+    logic [OUT_TAG_WIDTH-1:0] tag;
+
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         station_valid[p] <= 1'b0;
       end else begin
         station_valid[p] <= east_valid[p];
       end
-      station_data[p] <= east_data[p];
-      station_tag[p] <= east_tag[p];
     end
+
+    // The station also loads in the cycle after a word, so that it holds
+    // the partition's held output as an ungated one would, because the
+    // egress register takes it in idle cycles.
+    qrd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || east_valid[p] || station_valid[p]),
+      .test_enable (scan_en),
+      .gated_clk   (station_clk)
+    );
+
+    always_ff @(posedge station_clk) begin
+      data <= east_data[p];
+      tag <= east_tag[p];
+    end
+
+    assign station_data[p] = data;
+    assign station_tag[p] = tag;
   end
 
   // lanes 0 and 1 arrive through the feedthroughs of P2 and P3

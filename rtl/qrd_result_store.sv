@@ -59,12 +59,13 @@ module qrd_result_store
 
     // reads always win the single port
     qrd_sram_256x128 u_sram (
-      .clk        (clk),
-      .enable     (read_hit[j] || head_valid[j]),
-      .write      (store_write[j]),
-      .address    (read_hit[j] ? {read_slot, read_word[2]} : head_address[j]),
-      .write_data (head_data[j]),
-      .read_data  (sram_data[j])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .enable      (read_hit[j] || head_valid[j]),
+      .write       (store_write[j]),
+      .address     (read_hit[j] ? {read_slot, read_word[2]} : head_address[j]),
+      .write_data  (head_data[j]),
+      .read_data   (sram_data[j])
     );
   end
 
@@ -107,10 +108,22 @@ module qrd_result_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 8; j++) begin
-      written_address[j] <= head_address[j];
+  for (genvar j = 0; j < 8; j++) begin : g_written
+    logic       address_clk;
+    logic [7:0] address;
+
+    qrd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || store_write[j]),
+      .test_enable (test_enable),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      address <= head_address[j];
     end
+
+    assign written_address[j] = address;
   end
 
   assign complete_slot = complete_pointer[6:0];
@@ -118,6 +131,30 @@ module qrd_result_store
   assign tone_complete = tone_done;
 
   for (genvar k = 0; k < WINDOW; k++) begin : g_mask
+    logic        slot_write;
+    logic        slot_clear;
+    logic        mask_clk;
+    logic [15:0] mask;
+
+    always_comb begin
+      slot_write = 1'b0;
+      for (int j = 0; j < 8; j++) begin
+        slot_write = slot_write || (written[j] && written_address[j][4:1] == k[3:0]);
+      end
+    end
+
+    // the slot's own full flag stands for tone_done here, which keeps the
+    // 16-way select off the gate's enable
+    assign slot_clear = slot_full[k] && complete_slot[3:0] == k[3:0];
+
+    // one gate for the sixteen word flags of a slot
+    qrd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || slot_write || slot_clear),
+      .test_enable (test_enable),
+      .gated_clk   (mask_clk)
+    );
+
     for (genvar w = 0; w < WORDS_PER_TONE; w++) begin : g_word
       localparam int SRAM = 4 * (w / 8) + w % 4;
 
@@ -125,19 +162,21 @@ module qrd_result_store
 
       assign arrival = written[SRAM] && written_address[SRAM][4:0] == {k[3:0], 1'((w / 4) % 2)};
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge mask_clk) begin
         if (!rst_n) begin
-          word_mask[k][w] <= 1'b0;
-        end else if (tone_done && complete_slot[3:0] == k[3:0]) begin
-          word_mask[k][w] <= 1'b0;
+          mask[w] <= 1'b0;
+        end else if (slot_clear) begin
+          mask[w] <= 1'b0;
         end else if (arrival) begin
-          word_mask[k][w] <= 1'b1;
+          mask[w] <= 1'b1;
         end
       end
 
       word_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         arrival |-> !word_mask[k][w]);
     end
+
+    assign word_mask[k] = mask;
 
     // full lags the mask by one cycle and is looked at again only 16 tones later
     always_ff @(posedge clk) begin

@@ -1,7 +1,10 @@
 module qrd_root
   import qrd_pkg::*;
-(
+#(
+  parameter bit STAGE_CLOCKS = 1'b0
+) (
   input  logic                clk,
+  input  logic [6:0]          stage_clk,
   input  logic [S_WIDTH-1:0]  s,
   output logic                zero,
   output logic [Y_WIDTH-1:0]  y,
@@ -9,6 +12,21 @@ module qrd_root
   output logic [Q_WIDTH-1:0]  q,
   output logic [Y_WIDTH-1:0]  ys
 );
+
+  // One clock a stage, gated by the engine's issue slots. On its own the unit runs every stage on clk.
+  logic [6:0] clock;
+
+  if (STAGE_CLOCKS) begin : g_stage_clocks
+    logic unused;
+
+    assign clock = stage_clk;
+    assign unused = clk;
+  end else begin : g_free_clock
+    logic [6:0] unused;
+
+    assign clock = {7{clk}};
+    assign unused = stage_clk;
+  end
 
   // normalize by an even shift
   logic [4:0] pair_zeros;
@@ -29,7 +47,7 @@ module qrd_root
   logic [4:0] half_shift_1;
   logic [17:0] mantissa_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[0]) begin
     zero_1 <= s == '0;
     half_shift_1 <= pair_zeros;
     mantissa_1 <= normalized;
@@ -43,7 +61,7 @@ module qrd_root
   logic [17:0] square_2;
   logic [24:0] square_scaled_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[1]) begin
     zero_2 <= zero_1;
     half_shift_2 <= half_shift_1;
     mantissa_2 <= mantissa_1;
@@ -65,7 +83,7 @@ module qrd_root
   logic [15:0] seed_3;
   logic [17:0] correction_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[2]) begin
     zero_3 <= zero_2;
     half_shift_3 <= half_shift_2;
     mantissa_3 <= mantissa_2;
@@ -80,7 +98,7 @@ module qrd_root
   logic [24:0] newton_high_4;
   logic [24:0] newton_low_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[3]) begin
     zero_4 <= zero_3;
     half_shift_4 <= half_shift_3;
     mantissa_4 <= mantissa_3;
@@ -98,7 +116,7 @@ module qrd_root
   logic [17:0] mantissa_5;
   logic [Y_WIDTH-1:0] inverse_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[4]) begin
     zero_5 <= zero_4;
     half_shift_5 <= half_shift_4;
     mantissa_5 <= mantissa_4;
@@ -116,7 +134,7 @@ module qrd_root
   logic [Y_WIDTH-1:0] scaled_6;
 
   // y never exceeds 65530, so the rounded product stays below 2^17
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[5]) begin
     zero_6 <= zero_5;
     half_shift_6 <= half_shift_5;
     inverse_6 <= inverse_5;
@@ -129,7 +147,7 @@ module qrd_root
 
   assign root = Q_WIDTH'(({root_high_6, 9'b0} + 35'(root_low_6)) >> (6'd13 + {1'b0, half_shift_6}));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[6]) begin
     zero <= zero_6;
     y <= zero_6 ? '0 : inverse_6;
     e <= zero_6 ? '0 : E_WIDTH'(signed'({1'b0, half_shift_6}) - 3);

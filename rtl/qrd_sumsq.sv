@@ -1,7 +1,10 @@
 module qrd_sumsq
   import qrd_pkg::*;
-(
+#(
+  parameter bit STAGE_CLOCKS = 1'b0
+) (
   input  logic                           clk,
+  input  logic [2:0]                     stage_clk,
   input  logic [3:0][X_WIDTH-1:0]        x_re,
   input  logic [3:0][X_WIDTH-1:0]        x_im,
   input  logic [3:0]                     row_mask,
@@ -12,13 +15,28 @@ module qrd_sumsq
 
   localparam int SQUARE_WIDTH = 2 * X_WIDTH - 1;
 
+  // One clock a stage, gated by the engine's issue slots. On its own the unit runs every stage on clk.
+  logic [2:0] clock;
+
+  if (STAGE_CLOCKS) begin : g_stage_clocks
+    logic unused;
+
+    assign clock = stage_clk;
+    assign unused = clk;
+  end else begin : g_free_clock
+    logic [2:0] unused;
+
+    assign clock = {3{clk}};
+    assign unused = stage_clk;
+  end
+
   // operand registers, since the operands come through the store's select
   logic [3:0][X_WIDTH-1:0] x_re_0;
   logic [3:0][X_WIDTH-1:0] x_im_0;
   logic [3:0] row_mask_0;
   logic [1:0] lead_row_0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[0]) begin
     x_re_0 <= x_re;
     x_im_0 <= x_im;
     row_mask_0 <= row_mask;
@@ -31,7 +49,7 @@ module qrd_sumsq
   logic [3:0] row_mask_1;
   logic [1:0] lead_row_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[1]) begin
     for (int row = 0; row < 4; row++) begin
       square_re[row] <= SQUARE_WIDTH'($signed(x_re_0[row]) * $signed(x_re_0[row]));
       square_im[row] <= SQUARE_WIDTH'($signed(x_im_0[row]) * $signed(x_im_0[row]));
@@ -57,7 +75,7 @@ module qrd_sumsq
 
   assign lead = S_WIDTH'(square_re[lead_row_1]) + S_WIDTH'(square_im[lead_row_1]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clock[2]) begin
     s <= total[S_WIDTH+1:S_WIDTH] != 2'b00 ? '1 : total[S_WIDTH-1:0];
     a <= lead;
   end

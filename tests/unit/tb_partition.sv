@@ -125,7 +125,8 @@ module tb_partition;
         errors++;
       end
     end
-    ft_last = ft_in;
+    // the bundle data loads while its valid is high and in the cycle after
+    ft_last = {(ft_in[0] || ft_last[0]) ? ft_in[FT_WIDTH-1:1] : ft_last[FT_WIDTH-1:1], ft_in[0]};
     ft_in <= {$urandom, $urandom, $urandom, $urandom, 15'($urandom)};
 
     // input: one tone at each interval boundary, against a credit

@@ -81,6 +81,7 @@ module tb_quad_path;
   qrd_channel_buffer u_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .beat_valid    (beat_valid),
     .beat_second   (beat_second),
     .beat_data     (beat_data),
@@ -136,6 +137,7 @@ module tb_quad_path;
   qrd_distribution u_distribution (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .read_valid      (read_valid),
     .read_word       (read_word),
     .read_lanes      (read_lanes),

@@ -1,0 +1,20 @@
+// written from the cell's Liberty function, because the platform's Verilog
+// models cover only the RVT flavour of this gate
+module ICGx8DC_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
+
+endmodule
