@@ -323,11 +323,13 @@ Clock trees
 The tree builder builds each level's tree from its clock pin with BUFx4f to
 BUFx12f cells, a 40 ps skew limit, and clock wires priced on M5, whose
 resistance is well under the platform's clock wire figure. In the partition
-the wire between two tree cells is held to 60 um and the slew aim at the
-registers to 35 ps, and any tree driver whose far loads see over 40 ps in the
+the wire between two tree cells is held to 56 um and the slew aim at the
+registers to 40 ps, and any tree driver whose far loads see over 40 ps in the
 placement estimate gets the next larger buffer, because routing added up to
 15 ps to that estimate and leaf buffers fed over long wires had reached
-78 ps at SS. A clock gate whose registers arrive more than 10 ps before the
+78 ps at SS. The 40 ps aim of release 1.4 (35 ps before) lets each leaf
+buffer drive more registers, which took 0.38 mW off the partition's tree at
+TT at the clock tree stage (run record *Clock tree power*). A clock gate whose registers arrive more than 10 ps before the
 mean of its clock gets buffers ahead of its clock pin
 (``flow/common/clock_gate_balance.tcl``). The top's ``reg_clk`` tree follows
 the ``clk`` tree at the register block through a chain of buffers at its

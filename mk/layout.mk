@@ -69,10 +69,11 @@ $(TOP_FLOW_SDC): constraints/$(TOP).func.sdc
 	echo 'set_input_delay {*}$$core -min 0 [get_ports {scan_in[*]}]' >> $@
 
 CLOCK_MAX_SKEW ?= 40
-# the partition's leaf buffers, fed over long wires, took their inputs to
-# 78 ps at the slow corner; a bound on the wire between tree cells and a
-# sharper aim at the registers shorten those wires
-PARTITION_TREE_OPTIONS ?= -max_slew 35 -distance_between_buffers 60
+# An aim of 40 ps at the registers lets each leaf buffer drive more of them,
+# which took 0.38 mW off the partition's tree at TT. The wire between tree
+# cells is bounded at 56 um, since the worst slew sits on long nets of the
+# gated branches (run record *Clock tree power*).
+PARTITION_TREE_OPTIONS ?= -max_slew 40 -distance_between_buffers 56
 TOP_TREE_OPTIONS ?=
 CLOCK_GATE_TOLERANCE ?= 10
 # tree drivers whose far loads see over this slew at placement get larger
