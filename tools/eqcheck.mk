@@ -8,7 +8,7 @@ EQUIV_PARTITION_NETLIST ?= $(BUILD)/layout/$(PARTITION)/final.v
 EQUIV_TOP_NETLIST ?= $(BUILD)/layout/$(TOP)/final.v
 EQCHECK_PARTITION_STAGES ?= $(SYNTH_DIR)/$(PARTITION)/stages
 EQCHECK_TOP_STAGES ?= $(SYNTH_DIR)/$(TOP)/stages
-EQCHECK_LIBERTY = $(foreach group,INVBUF SIMPLE AO OA SEQ,$(foreach flavour,LVT SLVT,\
+EQCHECK_LIBERTY = $(foreach group,INVBUF SIMPLE AO OA SEQ,$(foreach flavour,LVT RVT SLVT,\
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
