@@ -162,7 +162,7 @@ signoff:
 # continuous integration: every step runs, and the summary line counts them
 FLOORPLAN_CHECK ?= check-floorplan
 CI_LAYOUT := place-partition route-partition views-partition place-top route-top eco-top check-slack check-route
-CI_ROUTED := check-vt check-utilization equiv-partition equiv-top test-scan check-spares check-spares-fault check-leakage-fault
+CI_ROUTED := check-vt check-vt-fault check-utilization equiv-partition equiv-top test-scan check-spares check-spares-fault check-leakage-fault
 CI_STEPS := check-lists signoff-design synth-partition synth-top $(CI_LAYOUT) signoff-early \
   $(FLOORPLAN_CHECK) $(TEST_TARGETS) test-gating-fault test-engine-gating-fault test-reset-x $(CI_ROUTED) \
   coverage signoff-mutants
@@ -177,7 +177,7 @@ CI_LANES := LAYOUT SIMULATION CHECKS
 CI_LANE_LAYOUT := synth-partition synth-top place-partition route-partition views-partition \
   place-top route-top eco-top signoff-mutants
 CI_LANE_CHECKS := signoff-design check-slack $(FLOORPLAN_CHECK) signoff-early coverage check-route \
-  equiv-partition check-vt check-utilization equiv-top check-spares check-spares-fault check-leakage-fault
+  equiv-partition check-vt check-vt-fault check-utilization equiv-top check-spares check-spares-fault check-leakage-fault
 CI_LANE_SIMULATION = $(filter-out $(CI_LANE_LAYOUT) $(CI_LANE_CHECKS),$(CI_STEPS))
 CI_THREADS_LAYOUT := THREADS=4 PLACE_THREADS=8 ROUTE_THREADS=8 MUTANT_THREADS=8
 CI_THREADS_SIMULATION := THREADS=4 SIM_FLAGS="$(SIM_FLAGS) $(call sim_threads,4)"
@@ -200,6 +200,7 @@ CI_NEEDS_test-reset-x := synth-partition synth-top
 CI_NEEDS_equiv-partition := route-partition
 CI_NEEDS_equiv-top := eco-top
 CI_NEEDS_check-vt := route-partition eco-top
+CI_NEEDS_check-vt-fault := route-partition
 CI_NEEDS_check-utilization := views-partition eco-top
 CI_NEEDS_test-scan := route-partition eco-top
 CI_NEEDS_check-spares := route-partition eco-top

@@ -1042,7 +1042,7 @@ same parasitics and puts back the swaps on any path that then misses setup or
 hold. The swap keeps each cell's footprint and pins, so no wire changes. No
 cell on a clock path (tree buffers and inverters, clock gates) and no SRAM,
 spare or tie cell is swapped. The threshold and its reason are given in
-*Flow*.
+*Layout flow*, section Vt recovery.
 
 Clock tree and hold cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~

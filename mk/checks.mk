@@ -13,7 +13,7 @@ BUS_CYCLES_LOG ?=
 
 TEST_TARGETS += check-bus-cycles
 
-.PHONY: check-targets $(TARGET_CHECKS)
+.PHONY: check-targets check-vt-fault $(TARGET_CHECKS)
 
 # every check runs even when an earlier one fails
 check-targets:
@@ -23,6 +23,21 @@ check-targets:
 
 check-vt:
 	$(PYTHON) scripts/check_vt_mix.py $(VT_NETLISTS)
+
+# The partition's netlist with its R cells made SL must fail the share, and a
+# netlist without R cells gives no fault to find.
+VT_FAULT_DIR := $(CHECKS_DIR)/vt_fault
+
+check-vt-fault: $(firstword $(VT_NETLISTS))
+	@mkdir -p $(VT_FAULT_DIR)
+	grep -q '^ *[A-Za-z0-9]*_ASAP7_75t_R ' $< || { echo "check-vt-fault: $< holds no R cells"; exit 1; }
+	sed -E 's/^( *[A-Za-z0-9]+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' $< > $(VT_FAULT_DIR)/final.v
+	$(PYTHON) scripts/check_vt_mix.py $(VT_FAULT_DIR)/final.v > $(VT_FAULT_DIR)/check.log 2>&1; \
+	  echo "exit $$?" >> $(VT_FAULT_DIR)/check.log
+	cat $(VT_FAULT_DIR)/check.log
+	grep -qx 'exit 1' $(VT_FAULT_DIR)/check.log
+	grep -q 'against 35%: over$$' $(VT_FAULT_DIR)/check.log
+	@echo "check-vt-fault: the check failed with the R cells made SL"
 
 check-utilization:
 	status=0; \

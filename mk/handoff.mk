@@ -13,7 +13,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func scan_shift
 # the partitions' view of each corner, typical too, since one loaded corner
 # would otherwise fall back to the slow view
-HANDOFF_TOP_ENV = $(TOP_ENV) EXTRA_LIB_typical=$(HANDOFF_PARTITION_LAYOUT)/$(PARTITION)_typical.lib
+HANDOFF_TOP_ENV = $(TOP_ENV) $(FINAL_VT) EXTRA_LIB_typical=$(HANDOFF_PARTITION_LAYOUT)/$(PARTITION)_typical.lib
 HANDOFF_VIEW_SDC := $(HANDOFF_DIR)/views.sdc
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(PARTITION).v) \
   $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/,$(TOP)_$(corner).lib \
@@ -36,7 +36,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_TOP_LAYOUT)/final.gds
 
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_TOP_FINAL) $(HANDOFF_PARTITION_LEF) flow/top/abstract.tcl
 	@mkdir -p $(@D)
-	$(TOP_ENV) OUT_DIR=$(HANDOFF_TOP_LAYOUT) LEF_FILE=$@ \
+	$(TOP_ENV) $(FINAL_VT) OUT_DIR=$(HANDOFF_TOP_LAYOUT) LEF_FILE=$@ \
 	  $(call pnr_run,$(THREADS),flow/top/abstract.tcl) > $(HANDOFF_DIR)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
 	grep '^abstract:' $(HANDOFF_DIR)/abstract.log
@@ -58,7 +58,7 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_TOP_FINAL) $(HANDOFF_PARTITION_LEF) flow
 
 $(HANDOFF_DIR)/$(PARTITION)_%.spef: $(HANDOFF_PARTITION_FINAL) flow/common/extract.tcl
 	@mkdir -p $(@D)
-	$(LAYOUT_ENV) CORNERS=$* OUT_DIR=$(HANDOFF_PARTITION_LAYOUT) SPEF_FILE=$@ THREADS=$(THREADS) \
+	$(LAYOUT_ENV) $(FINAL_VT) CORNERS=$* OUT_DIR=$(HANDOFF_PARTITION_LAYOUT) SPEF_FILE=$@ THREADS=$(THREADS) \
 	  $(call pnr_run,$(THREADS),flow/common/extract.tcl) > $(HANDOFF_DIR)/extract_$(PARTITION)_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/extract_$(PARTITION)_$*.log; exit 1; }
 
@@ -104,7 +104,7 @@ $(HANDOFF_COMPARE_DIR)/route_%.tsv: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_VIEW_
 $(HANDOFF_COMPARE_DIR)/view_%.tsv: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WRAPPER) \
   $(HANDOFF_VIEW_SDC) scripts/handoff_timing.tcl
 	@mkdir -p $(@D)
-	$(LAYOUT_ENV) CORNERS=$* EXTRA_LEF=$(HANDOFF_DIR)/$(TOP).lef EXTRA_LIB_$*=$< LIBERTY=$< \
+	$(LAYOUT_ENV) $(FINAL_VT) CORNERS=$* EXTRA_LEF=$(HANDOFF_DIR)/$(TOP).lef EXTRA_LIB_$*=$< LIBERTY=$< \
 	  WRAPPER=$(HANDOFF_WRAPPER) VIEW_SDC=$(HANDOFF_VIEW_SDC) TABLE=$@ \
 	  $(call pnr_run,$(THREADS),scripts/handoff_timing.tcl) > $(HANDOFF_COMPARE_DIR)/view_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_COMPARE_DIR)/view_$*.log; exit 1; }

@@ -105,10 +105,22 @@ TOP_CLOCK_SLEW_AIM ?= 35
 TOP_CLOCK_ENV := $(CLOCK_ENV) CLOCK_SLEW_AIM=$(TOP_CLOCK_SLEW_AIM) CLOCK_TREE_OPTIONS="$(TOP_TREE_OPTIONS)" CLOCK_GATE_BUFFER_MOVES=1 \
   HOLD_MARGIN=$(TOP_HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 ROUTE_THREADS ?= 8
+PARTITION_ROUTED := $(PARTITION_LAYOUT)/routed.def
+TOP_ROUTED := $(TOP_LAYOUT)/routed.def
 PARTITION_FINAL := $(PARTITION_LAYOUT)/final.def
 TOP_FINAL := $(TOP_LAYOUT)/final.def
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
-CELL_GDS := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# every stage from the Vt recovery on reads layouts with R cells
+FINAL_VT := VT_TAGS="L R SL"
+# Vt recovery thresholds, derived in Layout flow, section Vt recovery
+VT_SLOWDOWN ?= 0.30
+VT_PATH_DELAY ?= 790
+VT_SHARE_L ?= 0.5
+VT_SHARE_SL ?= 0.25
+VT_ROUNDS ?= 2
+VT_ENV := $(FINAL_VT) CORNERS="slow fast" SETUP_MARGIN=$(SETUP_MARGIN) VT_SLOWDOWN=$(VT_SLOWDOWN) VT_PATH_DELAY=$(VT_PATH_DELAY) \
+  VT_SHARE_L=$(VT_SHARE_L) VT_SHARE_SL=$(VT_SHARE_SL) VT_ROUNDS=$(VT_ROUNDS)
 
 .PHONY: route-partition route-top gds-partition gds-top views-partition
 
@@ -126,12 +138,18 @@ $(PARTITION_LAYOUT)/clock_tree.odb: $(PARTITION_PLACED) $(PARTITION_FLOW_SDC) fl
 	  || { tail -20 $(@D)/shift_hold.log; exit 1; }
 	head -2 $(@D)/shift_hold_timing.rpt
 
-$(PARTITION_FINAL): $(PARTITION_LAYOUT)/clock_tree.odb flow/common/route.tcl flow/common/port_buffers.tcl $(PNR_CHECKS)
+$(PARTITION_ROUTED): $(PARTITION_LAYOUT)/clock_tree.odb flow/common/route.tcl flow/common/port_buffers.tcl $(PNR_CHECKS)
 	$(LAYOUT_ENV) $(PARTITION_CLOCK_ENV) OUT_DIR=$(@D) SDC=$(PARTITION_FLOW_SDC) THREADS=$(ROUTE_THREADS) \
 	  ROUTING_LAYERS=$(PARTITION_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/common/route.tcl) > $(@D)/route.log 2>&1 \
 	  || { tail -20 $(@D)/route.log; exit 1; }
-	head -4 $(@D)/final_timing.rpt
+	head -4 $(@D)/routed_timing.rpt
+
+$(PARTITION_FINAL): $(PARTITION_ROUTED) $(PARTITION_FLOW_SDC) flow/common/vt_recovery.tcl flow/common/libraries.tcl $(PNR_CHECKS)
+	$(LAYOUT_ENV) $(VT_ENV) OUT_DIR=$(@D) SDC=$(PARTITION_FLOW_SDC) THREADS=$(ROUTE_THREADS) HOLD_MARGIN=$(PARTITION_HOLD_MARGIN) \
+	  $(call pnr_run,$(ROUTE_THREADS),flow/common/vt_recovery.tcl) > $(@D)/vt_recovery.log 2>&1 \
+	  || { tail -20 $(@D)/vt_recovery.log; exit 1; }
+	cat $(@D)/vt_recovery.rpt
 
 route-partition: $(PARTITION_FINAL)
 
@@ -152,12 +170,12 @@ $(PARTITION_VIEW_SDC): constraints/$(PARTITION).func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(PARTITION_LAYOUT)/$(PARTITION)_%.lib: $(PARTITION_FINAL) $(PARTITION_VIEW_SDC) flow/partition/views.tcl
-	$(LAYOUT_ENV) CORNERS=$* OUT_DIR=$(PARTITION_LAYOUT) VIEW_SDC=$(PARTITION_VIEW_SDC) LIB_FILE=$@ \
+	$(LAYOUT_ENV) $(FINAL_VT) CORNERS=$* OUT_DIR=$(PARTITION_LAYOUT) VIEW_SDC=$(PARTITION_VIEW_SDC) LIB_FILE=$@ \
 	  $(call pnr_run,$(THREADS),flow/partition/views.tcl) > $(PARTITION_LAYOUT)/views_$*.log 2>&1 \
 	  || { tail -20 $(PARTITION_LAYOUT)/views_$*.log; exit 1; }
 
 $(PARTITION_LEF): $(PARTITION_FINAL) flow/partition/abstract.tcl
-	$(LAYOUT_ENV) OUT_DIR=$(PARTITION_LAYOUT) LEF_FILE=$@ \
+	$(LAYOUT_ENV) $(FINAL_VT) OUT_DIR=$(PARTITION_LAYOUT) LEF_FILE=$@ \
 	  $(call pnr_run,$(THREADS),flow/partition/abstract.tcl) > $(PARTITION_LAYOUT)/abstract.log 2>&1 \
 	  || { tail -20 $(PARTITION_LAYOUT)/abstract.log; exit 1; }
 
@@ -206,12 +224,18 @@ $(TOP_LAYOUT)/clock_tree.odb: $(TOP_PLACED) $(TOP_FLOW_SDC) flow/common/clock_tr
 	  || { tail -20 $(@D)/shift_hold.log; exit 1; }
 	head -2 $(@D)/shift_hold_timing.rpt
 
-$(TOP_FINAL): $(TOP_LAYOUT)/clock_tree.odb flow/common/route.tcl flow/common/port_buffers.tcl $(PNR_CHECKS)
+$(TOP_ROUTED): $(TOP_LAYOUT)/clock_tree.odb flow/common/route.tcl flow/common/port_buffers.tcl $(PNR_CHECKS)
 	$(TOP_ENV) $(TOP_CLOCK_ENV) RESTORE_PORT_BUFFERS=1 OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) THREADS=$(ROUTE_THREADS) \
 	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/common/route.tcl) > $(@D)/route.log 2>&1 \
 	  || { tail -20 $(@D)/route.log; exit 1; }
-	head -4 $(@D)/final_timing.rpt
+	head -4 $(@D)/routed_timing.rpt
+
+$(TOP_FINAL): $(TOP_ROUTED) $(TOP_FLOW_SDC) flow/common/vt_recovery.tcl flow/common/libraries.tcl $(PNR_CHECKS)
+	$(TOP_ENV) $(VT_ENV) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) THREADS=$(ROUTE_THREADS) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  $(call pnr_run,$(ROUTE_THREADS),flow/common/vt_recovery.tcl) > $(@D)/vt_recovery.log 2>&1 \
+	  || { tail -20 $(@D)/vt_recovery.log; exit 1; }
+	cat $(@D)/vt_recovery.rpt
 
 route-top: $(TOP_FINAL)
 
@@ -228,12 +252,12 @@ gds-top: $(TOP_LAYOUT)/final.gds
 ROUTE_CHECKS := $(foreach dir,$(PARTITION_LAYOUT) $(TOP_SIGNED),$(foreach mode,func scan_shift,$(dir)/final_checks_$(mode).rpt))
 
 $(PARTITION_LAYOUT)/final_checks_%.rpt: $(PARTITION_FINAL) constraints/$(PARTITION).%.sdc flow/common/final_checks.tcl $(PNR_CHECKS)
-	$(LAYOUT_ENV) CORNERS="slow fast" OUT_DIR=$(@D) CHECK_SDC=constraints/$(PARTITION).$*.sdc CHECK_REPORT=$@ \
+	$(LAYOUT_ENV) $(FINAL_VT) CORNERS="slow fast" OUT_DIR=$(@D) CHECK_SDC=constraints/$(PARTITION).$*.sdc CHECK_REPORT=$@ \
 	  $(call pnr_run,$(THREADS),flow/common/final_checks.tcl) > $(@D)/final_checks_$*.log 2>&1 \
 	  || { tail -20 $(@D)/final_checks_$*.log; exit 1; }
 
 $(TOP_SIGNED)/final_checks_%.rpt: $(TOP_SIGNED)/final.def constraints/$(TOP).%.sdc flow/common/final_checks.tcl $(PNR_CHECKS)
-	$(TOP_ENV) CORNERS="slow fast" OUT_DIR=$(@D) CHECK_SDC=constraints/$(TOP).$*.sdc CHECK_REPORT=$@ \
+	$(TOP_ENV) $(FINAL_VT) CORNERS="slow fast" OUT_DIR=$(@D) CHECK_SDC=constraints/$(TOP).$*.sdc CHECK_REPORT=$@ \
 	  $(call pnr_run,$(THREADS),flow/common/final_checks.tcl) > $(@D)/final_checks_$*.log 2>&1 \
 	  || { tail -20 $(@D)/final_checks_$*.log; exit 1; }
 
@@ -260,12 +284,12 @@ check-floorplan: $(PARTITION_PLACED) $(TOP_PLACED)
 HOLD_CORRELATION := $(foreach level,$(PARTITION) $(TOP),$(foreach mode,func scan_shift,$(LAYOUT_DIR)/$(level)/hold_correlation_$(mode).tsv))
 
 $(PARTITION_LAYOUT)/hold_correlation_%.tsv: $(PARTITION_FINAL) scripts/hold_correlation.tcl
-	$(LAYOUT_ENV) CORNERS=fast ODB=$(PARTITION_LAYOUT)/final.odb CHECK_SDC=constraints/$(PARTITION).$*.sdc \
+	$(LAYOUT_ENV) $(FINAL_VT) CORNERS=fast ODB=$(PARTITION_LAYOUT)/final.odb CHECK_SDC=constraints/$(PARTITION).$*.sdc \
 	  FLOW_SPEF=$(PARTITION_LAYOUT)/final.spef SIGNOFF_SPEF=$(BUILD)/signoff/$(PARTITION)/parasitics/FF.spef TABLE=$@ \
 	  $(call pnr_run,$(THREADS),scripts/hold_correlation.tcl) > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 
 $(TOP_LAYOUT)/hold_correlation_%.tsv: $(TOP_FINAL) scripts/hold_correlation.tcl
-	$(TOP_ENV) CORNERS=fast ODB=$(TOP_LAYOUT)/final.odb CHECK_SDC=constraints/$(TOP).$*.sdc \
+	$(TOP_ENV) $(FINAL_VT) CORNERS=fast ODB=$(TOP_LAYOUT)/final.odb CHECK_SDC=constraints/$(TOP).$*.sdc \
 	  FLOW_SPEF=$(TOP_LAYOUT)/final.spef SIGNOFF_SPEF=$(BUILD)/signoff/$(TOP)/parasitics/FF.spef TABLE=$@ \
 	  $(call pnr_run,$(THREADS),scripts/hold_correlation.tcl) > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 

@@ -8,20 +8,20 @@ PARTITION_CLOCK_MEAN := $(PARTITION_LAYOUT)/clock_mean_fast.txt
 .PHONY: eco-top gds-eco
 
 $(PARTITION_CLOCK_MEAN): $(PARTITION_FINAL) $(PARTITION_VIEW_SDC) flow/partition/clock_mean.tcl
-	$(LAYOUT_ENV) CORNERS=fast OUT_DIR=$(PARTITION_LAYOUT) VIEW_SDC=$(PARTITION_VIEW_SDC) CLOCK_MEAN=$@ \
+	$(LAYOUT_ENV) $(FINAL_VT) CORNERS=fast OUT_DIR=$(PARTITION_LAYOUT) VIEW_SDC=$(PARTITION_VIEW_SDC) CLOCK_MEAN=$@ \
 	  $(call pnr_run,$(THREADS),flow/partition/clock_mean.tcl) > $(PARTITION_LAYOUT)/clock_mean.log 2>&1 \
 	  || { tail -20 $(PARTITION_LAYOUT)/clock_mean.log; exit 1; }
 
 $(TOP_ECO_FINAL): $(TOP_FINAL) $(PARTITION_CLOCK_MEAN) $(TOP_FLOW_SDC) flow/top/eco_hold.tcl flow/top/eco_shift_hold.tcl \
   constraints/$(TOP).scan_shift.sdc $(PNR_CHECKS)
 	@mkdir -p $(@D)
-	$(TOP_ENV) CORNERS="slow fast" START_DIR=$(TOP_LAYOUT) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) \
+	$(TOP_ENV) $(FINAL_VT) CORNERS="slow fast" START_DIR=$(TOP_LAYOUT) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) \
 	  HOLD_MARGIN=$(TOP_HOLD_MARGIN) PARTITION_CLOCK=$(PARTITION_CLOCK_MEAN) THREADS=$(ROUTE_THREADS) \
 	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/top/eco_hold.tcl) > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }
 	grep '^eco reference' $(@D)/eco.log
-	$(TOP_ENV) CORNERS="slow fast" OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) SHIFT_SDC=constraints/$(TOP).scan_shift.sdc \
+	$(TOP_ENV) $(FINAL_VT) CORNERS="slow fast" OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) SHIFT_SDC=constraints/$(TOP).scan_shift.sdc \
 	  HOLD_MARGIN=$(TOP_HOLD_MARGIN) THREADS=$(ROUTE_THREADS) ROUTING_LAYERS=$(TOP_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/top/eco_shift_hold.tcl) > $(@D)/eco_shift.log 2>&1 \
 	  || { tail -20 $(@D)/eco_shift.log; exit 1; }

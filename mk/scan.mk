@@ -7,11 +7,11 @@ SCAN_PATTERN ?= 100
 # CHAIN:POSITION runs the bench on a copy of the partition in which that flop of
 # the chain is bypassed; the test must then fail
 SCAN_SKIP ?=
-SCAN_LIBERTY := $(foreach vt,L SL,\
+SCAN_LIBERTY := $(foreach vt,L R SL,\
   $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_211120.lib.gz) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
-SCAN_CELL_LEFS := $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SCAN_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SCAN_MODELS := rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/ICGx8DC_ASAP7_75t_L.sv rtl/models/fakeram_256x128.sv
 SCAN_PARTITION_SIM = $(if $(SCAN_SKIP),$(SCAN_DIR)/$(PARTITION)_skip.v,$(SCAN_PARTITION_NETLIST))
 

@@ -3,7 +3,7 @@ set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
 # cells before the sram, so that the time unit stays ps
-foreach vt {L SL} {
+foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE} {
     set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${stamp}.lib.gz

@@ -7,8 +7,10 @@ synth = "build/synth/charoite_qrd/synth.v"
 def = "build/layout/charoite_qrd_eco/final.def"
 gds = "build/layout/charoite_qrd_eco/final.gds"
 
-# the hold ECO on the routed top adds buffers on data paths and moves nothing else
+# The Vt recovery and the hold ECO on the routed top swap flavours and add
+# buffers on data paths, and move nothing else. The start is the routed
+# layout ahead of both, because the ECO may find nothing left to repair.
 [frozen]
-start = "build/layout/charoite_qrd/final.def"
+start = "build/layout/charoite_qrd/routed.def"
 keep = ["ports", "logic", "clock_tree", "pins", "outline"]
-reason = "the ECO may only buffer and resize data paths of the routed top"
+reason = "the Vt recovery and the ECO may only swap flavours, buffer and resize data paths of the routed top"

@@ -1,5 +1,13 @@
 set platform $::env(PLATFORM_DIR)
+
+# The R cells are loaded only from the Vt recovery on, so that no stage before
+# it can choose them, and the stages that read its layouts are given VT_TAGS.
+# Where they are loaded, they stay out of repair too: the recovery places them
+# by swapping masters alone.
 set vt_tags {L SL}
+if {[info exists ::env(VT_TAGS)]} {
+  set vt_tags $::env(VT_TAGS)
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_tags {
@@ -49,4 +57,8 @@ foreach corner $corners {
   foreach lib $block_lib {
     read_liberty {*}$scope $lib
   }
+}
+
+if {"R" in $vt_tags} {
+  set_dont_use {*_ASAP7_75t_R}
 }

@@ -48,16 +48,16 @@ global_connect
 check_placement -verbose
 source $::env(PNR_CHECKS)
 layout_wiring_check
-layout_rule_check $::env(OUT_DIR)/final_drc.rpt
+layout_rule_check $::env(OUT_DIR)/routed_drc.rpt
 
-write_db $::env(OUT_DIR)/final.odb
-write_def $::env(OUT_DIR)/final.def
-write_verilog $::env(OUT_DIR)/final.v
+write_db $::env(OUT_DIR)/routed.odb
+write_def $::env(OUT_DIR)/routed.def
+write_verilog $::env(OUT_DIR)/routed.v
 
 # timing on extracted wires, at each corner loaded
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/final.spef
-set report $::env(OUT_DIR)/final_timing.rpt
+write_spef $::env(OUT_DIR)/routed.spef
+set report $::env(OUT_DIR)/routed_timing.rpt
 report_worst_slack -max -digits 1 > $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report

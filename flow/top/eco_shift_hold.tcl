@@ -20,7 +20,7 @@ unset_dont_use [get_lib_cells HB*]
 repair_routed_timing -hold_margin $::env(HOLD_MARGIN) \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set_dont_use [get_lib_cells HB*]
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 source $::env(PNR_CHECKS)
