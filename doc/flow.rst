@@ -8,8 +8,9 @@ folder (``build/layout/LEVEL``) and writes its own, so that a stage can be
 run again alone. The rules are in ``mk/layout.mk`` and ``mk/layout_eco.mk``,
 and the scripts in ``flow/``. The partition is laid out first. The top is
 placed against the routed partition's abstract and timing views, and is
-finished by a hold ECO in a folder of its own (``charoite_qrd_eco``), which
-is the layout that sign-off and the checks read.
+finished by a hold ECO and its own Vt recovery in a folder of its own
+(``charoite_qrd_eco``), which is the layout that sign-off and the checks
+read.
 
 Stages
 ------
@@ -27,14 +28,15 @@ Clock tree                    ``flow/common/clock_tree.tcl``                   `
 Shift hold                    ``flow/common/shift_hold.tcl``                   ``clock_tree.odb``
 Routing                       ``flow/common/route.tcl``                        ``routed.odb``, ``routed.def``,
                                                                                ``routed.v``, ``routed.spef``
-Vt recovery                   ``flow/common/vt_recovery.tcl``                  ``final.odb``, ``final.def``,
+Vt recovery (partition)       ``flow/common/vt_recovery.tcl``                  ``final.odb``, ``final.def``,
                                                                                ``final.v``, ``final.spef``
 GDS                           ``scripts/gds.py``                               ``final.gds``
 Partition views               ``flow/partition/views.tcl``,                    ``qrd_partition_CORNER.lib``,
                               ``flow/partition/abstract.tcl``                  ``qrd_partition.lef``
 Partition clock mean          ``flow/partition/clock_mean.tcl``                ``clock_mean_fast.txt``
-Hold ECO (top)                ``flow/top/eco_hold.tcl``,                       ``charoite_qrd_eco/final.*``
+Hold ECO (top)                ``flow/top/eco_hold.tcl``,                       ``charoite_qrd_eco/routed.*``
                               ``flow/top/eco_shift_hold.tcl``
+Vt recovery (top)             ``flow/common/vt_recovery.tcl``                  ``charoite_qrd_eco/final.*``
 ============================  ===============================================  ==================================
 
 The floorplan fixes the outline from ``flow/common/outline.tcl``, places the
@@ -51,11 +53,14 @@ and rule checks. The Vt recovery raises the threshold voltage of cells with
 setup slack to spare (section Vt recovery). The partition's views are
 written one corner a session from the final layout. The top's hold ECO
 repairs the hold of the routed top against the mean clock arrival of the
-whole block, the partitions' registers included, and then the shift hold.
+whole block, the partitions' registers included, and then the shift hold,
+and the top's Vt recovery follows it. The ECO comes first because the swap
+slows some drivers of nets into and over the partitions, which the ECO's
+repair then buffered past setup (-149.2 ps at SS in a first trial).
 
 The routed layouts are checked in both modes by ``flow/common/final_checks.tcl``
-(``make check-route``): the top after its hold ECO, and the partition after
-its Vt recovery.
+(``make check-route``): the top after its hold ECO and Vt recovery, and the
+partition after its Vt recovery.
 
 Settings
 --------

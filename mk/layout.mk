@@ -108,7 +108,8 @@ ROUTE_THREADS ?= 8
 PARTITION_ROUTED := $(PARTITION_LAYOUT)/routed.def
 TOP_ROUTED := $(TOP_LAYOUT)/routed.def
 PARTITION_FINAL := $(PARTITION_LAYOUT)/final.def
-TOP_FINAL := $(TOP_LAYOUT)/final.def
+# the top takes its Vt recovery after its hold ECO (mk/layout_eco.mk)
+TOP_FINAL := $(TOP_ROUTED)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # every stage from the Vt recovery on reads layouts with R cells
@@ -231,12 +232,6 @@ $(TOP_ROUTED): $(TOP_LAYOUT)/clock_tree.odb flow/common/route.tcl flow/common/po
 	  || { tail -20 $(@D)/route.log; exit 1; }
 	head -4 $(@D)/routed_timing.rpt
 
-$(TOP_FINAL): $(TOP_ROUTED) $(TOP_FLOW_SDC) flow/common/vt_recovery.tcl flow/common/libraries.tcl $(PNR_CHECKS)
-	$(TOP_ENV) $(VT_ENV) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) THREADS=$(ROUTE_THREADS) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	  $(call pnr_run,$(ROUTE_THREADS),flow/common/vt_recovery.tcl) > $(@D)/vt_recovery.log 2>&1 \
-	  || { tail -20 $(@D)/vt_recovery.log; exit 1; }
-	cat $(@D)/vt_recovery.rpt
-
 route-top: $(TOP_FINAL)
 
 $(TOP_LAYOUT)/final.gds: $(TOP_FINAL) $(PARTITION_LAYOUT)/final.gds $(PARTITION_LEF) scripts/gds.py
@@ -289,8 +284,8 @@ $(PARTITION_LAYOUT)/hold_correlation_%.tsv: $(PARTITION_FINAL) scripts/hold_corr
 	  $(call pnr_run,$(THREADS),scripts/hold_correlation.tcl) > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 
 $(TOP_LAYOUT)/hold_correlation_%.tsv: $(TOP_FINAL) scripts/hold_correlation.tcl
-	$(TOP_ENV) $(FINAL_VT) CORNERS=fast ODB=$(TOP_LAYOUT)/final.odb CHECK_SDC=constraints/$(TOP).$*.sdc \
-	  FLOW_SPEF=$(TOP_LAYOUT)/final.spef SIGNOFF_SPEF=$(BUILD)/signoff/$(TOP)/parasitics/FF.spef TABLE=$@ \
+	$(TOP_ENV) CORNERS=fast ODB=$(TOP_LAYOUT)/routed.odb CHECK_SDC=constraints/$(TOP).$*.sdc \
+	  FLOW_SPEF=$(TOP_LAYOUT)/routed.spef SIGNOFF_SPEF=$(BUILD)/signoff/$(TOP)/parasitics/FF.spef TABLE=$@ \
 	  $(call pnr_run,$(THREADS),scripts/hold_correlation.tcl) > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 
 hold-correlation: $(HOLD_CORRELATION)

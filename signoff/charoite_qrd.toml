@@ -3,6 +3,6 @@ design = "design.json"
 
 [files]
 synth = "build/synth/charoite_qrd/synth.v"
-def = "build/layout/charoite_qrd/final.def"
+def = "build/layout/charoite_qrd/routed.def"
 gds = "build/layout/charoite_qrd/final.gds"
 

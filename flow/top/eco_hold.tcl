@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common/libraries.tcl
-read_db $::env(START_DIR)/final.odb
+read_db $::env(START_DIR)/routed.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -12,7 +12,7 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 if {[info exists ::env(PLACE_SETTINGS)]} {
   source $::env(PLACE_SETTINGS)
 }
-read_spef $::env(START_DIR)/final.spef
+read_spef $::env(START_DIR)/routed.spef
 
 # The neighbours balance their buses against the block's mean clock arrival,
 # over the partitions' registers too, while this level's constraints count

@@ -20,19 +20,19 @@ unset_dont_use [get_lib_cells HB*]
 repair_routed_timing -hold_margin $::env(HOLD_MARGIN) \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 set_dont_use [get_lib_cells HB*]
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 source $::env(PNR_CHECKS)
 layout_wiring_check
-layout_rule_check $::env(OUT_DIR)/final_drc.rpt
+layout_rule_check $::env(OUT_DIR)/routed_drc.rpt
 
-write_db $::env(OUT_DIR)/final.odb
-write_def $::env(OUT_DIR)/final.def
-write_verilog $::env(OUT_DIR)/final.v
+write_db $::env(OUT_DIR)/routed.odb
+write_def $::env(OUT_DIR)/routed.def
+write_verilog $::env(OUT_DIR)/routed.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT_DIR)/final.spef
+write_spef $::env(OUT_DIR)/routed.spef
 set report $::env(OUT_DIR)/shift_timing.rpt
 report_worst_slack -min -digits 1 > $report
 report_tns -min -digits 1 >> $report
@@ -41,7 +41,7 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits
 # the functional constraints for the final report
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set report $::env(OUT_DIR)/final_timing.rpt
+set report $::env(OUT_DIR)/routed_timing.rpt
 report_worst_slack -max -digits 1 > $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
