@@ -69,11 +69,13 @@ $(TOP_FLOW_SDC): constraints/$(TOP).func.sdc
 	echo 'set_input_delay {*}$$core -min 0 [get_ports {scan_in[*]}]' >> $@
 
 CLOCK_MAX_SKEW ?= 40
-# An aim of 40 ps at the registers lets each leaf buffer drive more of them,
-# which took 0.38 mW off the partition's tree at TT. The wire between tree
-# cells is bounded at 56 um, since the worst slew sits on long nets of the
-# gated branches (run record *Clock tree power*).
-PARTITION_TREE_OPTIONS ?= -max_slew 40 -distance_between_buffers 56
+# the partition's leaf buffers, fed over long wires, took their inputs to
+# 78 ps at the slow corner; a bound on the wire between tree cells and a
+# sharper aim at the registers shorten those wires. An aim of 40 ps with a
+# 56 um bound drew 0.38 mW less at the clock tree stage, but once routed with
+# the gates of release 1.4 a leaf buffer read 69.9 ps at SS (run record
+# *Clock tree power*).
+PARTITION_TREE_OPTIONS ?= -max_slew 35 -distance_between_buffers 60
 TOP_TREE_OPTIONS ?=
 CLOCK_GATE_TOLERANCE ?= 10
 # tree drivers whose far loads see over this slew at placement get larger
@@ -101,7 +103,10 @@ PARTITION_CLOCK_ENV := $(CLOCK_ENV) CLOCK_TREE_OPTIONS="$(PARTITION_TREE_OPTIONS
 # stood, and moving them changed its tree enough to take a leaf buffer to 60.8 ps.
 # In the top of release 1.2 routing added 21.7 ps to the estimate at the far
 # leaf buffers of an exponent store gate (61.7 ps at SS), so the top aims lower.
-TOP_CLOCK_SLEW_AIM ?= 35
+# With the gates of release 1.4 a gate buffer's input and the register front
+# end's gate output read 62.2 to 66.9 ps at SS once routed against an aim of
+# 35 ps, so the aim is 30 ps.
+TOP_CLOCK_SLEW_AIM ?= 30
 TOP_CLOCK_ENV := $(CLOCK_ENV) CLOCK_SLEW_AIM=$(TOP_CLOCK_SLEW_AIM) CLOCK_TREE_OPTIONS="$(TOP_TREE_OPTIONS)" CLOCK_GATE_BUFFER_MOVES=1 \
   HOLD_MARGIN=$(TOP_HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 ROUTE_THREADS ?= 8

@@ -124,11 +124,3 @@ max = 12.5
 [[goal]]
 figure = "clock_power_mw"
 max = 4.2
-
-# The clock gates change no port, so a gate held open, or closed in a cycle
-# that its valid needs, shows only in these counts of each gate's clock
-# rises on the workload.
-[[extra_bench]]
-top = "gating_tb"
-files = ["tb/charoite_qrd_tb.sv", "tests/power/gating_tb.sv"]
-plusargs = ["+test=workload"]

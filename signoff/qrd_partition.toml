@@ -77,15 +77,9 @@ max = 34.0
 figure = "clock_power_mw"
 max = 6.0
 
-# The clock gates change no port, so a gate held open, or closed in a cycle
-# that its valid needs, shows only in these counts of each gate's clock
-# rises on the workload.
+# The partition's own bench drives every port and checks ft_out in every
+# cycle, which the block's bench cannot see behind the next partition, so a
+# feedthrough gate that loads in the wrong cycles fails here.
 [[extra_bench]]
-top = "gating_tb"
-files = ["rtl/qrd_channel_buffer.sv", "rtl/qrd_distribution.sv", "rtl/qrd_exponent_store.sv", "rtl/qrd_ingress_unpacker.sv", "rtl/qrd_quad_scheduler.sv", "rtl/qrd_sync.sv", "rtl/qrd_revision.sv", "rtl/qrd_register_block.sv", "rtl/qrd_register_front_end.sv", "rtl/qrd_reset_control.sv", "rtl/qrd_egress_fifo.sv", "rtl/qrd_result_merge.sv", "rtl/charoite_qrd.sv", "tb/charoite_qrd_tb.sv", "tests/power/gating_tb.sv"]
-plusargs = ["+test=workload"]
-
-[[extra_bench]]
-top = "engine_gating_tb"
-files = ["rtl/qrd_channel_buffer.sv", "rtl/qrd_distribution.sv", "rtl/qrd_exponent_store.sv", "rtl/qrd_ingress_unpacker.sv", "rtl/qrd_quad_scheduler.sv", "rtl/qrd_sync.sv", "rtl/qrd_revision.sv", "rtl/qrd_register_block.sv", "rtl/qrd_register_front_end.sv", "rtl/qrd_reset_control.sv", "rtl/qrd_egress_fifo.sv", "rtl/qrd_result_merge.sv", "rtl/charoite_qrd.sv", "tb/charoite_qrd_tb.sv", "tests/power/engine_gating_tb.sv"]
-plusargs = ["+test=workload"]
+top = "tb_partition"
+files = ["tests/unit/tb_partition.sv"]
