@@ -68,7 +68,8 @@ Settings
 ===============================  =========  ==============================================
 Setting                          Value      Used by
 ===============================  =========  ==============================================
-``SETUP_MARGIN``                 8 ps       clock tree, routing, Vt recovery
+``SETUP_MARGIN``                 8 ps       clock tree, routing
+``VT_SETUP_MARGIN``              16 ps      Vt recovery
 ``PARTITION_HOLD_MARGIN``        8 ps       partition clock tree, routing, Vt recovery
 ``TOP_HOLD_MARGIN``              12 ps      top clock tree, routing, Vt recovery, hold ECO
 ``PARTITION_SHIFT_HOLD_MARGIN``  16 ps      partition shift hold
@@ -141,11 +142,12 @@ therefore swapped when its slack s meets
 
     s > (m + k D) / (1 + k),   k = 0.30 x share,
 
-with m the setup margin (8 ps) and D = 790 ps. With the whole path swapped
-(share 1) the threshold is 188.5 ps, and no setup path missed. L cells take a share
-of one half (110.0 ps) and SL cells a quarter (62.6 ps). An SL cell leaks
-about ten times its L twin, so an SL to L swap is worth a lower threshold and
-more rounds of put back. The partition gave:
+with m the stage's setup margin and D = 790 ps. L cells take a share of one
+half and SL cells a quarter. An SL cell leaks about ten times its L twin, so
+an SL to L swap is worth a lower threshold and more rounds of put back. The
+trials below were made with m = 8 ps, the routing's margin, where the
+thresholds are 110.0 ps for L and 62.6 ps for SL, and 188.5 ps with the whole
+path swapped (share 1), which missed no setup path. The partition gave:
 
 ====================  ========  ========  ======  ===================
 Thresholds L, SL      Swapped   Put back  Rounds  Logic leakage at SS
@@ -159,6 +161,12 @@ Thresholds L, SL      Swapped   Put back  Rounds  Logic leakage at SS
 The third row is the setting. It puts back under 2% of its swaps for 94% of
 the saving of the lowest thresholds, which put back 15% in three times the
 rounds. The rounds count the last, which finds nothing to put back.
+
+The stage keeps a setup margin of 16 ps (``VT_SETUP_MARGIN``), twice the
+routing's. It brings many paths down to its margin, and on the layouts of
+commit 7405ab4, made with 8 ps, sign-off read one partition path at -4.9 ps
+at SS where the flow read +8.0 ps. With 16 ps the thresholds are 117.0 ps for
+L and 70.0 ps for SL.
 
 Put back
 ~~~~~~~~

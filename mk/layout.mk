@@ -125,7 +125,12 @@ VT_PATH_DELAY ?= 790
 VT_SHARE_L ?= 0.5
 VT_SHARE_SL ?= 0.25
 VT_ROUNDS ?= 2
-VT_ENV := $(FINAL_VT) CORNERS="slow fast" SETUP_MARGIN=$(SETUP_MARGIN) VT_SLOWDOWN=$(VT_SLOWDOWN) VT_PATH_DELAY=$(VT_PATH_DELAY) \
+# The recovery brings many paths down to its margin, where sign-off read one
+# partition path 12.9 ps below the flow (-4.9 ps at SS on the layouts of
+# commit 7405ab4, against +8.0 ps in the flow), so it keeps twice the
+# routing's margin.
+VT_SETUP_MARGIN ?= 16
+VT_ENV := $(FINAL_VT) CORNERS="slow fast" SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SLOWDOWN=$(VT_SLOWDOWN) VT_PATH_DELAY=$(VT_PATH_DELAY) \
   VT_SHARE_L=$(VT_SHARE_L) VT_SHARE_SL=$(VT_SHARE_SL) VT_ROUNDS=$(VT_ROUNDS)
 
 .PHONY: route-partition route-top gds-partition gds-top views-partition
