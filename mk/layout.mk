@@ -104,10 +104,19 @@ PARTITION_CLOCK_ENV := $(CLOCK_ENV) CLOCK_TREE_OPTIONS="$(PARTITION_TREE_OPTIONS
 # In the top of release 1.2 routing added 21.7 ps to the estimate at the far
 # leaf buffers of an exponent store gate (61.7 ps at SS), so the top aims lower.
 # With the gates of release 1.4 a gate buffer's input and the register front
-# end's gate output read 62.2 to 66.9 ps at SS once routed against an aim of
-# 35 ps, so the aim is 30 ps.
-TOP_CLOCK_SLEW_AIM ?= 30
-TOP_CLOCK_ENV := $(CLOCK_ENV) CLOCK_SLEW_AIM=$(TOP_CLOCK_SLEW_AIM) CLOCK_TREE_OPTIONS="$(TOP_TREE_OPTIONS)" CLOCK_GATE_BUFFER_MOVES=1 \
+# end's gate output read 62.2 to 66.9 ps at SS once routed, both on the wire
+# from a weak gate to its buffer, so the top's repair takes five rounds, each
+# moving such a buffer halfway back to its gate. An aim of 30 ps instead
+# resized 886 tree buffers and read 72.8 ps.
+# A BUFx24 root of an egress FIFO gate's branch drove three BUFx24 over
+# 190 um (69.5 ps at SS), so at the top a repeater takes over the far loads
+# of a largest buffer. The register front end's ICGx1 gate read 71.1 ps at
+# its output into a BUFx12f 7 um away, so the top's gate buffers are BUFx6f,
+# whose input is half the load.
+TOP_CLOCK_SLEW_AIM ?= 35
+TOP_CLOCK_SLEW_ROUNDS ?= 5
+TOP_CLOCK_ENV := $(CLOCK_ENV) CLOCK_SLEW_AIM=$(TOP_CLOCK_SLEW_AIM) CLOCK_SLEW_ROUNDS=$(TOP_CLOCK_SLEW_ROUNDS) \
+  CLOCK_SLEW_REPEATERS=1 CLOCK_GATE_BUFFER=BUFx6f_ASAP7_75t_L CLOCK_TREE_OPTIONS="$(TOP_TREE_OPTIONS)" CLOCK_GATE_BUFFER_MOVES=1 \
   HOLD_MARGIN=$(TOP_HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 ROUTE_THREADS ?= 8
 PARTITION_ROUTED := $(PARTITION_LAYOUT)/routed.def

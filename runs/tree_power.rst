@@ -290,3 +290,20 @@ tried. Resizing the clock gates, which would lift the worst slew off the
 ``u_field`` gates, was not tried, since the benches have no model of the
 larger gates. Useful skew, a larger skew limit and the hold margins were left
 alone, because each spends a limit that this work had to keep.
+
+After routing
+-------------
+
+The kept options were routed with the gates of release 1.4 (layouts of
+commit 7405ab4, built in ``/var/cache/charoite/build/m3``). ``make
+clock-slew`` then read a partition leaf buffer at 69.9 ps at SS against the
+60 ps limit::
+
+    SS         93718    69.9      52.5  60           6  u_partition_0/clkbuf_leaf_8__016597_/A
+
+The leaf net runs from a BUFx6f under one of the new engine stage gates to
+three leaf buffers. The same RTL with the old options (layouts of commit
+9c4d24a, ``/var/cache/charoite/build/m2``) kept every partition pin under
+the limit, so the options went back to ``-max_slew 35
+-distance_between_buffers 60`` in commit 59b769b. The clock power targets
+were met without the change (run record *Power measures of release 1.4*).

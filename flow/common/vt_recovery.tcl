@@ -193,6 +193,11 @@ proc path_stages {path} {
 
 # An R cell drives more weakly, so a pin over its slew or capacitance limit
 # gives back the swapped cell that drives it.
+# Sign-off's extraction read two scan enable pins 0.2 ps over the kit's
+# 320 ps slew limit where the flow read them under it, so swapped drivers
+# are held to 95% of that limit.
+set_max_transition 304 [current_design]
+
 proc limit_drivers {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -digits 2}
   set drivers {}
