@@ -103,20 +103,16 @@ PARTITION_CLOCK_ENV := $(CLOCK_ENV) CLOCK_TREE_OPTIONS="$(PARTITION_TREE_OPTIONS
 # stood, and moving them changed its tree enough to take a leaf buffer to 60.8 ps.
 # In the top of release 1.2 routing added 21.7 ps to the estimate at the far
 # leaf buffers of an exponent store gate (61.7 ps at SS), so the top aims lower.
-# With the gates of release 1.4 a gate buffer's input and the register front
-# end's gate output read 62.2 to 66.9 ps at SS once routed, both on the wire
-# from a weak gate to its buffer, so the top's repair takes five rounds, each
-# moving such a buffer halfway back to its gate. An aim of 30 ps instead
-# resized 886 tree buffers and read 72.8 ps.
-# A BUFx24 root of an egress FIFO gate's branch drove three BUFx24 over
-# 190 um (69.5 ps at SS), so at the top a repeater takes over the far loads
-# of a largest buffer. The register front end's ICGx1 gate read 71.1 ps at
-# its output into a BUFx12f 7 um away, so the top's gate buffers are BUFx6f,
-# whose input is half the load.
+# With the gates of release 1.4 the register front end's ICGx1 gate read
+# 71.1 to 71.5 ps at SS at its output into a BUFx12f gate buffer 7 um away,
+# so the top's gate buffers are BUFx6f, whose input is half that load; the
+# worst clock pin then read 58.9 ps. Repeaters on the far loads of the
+# largest tree buffers, with five rounds of repair, brought the clock pins
+# to 60.9 ps but took the strips' latest sinks to 718.8 ps and the skew to
+# 161.6 ps, and an aim of 30 or 33 ps read 63.3 to 72.8 ps.
 TOP_CLOCK_SLEW_AIM ?= 35
-TOP_CLOCK_SLEW_ROUNDS ?= 5
-TOP_CLOCK_ENV := $(CLOCK_ENV) CLOCK_SLEW_AIM=$(TOP_CLOCK_SLEW_AIM) CLOCK_SLEW_ROUNDS=$(TOP_CLOCK_SLEW_ROUNDS) \
-  CLOCK_SLEW_REPEATERS=1 CLOCK_GATE_BUFFER=BUFx6f_ASAP7_75t_L CLOCK_TREE_OPTIONS="$(TOP_TREE_OPTIONS)" CLOCK_GATE_BUFFER_MOVES=1 \
+TOP_CLOCK_ENV := $(CLOCK_ENV) CLOCK_SLEW_AIM=$(TOP_CLOCK_SLEW_AIM) CLOCK_GATE_BUFFER=BUFx6f_ASAP7_75t_L \
+  CLOCK_TREE_OPTIONS="$(TOP_TREE_OPTIONS)" CLOCK_GATE_BUFFER_MOVES=1 \
   HOLD_MARGIN=$(TOP_HOLD_MARGIN) SHIFT_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 ROUTE_THREADS ?= 8
 PARTITION_ROUTED := $(PARTITION_LAYOUT)/routed.def

@@ -8,6 +8,10 @@
 set buffer_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
   BUFx24_ASAP7_75t_L}
 set slew_aim $::env(CLOCK_SLEW_AIM)
+set gate_buffer_master BUFx12f_ASAP7_75t_L
+if {[info exists ::env(CLOCK_GATE_BUFFER)]} {
+  set gate_buffer_master $::env(CLOCK_GATE_BUFFER)
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -23,67 +27,12 @@ proc worst_load_slew {driver} {
   return $worst
 }
 
-# Where even the largest buffer leaves its far loads over the aim, a
-# repeater at their centre takes them over. The loads over the aim move to
-# it; the driver keeps the rest.
-proc split_far_loads {inst cell} {
-  set net [[$inst findITerm Y] getNet]
-  set far {}
-  set x 0
-  set y 0
-  set driver [get_pins -of_objects $cell -filter "direction == output"]
-  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $::slew_aim} {
-      continue
-    }
-    set iterm [$::block findITerm [get_full_name $pin]]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    incr x $load_x
-    incr y $load_y
-    lappend far $iterm
-  }
-  if {[llength $far] == 0} {
-    return 0
-  }
-  set name "clkbuf_repeater_$::repeaters"
-  set repeater [odb::dbInst_create $::block [$::db findMaster BUFx12f_ASAP7_75t_L] $name]
-  set out [odb::dbNet_create $::block "${name}_net"]
-  $out setSigType CLOCK
-  lassign [$inst getLocation] driver_x driver_y
-  set far_x [expr {$x / [llength $far]}]
-  set far_y [expr {$y / [llength $far]}]
-  $repeater setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
-  $repeater setPlacementStatus PLACED
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$repeater findITerm A] connect $net
-  [$repeater findITerm Y] connect $out
-  return 1
-}
-
-set split_far_loads [expr {[info exists ::env(CLOCK_SLEW_REPEATERS)] && $::env(CLOCK_SLEW_REPEATERS)}]
-set gate_buffer_master BUFx12f_ASAP7_75t_L
-if {[info exists ::env(CLOCK_GATE_BUFFER)]} {
-  set gate_buffer_master $::env(CLOCK_GATE_BUFFER)
-}
-set repeaters 0
 set resized 0
 set gate_buffers 0
 set buffers_moved 0
 set gate_buffer_of [dict create]
 set move_gate_buffers [expr {[info exists ::env(CLOCK_GATE_BUFFER_MOVES)] && $::env(CLOCK_GATE_BUFFER_MOVES)}]
-# more rounds let a gate buffer that still sees too much slew move closer to its gate
-set rounds 3
-if {[info exists ::env(CLOCK_SLEW_ROUNDS)]} {
-  set rounds $::env(CLOCK_SLEW_ROUNDS)
-}
-for {set round 0} {$round < $rounds} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   set changed 0
   foreach cell [concat [get_cells -quiet clkbuf*] [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]] {
@@ -100,12 +49,6 @@ for {set round 0} {$round < $rounds} {incr round} {
         $inst swapMaster [$db findMaster $next]
         incr resized
         incr changed
-      } elseif {$split_far_loads} {
-        # the largest buffer still too slow: a repeater takes over its far loads
-        if {[split_far_loads $inst $cell]} {
-          incr repeaters
-          incr changed
-        }
       }
     } elseif {$move_gate_buffers && [dict exists $gate_buffer_of [get_full_name $cell]]} {
       # the gate itself then drives the buffer's input, and a buffer placed
@@ -158,5 +101,5 @@ global_connect
 if {$gate_buffers > 0} {
   set_dont_touch [get_cells clock_gate_buffer_*]
 }
-puts [format "clock slew repair: %d tree buffers resized, %d repeaters, %d gate buffers added, %d moves towards their gates, aim %.0f ps" \
-  $resized $repeaters $gate_buffers $buffers_moved $slew_aim]
+puts [format "clock slew repair: %d tree buffers resized, %d gate buffers added, %d moves towards their gates, aim %.0f ps" \
+  $resized $gate_buffers $buffers_moved $slew_aim]
