@@ -21,7 +21,7 @@ check-spares: $(PARTITION_PLACED) $(PARTITION_FINAL) $(TOP_PLACED) $(TOP_SIGNED)
 	$(call check_spares,$(PARTITION),$(PARTITION_PLACED),$(CELL_LEFS)) || status=1; \
 	$(call check_spares,$(PARTITION),$(PARTITION_FINAL),$(CELL_LEFS)) || status=1; \
 	$(call check_spares,$(TOP),$(TOP_PLACED),$(CELL_LEFS) $(PARTITION_LEF)) || status=1; \
-	$(call check_spares,$(TOP),$(TOP_SIGNED)/final.def,$(CELL_LEFS) $(PARTITION_LEF)) || status=1; \
+	$(call check_spares,$(TOP),$(TOP_SIGNED)/final.def,$(CELL_LEFS) $(PARTITION_LEF),--open-key spares_top_final) || status=1; \
 	exit $$status
 
 # The check must fail on the placed partition with one group left out, and

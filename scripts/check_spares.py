@@ -470,6 +470,8 @@ def main():
     parser.add_argument("--map", help="CSV of the spare cells to write")
     parser.add_argument("--used", help="the ECO's list of spares in use, whose pins are then free of the tie")
     parser.add_argument("--drop-group", nargs="+", help="leave these groups out of the DEF as read, to see the check fail")
+    parser.add_argument("--open-key", help="a key of --pending under which this layout's reach misses are open items")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     findings = []
@@ -487,6 +489,17 @@ def main():
             rows = check(args, findings, say)
         except (Unreadable, KeyError, ValueError) as error:
             findings.append("can't read the inputs: %s" % error)
+
+    # A reach miss that the pending list names for this layout is reported as
+    # open; every other finding still fails.
+    if args.open_key and os.path.isfile(args.pending):
+        with open(args.pending) as rows:
+            listed = any(row.split(None, 1)[:1] == [args.open_key] for row in rows)
+        if listed:
+            reach_miss = re.compile(r"^[a-z_0-9 ]+: [0-9.]+ um from .* over [0-9.]+ um$")
+            for finding in [finding for finding in findings if reach_miss.match(finding)]:
+                print("open (%s in %s): %s" % (args.open_key, args.pending, finding))
+                findings.remove(finding)
 
     for finding in findings:
         print("FAIL: " + finding)

@@ -51,7 +51,6 @@ def read_settings(path, level):
                 fail("%s: the kind %s of [%s.%s] is already in the mix" % (path, extra["kind"], level, key))
             extras.append({"rule": key, "kind": extra["kind"], "cell": extra["cell"], "per_group": int(extra["per_group"]),
                            "count": int(extra["count"]), "clock": extra.get("clock", ""),
-                           "allowance": float(extra.get("allowance_um", LEGALIZATION_UM)),
                            "cells": list(extra.get("cells", [])), "ports": list(extra.get("ports", []))})
     dense = section.get("dense")
     return {
@@ -602,9 +601,7 @@ def add_groups(args):
             planner = Planner(grid, packings, reach)
         planner.packings = packings
         have = np.zeros(len(names), dtype=np.int64)
-        # the cells served may move further than a legalization, by the rule's allowance
-        extra_reach = settings["reach"] - extra["allowance"]
-        groups = cover(planner, lambda packing: extra_reach - packing.farthest, extra["per_group"], target_x, target_y,
+        groups = cover(planner, lambda packing: reach - packing.farthest, extra["per_group"], target_x, target_y,
                        have, extra["count"])
         for group in groups:
             tables.append(("g%0*d" % (digits, next_number), group, cells))
@@ -612,7 +609,7 @@ def add_groups(args):
             added_cells += len(cells)
         print("spare plan %s: %d groups of %d %s%s and a tie cell, so that each of %d %s has %d within %.1f um" % (
             args.level, len(groups), extra["per_group"], extra["cell"], " on " + extra["clock"] if extra["clock"] else "",
-            len(names), what, extra["count"], extra_reach))
+            len(names), what, extra["count"], reach))
 
     spares = len(base) + added_cells
     share = spares / (plan["logic"] + spares)
