@@ -194,8 +194,8 @@ apart), the setup and hold WNS and TNS, and the SLVT share, before and after.
 Results
 ~~~~~~~
 
-On the routed layouts of the 1.4 base, the top with the views of the
-recovered partition, the stage gave:
+On the routed layouts of the 1.4 base, at an 8 ps margin and with the top's
+recovery ahead of its hold ECO, the stage gave:
 
 ==========================  ==================  ==================
 Figure                      ``qrd_partition``   ``charoite_qrd``
@@ -210,12 +210,23 @@ Hold WNS at FF              9.9 to 9.8 ps       12.0 to 14.3 ps
 SLVT share                  11.6 to 6.9%        4.2 to 0.7%
 ==========================  ==================  ==================
 
+On the layouts of release 1.4 (commit 0365493), at the 16 ps margin and with
+the top's recovery after its hold ECO, it gave:
+
+==========================  ==================  ==================
+Figure                      ``qrd_partition``   ``charoite_qrd``
+==========================  ==================  ==================
+Swapped                     53,028              35,929
+Put back, rounds            1,189, 5            274, 4
+Kept L to R                 44,747              34,854
+Kept SL to L                7,092               801
+Logic leakage at SS         1.459 to 0.845 mW   0.546 to 0.155 mW
+Setup WNS at SS             15.5 to 15.6 ps     0.0 to 0.0 ps
+Hold WNS at FF              10.8 to 10.7 ps     14.2 to 14.8 ps
+SLVT share                  16.5 to 9.4%        2.2 to 0.2%
+==========================  ==================  ==================
+
 The leakage in ``vt_recovery.rpt`` is that of ``report_power`` with its
-default state probabilities. With the workload's state probabilities of the
-sign-off run of the 1.4 base, as in the run record *Where the power goes*,
-the logic of the partition leaks 1.479 mW before and 0.900 mW after, and that
-of the top 0.749 and 0.251 mW, so the block's logic falls from 6.67 to 3.85 mW
-at SS. The top's setup WNS of 0.0 ps comes from the scan lockup latches,
-which borrow. The whole block's SLVT share falls from 10.9% to 6.3%.
-Sign-off's slack and electrical checks passed on the recovered partition,
-with 12.3 ps of setup slack at SS and 12.8 ps of hold slack at FF.
+default state probabilities, and ``make power-report`` gives it with the
+workload's (run record *Power measures of release 1.4*). The top's setup WNS
+of 0.0 ps comes from the scan lockup latches, which borrow.

@@ -60,4 +60,4 @@ $(HANDOFF_DIR)/$(PARTITION).spares.csv: $(HANDOFF_PARTITION_FINAL) $(LAYOUT_DIR)
 $(HANDOFF_DIR)/$(TOP).spares.csv: $(HANDOFF_TOP_FINAL) $(SPARE_TABLE_$(TOP)) $(HANDOFF_PARTITION_LEF) \
   $(SPARE_SETTINGS) scripts/check_spares.py
 	@mkdir -p $(@D)
-	$(call check_spares,$(TOP),$<,$(CELL_LEFS) $(HANDOFF_PARTITION_LEF),--map $@)
+	$(call check_spares,$(TOP),$<,$(CELL_LEFS) $(HANDOFF_PARTITION_LEF),--map $@ --open-key spares_top_final)

@@ -71,3 +71,11 @@ release-6a,charoite_qrd_1_3,sign-off of the rebuilt 1.3 top (29 passed; record f
 release-6b,qrd_partition,sign-off of release 1.3 rebuilt with its recorded figures (commit f079d2b),12.2,0,12.1,0,0,37305,release_6.rst
 release-6b,charoite_qrd_1_3,sign-off of the rebuilt 1.3 top (30 passed; same final DEFs as release-5),0.0,0,11.4,0,0,192150,release_6.rst
 ci-23,both,CI on commit 71d31ef (35 passed; 0 failed; 20 min),,,,,,,base_1_4.rst
+gates-1,qrd_partition,routed with SRAM and valid gates (power check alone: 56.897 mW; logic 36.649; clock 6.480); input register gate missed setup at SS by 72.0 ps,-72.0,-72.0,12.7,0,0,,power_1_4.rst
+gates-2,qrd_partition,routed with SRAM valid and engine stage gates (power check alone: 47.805 mW; logic 27.546; clock 5.150),15.5,0,10.8,0,0,,power_1_4.rst
+gates-2,charoite_qrd,routed top after hold ECO (power check alone: 31.800 mW without partitions; logic 11.455; clock 3.952),0.0,0,14.0,0,0,192150,power_1_4.rst
+vt-1,qrd_partition,Vt recovery at an 8 ps margin (commit 7405ab4); sign-off slack -4.9 ps at SS on read_sram to out_data,-4.9,-4.9,10.1,0,0,,power_1_4.rst
+vt-1,charoite_qrd,Vt recovery ahead of the hold ECO; the ECO's repair took the top to -149.2 ps at SS,-149.2,-701.9,14.5,0,0,192150,power_1_4.rst
+vt-2,qrd_partition,Vt recovery at a 16 ps margin (commit 45dd495); sign-off slack passes; 2 scan enable pins 0.2 ps over the slew limit,15.6,0,10.7,0,0,,power_1_4.rst
+tree-1,charoite_qrd,top clock slew aim 30 ps: 72.8 ps at SS; routed setup -5.3 ps on ingress_first; spare reach 30.10 um,-5.3,-5.3,12.9,0,0,192150,power_1_4.rst
+tree-2,charoite_qrd,top repair in 5 rounds with repeaters and BUFx6f gate buffers: worst clock pin 60.9 ps at SS and 54.5 ps at TT,0.0,0,14.1,0,0,192150,power_1_4.rst
