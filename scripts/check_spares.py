@@ -493,8 +493,8 @@ def main():
     # A reach miss that the pending list names for this layout is reported as
     # open; every other finding still fails.
     if args.open_key and os.path.isfile(args.pending):
-        with open(args.pending) as rows:
-            listed = any(row.split(None, 1)[:1] == [args.open_key] for row in rows)
+        with open(args.pending) as pending:
+            listed = any(row.split(None, 1)[:1] == [args.open_key] for row in pending)
         if listed:
             reach_miss = re.compile(r"^[a-z_0-9 ]+: [0-9.]+ um from .* over [0-9.]+ um$")
             for finding in [finding for finding in findings if reach_miss.match(finding)]:
