@@ -498,6 +498,104 @@ refuses both. On the 1.4 base::
 On the 1.3 folders the top's case was refused at 375.540 mW against 378.928
 mW.
 
+Release 1.4
+-----------
+
+The columns of release 1.4 come from the sign-off runs of the layouts of
+commit 0365493 at both levels, in ``/var/cache/charoite/build/m11``, and
+``make power-report`` on them (run record *Power measures of release 1.4*).
+The partition's run ended SIGNOFF OPEN on two scan enable pins 0.2 ps over
+the slew limit, and its power check and goals passed. The top's run ended
+SIGNOFF FAIL on its clock power goal alone (4.469 mW against 4.2 mW), with
+its levels check open behind the partition's. The top's totals count each
+partition at its own run's power, 4 x 47.032 mW.
+
+=========================  ==========  ==========  ==========  ==========
+Figure (TT, workload)      Partition   Partition   Top 1.3     Top 1.4
+                           1.3         1.4
+=========================  ==========  ==========  ==========  ==========
+Total                      80.300      47.032      378.928     220.264
+Internal                   46.180      16.355      34.995      10.009
+Switching                  16.901      13.524      5.629       5.081
+Leakage                    1.220       1.153       1.103       1.049
+Clock                      6.809       5.137       4.943       4.469
+Sequential                 14.055      8.013       6.345       4.123
+Combinational              16.442      13.623      3.367       3.219
+Own logic, SRAMs apart     37.306      26.773      14.655      11.810
+SRAMs                      42.994      20.259      43.072      20.328
+=========================  ==========  ==========  ==========  ==========
+
+By class in the partition, with R cells from the Vt recovery:
+
+============================  =====================  =====================
+Class                         1.3: cells, total      1.4: cells, total
+============================  =====================  =====================
+SRAMs                         8, 42.994              8, 20.259
+Scan flops and latches        15,380, 13.965         15,434, 7.923
+Other logic, L                58,336, 10.864         38,178, 6.599
+Clock buffers and inverters   1,513, 6.594           1,832, 4.791
+Other logic, R                none                   24,380, 3.394
+Other logic, SL               10,936, 5.218          9,109, 3.319
+Clock gates                   252, 0.215             334, 0.345
+Hold buffers and delay cells  8,583, 0.359           9,157, 0.309
+Spare cells                   1,080, 0.091           1,080, 0.092
+============================  =====================  =====================
+
+By unit in the partition (logic, mW): the update lanes 12.648 to 10.392,
+the reflector 7.185 to 3.360, the clock tree 6.594 to 4.791, the norm unit
+4.265 to 2.757, the working store 2.348 to 1.866 and the result store's logic
+1.576 to 1.181. Of the partition's 15,434 flops and latches, 15,032 (97.4%)
+are behind a gate, against 64.3% in 1.3, and the 402 left on the free clock
+draw 0.663 mW (11.714 mW for 5,498 in 1.3): the reset pipelines, the
+sequencer's counters and phase copies, the stage enable chains and the input
+register. The tree draws 2.290 mW in 269 cells above every gate and 2.501 mW
+in 1,563 below one (5.705 and 0.889 in 1.3). The largest gated groups are the
+lanes' main stages (16 gates, 1,189 flops, enabled 68.9%, 2.319 mW), the
+root (7 gates, 75.1%, 0.825 mW) and the phase stages (6 gates, 24.9%, 0.653
+mW). Each SRAM's gated clock runs at 144 MHz (12.0% of the edges) and its
+view gives 0.52 to 0.54 mW.
+
+Hold padding in the partition draws 0.309 mW (0.359 in 1.3): 5,934 cells on
+shift paths (0.115 mW), 1,860 at flop D pins (0.097), 1,151 at SRAM inputs
+(0.093) and 212 into logic.
+
+Leakage at SS in the partition is 1.970 mW, 0.939 mW of it logic (1.479 in
+the 1.4 base): SL logic 0.420, L logic 0.225, flops 0.172, the tree 0.076 and
+R logic 0.017. The top's logic leaks 0.191 mW at SS, so the block's logic
+leaks 3.947 mW (6.665 mW in the 1.4 base), against 4.8 mW.
+
+Slack headroom at SS in the partition: 34,941 L cells and 6,813 SL cells
+have more than 50 ps, and one more Vt step on them would save 0.207 and
+0.276 mW at SS; above 100 ps only 3,580 L and 31 SL cells remain (0.024 mW),
+since the Vt recovery took the rest.
+
+At the top, 11,351 of 11,683 flops on ``clk`` (97.2%) are behind a gate
+(80.4% in 1.3), and the tree draws 2.912 mW in 512 cells above every gate and
+1.452 mW in 960 below one (3.994 and 0.865 mW in 1.3). The egress register's
+gate is enabled in every cycle (519 flops, 0.959 mW) and the egress FIFO's
+eight gates in 6.3% (4,156 flops, 1.110 mW). By unit, the result merge draws
+4.072 mW, the channel buffer's logic 1.415 mW and the distribution 0.881 mW
+(2.668 in 1.3). Hold padding at the top draws 0.506 mW in 7,930 cells,
+0.289 mW of it at flop D pins and 0.058 mW on shift paths. Above 100 ps of
+setup slack at SS only 551 L cells remain, and one more Vt step on them would
+save 0.006 mW at SS.
+
+What is left, ranked by the block's power at TT on the workload:
+
+1. The SRAMs' 2 mW adder of the limits file, 80 mW of the block's 220.3 mW,
+   which no design change reaches.
+2. The SRAMs' own view, 4.3 mW a level at 12% enabled, and the 40 SRAMs'
+   leakage of 1.0 mW a level; both rest on the kit's one typical view.
+3. The update lanes, 10.4 mW a partition (41.6 mW in the block), now gated
+   by the schedule; what is left is their logic in the cycles they compute.
+4. The clock trees, 4.8 mW a partition and 4.4 mW at the top; the top's
+   tree misses its goal by 0.27 mW (run record *Power measures of release
+   1.4*).
+5. The egress register at the top, enabled in every cycle (0.96 mW), and
+   the reflector and norm units, 3.4 and 2.8 mW a partition.
+6. Hold padding, 0.31 mW a partition and 0.51 mW at the top, and leakage,
+   where little headroom is left at SS after the Vt recovery.
+
 Not measured
 ------------
 
@@ -508,4 +606,6 @@ estimates from the tables here, not runs, and no layout was changed. The
 share of cycles in which each engine stage holds a live value was not
 measured, so measure 3 is given as a range. The 1.4 base has no whole
 sign-off run, and the sections above section Release 1.4 base were not
-redone for it.
+redone for it. Section Release 1.4 has the tables of that release, from its
+sign-off runs; its savings are runs, not estimates, and rest on the kit's one
+SRAM view.

@@ -79,3 +79,7 @@ vt-1,charoite_qrd,Vt recovery ahead of the hold ECO; the ECO's repair took the t
 vt-2,qrd_partition,Vt recovery at a 16 ps margin (commit 45dd495); sign-off slack passes; 2 scan enable pins 0.2 ps over the slew limit,15.6,0,10.7,0,0,,power_1_4.rst
 tree-1,charoite_qrd,top clock slew aim 30 ps: 72.8 ps at SS; routed setup -5.3 ps on ingress_first; spare reach 30.10 um,-5.3,-5.3,12.9,0,0,192150,power_1_4.rst
 tree-2,charoite_qrd,top repair in 5 rounds with repeaters and BUFx6f gate buffers: worst clock pin 60.9 ps at SS and 54.5 ps at TT,0.0,0,14.1,0,0,192150,power_1_4.rst
+release-7,qrd_partition,sign-off of the 1.4 layouts of commit 0365493 (SIGNOFF OPEN; 27 passed; electrical open: 2 scan enable pins 0.2 ps over the slew limit; 47.032 mW),2.1,0,13.7,0,0,37305,power_1_4.rst
+release-7,charoite_qrd,sign-off of the 1.4 top of commit 0365493 (SIGNOFF FAIL on clock_power_mw 4.469 against 4.2; 28 passed; block 220.264 mW),0.0,0,14.4,0,0,192150,power_1_4.rst
+ci-24,both,CI on commit cf9b676 (41 passed; 0 failed),,,,,,,power_1_4.rst
+ci-25,both,CI on commit 0365493 (41 passed; 0 failed; 24 min; same final DEFs as release-7),,,,,,,power_1_4.rst

@@ -9,12 +9,13 @@ level `charoite_qrd` with four copies of the hardened partition
 `qrd_partition`, each with eight 256x128 SRAMs, and eight more SRAMs of
 channel buffer at the top.
 
-![Routed top level of release 1.3: channel buffer SRAMs in the west strip, the four partitions, standard-cell density, the ingress, distribution and result buses, and the spare cell groups](doc/images/charoite_qrd.png)
+![Routed top level of release 1.4: channel buffer SRAMs in the west strip, the four partitions, standard-cell density, the ingress, distribution and result buses, and the spare cell groups](doc/images/charoite_qrd.png)
 
 ## Releases
 
 | Release | Commit | Change | Release run | Built by |
 |---|---|---|---|---|
+| 1.4 | 0365493 (layouts) | the power measures of section Power management of the specification on new base layers at both levels; function, interface and ID of the 1.4 base | not signed off: `qrd_partition` SIGNOFF OPEN (27 passed, two scan enable pins 0.2 ps over the slew limit), `charoite_qrd` SIGNOFF FAIL on its clock power goal (28 passed), block 220.264 mW (run record *Power measures of release 1.4*) | sign-off runs of the layouts that `make` builds |
 | 1.3 | a66ec11 | drops before alignment after a core reset set the new sticky flag STATUS.align_drop and no longer count in DROPPED_BEATS; ID version 0x04; a metal-only ECO on the routed top of 1.2 in 19 spare cells and the revision cell, partition and base layers unchanged | SIGNOFF PASS at `qrd_partition` (27 checks) and at the 1.3 top `charoite_qrd_1_3` (30 checks, with its `[frozen]` table against the 1.2 top and its goals), one level at a time, peak memory 22.3 and 21.6 GiB, every project script in the same run, the 1.2 base rebuilt as the same DEF files (run record *Release 1.3*, `runs/release_5.rst`); rebuilt from its own commit by `make signoff RELEASE=1.3` on a clean clone of commit f079d2b as the same DEF files, with SIGNOFF PASS at `qrd_partition` (27 checks) and at `charoite_qrd_1_3` (30 checks, its record check holding the figures to the release run's within 2%) and every project script passing, in 127.1 minutes (run record *Release 1.3 rebuilt from its own commit*, `runs/release_6.rst`) | `make signoff RELEASE=1.3` |
 | 1.2 | 6b8752d | new base layers at both levels with spare cell groups (60 in the partition, 49 at the top) and a revision field of tie cells; function of 1.1; ID version 0x03 | SIGNOFF PASS at `qrd_partition` (27 checks) and at `charoite_qrd` (30 checks), one level at a time, peak memory 19.7 and 20.8 GiB, every project script in the same run (run record *Release 1.2*, `runs/release_4.rst`) | `make signoff RELEASE=1.2` |
 | 1.1 | 95c98b5 | a tone kept after a tone with `ingress_last` opens a new burst, so its quad carries `egress_first`; ID version 0x02; a functional ECO on the routed top of 1.0 | SIGNOFF PASS at `qrd_partition` and at the 1.1 top `charoite_qrd_1_1`, the 1.1 top run again alone after an out-of-memory kill (run record *Release 1.1*, `runs/release_3.rst`) | `make signoff RELEASE=1.1` |
@@ -31,18 +32,43 @@ reconnected them and the revision ties, and routed only the 48 changed nets,
 adding, removing, resizing and moving no cell. `LANES` is 4, which gives one
 tone every 8 cycles, the rate that the locked goal asks for.
 
-**The tree holds the base of release 1.4, which is not signed off.** It has
-the function of release 1.3 in the RTL, with `held_data[2]` and STATUS[2] as
-registers from synthesis and the ID version 0x05 (ID 0x5152_0504) from the
-revision cell's RTL value, and the testbench that the power work of 1.4 is
-held to. `make` builds its layouts at both levels: the partition comes out as
-the same DEF file as that of releases 1.2 and 1.3, since its RTL and flow
-are unchanged, and the top is new, with the spare plan of 1.4 (dense spare
-groups at the register block, the register front end and the unpacker,
-spare flops on the `reg_clk` tree and hold delay cells at the register port).
-Where the power of release 1.3 and of the 1.4 base goes, with a ranked
-recovery plan, is in the run record *Where the power goes*
-(`runs/power_first.rst`). No power measure is in the tree yet.
+**The tree holds release 1.4, which is not signed off.** It has the function,
+the interface and the ID (0x5152_0504) of the 1.4 base, and lowers the power
+on the workload by the measures of the specification's section Power
+management, on new base layers at both levels:
+- a clock gate (ICGx8DC) in front of each of the 40 SRAMs, enabled by the
+  SRAM's own enable, with `scan_en` as its test enable;
+- clock gates on the valid of the registers that carried data in about 12%
+  of the cycles (distribution, stations, feedthrough, channel buffer write
+  request, result store write delays and word masks);
+- 49 gates a partition on the engine's 4,697 stage flops, opened by the
+  static schedule;
+- a Vt recovery stage after routing that swaps L to R and SL to L on cells
+  with setup slack, at both levels (`doc/flow.rst`, section Vt recovery);
+- at the top, smaller buffers behind the clock gates, which kept the clock
+  slew under 60 ps at SS.
+
+The plan was reviewed before the RTL changed (findings P1 to P12 in
+`doc/design_review.rst`), and every gate has a test that counts its clock
+against its unit's valid or the schedule (`make test-gating
+test-engine-gating` and their fault runs). The figures of each measure are
+in the run record *Power measures of release 1.4* (`runs/power_1_4.rst`).
+Every power figure of a level with SRAMs rests on the kit's one typical SRAM
+view and is an estimate, and 113.7 mW of the block's saving is what that view
+charges to the SRAM clock pins on every edge, which a memory that stops its
+own clock when disabled would not draw; the rest of the SRAM gates' saving,
+in the tree, gates and wiring, is about 0.14 mW a level.
+
+The release run was made as sign-off runs of the layouts of commit 0365493,
+one level at a time with `--record`, and the project's own checks on the
+same layouts, in a clean clone whose layouts were built by the flow at that
+commit's settings; the CI run on a clean clone of that commit built the same
+DEF files at both levels. It is not one `make signoff` from an empty build.
+`qrd_partition` ended SIGNOFF OPEN: all three power goals pass, and two scan
+enable pins read 0.2 ps over the kit's slew limit at SS. `charoite_qrd` ended
+SIGNOFF FAIL on one goal, its clock power of 4.469 mW against 4.2 mW; the
+block's 220.264 mW, the top's logic of 11.810 mW and the block's leakage at
+SS of 3.947 mW meet their targets. Release 1.4 is therefore not released.
 
 Earlier releases are built from their own commits. `make RELEASE=1.3 GOAL`
 clones this repository into `build/release_1.3`, checks out commit a66ec11
@@ -59,6 +85,37 @@ its own release run. That sign-off runs the two tops side by side and needs
 the machine to itself.
 
 ## Targets and results
+
+### Release 1.4
+
+Figures of release 1.4 come from the sign-off runs of the layouts that a
+clean clone of commit 0365493 builds (the CI run on that commit built the
+same DEF files at both levels), run one level at a time in
+`/var/cache/charoite/build/m11` with `--record`, and from the project's own
+checks on the same layouts (run record *Power measures of release 1.4*,
+`runs/power_1_4.rst`). Power is at TT on the workload, and every power figure
+of a level with SRAMs is an estimate on the kit's one typical SRAM view.
+
+| Target | Specification | Result | Source |
+|---|---|---|---|
+| Block power | at most 260 mW, each partition at its own run's power | 220.264 mW (378.9 in release 1.3) | sign-off `goals` of the top |
+| Partition power | at most 56.0 mW | 47.032 mW (80.300 in release 1.3) | sign-off `goals` |
+| Partition logic, SRAMs apart | at most 34.0 mW | 26.773 mW (37.306) | sign-off `goals` |
+| Partition clock power | at most 6.0 mW | 5.137 mW (6.809) | sign-off `goals` |
+| Top logic, SRAMs and partitions apart | at most 12.5 mW | 11.810 mW (14.655) | sign-off `goals` of the top |
+| Top clock power | at most 4.2 mW | 4.469 mW (4.943), missed and open | sign-off `goals` of the top |
+| Logic leakage of the block at SS, SRAMs apart | at most 4.8 mW | 3.947 mW (6.665 in the 1.4 base) | `make check-leakage` |
+| Core clock | 833 ps at SS, hold at FF | partition +2.1 ps setup at SS, +13.7 ps hold at FF; top 0.0 ps setup at SS (scan lockups that borrow), +14.4 ps hold at FF; flat 0.0 ps setup at SS (four scan lockups that borrow), +14.8 ps hold at FF | sign-off, `make flat-timing` |
+| Clock insertion and skew | at most 650 ps and 120 ps | every flop and SRAM within 574.6 ps, skew 71.0 ps; partitions 517.3 to 574.6 ps, west strip up to 564.6 ps | `make clock-report` |
+| Clock tree slew | 60 ps at every tree pin, held at SS | 58.9 ps at SS, 54.7 ps at TT, 53.9 ps at FF | `make clock-slew` |
+| SLVT share | at most 35% of cells | partition 9.4%, top 0.2%, whole block 8.6%, with 44,747 and 34,854 R cells | `make check-vt` |
+| Static IR drop | 3% a rail (2% top, 1% partition) | partition 0.23%, top 0.77% | sign-off, `make check-ir` |
+| Spare cells | the rules of 1.2 and the dense plan of 1.4 | every rule on both placed levels and the final partition; on the final top one front-end flop lies 31.86 um from its second `reg_clk` spare against 30 um (open) | `make check-spares` |
+| Scan shift | every chain | eight chains of 9,178 to 9,183 flops shifted | `make test-scan` |
+| Throughput | 8.0 cycles a tone | 8.0 | bench `+test=workload` |
+| Sign-off | SIGNOFF PASS at both levels | `qrd_partition` SIGNOFF OPEN (27 passed; open: electrical, two scan enable pins at 320.2 and 320.0 ps against 320 ps at SS); `charoite_qrd` SIGNOFF FAIL on the clock power goal alone (28 passed; levels open behind the partition) | sign-off |
+
+### Release 1.3
 
 Unless a row names another run, figures are those of release 1.3, from its
 release run, `make signoff` on a clean clone of commit a66ec11 (run record
@@ -115,9 +172,17 @@ Closed:
 - the release runs of releases 1.2, 1.1 and 1.0, each with SIGNOFF PASS at both levels (run records *Release 1.2*, *Release 1.1*, *Release 1.0*);
 - the project's own checks, each seen to fail once on a bad input: scan shift simulation, four-state reset simulation, flat timing, clock insertion and skew, clock-tree slew, routed layout faults, SLVT share, utilization, IR drop per level, bus path cycles, bus plan, hand-off views, scan chains, spare cells, power tables.
 
-Open, none of them a missed target of a release (those with a key stand in `signoff/pending` with their figures):
+Closed in release 1.4 (not signed off as a release):
+- the power plan (*Charoite-QRD specification*, section Power management) and its review (findings P1 to P12), the power goals of both levels in their own sign-off configurations, and `make check-leakage` with its fault run;
+- the SRAM clock gates, the gates on the valid of the free registers and the engine stage gates in the RTL, with the live share of every engine stage measured on the workload; the partition and top benches pass in both simulators, and so do the unit benches and lint;
+- `make test-gating` and `make test-engine-gating`, which count every new gate's clock rises against its unit's valid or the schedule on the workload, and their fault runs, which fail on gates held open and on a cut SRAM test enable; the partition's own bench counts for sign-off's mutants, which pass at both levels;
+- the Vt recovery stage after routing at both levels with the R libraries, the threshold's derivation in `doc/flow.rst`, and `make check-vt-fault`;
+- the clock tree study of the partition (run record *Clock tree power*) and the top's smaller gate buffers.
+
+Open (those with a key stand in `signoff/pending` with their figures):
+- release 1.4 is not signed off: the top's clock power is 4.469 mW against its 4.2 mW goal (`charoite_qrd:goals:clock_power_mw`), the partition's two scan enable pins read 320.2 and 320.0 ps against 320 ps at SS (`qrd_partition:electrical:*`), and on the final top one register front-end flop lies 31.86 um from its second `reg_clk` spare against 30 um (`spares_top_final`); no single `make signoff` from an empty build was run for it, and 1.4 is not handed off, though its views were built and read back (integration notes, section Release 1.4);
+- the saving of the SRAM clock gates rests on the kit's one typical SRAM view, which charges every edge; 113.7 mW of the block's saving is that charge, and the tree above the gates was not separated from the other measures;
 - `make signoff RELEASE=1.2` (and `1.1`, `1.0`) with the recorded figures of its release run has not been run; their release commits lack those figures too, so without them the record check would fail as it did in the first rebuild of 1.3;
-- the 1.4 base is not signed off and has no release run; only sign-off's power check has run on its layouts, at each level alone, so the top's run counts the partitions at nothing and the block's figure is the sum of the two runs (run record *Where the power goes*);
 - the power record assigns cells without an RTL name to the unit of the named cells they drive and hold cells to the kind of path where their chain ends, its savings other than Vt are estimates from the tables rather than runs, the SRAM figures rest on the kit's one typical SRAM view, and its sections by unit, gate and headroom describe release 1.3, the 1.4 base having only its summary and class figures;
 - the top's spare groups leave out the XOR2 to keep the added groups within the 3% share (an XOR takes a NOR2 and an AOI21 of one group), and the dense reach (28.38 um) and the `reg_clk` flops' reach (28.57 um) leave under 2 um of the 30 um rule; repair buffers and port buffers inside the three blocks are not counted among their cells;
 - `+test=align_drop` takes the edge of a write to STATUS from writes to CONTROL with the same request timing, by the interface's rule that every address is performed on the same edge; a STATUS write alone one edge early whose clear wins would pass, only one phase of `clk` against `reg_clk` is run, with one seed, and a write of 1 to STATUS[2] that a register reset makes happen twice is not simulated;
@@ -139,14 +204,14 @@ trees, detailed routing and the top's hold ECO at full size at both levels,
 the placed and routed checks, the early sign-off run, the floorplan and scan
 chain check, every unit test and both lint runs, the four-state reset test,
 equivalence of the partition and of the top with their RTL, the SLVT and
-utilization checks, the scan shift test, the spare check and its fault run,
-and coverage and mutants at both levels. The steps run in three lanes side
+utilization checks and the SLVT check's fault run, the scan shift test, the
+spare check and its fault run, the gate-count benches and their fault runs,
+the leakage check's fault run, and coverage and mutants at both levels. The steps run in three lanes side
 by side (layout and mutants on 8 threads, simulations on 4, the checks and
 the other sign-off runs on 3), each step's output goes to
 `build/ci/STEP.log`, and a step whose input step failed is not run and
-counts as failed (run record *CI in three lanes*; 35 passed, 0 failed in 20
-minutes on a clean clone of commit 71d31ef, beside the rebuild of release
-1.3).
+counts as failed (run record *CI in three lanes*; 41 passed, 0 failed in 24
+minutes on a clean clone of commit 0365493, beside a sign-off run).
 
 It needs the machine's ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
 Verilator, OpenROAD, KLayout and the sign-off command `signoff`, which judges
@@ -165,6 +230,9 @@ synthesis, layout, simulation and equivalence programs are reached through
 | `make signoff` | every level of the tree to GDS, the sign-off command on the partition and then on the top after its hold ECO, each with its peak memory recorded, and the project's own checks |
 | `make signoff RELEASE=1.3` (or `1.2`, `1.1`, `1.0`) | the same for a release, from its own commit in `build/release_VERSION` |
 | `make power-report` | the power tables of both levels from their sign-off runs (`POWER_PARTITION`, `POWER_TOP`), with leakage and setup slack at SS, and `make power-report-fault` |
+| `make check-leakage check-leakage-fault` | the block's logic leakage at SS against 4.8 mW, from the power tables, and the check's failure on the 1.4 base's figures |
+| `make test-gating test-engine-gating` | every clock gate of release 1.4 counted against its unit's valid or the schedule on the workload, with `test-gating-fault` and `test-engine-gating-fault` |
+| `make check-vt check-vt-fault` | the SLVT share of both final netlists, and the check's failure with the R cells made SL |
 | `make flat-timing clock-report clock-slew` | flat timing and clock reports of both final levels |
 | `make check-targets test-scan test-reset-x` | the targets that sign-off does not measure |
 | `make equiv-partition equiv-top` | equivalence of the final netlists with the RTL |
