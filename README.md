@@ -61,9 +61,11 @@ in the tree, gates and wiring, is about 0.14 mW a level.
 
 The release run was made as sign-off runs of the layouts of commit 0365493,
 one level at a time with `--record`, and the project's own checks on the
-same layouts, in a clean clone whose layouts were built by the flow at that
-commit's settings; the CI run on a clean clone of that commit built the same
-DEF files at both levels. It is not one `make signoff` from an empty build.
+same layouts, in a clean clone of that commit into which trial builds had
+copied their layouts (the partition built at commit cf9b676, whose
+partition flow is the same, and the top with the settings of 0365493); the
+CI run on a clean clone of 0365493 built the same DEF files at both levels.
+It is not one `make signoff` from an empty build.
 `qrd_partition` ended SIGNOFF OPEN: all three power goals pass, and two scan
 enable pins read 0.2 ps over the kit's slew limit at SS. `charoite_qrd` ended
 SIGNOFF FAIL on one goal, its clock power of 4.469 mW against 4.2 mW; the
