@@ -12,9 +12,9 @@ BENCH_SECONDS ?= $(call bench_json,d["bench"]["seconds"])
 BENCH_MODELS = $(filter-out $(BENCH_RTL),$(wildcard rtl/models/*.sv))
 BENCH_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-TEST_TARGETS += bench test-bus-latency
+TEST_TARGETS += bench test-bus-latency test-ingress-stop
 
-.PHONY: bench bench-sim bench-verilator test-bus-latency
+.PHONY: bench bench-sim bench-verilator test-bus-latency test-ingress-stop
 
 bench: bench-sim bench-verilator
 
@@ -68,3 +68,26 @@ test-bus-latency:
 	  || { grep -v -i warning $(BENCH_DIR)/bus_latency/run.log | tail -20; exit 1; }
 	grep -E '^(partition|ERROR)' $(BENCH_DIR)/bus_latency/run.log
 	test "$$(grep -v -i warning $(BENCH_DIR)/bus_latency/run.log | tail -1)" = "BENCH PASS"
+
+# tones held in the channel buffer once ingress is disabled, at the package's
+# LANES and again at 8 from a copy of the package
+INGRESS_STOP_DIR := $(BENCH_DIR)/ingress_stop
+INGRESS_STOP_RTL_8 = $(patsubst rtl/qrd_pkg.sv,$(INGRESS_STOP_DIR)/lanes8/qrd_pkg.sv,$(BENCH_RTL))
+
+test-ingress-stop:
+	@mkdir -p $(INGRESS_STOP_DIR)/lanes8
+	sed 's/LANES = [0-9]*;/LANES = 8;/' rtl/qrd_pkg.sv > $(INGRESS_STOP_DIR)/lanes8/qrd_pkg.sv
+	grep -q 'LANES = 8;' $(INGRESS_STOP_DIR)/lanes8/qrd_pkg.sv
+	@failed=0; \
+	for run in package lanes8; do \
+	  if [ $$run = lanes8 ]; then rtl="$(INGRESS_STOP_RTL_8)"; else rtl="$(BENCH_RTL)"; fi; \
+	  log=$(INGRESS_STOP_DIR)/$$run.log; \
+	  $(SIM) $(SIM_FLAGS) $$rtl $(BENCH_MODELS) $(call sim_library,$(BENCH_KIT_MODELS)) tests/ingress_stop/ingress_stop_tb.sv \
+	    $(call sim_top,ingress_stop_tb) > $$log 2>&1; \
+	  code=$$?; \
+	  name=$$(grep -m1 -o 'LANES = [0-9]*' $$log || echo $$run); \
+	  last=$$(grep -v -i warning $$log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "ingress stop, $$name: pass"; \
+	  else echo "ingress stop, $$name: FAIL, exit $$code ($$log)"; grep -E 'ERROR|Error|BENCH FAIL' $$log | head -12; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
