@@ -10,7 +10,8 @@ the data words is given in *Charoite-QRD specification*.
 This document describes release 1.4. Rules that changed from release 1.0 are
 marked (1.1), those that changed from release 1.1 are marked (1.2), those that
 changed from release 1.2 are marked (1.3), and the text beside them says what
-the earlier release did. Release 1.4 changes only the version field (1.4).
+the earlier release did. Release 1.4 changes the version field and closes
+the filling bank once ingress is disabled and drained (1.4).
 
 Data words
 ----------
@@ -236,7 +237,15 @@ Addr   Name            Access  Reset        Content
 CONTROL.ingress_enable
   When it is 0, ``ingress_ready`` goes low at the next tone boundary and stays
   low. A tone whose beat 0 has been accepted is completed first. Tones already
-  accepted are processed and delivered. Setting it to 1 opens the port again.
+  accepted are processed and delivered without further input. Once the
+  unpacker holds no beat and the other channel-buffer bank has drained, the
+  bank that is filling closes, and a short last quad leaves padded, with
+  ``egress_first`` only if its first tone starts a burst and ``egress_last``
+  only if one of its tones ended the burst. Setting it to 1 opens the port
+  again. If the bank closed, the next tones of an unterminated burst go to
+  lane 0 of the next bank and continue the burst without ``egress_first``
+  (1.4). In earlier releases the short quad stayed in the channel buffer
+  until more tones arrived.
   A write performed at ``clk`` edge t reaches ``ingress_ready`` at edge
   t + 1. A write of 1 raises it there unless one of the other two conditions
   for a low ``ingress_ready`` holds. A write of 0 lowers it there unless a
@@ -509,3 +518,11 @@ resource, and says where the order is free.
    * - A CONTROL write of ingress_enable = 0 in the middle of a tone
      - The tone is completed and ``ingress_ready`` goes low at the next tone
        boundary.
+   * - ``ingress_enable`` = 0 with a short quad of an unterminated burst in
+       the filling bank (1.4)
+     - The bank closes once the unpacker holds no beat and the other bank has
+       drained, and the short quad leaves padded, without ``egress_last``.
+       Tones written to the port after ``ingress_enable`` returns to 1 go to
+       lane 0 of the other bank and continue the burst. If the port is
+       enabled again before the other bank has drained, the bank stays open
+       and the burst goes on in it.

@@ -524,10 +524,18 @@ these holds:
   that every burst starts in lane 0 of an empty bank (the bank stays closed
   if a framing error then cuts that tone),
 - it holds a whole number of quads (n mod 4 = 0) and the other bank has
-  drained.
+  drained,
+- CONTROL.ingress_enable is 0, the unpacker holds no beat and no tone is
+  open at the port, and the other bank has drained.
 
-The last rule keeps the partitions busy when a burst leaves a short last
-bank. A bank has drained when the scheduler has issued the last read of its
+The fourth rule keeps the partitions busy when a burst leaves a short last
+bank. The last rule delivers every tone accepted before ingress was
+disabled. Its short last quad is padded like that of a burst end, and it
+carries ``egress_last`` only if one of its tones ended the burst. When the
+port is enabled again, the next tones of the burst go to lane 0 of the other
+bank and continue the burst, so their quad carries no ``egress_first``. While
+the port is enabled, a short quad of a burst that has not ended waits for
+further tones. A bank has drained when the scheduler has issued the last read of its
 last quad, and it is then empty and open for the unpacker. The scheduler reads
 closed banks only and the unpacker writes only the open bank, so no SRAM of the
 channel buffer is ever read and written in one cycle. While both banks are
@@ -907,7 +915,9 @@ Power management
 
 Release 1.4 lowers the power of the block on the workload without changing
 anything that is seen at the ports. The function, every port, every register
-and every cycle count at the ports stay those of the 1.4 base. The measures
+and every cycle count at the ports stay those of the 1.4 base, but for the
+bank close once ingress is disabled and drained (section Channel buffer),
+which the power measures do not touch. The measures
 below follow the run record *Where the power goes*, which ranks them by the
 power that each was expected to save. The review of this plan is in
 *Charoite-QRD design review*, section Review of the power plan of release

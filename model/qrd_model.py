@@ -350,6 +350,11 @@ class EgressBeat:
         return (self.data, self.lane_valid, self.first, self.last)
 
 
+# A write of 0 to CONTROL.ingress_enable, held until every accepted tone has
+# left, and a write of 1 before the next beat of the list
+INGRESS_STOP = "ingress_stop"
+
+
 def burst_beats(tones):
     """Ingress beats of one burst; tones is a list of (rows, exponent)."""
     beats = []
@@ -364,7 +369,8 @@ class Unpacker:
     """Ingress unpacker after a core reset: tones with their burst flags, and the counters.
 
     bank_closes holds the tone counts at which a beat 0 with ingress_start was
-    kept, which closes a bank that holds tones even if that tone is then cut.
+    kept, which closes a bank that holds tones even if that tone is then cut,
+    and those at which ingress was stopped.
     From release 1.3 on the beats dropped before alignment set align_drop and
     only the framing drops count in dropped_beats.
     """
@@ -373,6 +379,7 @@ class Unpacker:
         self.synchronized = False
         self.pending = None
         self.previous_ended = False
+        self.stop_after_tone = False
         self.tones = []
         self.bank_closes = set()
         self.dropped_beats = 0
@@ -385,6 +392,13 @@ class Unpacker:
         self.pending = beat
 
     def push(self, beat):
+        if beat is INGRESS_STOP:
+            # an open tone is completed first, and its bank closes after it
+            if self.pending is None:
+                self.bank_closes.add(len(self.tones))
+            else:
+                self.stop_after_tone = True
+            return
         if not self.synchronized:
             if not (beat.start and beat.first):
                 self.align_drop = True
@@ -414,11 +428,14 @@ class Unpacker:
             "end": beat.last,
         })
         self.previous_ended = beat.last
+        if self.stop_after_tone:
+            self.bank_closes.add(len(self.tones))
+            self.stop_after_tone = False
 
 
 def quads(tones, bank_closes=()):
     """Splits kept tones into quads: a burst's last quad may be short, and so
-    may a quad whose bank a beat 0 with ingress_start closed."""
+    may a quad whose bank a beat 0 with ingress_start or a stop closed."""
     result = []
     current = []
     for number, entry in enumerate(tones):
@@ -431,16 +448,17 @@ def quads(tones, bank_closes=()):
             current = []
     if len(tones) in bank_closes and current:
         result.append(current)
-    # a short quad without its burst end or a close stays in the channel buffer
+    # a short quad without its burst end, a close or a stop stays in the channel buffer
     return result
 
 
 def egress(beats):
     """Egress beats for a beat stream that follows a core reset.
 
-    Bank boundaries fall at multiples of four tones, at a burst end or where a
-    beat 0 with ingress_start is kept, so the quads, and with them the egress
-    beats, do not depend on timing.
+    Bank boundaries fall at multiples of four tones, at a burst end, where a
+    beat 0 with ingress_start is kept and where INGRESS_STOP stands in the
+    list, so the quads, and with them the egress beats, do not depend on
+    timing.
     """
     unpacker = Unpacker()
     for beat in beats:

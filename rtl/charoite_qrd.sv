@@ -124,6 +124,7 @@ module charoite_qrd
   logic         beat_start;
   logic         beat_last;
   logic         beat_ready;
+  logic         ingress_stopped;
 
   qrd_ingress_unpacker u_ingress_unpacker (
     .clk              (clk),
@@ -148,7 +149,8 @@ module charoite_qrd
     .tone_accepted    (tone_accepted),
     .beat_dropped     (beat_dropped),
     .aligned          (unpacker_aligned),
-    .framing_error    (framing_error)
+    .framing_error    (framing_error),
+    .stopped          (ingress_stopped)
   );
 
   // channel buffer and exponent store
@@ -177,6 +179,7 @@ module charoite_qrd
     .beat_data     (beat_data),
     .beat_start    (beat_start),
     .beat_last     (beat_last),
+    .ingress_stopped (ingress_stopped),
     .beat_ready    (beat_ready),
     .fill_bank     (fill_bank),
     .fill_position (fill_position),

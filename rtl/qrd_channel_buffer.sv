@@ -7,6 +7,7 @@ module qrd_channel_buffer (
   input  logic [255:0] beat_data,
   input  logic         beat_start,
   input  logic         beat_last,
+  input  logic         ingress_stopped,
   output logic         beat_ready,
   output logic         fill_bank,
   output logic [7:0]   fill_position,
@@ -38,13 +39,16 @@ module qrd_channel_buffer (
   // that holds tones, so every burst starts in lane 0 of a fresh bank
   // a burst start that cuts a partial tone closes the bank too and leaves
   // the partial tone behind, uncounted
+  // with ingress disabled and drained, a short quad would wait for tones
+  // that cannot come, so the bank closes and the quad leaves padded
   always_comb begin
     close = 1'b0;
     if (fill_open && fill_count != 9'd0) begin
       close = (beat_valid && !beat_second && beat_start)
            || (!partial && fill_count == 9'd256)
            || (!partial && burst_ended)
-           || (!partial && fill_count[1:0] == 2'd0 && other_drained);
+           || (!partial && fill_count[1:0] == 2'd0 && other_drained)
+           || (!partial && ingress_stopped && other_drained);
     end
   end
 

@@ -21,7 +21,8 @@ module qrd_ingress_unpacker (
   output logic         tone_accepted,
   output logic         beat_dropped,
   output logic         aligned,
-  output logic         framing_error
+  output logic         framing_error,
+  output logic         stopped
 );
 
   localparam int ENTRY_WIDTH = 256 + 6 + 3;
@@ -134,5 +135,8 @@ module qrd_ingress_unpacker (
   assign beat_start = head[263];
   assign beat_last = head[264];
   assign pop = beat_valid && beat_ready;
+
+  // ready low with nothing held means no tone is open at the port either
+  assign stopped = !ingress_enable && !ready && count == 2'd0;
 
 endmodule

@@ -246,6 +246,36 @@ def check_alignment(generator, failures):
                    [("FL0011", first), ("FL0001", [tone])], (3, 1, True, True), failures)
 
 
+def check_stop(generator, failures):
+    """A stop closes the bank after the last accepted tone, so a short quad leaves padded."""
+    first, first_beats = burst(generator, 64)
+    second, second_beats = burst(generator, 6, last=False)
+    check_sequence("stop after an unterminated burst", first_beats + second_beats + [model.INGRESS_STOP],
+                   [("F-1111", first[:4])] + [("--1111", first[4 * q:4 * q + 4]) for q in range(1, 15)]
+                   + [("-L1111", first[60:]), ("F-1111", second[:4]), ("--0011", second[4:])],
+                   (70, 0, False, False), failures)
+
+    rest, rest_beats = burst(generator, 3, start=False)
+    check_sequence("burst continued after a stop", second_beats + [model.INGRESS_STOP] + rest_beats,
+                   [("F-1111", second[:4]), ("--0011", second[4:]), ("-L0111", rest)],
+                   (9, 0, False, False), failures)
+
+    tones, beats = burst(generator, 8, last=False)
+    rest, rest_beats = burst(generator, 2, start=False)
+    check_sequence("stop at a quad boundary", beats + [model.INGRESS_STOP] + rest_beats,
+                   [("F-1111", tones[:4]), ("--1111", tones[4:]), ("-L0011", rest)],
+                   (10, 0, False, False), failures)
+
+    tones, beats = burst(generator, 6, last=False)
+    last = random_tone(generator)
+    check_sequence("stop with a tone open", beats[:11] + [model.INGRESS_STOP] + beats[11:] + tone_beats(last, last=True),
+                   [("F-1111", tones[:4]), ("--0011", tones[4:]), ("-L0001", [last])],
+                   (7, 0, False, False), failures)
+
+    check_sequence("stop with no tone held", [model.INGRESS_STOP] + beats + [model.INGRESS_STOP],
+                   [("F-1111", tones[:4]), ("--0011", tones[4:])], (6, 0, False, False), failures)
+
+
 def main():
     generator = random.Random(3)
     failures = []
@@ -257,6 +287,7 @@ def main():
     check_after_last(generator, failures)
     check_framing_after_last(generator, failures)
     check_alignment(generator, failures)
+    check_stop(generator, failures)
     for failure in failures:
         print("FAIL", failure)
     if failures:

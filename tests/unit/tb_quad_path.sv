@@ -53,6 +53,8 @@ module tb_quad_path;
   logic [IN_TAG_WIDTH-1:0] west_tag [2];
   logic [FT_WIDTH-1:0]     east_bundle [2];
 
+  logic ingress_stopped;
+
   qrd_ingress_unpacker u_unpacker (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -75,7 +77,8 @@ module tb_quad_path;
     .beat_ready       (beat_ready),
     .tone_accepted    (tone_accepted),
     .beat_dropped     (beat_dropped),
-    .framing_error    (framing_error)
+    .framing_error    (framing_error),
+    .stopped          (ingress_stopped)
   );
 
   qrd_channel_buffer u_buffer (
@@ -87,6 +90,7 @@ module tb_quad_path;
     .beat_data     (beat_data),
     .beat_start    (beat_start),
     .beat_last     (beat_last),
+    .ingress_stopped (ingress_stopped),
     .beat_ready    (beat_ready),
     .fill_bank     (fill_bank),
     .fill_position (fill_position),
