@@ -50,10 +50,11 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 1600 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
-# scan_out carries no functional data. Each chain ends on a lockup latch in
-# u_partition_3 that opens on the falling edge, and the pins stand at the far
-# end of the south edge, so no setup budget holds in func. The tester reads
-# scan_out only in shift, which scan_shift times, and hold stays checked.
+# scan_out carries no functional data. Each chain ends on a lockup latch
+# beside the scan_out pins, on the clock net of the chain's last reg_clk flop.
+# The tester reads scan_out only in shift, which scan_shift times. In func the
+# setup is cut here and the hold by the reg_clk to clk false path below, so
+# nothing is checked on scan_out.
 set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -152,9 +152,12 @@ Top ports
 
 The top's port budgets are those of the specification's limits (ingress
 300 ps, egress 420 ps, register port 1600 ps against ``reg_clk``), with the
-same driver and the specification's loads. ``scan_out`` has 100 ps outside in
-functional mode, for the lockup latch at the end of each chain, and 3000 ps in
-``scan_shift``, as ``scan_in`` has in shift.
+same driver and the specification's loads. At the top each chain ends on a
+lockup latch beside the ``scan_out`` pins, on the clock of the chain's last
+``reg_clk`` flop. ``scan_out`` has 100 ps outside against ``clk`` in
+functional mode, but neither setup nor hold is checked there, because the
+port carries no functional data and timing exceptions cut both checks. In
+``scan_shift`` it has 3000 ps, as ``scan_in`` has.
 ``rst_n`` and ``reg_rst_n`` have
 no port delay. Each feeds only its synchronizer, and its wire is bounded by
 one period of its domain. Paths between ``clk`` and ``reg_clk`` belong to the

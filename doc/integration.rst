@@ -535,7 +535,10 @@ from the mean clock arrival, and every minimum is 0 ps. Inputs are driven by
 ``BUFx4f_ASAP7_75t_L`` in the constraints.
 
 The functional mode (``func``) holds ``scan_en``, ``scan_mode`` and
-``scan_in`` low.
+``scan_in`` low. Each ``scan_out`` is driven by a lockup latch on the clock of
+its chain's last ``reg_clk`` flop, and carries no functional data, so
+``func`` checks neither setup nor hold on it. Its output delay is written
+against ``clk``, and both checks are cut by timing exceptions.
 
 ====================================================  ===  =======  ================  ===========  =====
 Ports                                                 Dir  Clock    Outside max       Outside min  Load
@@ -546,7 +549,7 @@ Ports                                                 Dir  Clock    Outside max 
 ``egress_*`` but ``egress_ready``                     out  clk      420               0            12 fF
 ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``  in   reg_clk  1,600             0
 ``reg_ack``, ``reg_rdata``                            out  reg_clk  1,600             0            8 fF
-``scan_out``                                          out  clk      no setup check    0            4 fF
+``scan_out``                                          out  reg_clk  not checked       not checked  4 fF
 ``rst_n``                                             in   async    833 wire bound
 ``reg_rst_n``                                         in   async    3,333 wire bound
 ====================================================  ===  =======  ================  ===========  =====
