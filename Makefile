@@ -131,7 +131,7 @@ SIGNOFF_THREADS ?= 4
 # --record renews runs/signoff.csv from the run, to be committed after it
 SIGNOFF_FLAGS ?=
 SIGNOFF_SCRIPTS := check-route test-scan test-reset-x flat-timing clock-report clock-slew check-targets \
-  check-spares check-spares-fault check-leakage check-leakage-fault
+  check-spares check-spares-fault check-spares-open-fault check-leakage check-leakage-fault
 MEMORY_PEAK = $(PYTHON) scripts/memory_peak.py --output $(SIGNOFF_OUT)/$(1).memory --
 
 .PHONY: signoff-partition signoff-top signoff-scripts
@@ -162,7 +162,8 @@ signoff:
 # continuous integration: every step runs, and the summary line counts them
 FLOORPLAN_CHECK ?= check-floorplan
 CI_LAYOUT := place-partition route-partition views-partition place-top route-top eco-top check-slack check-route
-CI_ROUTED := check-vt check-vt-fault check-utilization equiv-partition equiv-top test-scan check-spares check-spares-fault check-leakage-fault
+CI_ROUTED := check-vt check-vt-fault check-utilization equiv-partition equiv-top test-scan check-spares check-spares-fault \
+  check-spares-open-fault check-leakage-fault
 CI_STEPS := check-lists signoff-design synth-partition synth-top $(CI_LAYOUT) signoff-early \
   $(FLOORPLAN_CHECK) $(TEST_TARGETS) test-gating-fault test-engine-gating-fault test-reset-x $(CI_ROUTED) \
   coverage signoff-mutants
@@ -177,7 +178,8 @@ CI_LANES := LAYOUT SIMULATION CHECKS
 CI_LANE_LAYOUT := synth-partition synth-top place-partition route-partition views-partition \
   place-top route-top eco-top signoff-mutants
 CI_LANE_CHECKS := signoff-design check-slack $(FLOORPLAN_CHECK) signoff-early coverage check-route \
-  equiv-partition check-vt check-vt-fault check-utilization equiv-top check-spares check-spares-fault check-leakage-fault
+  equiv-partition check-vt check-vt-fault check-utilization equiv-top check-spares check-spares-fault \
+  check-spares-open-fault check-leakage-fault
 CI_LANE_SIMULATION = $(filter-out $(CI_LANE_LAYOUT) $(CI_LANE_CHECKS),$(CI_STEPS))
 CI_THREADS_LAYOUT := THREADS=4 PLACE_THREADS=8 ROUTE_THREADS=8 MUTANT_THREADS=8
 CI_THREADS_SIMULATION := THREADS=4 SIM_FLAGS="$(SIM_FLAGS) $(call sim_threads,4)"
@@ -205,6 +207,7 @@ CI_NEEDS_check-utilization := views-partition eco-top
 CI_NEEDS_test-scan := route-partition eco-top
 CI_NEEDS_check-spares := route-partition eco-top
 CI_NEEDS_check-spares-fault := place-partition place-top
+CI_NEEDS_check-spares-open-fault := place-top eco-top
 
 ci_lane = $(filter $(CI_STEPS),$(CI_LANE_$(1)))
 ci_needs = $(filter $(CI_STEPS),$(CI_NEEDS_$(1)))

@@ -191,7 +191,7 @@ def read_used(path):
     return used
 
 
-def check(args, findings, say):
+def check(args, findings, misses, say):
     settings = read_settings(args.settings, args.level)
     used = read_used(args.used) if args.used else {}
     prefix = settings["prefix"]
@@ -307,6 +307,7 @@ def check(args, findings, say):
             if distance > reach and not used:
                 findings.append("reach %s: %.2f um from %s (%.2f, %.2f) to the nearest %s, over %.1f um" % (
                     kind, distance, layout["names"][cell], logic_x[worst], logic_y[worst], mix[kind][0], reach))
+                misses[findings[-1]] = ("reach " + kind, layout["names"][cell], round(distance, 2))
 
     # the level's further rules, each on the count-th nearest spare of its kind
     def placed_of(kind):
@@ -329,6 +330,7 @@ def check(args, findings, say):
         if distance > reach and not used:
             findings.append("%s: %.2f um from %s (%.2f, %.2f) to the %s, over %.1f um" % (
                 rule, distance, layout["names"][cell], target_x[worst], target_y[worst], ordinal(count), reach))
+            misses[findings[-1]] = (" ".join(rule.split()), layout["names"][cell], round(distance, 2))
 
     dense = settings["dense"]
     if dense:
@@ -470,11 +472,16 @@ def main():
     parser.add_argument("--map", help="CSV of the spare cells to write")
     parser.add_argument("--used", help="the ECO's list of spares in use, whose pins are then free of the tie")
     parser.add_argument("--drop-group", nargs="+", help="leave these groups out of the DEF as read, to see the check fail")
-    parser.add_argument("--open-key", help="a key of --pending under which this layout's reach misses are open items")
+    parser.add_argument("--open-key", help="a key of --pending under which one reach miss of this layout is open")
+    parser.add_argument("--open-miss", nargs=3, metavar=("RULE", "INSTANCE", "BOUND_UM"),
+                        help="the open miss: its rule, its instance as the DEF names it without escapes, and the distance it may reach")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
+    if bool(args.open_key) != bool(args.open_miss):
+        parser.error("--open-key and --open-miss go together")
     findings = []
+    misses = {}
 
     def say(text):
         print("check-spares %s: %s" % (args.level, text))
@@ -486,20 +493,24 @@ def main():
         findings.append("missing file %s" % " ".join(missing))
     else:
         try:
-            rows = check(args, findings, say)
+            rows = check(args, findings, misses, say)
         except (Unreadable, KeyError, ValueError) as error:
             findings.append("can't read the inputs: %s" % error)
 
-    # A reach miss that the pending list names for this layout is reported as
-    # open; every other finding still fails.
+    # The one reach miss that the pending list names for this layout, by rule,
+    # instance and bound, is reported as open; every other finding still fails.
     if args.open_key and os.path.isfile(args.pending):
         with open(args.pending) as pending:
             listed = any(row.split(None, 1)[:1] == [args.open_key] for row in pending)
-        if listed:
-            reach_miss = re.compile(r"^[a-z_0-9 ]+: [0-9.]+ um from .* over [0-9.]+ um$")
-            for finding in [finding for finding in findings if reach_miss.match(finding)]:
-                print("open (%s in %s): %s" % (args.open_key, args.pending, finding))
-                findings.remove(finding)
+        rule, instance, bound = args.open_miss[0], args.open_miss[1], float(args.open_miss[2])
+        opened = [finding for finding in findings if finding in misses and listed
+                  and misses[finding][0] == rule and misses[finding][1].replace("\\", "") == instance
+                  and misses[finding][2] <= bound]
+        for finding in opened:
+            print("open (%s in %s): %s" % (args.open_key, args.pending, finding))
+            findings.remove(finding)
+        if listed and not opened:
+            say("the open miss of %s (%s at %s) is not found, so the row can go" % (args.open_key, rule, instance))
 
     for finding in findings:
         print("FAIL: " + finding)
