@@ -14,6 +14,9 @@ if {[info exists ::env(PLACE_SETTINGS)]} {
 }
 read_spef $::env(START_DIR)/routed.spef
 
+# the clock nets first, so that hold is repaired on the tree as it stays
+source $::env(FLOW_DIR)/top/clock_slew_eco.tcl
+
 # The neighbours balance their buses against the block's mean clock arrival,
 # over the partitions' registers too, while this level's constraints count
 # from the mean over its own registers. The inputs are held to the earlier of
