@@ -361,9 +361,9 @@ qa), for each component c of re and im:
   g        = nrm + qa                          # 17 frac, unsigned
   alpha.c  = sat20(-((phase.c * nrm) >> 16))   # R diagonal, 17 frac
   pg.c     = (phase.c * g) >> 16               # 17 frac
-  w        = min((pg.re^2 + pg.im^2 + s - a) >> 1, 2^40 - 1)   # 34 frac
+  w        = min(pg.re^2 + pg.im^2 + s - a, 2^40 - 1)   # 34 frac
 
-w is half the squared norm of the vector z below. It is taken from pg and the
+w is the squared norm of the vector z below. It is taken from pg and the
 sums rather than from the roots, so that \|u\|^2 = 2 holds however coarsely
 the roots resolve a small column.
 
@@ -375,8 +375,9 @@ R:
 
 ::
 
+  ys    = rnd(yw * 92682, 16)                  # 15 frac
   u_r.c = 0                                    if zw
-  u_r.c = sat18sym((z_r.c * yw) >> (16 - ew))  otherwise
+  u_r.c = sat18sym((z_r.c * ys) >> (16 - ew))  otherwise
 
 Lanes
 ~~~~~
@@ -414,9 +415,10 @@ Step  Rows    r0    Column  Trailing  R entries
                                       of c2 after the update
 ====  ======  ====  ======  ========  ==========================================
 
-Every step gives its reflector u (one entry for each row of R) and the scale
-factor sigma = 1/sqrt(w) of root(w). For each trailing column j, a step forms
-the dot product d_j over its rows and then updates column j on those rows.
+Every step gives its reflector u = sigma z (one entry for each row of R) and
+the scale factor sigma = 1/sqrt(w/2) = ys * 2^(ew-15). For each trailing
+column j, a step forms the dot product d_j over its rows and then updates
+column j on those rows.
 
 Output encoding
 ~~~~~~~~~~~~~~~
@@ -428,7 +430,7 @@ Slot kind     Encoding per component
 ============  =====================================================
 R entry       Q3.13, sat16(rnd(v, 4)) of the X value
 Reflector     Q2.14, sat16(rnd(v, 2)) of the U value
-Scale         0 if zw, else [15:0] = min(rnd(yw, 1), 0xFFFF) (unsigned
+Scale         0 if zw, else [15:0] = min(rnd(ys, 1), 0xFFFF) (unsigned
               Q2.14) and [31:16] = ew sign-extended
 Info          [5:0] = the tone's exponent as received, [31:6] = 0
 ============  =====================================================
