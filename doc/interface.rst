@@ -96,7 +96,7 @@ without ``ingress_start`` went to a new bank, but its quad carried no
 ``egress_first``, so the detector took it as the continuation of the burst
 before.
 
-``ingress_ready`` is low:
+``ingress_ready`` is low only:
 
 - while a core reset is in progress, until the port opens after it,
 - while the unpacker's two-beat buffer is full, which happens when both
@@ -271,11 +271,15 @@ STATUS.align_drop (1.3)
   release 1.2 the bit read as 0.
 
 TONES_IN
-  Incremented when beat 1 of a tone is accepted and kept.
+  Incremented when beat 1 of a tone is accepted and kept. A beat 1 kept at
+  ``clk`` edge t increments the counter at edge t + 1, and a read performed at
+  edge t + 2 or later sees it.
 
 TONES_OUT
   Incremented on the transfer of beat 15 of a quad by the number of lanes with
-  ``egress_lane_valid`` high.
+  ``egress_lane_valid`` high. A beat 15 transferred at ``clk`` edge t
+  increments the counter at edge t + 1, and a read performed at edge t + 2 or
+  later sees it.
 
 DROPPED_BEATS
   Incremented for every accepted beat that the unpacker drops once it is
