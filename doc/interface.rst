@@ -153,11 +153,12 @@ Latency
 
 The idle latency is counted from the ``clk`` edge that accepts beat 0 of the
 first tone after a core reset (or power-on) to the edge that transfers the
-first egress beat. It is 190 cycles at ``LANES`` = 4 when the block is empty,
-``egress_ready`` is high and the eight beats of the first quad are accepted on
-consecutive edges. It is the same after every reset, whatever the gap between
-the end of the reset and the first beat, because the tone-interval counter of
-every partition stays at 0 until the first word of the first tone arrives.
+first egress beat. It is 190 cycles at ``LANES`` = 4 and 159 cycles at 8 when
+the block is empty, ``egress_ready`` is high and the eight beats of the first
+quad are accepted on consecutive edges. It is the same after every reset,
+whatever the gap between the end of the reset and the first beat, because the
+tone-interval counter of every partition stays at 0 until the first word of
+the first tone arrives. The table gives the stages at ``LANES`` = 4.
 
 ===============================================================  ======
 Stage                                                            Cycles
@@ -176,10 +177,11 @@ Total                                                            190
 ===============================================================  ======
 
 The first quad is read only after its bank has closed, so the first egress
-beat comes 183 cycles after the beat that completes the first quad (beat 1 of
-the fourth tone, or the beat with ``ingress_last`` of a shorter burst). A pause
-in the first quad delays it by the length of the pause, and a first burst of
-one, two or three tones at one beat a cycle gives 184, 186 or 188 cycles.
+beat comes 183 cycles (152 at ``LANES`` = 8) after the beat that completes the
+first quad (beat 1 of the fourth tone, or the beat with ``ingress_last`` of a
+shorter burst). A pause in the first quad delays it by the length of the
+pause, and a first burst of one, two or three tones at one beat a cycle gives
+184, 186 or 188 cycles (153, 155 or 157 at 8).
 
 Register port
 ~~~~~~~~~~~~~
