@@ -460,7 +460,7 @@ resource, and says where the order is free.
        without ``ingress_start`` after the reset is dropped and counted in
        DROPPED_BEATS, as after any core reset.
    * - A register access during a core reset
-     - From the second ``clk`` edge of the reset the register block takes no
+     - From the third ``clk`` edge of the reset the register block takes no
        new access. An access that it has performed is acknowledged, and the
        register block is reset after that handshake has completed. An access
        that has not been performed waits and is performed after the reset,

@@ -825,8 +825,8 @@ reset also clears the burst state, so a burst that follows it needs
 ``ingress_start`` even where the burst before the reset ended with
 ``ingress_last`` (1.1).
 
-The register front end keeps running. From the second edge of a core reset
-the register block takes no new access. An access that it has already
+The register front end keeps running. From the third ``clk`` edge of a core
+reset the register block takes no new access. An access that it has already
 performed is acknowledged, and the register block is reset only once the
 handshake of that access has completed. An access that had not been performed
 waits in the front end and is performed after the core leaves reset, on the
