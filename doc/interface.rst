@@ -209,7 +209,9 @@ edge that samples ``reg_req`` high on an idle port). This holds for reads and
 writes alike and at every address. A read performed at edge t returns the
 value held before t, and a write performed at t changes the register at t.
 Where a ``clk`` edge falls inside the synchronizer's setup window of that
-``reg_clk`` edge, the count can start one edge later.
+``reg_clk`` edge, the count can start one edge later. The port is idle once
+the acknowledge of the previous access has fallen in the ``clk`` domain and
+crossed back through its synchronizer.
 
 Registers
 ---------
@@ -464,7 +466,9 @@ resource, and says where the order is free.
        new access. An access that it has performed is acknowledged, and the
        register block is reset after that handshake has completed. An access
        that has not been performed waits and is performed after the reset,
-       on the reset values.
+       on the reset values. The register block leaves reset at edge 4 of the
+       release, so an access that waited is performed at edge 7 of the
+       release, or on the third edge after its take if that is later.
    * - A register access during ``reg_rst_n``
      - ``reg_ack`` stays low and the access is not acknowledged. If the
        request had already crossed, the core may have performed it. If
