@@ -716,7 +716,9 @@ Clocking
 merge and the register block. ``reg_clk`` drives only the register front end.
 Every crossing between the two goes through a synchronizer wrapper
 (``qrd_sync``), and no multi-bit value crosses except the held address and
-data of a register access.
+data of a register access. The register port works with ``reg_clk`` at
+3.333 ns or slower, at any phase to ``clk``. Either clock may stop outside a
+reset, and an access then waits until both run.
 
 The clock pin sits on the south edge at the vertical channel. A trunk runs
 north in that channel to the center and then east and west along the middle
