@@ -8,7 +8,7 @@ arith_sources = $(or $(ARITH_SOURCES_$(1)),rtl/qrd_pkg.sv rtl/qrd_$(1).sv)
 .PHONY: test-model test-arith lint-arith arith-vectors
 
 test-model:
-	$(PYTHON) tests/model/check_model.py --random 2000
+	$(PYTHON) tests/model/check_model.py --random 2000 --normalized 20000 --edge 10000 --seed 1 --jobs 4
 	$(PYTHON) tests/model/check_stream.py
 
 # each bench reads tests/cases/unit_NAME.hex and must print its pass line
