@@ -464,37 +464,57 @@ Error budget
 ------------
 
 The arithmetic is held to the budget below against a double-precision
-complex Householder decomposition of H P_k with the same phase convention.
-The method and the figures for reduced-scale and singular tones are given in
-*Reference model* (section Error budget). The budget applies to normalized
-tones, whose largest entry is at least half of full scale, with a condition
-number below 100. The block exponent must be chosen so that every tone is
-normalized in this sense, because the reflectors lose about one bit of
-accuracy for every bit of unused input range.
+complex Householder decomposition of H P_k. The method and the figures for
+reduced-scale and singular tones are given in *Reference model* (section
+Error budget). The budget applies to normalized tones, whose largest entry is
+at least half of full scale, with a condition number below 100. The block
+exponent must be chosen so that every tone is normalized in this sense,
+because the reflectors lose about one bit of accuracy for every bit of unused
+input range. An entry's error is the magnitude of the complex difference, in
+LSB of its output format. The largest entry is the largest I or Q magnitude,
+and the condition number is the ratio of the largest to the smallest
+singular value.
 
-===============================  ========  =======  ====================
-Quantity                         Measured  Limit    Unit
-===============================  ========  =======  ====================
-R entry error, maximum           64.18     96       LSB of Q3.13
-R entry error, rms               1.099     1.5      LSB of Q3.13
-Reflector entry error, maximum   124.75    192      LSB of Q2.14
-Reconstruction error, maximum    9.15      16       LSB of Q3.13
-Unitarity error, maximum         8.03e-4   2.0e-3
-Reflector norm error, maximum    4.47e-4   1.0e-3   on \|u\|^2 = 2
-Scale factor error, maximum      6.65e-4   1.0e-3   relative
-===============================  ========  =======  ====================
+The reference takes the phase p of every reflection from the leading entry of
+the block's reflector. Where the leading entry x_r0 of a column is small
+against the column norm, rounding turns its phase, and the reflector, its row
+of R and the later steps of the branch turn with it, while the decomposition
+stays as accurate. The phase error \|x_r0\| \|p - p0\|, with p0 the phase of
+x_r0, holds the block to the phase convention instead. The scale factor is
+compared as 1/sigma, because its relative error grows as the column norm
+falls.
+
+================================  ========  =======  ========================
+Quantity                          Measured  Limit    Unit
+================================  ========  =======  ========================
+R entry error, maximum            12.11     96       LSB of Q3.13
+R entry error, rms                0.545     1.5      LSB of Q3.13
+Reflector entry error, maximum    70.28     384      LSB of Q2.14
+Scale factor error, maximum       3.61      16       LSB of Q3.13, on 1/sigma
+Phase error, maximum              3.62      24       LSB of Q3.13
+Reconstruction error, maximum     7.91      16       LSB of Q3.13
+Unitarity error, maximum          8.85e-4   2.0e-3
+Reflector norm error, maximum     4.69e-4   1.0e-3   on \|u\|^2 = 2
+================================  ========  =======  ========================
 
 The reconstruction error is the largest entry of Q R - H P_k, with Q the
 product of the decoded reflectors, and the unitarity error is the largest
 entry of Q^H Q - I.
 
-The measured figures come from ``make test-model`` (2224 normalized tones,
-from the 512 tones of ``tests/cases/tones.hex`` and 4000 random tones with
-seed 1), which fails when a limit is exceeded. The error is set by the root
-unit, whose single Newton step from a 7-bit seed leaves a relative error of
-about 1e-4 in 1/sqrt(s). Tones at reduced scale, tiny tones and singular
-tones are held to limits on the reconstruction and unitarity errors only,
-which *Reference model* gives with their figures.
+The measured figures come from ``make test-model`` with seed 1, which fails
+when a limit is exceeded. Its 32,226 normalized tones are 2224 from the 512
+tones of ``tests/cases/tones.hex`` and 4000 random tones, 20,000 drawn with
+condition numbers log-uniform from 2 to 100, 10,000 drawn at the edge of the
+budget (condition numbers from 90 to 100, largest entry within 1024 of half
+scale) and two fixed tones. Of these, 10,516 have a condition number from 90
+to 100. The R and reflector errors grow with the condition number, because
+the last columns of an ill-conditioned tone are small and carry the rounding
+of the earlier steps, and the edge tones set their limits. The norm and
+unitarity errors are set by the root unit, whose single Newton step from a
+7-bit seed leaves a relative error of about 1e-4 in 1/sqrt(s). Tones at
+reduced scale, tiny tones and singular tones are held to limits on the
+reconstruction and unitarity errors only, which *Reference model* gives with
+their figures.
 
 Data flow
 ---------

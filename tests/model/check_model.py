@@ -43,7 +43,7 @@ OUTSIDE_LIMITS = {
 }
 
 # the first two have a leading entry far below its column norm in one step, and the
-# third is singular with residual columns of one entry, where the root errs most
+# third is singular with residual columns whose w of 16 is where the root errs most
 FIXED_TONES = [
     ([[2768, 4327, 2766, -830], [10620, 21372, 178, 1691],
       [-15335, -11788, 5749, -5081], [27535, 25935, 2357, -4250]],

@@ -152,7 +152,7 @@ signed off, and its figures are given only where a row says so.
 | Spare cells | 1% to 3% of each level's logic cells, every kind within 30 um of every logic cell | release 1.3: partition 60 groups, 1,080 cells, 1.12% of the final cells, worst reach 25.9 um; top 49 groups, 882 cells, 2.24%, worst reach 28.8 um in release 1.2, and in the 1.3 top 19 spares in use and the others within 27.5 to 53.4 um kind by kind, a figure and not the rule; 1.4 base: top 56 groups, 896 cells, 2.89% placed and 2.24% final, worst reach 28.97 um, two spares of every kind within 28.38 um of every cell of the register block, the register front end and the unpacker, spare `reg_clk` flops within 28.57 um of every front-end flop, two delay cells within 21.11 um of every register port buffer (layouts built from commit a3d4602) | `make check-spares` |
 | Size | about 70,000 cells a partition, 310,000 in all | 96,080 placed cells a partition (77,796 logic in synthesis), 39,366 at the top, 423,686 in all, spares and hold buffers included | sign-off, `make check-vt` |
 | Coverage | 90% of lines and branches | `coverage` passes at both levels (99.8% of lines, 99.7% of branches at the 1.3 top, on the patched RTL; 100% in the partition) | sign-off |
-| Reference accuracy | error budget of the specification | met on the 512-tone set and 4,000 random tones | `model/README.rst` |
+| Reference accuracy | error budget of the specification | met on the 512-tone set, 4,000 random tones and 30,000 normalized tones drawn with condition numbers up to 100 | `model/README.rst` |
 
 At `LANES` = 8 a partition synthesized to 143,460 cells (commit 65c44d5),
 twice the plan and beyond the size that one sign-off run fits on this
