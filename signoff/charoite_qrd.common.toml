@@ -110,6 +110,12 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "each chain ends on a reg_clk lockup beside the scan_out pins, and scan_out carries no functional data; the tester reads it only in shift, where scan_shift times both clocks on one waveform"
 
+# the directed bench of tones held with ingress disabled, which also starts
+# the schedules from a one-tone first burst after a core reset
+[[extra_bench]]
+top = "ingress_stop_tb"
+files = ["tests/ingress_stop/ingress_stop_tb.sv"]
+
 # power of release 1.4, at TT on the workload, each partition at its own run's power
 [[goal]]
 figure = "power_mw"

@@ -413,6 +413,24 @@ module ingress_stop_tb;
     close_scenario();
   endtask
 
+  // The first tone after a core reset starts every partition's schedule,
+  // the three padding lanes of a one-tone burst included.
+  task automatic scenario_short_first_burst();
+    int vector;
+    open_scenario("scenario D", "after a core reset, a first burst of one tone, ingress disabled");
+    vector = FIRST_VECTOR + 224;
+    expect_quad(vector, 1, 1'b1, 1'b1);
+    expect_quad(vector + 1, 2, 1'b1, 1'b0);
+    core_reset();
+    write_control(32'h1);
+    send_burst(vector, 1, 1'b1, 1'b1);
+    send_burst(vector + 1, 2, 1'b1, 1'b0);
+    write_control(32'h0);
+    repeat (DRAIN_WAIT) @(posedge clk);
+    expect_counters(3);
+    close_scenario();
+  endtask
+
   initial begin
     errors = 0;
     cycle = 0;
@@ -451,6 +469,7 @@ module ingress_stop_tb;
     scenario_stalled_burst();
     scenario_burst_resumed();
     scenario_draining_bank();
+    scenario_short_first_burst();
 
     $display("%0d cycles, %0d errors", cycle, errors);
     if (errors == 0) begin
