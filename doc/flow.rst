@@ -34,8 +34,8 @@ GDS                           ``scripts/gds.py``                               `
 Partition views               ``flow/partition/views.tcl``,                    ``qrd_partition_CORNER.lib``,
                               ``flow/partition/abstract.tcl``                  ``qrd_partition.lef``
 Partition clock mean          ``flow/partition/clock_mean.tcl``                ``clock_mean_fast.txt``
+Routed clock slew (top)       ``flow/top/routed_clock_slew.tcl``               ``clock_repaired.*``
 Hold ECO (top)                ``flow/top/eco_hold.tcl``,                       ``charoite_qrd_eco/routed.*``
-                              ``flow/top/clock_slew_eco.tcl``,
                               ``flow/top/eco_shift_hold.tcl``
 Vt recovery (top)             ``flow/common/vt_recovery.tcl``                  ``charoite_qrd_eco/final.*``
 ============================  ===============================================  ==================================
@@ -52,11 +52,11 @@ Routing repairs setup and hold on the global routes, routes in detail,
 repairs again on the extracted wires, fills and runs the router's own wiring
 and rule checks. The Vt recovery raises the threshold voltage of cells with
 setup slack to spare (section Vt recovery). The partition's views are
-written one corner a session from the final layout. The top's hold ECO
-first repairs the clock nets that read over ``TOP_CLOCK_SLEW_ECO_AIM`` at SS
-on the routed wires, with a larger driver or, behind a driver of the largest
-size, a buffer halfway to each such load. It then repairs the hold of the
-routed top against the mean clock arrival of the whole block, the partitions' registers included, and then the shift hold,
+written one corner a session from the final layout. After routing, the top's
+clock nets that read over ``TOP_CLOCK_SLEW_ROUTED_AIM`` at SS on the
+extracted wires get a larger driver or, behind a driver of the largest size,
+a buffer halfway to each such load. The top's hold ECO then repairs the hold
+of the routed top against the mean clock arrival of the whole block, the partitions' registers included, and then the shift hold,
 and the top's Vt recovery follows it. The ECO comes first because the swap
 slows some drivers of nets into and over the partitions, which the ECO's
 repair then buffered past setup (-149.2 ps at SS in a first trial).
@@ -76,7 +76,7 @@ Setting                          Value      Used by
 ``PARTITION_HOLD_MARGIN``        8 ps       partition clock tree, routing, Vt recovery
 ``TOP_HOLD_MARGIN``              12 ps      top clock tree, routing, Vt recovery, hold ECO
 ``PARTITION_SHIFT_HOLD_MARGIN``  16 ps      partition shift hold
-``TOP_CLOCK_SLEW_ECO_AIM``       55 ps      top hold ECO, clock nets
+``TOP_CLOCK_SLEW_ROUTED_AIM``    55 ps      top routed clock slew
 ``CORNERS``                      slow fast  clock tree and every later stage
 ``VT_SLOWDOWN``                  0.30       Vt recovery
 ``VT_PATH_DELAY``                790 ps     Vt recovery

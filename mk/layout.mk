@@ -119,7 +119,8 @@ PARTITION_ROUTED := $(PARTITION_LAYOUT)/routed.def
 TOP_ROUTED := $(TOP_LAYOUT)/routed.def
 PARTITION_FINAL := $(PARTITION_LAYOUT)/final.def
 # the top takes its Vt recovery after its hold ECO (mk/layout_eco.mk)
-TOP_FINAL := $(TOP_ROUTED)
+TOP_CLOCK_REPAIRED := $(TOP_LAYOUT)/clock_repaired.def
+TOP_FINAL := $(TOP_CLOCK_REPAIRED)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # every stage from the Vt recovery on reads layouts with R cells
@@ -246,6 +247,20 @@ $(TOP_ROUTED): $(TOP_LAYOUT)/clock_tree.odb flow/common/route.tcl flow/common/po
 	  $(call pnr_run,$(ROUTE_THREADS),flow/common/route.tcl) > $(@D)/route.log 2>&1 \
 	  || { tail -20 $(@D)/route.log; exit 1; }
 	head -4 $(@D)/routed_timing.rpt
+
+# Clock nets over this slew at SS once routed are repaired before the hold
+# ECO. It stands 5 ps under the 60 ps that make clock-slew holds, because the
+# later repairs add loads and wire to the tree's nets, and this stage's
+# extraction read the same 60.4 ps as the flat check on the pin that first
+# missed.
+TOP_CLOCK_SLEW_ROUTED_AIM ?= 55
+
+$(TOP_CLOCK_REPAIRED): $(TOP_ROUTED) flow/top/routed_clock_slew.tcl $(PNR_CHECKS)
+	$(TOP_ENV) CORNERS="slow fast" OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) THREADS=$(ROUTE_THREADS) \
+	  ROUTED_CLOCK_SLEW_AIM=$(TOP_CLOCK_SLEW_ROUTED_AIM) ROUTING_LAYERS=$(TOP_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
+	  $(call pnr_run,$(ROUTE_THREADS),flow/top/routed_clock_slew.tcl) > $(@D)/clock_repaired.log 2>&1 \
+	  || { tail -20 $(@D)/clock_repaired.log; exit 1; }
+	grep '^routed clock slew' $(@D)/clock_repaired.log
 
 route-top: $(TOP_FINAL)
 

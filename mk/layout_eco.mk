@@ -17,17 +17,10 @@ $(PARTITION_CLOCK_MEAN): $(PARTITION_FINAL) $(PARTITION_VIEW_SDC) flow/partition
 # buffered them again past setup (-149.2 ps at SS in a first trial).
 TOP_ECO_ROUTED := $(TOP_ECO)/routed.def
 
-# Clock nets over this slew at SS once routed are repaired ahead of hold. It
-# stands 5 ps under the 60 ps that make clock-slew holds, because the later
-# repairs add loads and wire to the tree's nets, and this stage's extraction
-# read the same 60.4 ps as the flat check on the pin that first missed.
-TOP_CLOCK_SLEW_ECO_AIM ?= 55
-
-$(TOP_ECO_ROUTED): $(TOP_FINAL) $(PARTITION_CLOCK_MEAN) $(TOP_FLOW_SDC) flow/top/eco_hold.tcl flow/top/clock_slew_eco.tcl \
-  flow/top/eco_shift_hold.tcl constraints/$(TOP).scan_shift.sdc $(PNR_CHECKS)
+$(TOP_ECO_ROUTED): $(TOP_FINAL) $(PARTITION_CLOCK_MEAN) $(TOP_FLOW_SDC) flow/top/eco_hold.tcl flow/top/eco_shift_hold.tcl \
+  constraints/$(TOP).scan_shift.sdc $(PNR_CHECKS)
 	@mkdir -p $(@D)
 	$(TOP_ENV) CORNERS="slow fast" START_DIR=$(TOP_LAYOUT) OUT_DIR=$(@D) SDC=$(TOP_FLOW_SDC) \
-	  CLOCK_SLEW_ECO_AIM=$(TOP_CLOCK_SLEW_ECO_AIM) \
 	  HOLD_MARGIN=$(TOP_HOLD_MARGIN) PARTITION_CLOCK=$(PARTITION_CLOCK_MEAN) THREADS=$(ROUTE_THREADS) \
 	  ROUTING_LAYERS=$(TOP_LAYERS) PLACE_SETTINGS=$(PNR_PLACE_SETTINGS) \
 	  $(call pnr_run,$(ROUTE_THREADS),flow/top/eco_hold.tcl) > $(@D)/eco.log 2>&1 \

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/common/libraries.tcl
-read_db $::env(START_DIR)/routed.odb
+read_db $::env(START_DIR)/clock_repaired.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -12,10 +12,7 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 if {[info exists ::env(PLACE_SETTINGS)]} {
   source $::env(PLACE_SETTINGS)
 }
-read_spef $::env(START_DIR)/routed.spef
-
-# the clock nets first, so that hold is repaired on the tree as it stays
-source $::env(FLOW_DIR)/top/clock_slew_eco.tcl
+read_spef $::env(START_DIR)/clock_repaired.spef
 
 # The neighbours balance their buses against the block's mean clock arrival,
 # over the partitions' registers too, while this level's constraints count
