@@ -39,13 +39,15 @@ bench-sim: $(BENCH_DIR)/runs.txt
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$failed -eq 0
 
-# the Verilator runs together stay within the seconds that design.json gives the bench
+# The Verilator runs together stay within the seconds that design.json gives
+# the bench, counted as the processor time that each run reports, since the
+# wall time of a run grows with the other steps that CI runs beside it.
 bench-verilator: $(BENCH_DIR)/runs.txt
 	@mkdir -p $(BENCH_DIR)/verilator
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps --x-initial unique --x-assign unique \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator/obj $(BENCH_RTL) $(BENCH_MODELS) -v $(BENCH_KIT_MODELS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/verilator/build.log 2>&1 || { grep -E '%Error' $(BENCH_DIR)/verilator/build.log | head -20; exit 1; }
-	@failed=0; start=$$(date +%s); \
+	@failed=0; start=$$(date +%s); cpu_total=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
 	  log=$(BENCH_DIR)/verilator/$$name.log; \
@@ -54,10 +56,13 @@ bench-verilator: $(BENCH_DIR)/runs.txt
 	  if [ "$$last" = "BENCH PASS" ]; then echo "verilator $$name: pass"; \
 	  else echo "verilator $$name: FAIL ($$log)"; grep -E 'ERROR|BENCH FAIL|Error' $$log | head -5; failed=1; fi; \
 	  grep '^FIGURE' $$log || true; \
+	  cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+	  if [ -z "$$cpu" ]; then echo "verilator $$name: FAIL, no processor time in $$log"; failed=1; cpu=0; fi; \
+	  cpu_total=$$(awk -v a=$$cpu_total -v b=$$cpu 'BEGIN { print a + b }'); \
 	done < $(BENCH_DIR)/runs.txt; \
 	took=$$(( $$(date +%s) - start )); \
-	echo "verilator runs took $$took s together, against $(BENCH_SECONDS) s"; \
-	if [ $$took -gt $(BENCH_SECONDS) ]; then echo "verilator runs: FAIL, over $(BENCH_SECONDS) s"; failed=1; fi; \
+	echo "verilator runs took $$cpu_total s of processor time together ($$took s of wall time), against $(BENCH_SECONDS) s"; \
+	if awk -v t=$$cpu_total 'BEGIN { exit !(t > $(BENCH_SECONDS)) }'; then echo "verilator runs: FAIL, over $(BENCH_SECONDS) s"; failed=1; fi; \
 	test $$failed -eq 0
 
 # bus path cycle counts, measured inside the design
