@@ -26,20 +26,25 @@ the lower left corner of the block in R0, and times in ps.
 Release 1.4
 -----------
 
-Release 1.4 has the function, the ports, the registers and the ID
-(0x5152_0504) of the 1.4 base, and new base layers at both levels with the
-power measures of *Charoite-QRD specification*, section Power management.
-Software sees no change. Every hand-off view of both levels is new: GDS,
-LEF, netlists, SPEF and Liberty at SS, TT and FF, and the two constraint
-files. The GDS now holds cells of the kit's R library, which the Vt recovery
-placed in both levels, beside the L and SL cells. In the constraint files the
-port budgets count from the register nearest the mean ``clk`` arrival, 504.2
-ps at SS, now ``u_partition_3/u_engine.u_update.g_engine[0].g_lane[0].u_lane.b_im_1[2]``,
-and the mean ``reg_clk`` arrival is 551.5 ps at SS. ``make handoff`` wrote
-the views from the layouts of commit 0365493 and read them back against the
-routed top: no port's timing differs by more than 5.0 ps at any corner, and
-no row is listed as open. The spare maps carry the spare cells of both levels
-as placed.
+Release 1.4 has the ports, the registers and the ID (0x5152_0504) of the
+1.4 base, and new base layers at both levels with the power measures of
+*Charoite-QRD specification*, section Power management. Software sees one
+change: once CONTROL.ingress_enable is 0, the unpacker holds no beat and the
+other channel-buffer bank has drained, the filling bank closes, so every tone
+accepted before the write of 0 leaves without further input, the last quad
+padded (*Charoite-QRD interface*, rules marked (1.4)). Software that disables
+ingress and then waits for TONES_OUT to reach TONES_IN no longer waits
+forever. Every hand-off view of both levels is new: GDS, LEF, netlists, SPEF
+and Liberty at SS, TT and FF, and the two constraint files. The GDS now holds
+cells of the kit's R library, which the Vt recovery placed in both levels,
+beside the L and SL cells. In the constraint files the port budgets count
+from the register nearest the mean ``clk`` arrival, 543.4 ps at SS, now
+``u_partition_0/u_result_store.g_column[3].u_queue.g_entry[1].value[82]``,
+and the mean ``reg_clk`` arrival is 578.0 ps at SS. ``make handoff`` wrote
+the views from the layouts of commit 5f1e95b and read them back against the
+routed top: no port's timing differs by more than 5.0 ps at any corner, the
+asynchronous reset inputs apart, and no row is listed as open. The spare maps
+carry the spare cells of both levels as placed.
 
 Release 1.3
 -----------

@@ -83,3 +83,10 @@ release-7,qrd_partition,sign-off of the 1.4 layouts of commit 0365493 (SIGNOFF O
 release-7,charoite_qrd,sign-off of the 1.4 top of commit 0365493 (SIGNOFF FAIL on clock_power_mw 4.469 against 4.2; 28 passed; block 220.264 mW),0.0,0,14.4,0,0,192150,power_1_4.rst
 ci-24,both,CI on commit cf9b676 (41 passed; 0 failed),,,,,,,power_1_4.rst
 ci-25,both,CI on commit 0365493 (41 passed; 0 failed; 24 min; same final DEFs as release-7),,,,,,,power_1_4.rst
+held-1,charoite_qrd,routed top with the held-tones RTL (commit 291f6de): every check passes but make clock-slew at 60.4 ps on one pin at SS,0.0,0,12.7,0,0,192150,held_tones_1_4.rst
+held-2,charoite_qrd,routed clock slew repair in the hold ECO (commit 1effcf6): 52.4 ps at SS; sign-off FAIL on frozen (clock tree) and mutants (25 of 30) and levels (no partition run yet),0.0,0,12.6,0,0,192150,held_tones_1_4.rst
+held-3,charoite_qrd,mutants bench and coverage alone with the ingress stop bench (commit 9e901a9): 26 of 30 and 18 of 20 caught,,,,,,,held_tones_1_4.rst
+held-4,charoite_qrd,routed clock slew repair as its own stage (commit 5f1e95b): 52.4 ps at SS; same two repeaters,0.0,0,12.7,0,0,192150,held_tones_1_4.rst
+release-8,qrd_partition,sign-off of the 1.4 partition rebuilt on this machine (SIGNOFF OPEN; 27 passed; same figures as release-7),2.1,0,13.7,0,0,37305,held_tones_1_4.rst
+ci-26,both,CI on a clean clone of commit 5f1e95b beside two sign-off runs (42 passed; 1 failed: bench-verilator at 43 s of wall time against 40 s),,,,,,,held_tones_1_4.rst
+release-8,charoite_qrd,sign-off of the 1.4 top of commit 5f1e95b (SIGNOFF OPEN; 28 passed; clock_power_mw 4.209 against 4.2; levels open behind the partition; block 219.996 mW),0.0,0,12.3,0,0,192150,held_tones_1_4.rst

@@ -1,19 +1,19 @@
 name,figure,value
 charoite_qrd,bench_cycles_per_tone,8
-charoite_qrd,cell_area_um2,6754.32
+charoite_qrd,cell_area_um2,6781.83
 charoite_qrd,core_area_um2,188584
 charoite_qrd,die_area_um2,192150
 charoite_qrd,excepted_endpoints,278
 charoite_qrd,exceptions,16
-charoite_qrd,hold_slack_ns,0.014377
-charoite_qrd,logic_power_mw,11.8103
+charoite_qrd,hold_slack_ns,0.012329
+charoite_qrd,logic_power_mw,11.5302
 charoite_qrd,max_delays_ns,14.166
 charoite_qrd,period_ns,0.833
-charoite_qrd,power_mw,220.264
+charoite_qrd,power_mw,219.996
 charoite_qrd,setup_slack_ns,0
-charoite_qrd,synth_cells,24611
+charoite_qrd,synth_cells,24663
 charoite_qrd,timed_endpoints,52922
-charoite_qrd,wire_length_um,540893
+charoite_qrd,wire_length_um,548251
 charoite_qrd_1_1,bench_cycles_per_tone,8
 charoite_qrd_1_1,cell_area_um2,6578.67
 charoite_qrd_1_1,core_area_um2,188584

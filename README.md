@@ -15,7 +15,7 @@ channel buffer at the top.
 
 | Release | Commit | Change | Release run | Built by |
 |---|---|---|---|---|
-| 1.4 | 0365493 (layouts) | the power measures of section Power management of the specification on new base layers at both levels; function, interface and ID of the 1.4 base | not signed off: `qrd_partition` SIGNOFF OPEN (27 passed, two scan enable pins 0.2 ps over the slew limit), `charoite_qrd` SIGNOFF FAIL on its clock power goal (28 passed), block 220.264 mW (run record *Power measures of release 1.4*) | sign-off runs of the layouts that `make` builds |
+| 1.4 | 5f1e95b (layouts) | the power measures of section Power management of the specification on new base layers at both levels; the filling bank closes once ingress is disabled and drained; ports, registers and ID of the 1.4 base | not signed off: `qrd_partition` SIGNOFF OPEN (27 passed, two scan enable pins 0.2 ps over the slew limit), `charoite_qrd` SIGNOFF OPEN (28 passed, its clock power 0.009 mW over its goal), block 219.996 mW (run records *Held tones and the second top of release 1.4*, *Power measures of release 1.4*) | sign-off runs of the layouts that `make` builds |
 | 1.3 | a66ec11 | drops before alignment after a core reset set the new sticky flag STATUS.align_drop and no longer count in DROPPED_BEATS; ID version 0x04; a metal-only ECO on the routed top of 1.2 in 19 spare cells and the revision cell, partition and base layers unchanged | SIGNOFF PASS at `qrd_partition` (27 checks) and at the 1.3 top `charoite_qrd_1_3` (30 checks, with its `[frozen]` table against the 1.2 top and its goals), one level at a time, peak memory 22.3 and 21.6 GiB, every project script in the same run, the 1.2 base rebuilt as the same DEF files (run record *Release 1.3*, `runs/release_5.rst`); rebuilt from its own commit by `make signoff RELEASE=1.3` on a clean clone of commit f079d2b as the same DEF files, with SIGNOFF PASS at `qrd_partition` (27 checks) and at `charoite_qrd_1_3` (30 checks, its record check holding the figures to the release run's within 2%) and every project script passing, in 127.1 minutes (run record *Release 1.3 rebuilt from its own commit*, `runs/release_6.rst`) | `make signoff RELEASE=1.3` |
 | 1.2 | 6b8752d | new base layers at both levels with spare cell groups (60 in the partition, 49 at the top) and a revision field of tie cells; function of 1.1; ID version 0x03 | SIGNOFF PASS at `qrd_partition` (27 checks) and at `charoite_qrd` (30 checks), one level at a time, peak memory 19.7 and 20.8 GiB, every project script in the same run (run record *Release 1.2*, `runs/release_4.rst`) | `make signoff RELEASE=1.2` |
 | 1.1 | 95c98b5 | a tone kept after a tone with `ingress_last` opens a new burst, so its quad carries `egress_first`; ID version 0x02; a functional ECO on the routed top of 1.0 | SIGNOFF PASS at `qrd_partition` and at the 1.1 top `charoite_qrd_1_1`, the 1.1 top run again alone after an out-of-memory kill (run record *Release 1.1*, `runs/release_3.rst`) | `make signoff RELEASE=1.1` |
@@ -32,10 +32,15 @@ reconnected them and the revision ties, and routed only the 48 changed nets,
 adding, removing, resizing and moving no cell. `LANES` is 4, which gives one
 tone every 8 cycles, the rate that the locked goal asks for.
 
-**The tree holds release 1.4, which is not signed off.** It has the function,
-the interface and the ID (0x5152_0504) of the 1.4 base, and lowers the power
-on the workload by the measures of the specification's section Power
-management, on new base layers at both levels:
+**The tree holds release 1.4, which is not signed off.** It has the ports,
+the registers and the ID (0x5152_0504) of the 1.4 base, with one change of
+function: once CONTROL.ingress_enable is 0, the unpacker holds no beat and
+the other channel-buffer bank has drained, the filling bank closes, so every
+tone accepted before the write of 0 leaves without further input, the last
+quad padded (*Charoite-QRD interface*, rules marked (1.4); run record *Held
+tones and the second top of release 1.4*, `runs/held_tones_1_4.rst`). It
+lowers the power on the workload by the measures of the specification's
+section Power management, on new base layers at both levels:
 - a clock gate (ICGx8DC) in front of each of the 40 SRAMs, enabled by the
   SRAM's own enable, with `scan_en` as its test enable;
 - clock gates on the valid of the registers that carried data in about 12%
@@ -45,8 +50,9 @@ management, on new base layers at both levels:
   static schedule;
 - a Vt recovery stage after routing that swaps L to R and SL to L on cells
   with setup slack, at both levels (`doc/flow.rst`, section Vt recovery);
-- at the top, smaller buffers behind the clock gates, which kept the clock
-  slew under 60 ps at SS.
+- at the top, smaller buffers behind the clock gates, and a repair of the
+  routed clock nets that read over 55 ps at SS, which keep the clock slew
+  under 60 ps at SS.
 
 The plan was reviewed before the RTL changed (findings P1 to P12 in
 `doc/design_review.rst`), and every gate has a test that counts its clock
@@ -59,18 +65,14 @@ charges to the SRAM clock pins on every edge, which a memory that stops its
 own clock when disabled would not draw; the rest of the SRAM gates' saving,
 in the tree, gates and wiring, is about 0.14 mW a level.
 
-The release run was made as sign-off runs of the layouts of commit 0365493,
-one level at a time with `--record`, and the project's own checks on the
-same layouts, in a clean clone of that commit into which trial builds had
-copied their layouts (the partition built at commit cf9b676, whose
-partition flow is the same, and the top with the settings of 0365493); the
-CI run on a clean clone of 0365493 built the same DEF files at both levels.
-It is not one `make signoff` from an empty build.
-`qrd_partition` ended SIGNOFF OPEN: all three power goals pass, and two scan
-enable pins read 0.2 ps over the kit's slew limit at SS. `charoite_qrd` ended
-SIGNOFF FAIL on one goal, its clock power of 4.469 mW against 4.2 mW; the
-block's 220.264 mW, the top's logic of 11.810 mW and the block's leakage at
-SS of 3.947 mW meet their targets. Release 1.4 is therefore not released.
+The sign-off runs of release 1.4 were made on this machine on the layouts
+that commit 5f1e95b builds, one level at a time with `--record`, with the
+project's own checks on the same layouts (run record *Held tones and the
+second top of release 1.4*). They are not one `make signoff` from an empty
+build. `qrd_partition` ended SIGNOFF OPEN with the same figures as the run of
+commit 0365493: all three power goals pass, and two scan enable pins read
+0.2 ps over the kit's slew limit at SS. `charoite_qrd` ended SIGNOFF OPEN, 28 checks passed: its clock power of 4.209 mW misses the 4.2 mW goal by 0.009 mW (4.469 mW on the layouts of commit 0365493), and its levels check is open behind the partition; the block's 219.996 mW and the top's logic of 11.530 mW meet their goals. Release 1.4 is
+therefore not released.
 
 Earlier releases are built from their own commits. `make RELEASE=1.3 GOAL`
 clones this repository into `build/release_1.3`, checks out commit a66ec11
@@ -90,32 +92,33 @@ the machine to itself.
 
 ### Release 1.4
 
-Figures of release 1.4 come from the sign-off runs of the layouts that a
-clean clone of commit 0365493 builds (the CI run on that commit built the
-same DEF files at both levels), run one level at a time in
-`/var/cache/charoite/build/m11` with `--record`, and from the project's own
-checks on the same layouts (run record *Power measures of release 1.4*,
-`runs/power_1_4.rst`). Power is at TT on the workload, and every power figure
-of a level with SRAMs is an estimate on the kit's one typical SRAM view.
+Figures of release 1.4 come from the sign-off runs of the layouts that
+commit 5f1e95b builds, run one level at a time in this machine's build folder
+with `--record`, and from the project's own checks on the same layouts (run
+records *Held tones and the second top of release 1.4*,
+`runs/held_tones_1_4.rst`, and *Power measures of release 1.4*,
+`runs/power_1_4.rst`). The partition's layout and figures are those of commit
+0365493. Power is at TT on the workload, and every power figure of a level
+with SRAMs is an estimate on the kit's one typical SRAM view.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Block power | at most 260 mW, each partition at its own run's power | 220.264 mW (378.9 in release 1.3) | sign-off `goals` of the top |
+| Block power | at most 260 mW, each partition at its own run's power | 219.996 mW (378.9 in release 1.3) | sign-off `goals` of the top |
 | Partition power | at most 56.0 mW | 47.032 mW (80.300 in release 1.3) | sign-off `goals` |
 | Partition logic, SRAMs apart | at most 34.0 mW | 26.773 mW (37.306) | sign-off `goals` |
 | Partition clock power | at most 6.0 mW | 5.137 mW (6.809) | sign-off `goals` |
-| Top logic, SRAMs and partitions apart | at most 12.5 mW | 11.810 mW (14.655) | sign-off `goals` of the top |
-| Top clock power | at most 4.2 mW | 4.469 mW (4.943), missed and open | sign-off `goals` of the top |
+| Top logic, SRAMs and partitions apart | at most 12.5 mW | 11.530 mW (14.655) | sign-off `goals` of the top |
+| Top clock power | at most 4.2 mW | 4.209 mW (4.943), missed by 0.009 mW and open | sign-off `goals` of the top |
 | Logic leakage of the block at SS, SRAMs apart | at most 4.8 mW | 3.947 mW (6.665 in the 1.4 base) | `make check-leakage` |
-| Core clock | 833 ps at SS, hold at FF | partition +2.1 ps setup at SS, +13.7 ps hold at FF; top 0.0 ps setup at SS (scan lockups that borrow), +14.4 ps hold at FF; flat 0.0 ps setup at SS (four scan lockups that borrow), +14.8 ps hold at FF | sign-off, `make flat-timing` |
-| Clock insertion and skew | at most 650 ps and 120 ps | every flop and SRAM within 574.6 ps, skew 71.0 ps; partitions 517.3 to 574.6 ps, west strip up to 564.6 ps | `make clock-report` |
-| Clock tree slew | 60 ps at every tree pin, held at SS | 58.9 ps at SS, 54.7 ps at TT, 53.9 ps at FF | `make clock-slew` |
-| SLVT share | at most 35% of cells | partition 9.4%, top 0.2%, whole block 8.6%, with 44,747 and 34,854 R cells | `make check-vt` |
-| Static IR drop | 3% a rail (2% top, 1% partition) | partition 0.23%, top 0.77% | sign-off, `make check-ir` |
-| Spare cells | the rules of 1.2 and the dense plan of 1.4 | every rule on both placed levels and the final partition; on the final top one front-end flop lies 31.86 um from its second `reg_clk` spare against 30 um (open) | `make check-spares` |
+| Core clock | 833 ps at SS, hold at FF | partition +2.1 ps setup at SS, +13.7 ps hold at FF; top 0.0 ps setup at SS (scan lockups that borrow), +12.3 ps hold at FF; flat 0.0 ps setup at SS (three scan lockups that borrow), +12.7 ps hold at FF | sign-off, `make flat-timing` |
+| Clock insertion and skew | at most 650 ps and 120 ps | every flop and SRAM within 626.4 ps, skew 71.5 ps; partitions 560.6 to 608.3 ps, west strip up to 619.9 ps, east strip up to 626.4 ps | `make clock-report` |
+| Clock tree slew | 60 ps at every tree pin, held at SS | 52.4 ps at SS, 45.8 ps at TT, 44.7 ps at FF (60.4 ps at SS before the routed clock repair) | `make clock-slew` |
+| SLVT share | at most 35% of cells | partition 9.4%, top 0.4%, whole block 8.6%, with 44,747 and 34,262 R cells | `make check-vt` |
+| Static IR drop | 3% a rail (2% top, 1% partition) | partition 0.23%, top 0.77% (VDD) and 0.68% (VSS) | sign-off, `make check-ir` |
+| Spare cells | the rules of 1.2 and the dense plan of 1.4 | every rule on both placed and both final levels; every front-end flop within 28.51 um of its second `reg_clk` spare on the final top | `make check-spares` |
 | Scan shift | every chain | eight chains of 9,178 to 9,183 flops shifted | `make test-scan` |
 | Throughput | 8.0 cycles a tone | 8.0 | bench `+test=workload` |
-| Sign-off | SIGNOFF PASS at both levels | `qrd_partition` SIGNOFF OPEN (27 passed; open: electrical, two scan enable pins at 320.2 and 320.0 ps against 320 ps at SS); `charoite_qrd` SIGNOFF FAIL on the clock power goal alone (28 passed; levels open behind the partition) | sign-off |
+| Sign-off | SIGNOFF PASS at both levels | `qrd_partition` SIGNOFF OPEN (27 passed; open: electrical, two scan enable pins at 320.2 and 320.0 ps against 320 ps at SS); `charoite_qrd` SIGNOFF OPEN (28 passed; open: the clock power goal, and levels behind the partition) | sign-off |
 
 ### Release 1.3
 
@@ -179,10 +182,17 @@ Closed in release 1.4 (not signed off as a release):
 - the SRAM clock gates, the gates on the valid of the free registers and the engine stage gates in the RTL, with the live share of every engine stage measured on the workload; the partition and top benches pass in both simulators, and so do the unit benches and lint;
 - `make test-gating` and `make test-engine-gating`, which count every new gate's clock rises against its unit's valid or the schedule on the workload, and their fault runs, which fail on gates held open and on a cut SRAM test enable; the partition's own bench counts for sign-off's mutants, which pass at both levels;
 - the Vt recovery stage after routing at both levels with the R libraries, the threshold's derivation in `doc/flow.rst`, and `make check-vt-fault`;
-- the clock tree study of the partition (run record *Clock tree power*) and the top's smaller gate buffers.
+- the clock tree study of the partition (run record *Clock tree power*) and the top's smaller gate buffers;
+- the filling bank's close once ingress is disabled and drained, in the RTL, the specification, the interface and the reference model (`INGRESS_STOP`, with stops in its stream check); `make test-ingress-stop`, which failed on commit 2e3b7f3 (TONES_OUT 64 of 70) and passes at 4 and 8 lanes, also counts for the top's coverage and mutants;
+- `check-spares` demotes only the miss that a pending row names, by rule, instance and bound, shown by `make check-spares-open-fault`; the written reason of the `scan_out` exception in `func` names the `reg_clk` lockup and says that neither setup nor hold is checked;
+- the routed clock slew repair of the top (`flow/top/routed_clock_slew.tcl`, `doc/flow.rst`);
+- the specification's corrections: an error budget whose limits hold over normalized tones up to a condition number of 100 (measured over 32,226 tones by `make test-model` and 2.02 million in five further runs), the reflector arithmetic as the block computes it, how errors are measured, when `ingress_ready` is high, the edges of TONES_IN and TONES_OUT, the latency at 8 lanes, the edges of an access around a core reset, the idle register port, and the clocks' periods and stops.
 
 Open (those with a key stand in `signoff/pending` with their figures):
-- release 1.4 is not signed off: the top's clock power is 4.469 mW against its 4.2 mW goal (`charoite_qrd:goals:clock_power_mw`), the partition's two scan enable pins read 320.2 and 320.0 ps against 320 ps at SS (`qrd_partition:electrical:*`), and on the final top one register front-end flop lies 31.86 um from its second `reg_clk` spare against 30 um (`spares_top_final`); no single `make signoff` from an empty build was run for it, and 1.4 is not handed off, though its views were built and read back (integration notes, section Release 1.4);
+- release 1.4 is not signed off: the top's clock power is 4.209 mW against its 4.2 mW goal (`charoite_qrd:goals:clock_power_mw`), the partition's two scan enable pins read 320.2 and 320.0 ps against 320 ps at SS (`qrd_partition:electrical:*`); no single `make signoff` from an empty build was run for it, and 1.4 is not handed off, though its views were built and read back (integration notes, section Release 1.4);
+- the top's mutants reach 26 of 30 only with the bench of tones held with ingress disabled; the design's own bench alone catches 25 of 30 (83.3% against 85%), which is what a run with `--release` counts; the survivors of the draw (two clock gate enables stuck at 1, a clock gate's inverted clock in a partition's tag store, two saturations that no legal input reaches, and an inverted slot clear of the result store) were not given tests;
+- the error budget's R and reflector limits rest on measurement, not on a bound: the worst reflector error over 2.02 million normalized tones is 181 LSB against 384;
+- `make bench-verilator` holds the processor time of the 12 runs to 40 s; they took 33.6 to 37.8 s, depending on the machine's load;
 - the saving of the SRAM clock gates rests on the kit's one typical SRAM view, which charges every edge; 113.7 mW of the block's saving is that charge, and the tree above the gates was not separated from the other measures;
 - `make signoff RELEASE=1.2` (and `1.1`, `1.0`) with the recorded figures of its release run has not been run; their release commits lack those figures too, so without them the record check would fail as it did in the first rebuild of 1.3;
 - the power record assigns cells without an RTL name to the unit of the named cells they drive and hold cells to the kind of path where their chain ends, its savings other than Vt are estimates from the tables rather than runs, the SRAM figures rest on the kit's one typical SRAM view, and its sections by unit, gate and headroom describe release 1.3, the 1.4 base having only its summary and class figures;
@@ -207,13 +217,15 @@ the placed and routed checks, the early sign-off run, the floorplan and scan
 chain check, every unit test and both lint runs, the four-state reset test,
 equivalence of the partition and of the top with their RTL, the SLVT and
 utilization checks and the SLVT check's fault run, the scan shift test, the
-spare check and its fault run, the gate-count benches and their fault runs,
+spare check and its two fault runs, the gate-count benches and their fault runs,
+the bench of tones held with ingress disabled,
 the leakage check's fault run, and coverage and mutants at both levels. The steps run in three lanes side
 by side (layout and mutants on 8 threads, simulations on 4, the checks and
 the other sign-off runs on 3), each step's output goes to
 `build/ci/STEP.log`, and a step whose input step failed is not run and
-counts as failed (run record *CI in three lanes*; 41 passed, 0 failed in 24
-minutes on a clean clone of commit 0365493, beside a sign-off run).
+counts as failed (run record *CI in three lanes*; on a clean clone of commit
+5f1e95b beside two sign-off runs, 42 passed and the Verilator bench failed
+on its wall time, which the check no longer counts from commit d800233).
 
 It needs the machine's ASAP7 platform (`$FLOW_HOME/platforms/asap7`),
 Verilator, OpenROAD, KLayout and the sign-off command `signoff`, which judges
@@ -228,7 +240,8 @@ synthesis, layout, simulation and equivalence programs are reached through
 | `make route-partition views-partition route-top eco-top` | both levels to routed layouts with their spare cells, the partition's LEF and Liberty for each corner, and the top's hold ECO |
 | `make gds-partition gds-eco` | GDS of both levels |
 | `make check-route check-floorplan check-slack` | routed faults and slack, floorplan and scan targets, placed slack |
-| `make check-spares check-spares-fault` | spare count, mix, share, reach, the added groups' rules, ties and fixed placement of both levels, and the check's failure without a group and without the added groups |
+| `make check-spares check-spares-fault check-spares-open-fault` | spare count, mix, share, reach, the added groups' rules, ties and fixed placement of both levels, the check's failure without a group and without the added groups, and an open key that demotes only the miss that it names |
+| `make test-ingress-stop` | tones held with ingress disabled, at 4 and 8 lanes: every egress word and flag, and the counters |
 | `make signoff` | every level of the tree to GDS, the sign-off command on the partition and then on the top after its hold ECO, each with its peak memory recorded, and the project's own checks |
 | `make signoff RELEASE=1.3` (or `1.2`, `1.1`, `1.0`) | the same for a release, from its own commit in `build/release_VERSION` |
 | `make power-report` | the power tables of both levels from their sign-off runs (`POWER_PARTITION`, `POWER_TOP`), with leakage and setup slack at SS, and `make power-report-fault` |
@@ -244,5 +257,6 @@ synthesis, layout, simulation and equivalence programs are reached through
 | `make bus-plan picture` | the bus plan's figures and the layout pictures |
 
 The run table is `runs/runs.csv`, with a record of each run that decided
-something beside it, and `runs/signoff.csv` holds the figures of the release
-run of release 1.3, which recorded them.
+something beside it, and `runs/signoff.csv` holds the figures that the
+sign-off runs of the 1.4 layouts recorded for both levels, beside those of
+the earlier release tops.
